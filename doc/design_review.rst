@@ -1,0 +1,129 @@
+.. ============================================================================
+.. design_review.rst  Findings of the plan's review and their cover
+.. ============================================================================
+
+=========================
+muskrat-lbp design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the statement of work before any design work.
+Each finding below is a failing case that was worked through the plan, with
+the fix that is now in the plan and the test or run that covers it. A cover
+marked *open* does not exist yet or has not passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 1,024-wide stripe frees a row-buffer entry 4 cycles after a pixel
+       is taken and the word returns about 6 cycles later. With two words
+       ahead every word is 2 to 3 cycles late and the block runs at 3.2 to
+       3.4 pixels per cycle.
+     - high
+     - Row buffers of at least five words, with a request as soon as an
+       entry frees.
+     - Bench runs ``test=workload`` (``pixels_per_cycle``) and
+       ``test=latency`` (constant latency, so no pixel waits on a row word).
+   * - DR-2
+     - Two stripes map one half bank. The owner's next frame claims before
+       its previous frame's last write is performed, so a plain owner table
+       frees a half in use, starves the waiting stripe or stalls every frame
+       start.
+     - high
+     - Per half bank an owner, a count of frames in flight and an ordered
+       wait queue. The owner's re-claim carries over only when nobody waits,
+       a frame keeps its map until release, and the claim holds back only
+       the first bank access.
+     - Ownership model (``make model``) and bench run ``test=overlap``.
+   * - DR-3
+     - A stall of three cycles fills the four-entry input FIFO. At one pixel
+       per cycle in and out the queue never drains and the latency stays at
+       14 to 16 cycles.
+     - high
+     - ``in<s>_ready`` is high only while the input queue is empty and no
+       beat waits in the pipeline.
+     - Bench run ``test=latency`` with a forced mid-frame stall.
+   * - DR-4
+     - A width change to 640 without a whole-slot map commits 640 on half
+       slots, and words 128 to 159 of each line overwrite the other half. A
+       kernel change without a new map uses unclaimed slots.
+     - high
+     - The whole shadow set is checked at the frame-start commit (rules C1
+       to C5), half-slot addresses are ``{half, word[6:0]}`` and writes at
+       columns ``W`` and above are suppressed.
+     - Bench run ``test=config`` (width and kernel change without a map,
+       over-long line).
+   * - DR-5
+     - With back-to-back frames the last windows of one frame are still in
+       the arithmetic when the next needs its coefficients. One active set
+       gives either frame the wrong coefficients or shift.
+     - medium
+     - Staging copy, configuration index carried with each pixel, two active
+       coefficient and shift sets, width, kernel and map switched at the
+       frame-start beat.
+     - Bench run ``test=config`` (packet right after a frame start,
+       coefficients changed on every frame).
+   * - DR-6
+     - A dropped packet set a flag that no port reads, so synthesis removes
+       it and no test can see it.
+     - medium
+     - Output ``config_error[3:0]``, sticky per stripe, cleared by reset or a
+       clear packet.
+     - Bench run ``test=config`` (every malformed packet against
+       ``config_error``).
+   * - DR-7
+     - A 1.06 um Metal5 strap sits 0.21 um from a bus on the next reserved
+       track, where the technology LEF's spacing table asks 0.24 um.
+     - medium
+     - Straps of at most the width that the rules script derives from the
+       LEF, centred between reserved tracks.
+     - Product rules script output and the compliance report (*open*).
+   * - DR-8
+     - The first cut of 2,800 um x 2,100 um is 11% over the 5.3 mm2 of the
+       statement of work and leaves the top at 38 to 53% utilization.
+     - high
+     - Budgets recomputed with the real 0.0708 mm2 banks. Die, spine and
+       channels set from the first synthesis per region.
+     - Floorplan check at each placement and the floorplan run records
+       (*open*).
+   * - DR-9
+     - Turned banks put 105 supply bands under Metal5. A strap on every band
+       takes 315 of a tier's 1,065 free tracks and the crossing lines need
+       83% of the rest.
+     - high
+     - TopMetal1 lands on every third band only, and the tier gaps carry the
+       rest of the east-west traffic.
+     - First global route of the top, congestion map in runs/ (*open*).
+   * - DR-10
+     - A 220 um spine would be 78 to 88% dense with 917 tracks against about
+       1,000 crossing wires.
+     - high
+     - A spine of about 300 um at moderate density, and the three pin
+       channels as further corridors.
+     - First global route of the top, overflow in runs/ (*open*).
+   * - DR-11
+     - Only one rail in four can take a straight via stack to TopMetal1, a
+       Metal5 trunk at double spacing fits only the middle track of a gap,
+       and 500 um partitions miss the 15.12 um grid.
+     - medium
+     - A short Metal4 bar joins the rails under each TopMetal1 strap, trunks
+       on middle tracks, partitions a whole number of rows on the grid.
+     - Compliance report of each level and sign-off's grid, routing and drc
+       checks (*open*).
+
+2. Method
+=========
+
+Each case was recomputed against the plan from the kit's LEF, Liberty and
+SRAM datasheet before it was accepted, and none was set aside. The cell-area
+and track figures of DR-8 to DR-10 are estimates that the first synthesis and
+global route confirm or replace.

@@ -1,0 +1,165 @@
+.. ============================================================================
+.. plan.rst  Block plan: structure, floorplan, clocking and budgets
+.. ============================================================================
+
+==========================
+muskrat-lbp line-buffer pool
+==========================
+
+1. Design
+=========
+
+The block is the line-buffer pool and filter stage of a four-camera image
+processor on IHP SG13G2. Four 2-megapixel sensors at 60 frames per second
+deliver 480 Mpixel/s, which is 3.2 pixels per cycle at 150 MHz. The block
+accepts one stripe per input port, stores the previous lines of every stripe
+in a shared pool of 20 SRAM banks, and filters each stripe with a kernel of up
+to 5x5. The sustained mixed-width workload must reach 3.8 pixels per cycle in
+aggregate. Port behaviour is specified in the interface datasheet (*muskrat-lbp
+line-buffer pool: interface*), which this plan does not repeat.
+
+The block has two levels. The top ``lbp_top`` holds the packet decoders, the
+bank allocator, the write and read crossbars and the 20 banks. The stripe
+pipeline ``stripe_pipeline`` is hardened once and placed four times
+(``u_stripe0`` to ``u_stripe3``). The sizing parameter ``KERNEL_MAX`` is 5.
+
+2. Units
+========
+
+The units of each level are listed below, one module per file.
+
+=========================  ========  ===============================================
+Unit                       Level     Function
+=========================  ========  ===============================================
+``lbp_reset_sync``         top       reset synchronizer, bypassed in test mode
+``lbp_packet_decoder``     top       beat classification and packet parsing
+``lbp_bank_allocator``     top       half-bank ownership and per-bank arbitration
+``lbp_write_crossbar``     top       4-to-1 write select at each bank
+``lbp_read_crossbar``      top       20-to-1 read select into 16 read lines
+``lbp_bank``               top       SRAM wrapper with input and capture registers
+``lbp_clock_gate``         both      clock gate wrapper with scan test enable
+``stripe_config``          partition staging, shadow and active configuration
+``window_builder``         partition framing, bank requests, row buffers, window
+``multiply_array``         partition 25 products, two stages
+``adder_tree``             partition sum of 25 products, three stages
+``round_clamp``            partition rounding, shift and clamp
+``output_packer``          partition output FIFO and output register
+=========================  ========  ===============================================
+
+3. Pipeline
+===========
+
+3.1 Stage plan
+--------------
+
+A beat accepted in cycle 0 gives its output in cycle 12 when nothing stalls,
+against the bound of 14 cycles. The stages are given below.
+
+=====  =========================================================  =========
+Cycle  Stage                                                      Level
+=====  =========================================================  =========
+0      beat accepted into the input FIFO (falls through if empty)  top
+1      decoder register                                           top
+2      spine register toward the partition                        top
+3      partition input queue                                      partition
+4      window column update and row select for ``K``              partition
+5, 6   multiply array (partial products, product)                 partition
+7-9    adder tree                                                 partition
+10     round, shift and clamp                                     partition
+11     output FIFO                                                partition
+12     output register, ``out<s>_valid``                          partition
+=====  =========================================================  =========
+
+3.2 Flow control
+----------------
+
+The top sends a beat to its partition only with a credit. A partition has six
+credits, one for each entry of its input queue, and returns one with
+``beat_credit`` for every beat it takes. The window builder takes a pixel only
+when the row words for its column are present and an output FIFO entry is
+reserved for it, so a pixel never stalls after it has been taken. The output
+FIFO holds every pixel in flight, and ``out<s>_ready`` reaches the input only
+through the reservation. ``in<s>_ready`` is high only while the input FIFO is
+empty and the partition reports no backlog, so that the latency returns to
+12 cycles after every stall.
+
+3.3 Bank access
+---------------
+
+Each partition has five request channels: channel 0 writes the current line
+and channels 1 to 4 read window rows 1 to 4. A request is held in the
+partition's request register until the allocator grants it. The grant is a
+registered pulse, and the request register takes the next request in the
+cycle after it, so the allocator ignores a channel for one cycle after each
+grant. Each bank has a round-robin arbiter over its 20 requesters. The access
+then passes the bank input register, the SRAM, the capture register at the
+SRAM outputs and the read crossbar register before it reaches the row buffer.
+
+Each row buffer holds at least five words and requests a word as soon as an
+entry frees, because the loop from freeing an entry to the word's return is
+about 11 cycles with arbitration, against 4 cycles per word at full rate. A
+word is requested only after its write has been granted, since a bank
+performs its accesses in grant order.
+
+3.4 Partition interface
+-----------------------
+
+The partition's ports are listed below. ``<w>`` names the west edge, which
+faces the spine, and ``<e>`` the east edge.
+
+==================  =====  =====  ====  ==============================================
+Port                Dir    Width  Edge  Function
+==================  =====  =====  ====  ==============================================
+``clk``             in     1      w     clock
+``rst_n``           in     1      w     synchronized reset from the top
+``scan_en``         in     1      w     scan shift enable
+``test_mode``       in     1      w     test mode
+``scan_in``         in     8      w     scan chain inputs
+``scan_out``        out    8      w     scan chain outputs
+``stripe_index``    in     2      w     stripe number, tied at each instance, selects
+                                        the bank map after reset
+``beat_valid``      in     1      w     beat from the spine register
+``beat_kind``       in     2      w     0 pixel, 1 configuration word, 2 last word of a
+                                        well-formed packet
+``beat_data``       in     12     w     pixel or configuration word
+``beat_sync``       in     4      w     pixel flags, or the packet type
+``beat_drop``       in     1      w     a packet was found malformed
+``beat_credit``     out    1      w     one credit returned
+``beat_backlog``    out    1      w     the input queue holds a beat it cannot take
+``acc_valid``       out    5      w     request per channel
+``acc_bank``        out    25     w     bank per channel
+``acc_addr``        out    40     w     word address per channel
+``wr_data``         out    48     w     write word, lowest column in bits [11:0]
+``acc_grant``       in     5      w     grant per channel
+``rd_valid``        in     4      w     read word returned per read channel
+``rd_data``         in     192    w     read words
+``claim_valid``     out    1      w     a frame claims its half banks
+``claim_mask``      out    40     w     half bank ``2b + h``
+``claim_grant``     in     1      w     the oldest pending claim owns all its half banks
+``release_valid``   out    1      w     the oldest frame in flight has ended
+``config_error``    out    1      w     sticky configuration error
+``out_valid``       out    1      e     output
+``out_ready``       in     1      e     output ready
+``out_pixel``       out    12     e     filtered pixel
+``out_sync``        out    4      e     output sync flags
+==================  =====  =====  ====  ==============================================
+
+4. Clocking, reset and test
+===========================
+
+``clk`` is the only clock. It has two timing modes, ``func`` at 6.666 ns and
+``shift`` at 20 ns, each with 200 ps of setup and 50 ps of hold uncertainty.
+``rst_n`` enters ``lbp_reset_sync`` (two flip-flops, asynchronous assertion,
+synchronous release, bypassed by ``test_mode``), whose output resets the top
+and each partition. Every register is a scan flip-flop in eight chains per
+level, and all capture on the rising edge, so no lockup latch is needed.
+Clock gates (``lbp_clock_gate`` around ``sg13g2_slgcp_1``, test enable from
+``scan_en``) cover the configuration registers, the window and arithmetic
+stages, the output FIFO, the bank capture registers and the crossbar
+registers.
+
+The bank clock is planned to arrive about 0.4 ns ahead of the bank input
+registers. With a clock-to-output of 5.32 ns at the slow corner and 5% late
+derate the read leaves about 0.7 ns of the 6.666 ns cycle, so the capture
+register must sit at the SRAM's output pins. The early bank clock helps both
+this read and the input hold of up to 1.08 ns on ``A_DIN``.
