@@ -1,0 +1,72 @@
+# ============================================================================
+# Makefile  Build, test and sign-off of both levels
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL      := /bin/bash
+PDK_ROOT   ?= /opt/pdk
+KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BUILD      := build
+THREADS    ?= 4
+
+TECH_LEF   := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF   := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM       := RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_LEF   := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+SRAM_GDS   := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+LIB_SLOW   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_FAST   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LIB_TYP    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_SLOW  := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_FAST  := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+SRAM_TYP   := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Cells that synthesis must not pick: the clock gates are placed by hand
+# through lbp_clock_gate, and the two-input-drive flop has no scan twin.
+DONT_USE   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
+
+TOP_FILES    := $(shell tclsh flow/design_files.tcl designs/lbp_top.json files)
+STRIPE_FILES := $(shell tclsh flow/design_files.tcl designs/stripe_pipeline.json files)
+
+.PHONY: all rules synth synth-stripe synth-top
+
+all: synth
+
+# ---------------------------------------------------------------------------
+# Product rules, generated from the kit's LEFs
+# ---------------------------------------------------------------------------
+rules:
+	flow/stage.sh $(BUILD)/rules/rules.stamp \
+	    flow/rules/product_rules.tcl $(TECH_LEF) $(CELL_LEF) -- \
+	    env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) RULES_DIR=$(BUILD)/rules \
+	    $(PNR) flow/rules/product_rules.tcl
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+synth: synth-stripe synth-top
+
+synth-stripe:
+	flow/stage.sh $(BUILD)/stripe_pipeline/synth/synth.stamp \
+	    $(STRIPE_FILES) constraints/stripe_pipeline.sdc tools/synth.tcl -- \
+	    env TOP=stripe_pipeline OUT_DIR=$(BUILD)/stripe_pipeline/synth THREADS=$(THREADS) \
+	    RTL_FILES="$(STRIPE_FILES)" BLACKBOXES="" LIBS="$(LIB_SLOW)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF)" DONT_USE="$(DONT_USE)" \
+	    SDC=constraints/stripe_pipeline.sdc SDC_DIR=/opt/signoff SIGNOFF_MODE=func \
+	    $(SYNTH)
+
+synth-top:
+	flow/stage.sh $(BUILD)/lbp_top/synth/synth.stamp \
+	    $(TOP_FILES) constraints/lbp_top.sdc tools/synth.tcl -- \
+	    env TOP=lbp_top OUT_DIR=$(BUILD)/lbp_top/synth THREADS=$(THREADS) \
+	    RTL_FILES="$(TOP_FILES)" BLACKBOXES="stripe_pipeline" LIBS="$(LIB_SLOW) $(SRAM_SLOW)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF) $(SRAM_LEF)" DONT_USE="$(DONT_USE)" \
+	    SDC=constraints/lbp_top.sdc SDC_DIR=/opt/signoff SIGNOFF_MODE=func \
+	    $(SYNTH)
+
+# ---------------------------------------------------------------------------
+# Layout of each level
+# ---------------------------------------------------------------------------
+-include flow/stripe_pipeline.mk
+-include flow/lbp_top.mk

@@ -1,0 +1,51 @@
+# ============================================================================
+# lbp_top.toml  Sign-off configuration of the top level
+# ============================================================================
+include = "signoff/lbp_top.limits.toml"
+design  = "designs/lbp_top.json"
+patience = 3
+
+[files]
+synth = "build/lbp_top/synth/synth.v"
+def   = "build/lbp_top/final/lbp_top.def"
+gds   = "build/lbp_top/final/lbp_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lbp_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lbp_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "stripe_pipeline"
+lef  = "build/stripe_pipeline/views/stripe_pipeline.lef"
+gds  = "build/stripe_pipeline/final/stripe_pipeline.gds"
+lib  = { slow = "build/stripe_pipeline/views/stripe_pipeline_slow.lib", typical = "build/stripe_pipeline/views/stripe_pipeline_typ.lib", fast = "build/stripe_pipeline/views/stripe_pipeline_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Reset and scan
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "an outside pin, released through lbp_reset_sync"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
