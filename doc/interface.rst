@@ -167,9 +167,11 @@ A packet is malformed in the following cases:
 * a pixel beat arrives before its last payload beat.
 
 A malformed packet is dropped whole and sets the stripe's ``config_error``
-bit. Its payload beats are still counted by its length field, so the packet
-after it is parsed as usual. A pixel beat that interrupts a packet is
-processed as an ordinary pixel.
+bit once. The decoder still consumes it to the end that its length field
+gives, counting configuration beats only, so the packet after it is parsed
+as usual. A pixel beat that interrupts a packet is processed as an ordinary
+pixel, and the configuration beats that follow it are counted as the rest of
+the interrupted packet and discarded.
 
 4.3 Staging, shadow and active sets
 -----------------------------------
@@ -217,9 +219,9 @@ C5    no two slots ``n, m < K`` share storage: a whole slot shares with any slot
 Slots at ``K`` and above are ignored. Maps of different stripes may overlap
 (section 5.3).
 
-Coefficients and shift are held in two active sets. Each frame uses the set
-that was active at its frame start for all of its windows, even while the
-next frame has already started, so that back-to-back frames need no blanking.
+Each frame uses the set that was active at its frame start for all of its
+windows, even while the next frame has already started, so that back-to-back
+frames need no blanking.
 
 4.5 Configuration error
 -----------------------
@@ -325,7 +327,8 @@ asynchronously.
 
 While the reset is asserted and until the internal reset is released,
 ``in<s>_ready`` and ``out<s>_valid`` are low, so no port accepts or offers a
-transfer. A reset clears every beat and access in flight, the configuration
+transfer. ``in<s>_ready`` rises first at the third rising edge of ``clk``
+after ``rst_n`` rises. A reset clears every beat and access in flight, the configuration
 (to the values of section 4.3), the ownership of every half bank and
 ``config_error``. The content of the banks is kept but is never read before
 it is written again. A beat offered in the first cycle after ``rst_n`` rises
@@ -354,8 +357,7 @@ Register               Content
 =====================  =====================================================
 staging set            the packet being received
 shadow set             width, kernel, 25 coefficients, shift, map of 5 slots
-active set             width, kernel and map in use, and two sets of
-                       coefficients and shift with the index of the newest
+active set             width, kernel, coefficients, shift and map in use
 error bit              ``config_error[s]``
 owner table (top)      per half bank: owner, frames in flight, wait queue
 =====================  =====================================================
