@@ -25,21 +25,63 @@
     "rtl/lbp_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 6.666, "target_ns": 6.666}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "lbp_tb",
-    "files": ["model/lbp_model_pkg.sv", "tb/lbp_stimulus_pkg.sv", "tb/lbp_tb.sv"],
+    "files": [
+      "model/lbp_model_pkg.sv",
+      "tb/lbp_stimulus_pkg.sv",
+      "tb/lbp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stall",
+      "+test=config_packets",
+      "+test=config_commit",
+      "+test=overlap",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/lbp_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "stripe_pipeline"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "stripe_pipeline"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/lbp_top.mk", "sdc": ["constraints/lbp_top.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lbp_top.mk",
+    "sdc": [
+      "constraints/lbp_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -48,9 +48,21 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=stall",
+      "+test=config_packets",
+      "+test=config_commit",
+      "+test=overlap",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
-    "instance": "dut.u_stripe0"
+    "instance": "dut.u_stripe0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/lbp_model_pkg.sv",

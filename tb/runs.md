@@ -1,0 +1,48 @@
+# Testbench runs
+
+The testbench `lbp_tb` drives the four input ports of `lbp_top` from stimulus that it generates from a seed, and checks every output beat (pixel and sync) and `config_error` against the reference model in `model/lbp_model_pkg.sv`. A run is chosen by `+test=NAME` and `+seed=N`, and the clock period is taken from `+period_ns` (6.666 ns by default). Every run starts and ends with a reset of the model and the design, checks that no beat is missing or extra, and ends with `BENCH PASS` only when every check passed.
+
+## Checks in every run
+
+| check | rule |
+|---|---|
+| output beats | pixel and sync equal to the model, in order, none missing and none extra |
+| output hold | a beat offered while `out<s>_ready` is low stays valid and unchanged |
+| reset | `in<s>_ready`, `out<s>_valid` and `config_error` low while `rst_n` is low, and the ports closed until the internal reset is released |
+| quiet points | `config_error[s]` equal to the model after 16 cycles without input, with `in<s>_ready` high and the outputs drained |
+| watchdog | a failure when no beat moves for 6,000 cycles while work is pending, or after 400,000 cycles |
+
+## Runs
+
+The times are those of Verilator 5.046 on the RTL, one thread, with the 6.666 ns period.
+
+| plusargs | checks | cycles | time |
+|---|---|---|---|
+| `+test=workload` | widths 1,024, 640, 512 and 480 at kernel 5, 15,360 pixels per port, stripes 2 and 3 on opposite halves of banks 10 to 14, sources always valid, outputs always ready. Prints `FIGURE pixels_per_cycle` and gives the activity for power | 15,483 | 1.3 s |
+| `+test=latency` | kernels 3 and 5, widths 32 to 1,024, whole and half-slot maps, a new set at every frame sent inside the frame before, frames ended by the next frame start, coefficient changes in every frame, input gaps. Every latency must be exactly 12 cycles. Prints `FIGURE latency_cycles` | 9,044 | 0.7 s |
+| `+test=stall` | stalls of 1 to 50 cycles from `out<s>_ready`, one across a frame boundary, and input gaps. Latency 12 is required for every window accepted more than 24 cycles after a stall ends | 5,809 | 0.4 s |
+| `+test=config_packets` | a packet right after a frame start, coefficients and shift changed in every frame, shifts 0 to 15 with clamping at both ends, every malformed case (unknown type, wrong length for every type, reserved bits of every payload, a pixel inside a packet), the clear packet, an error after a clear, two packets of one type. `config_error` is checked in every cycle against the 8-cycle bound | 3,053 | 0.2 s |
+| `+test=config_commit` | rules C1 to C5 failing one at a time and failing again at the next frame start, slots above the kernel ignored, a width change to 640 without a whole-slot map, a kernel change without a new map, over-long lines, pixels after a frame end, a frame without frame end, absent and scattered line end flags, frames shorter than the kernel | 9,229 | 0.7 s |
+| `+test=overlap` | two and three stripes on the same half banks with back-to-back frames and no blanking, a re-claim by the owner while another stripe waits, a new map committed while the previous frame still runs, one-line frames queueing behind a long frame. The stripe that waited must deliver its frame before the owner's next frame | 15,320 | 1.0 s |
+| `+test=backpressure +seed=1` | random `out<s>_ready` and input gaps of up to 3 cycles on private and half-shared banks, random sets every frame | 14,178 | 1.0 s |
+| `+test=backpressure +seed=2` | the same with random maps and input gaps of up to 8 cycles | 13,307 | 1.3 s |
+| `+test=reset +seed=1` | a 2-cycle first reset with a frame start offered through it, a full frame at the reset values, four resets in mid-traffic (mid-frame, right after a frame start, with outputs held back and a malformed packet in flight, right after a configuration beat), beats held through a reset or first offered in the cycle after `rst_n` rises, stray pixels before the next frame start | 13,098 | 1.3 s |
+| `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 8,163 | 0.8 s |
+| `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 23,337 | 1.7 s |
+| `+test=random +seed=2` | the same with another seed | 24,819 | 1.7 s |
+
+All twelve runs take about 12 seconds together.
+
+## Readings of the specification
+
+The bench checks the following readings where the specification leaves room.
+
+* A pixel inside a packet drops the packet and sets `config_error` at that pixel. The configuration beats that follow are still counted as the dropped packet's payload until its length is reached.
+* After a reset no frame is open, so pixels before the first frame start are discarded.
+* A clear packet acts at its header beat. A clear packet with a length other than 0 is malformed and sets the bit.
+* Values out of range in a well-formed packet (a width, kernel or bank number) are caught by the commit rules at the next frame start, not as a malformed packet.
+* Slots at the kernel size and above are ignored by the commit and claim nothing.
+* Bit 6 of a whole slot is ignored.
+* `config_error` at a cycle may show the value after any beat accepted 1 to 8 cycles earlier. This is checked in every cycle of the two configuration runs, which have no stalls, and at quiet points elsewhere.
+* The latency is counted from the cycle in which `in<s>_valid` and `in<s>_ready` are both high to the first cycle in which `out<s>_valid` is high with the result. It must equal 12 for every window in the latency and configuration runs, and in the stall run for every window accepted more than 24 cycles after a stall ends.
+* `in<s>_ready` and `out<s>_valid` must be low from the first rising edge while `rst_n` is low until the second rising edge after it rises.
