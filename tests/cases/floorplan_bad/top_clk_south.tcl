@@ -1,0 +1,2 @@
+# clk moved to the south edge
+move_pin clk south

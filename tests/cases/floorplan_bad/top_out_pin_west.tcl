@@ -1,0 +1,2 @@
+# out2_valid moved to the west edge
+move_pin out2_valid west
