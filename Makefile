@@ -71,3 +71,4 @@ synth-top:
 -include flow/stripe_pipeline.mk
 -include flow/lbp_top.mk
 -include flow/checks/checks.mk
+-include model/murphi/model.mk

@@ -280,7 +280,12 @@ whole slot claims both halves). The claims follow these rules:
   several stripes in one cycle are taken one per cycle in round-robin order
   of the stripes.
 * A half bank passes to the first waiting stripe once every frame of the
-  owner that used it has performed its last access.
+  owner that used it has had its last access granted. The bank performs its
+  accesses in grant order, so the new owner's accesses always follow.
+* A frame is granted when every half bank of its claim has been given to it,
+  that is, its stripe owns each of them and waits in none of their queues.
+* A stripe sends its next claim only after its previous frame's claim has
+  been granted, and a release is applied before a claim of the same cycle.
 
 A frame whose claim is waiting holds back its first bank access and then
 stalls, but the input of other stripes is never held. A frame keeps the map
@@ -359,5 +364,6 @@ staging set            the packet being received
 shadow set             width, kernel, 25 coefficients, shift, map of 5 slots
 active set             width, kernel, coefficients, shift and map in use
 error bit              ``config_error[s]``
-owner table (top)      per half bank: owner, frames in flight, wait queue
+owner table (top)      per half bank: owner, frames in flight (0 to 2),
+                       wait queue of 4 entries
 =====================  =====================================================
