@@ -93,7 +93,8 @@ only complete windows. Framing follows the flags of the pixel beats:
 
 Every line must hold at least ``W`` pixels. A shorter line is outside this
 specification, and the output of that stripe is then not specified until
-the next frame start. The line end flag of an input pixel is not used.
+the next frame start. It never affects another stripe, and a frame start is
+held back until the claim of the frame before it has been granted. The line end flag of an input pixel is not used.
 
 3.3 Output image
 ----------------

@@ -116,7 +116,11 @@ module window_builder
   // A short line leaves the row streams out of step, so the rest of that
   // frame is taken without waiting for row words. Its output is undefined.
   assign rows_ok        = corrupt || &row_ready;
-  assign frame_start_ok = !frame_in_flight[!current_tag];
+  // A frame start also waits for the grant of the frame before it. A short
+  // line can bring two frame starts within one claim's wait, and the one
+  // grant would then be taken for the wrong frame.
+  assign frame_start_ok = !frame_in_flight[!current_tag] &&
+                          (!frame_in_flight[current_tag] || frame_granted[current_tag]);
 
   // ==========================================================================
   // Take decision
