@@ -120,8 +120,48 @@ marked *open* does not exist yet or has not passed.
      - Compliance report of each level and sign-off's grid, routing and drc
        checks (*open*).
 
-2. Method
-=========
+2. Changes after the review
+==========================
+
+Two later findings are kept in the table below. DR-12 records a change of the
+plan's fix for DR-5 and its own review. DR-13 is a weakness that the same
+review found by simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - The plan's two active coefficient and shift sets were built with one
+       set. The review worked the frame boundary through the RTL with no
+       blanking, stalls at the boundary, failing commits, a packet ending the
+       cycle before the frame start, one-line frames and resets near the
+       boundary, and found no window computed with another frame's taps or
+       shift.
+     - none
+     - Taps and shift are read once, in the cycle after a pixel is taken, and
+       the shift travels with the pixel, so one set serves. This saves 206
+       flip-flops and a select on the worst path.
+     - Bench run ``test=config_packets`` (coefficients and shift changed on
+       every frame) and the review's own tap monitor over the same cases.
+   * - DR-13
+     - Lines shorter than the width let two frame starts fall within one
+       claim's wait. The single grant served the wrong frame, a half bank
+       changed owner during another stripe's frame, and two stripes hung.
+     - medium
+     - A frame start waits until the claim of the frame before it has been
+       granted. Short lines stay outside the specification.
+     - *Open*: the bench has no short-line case, since the specification
+       defines no output for it. The review's simulation showed the hang
+       before the fix and was not repeated after it.
+
+3. Method
+==========
 
 Each case was recomputed against the plan from the kit's LEF, Liberty and
 SRAM datasheet before it was accepted, and none was set aside. The cell-area
