@@ -89,9 +89,9 @@ set_input_delay  {*}$port_clock -max $budget_reset_in   $sdc_ports
 set_input_delay  {*}$port_clock -min 0.1                $sdc_ports
 
 # Stripe number, tied at each instance of the top, so any budget holds; it
-# takes the test controls' budget to stay constrained
+# takes the spine inputs' budget to stay constrained
 set sdc_ports [get_ports stripe_index*]
-set_input_delay  {*}$port_clock -max $budget_test_in    $sdc_ports
+set_input_delay  {*}$port_clock -max $budget_spine_in   $sdc_ports
 set_input_delay  {*}$port_clock -min 0.1                $sdc_ports
 
 # Test controls from the top's north ports

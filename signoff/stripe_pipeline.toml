@@ -11,6 +11,15 @@ def   = "build/stripe_pipeline/final/stripe_pipeline.def"
 gds   = "build/stripe_pipeline/final/stripe_pipeline.gds"
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The partition holds no bank, but its testbench is the top's, whose banks
+# need the kit's model. Without it the bench, and with it power and static
+# drop, cannot run.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
@@ -50,3 +59,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Listed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "both levels carry the test ports; the partition's reset comes synchronized from the top, so only the top's lbp_reset_sync reads test_mode"

@@ -2,7 +2,8 @@
 # load.tcl  Libraries, design and constraints of one level
 # ============================================================================
 # Environment: LEVEL_SETTINGS, DESIGN, TECH_LEF, CELL_LEF, LEFS, LIBS, NETLIST
-# or DB_IN, SDC, RULES_TCL, DONT_USE, THREADS; optional RC_TCL, SIGNOFF_MODE
+# or DB_IN, SDC, RULES_TCL, DONT_USE, THREADS; optional RC_TCL, SIGNOFF_MODE,
+# and CORNERS (such as "slow fast") with LIBS_SLOW, LIBS_FAST in place of LIBS
 
 proc flow_env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -27,8 +28,20 @@ source [flow_env RULES_TCL]
 # ----------------------------------------------------------------------------
 # A saved database already holds its LEFs, so these are read only with the
 # netlist.
-foreach lib [flow_env LIBS] {
-    read_liberty $lib
+# With CORNERS each corner reads its own libraries, so that repair sees setup
+# at the slow corner and hold at the fast one in one session.
+set flow_corners [flow_env CORNERS none]
+if {$flow_corners ne "none"} {
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+        foreach lib [flow_env LIBS_[string toupper $corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [flow_env LIBS] {
+        read_liberty $lib
+    }
 }
 if {[info exists ::env(DB_IN)] && $::env(DB_IN) ne ""} {
     read_db $::env(DB_IN)

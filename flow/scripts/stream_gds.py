@@ -1,0 +1,70 @@
+# ============================================================================
+# stream_gds.py  Routed DEF merged with the cells' GDS
+# ============================================================================
+# Environment: DEF_IN, GDS_OUT, TECH_LEF, CELL_LEF, CELL_GDS, LAYER_TECH (the
+# platform's .lyt), LAYER_MAP (its .map); optional LEFS and GDS (macros)
+
+import os
+import sys
+
+import klayout.db as db
+
+
+def env(name, default=None):
+    value = os.environ.get(name, default)
+    if value is None:
+        sys.exit(f"stream_gds.py: environment variable {name} is not set")
+    return value
+
+
+# ----------------------------------------------------------------------------
+# Routed design
+# ----------------------------------------------------------------------------
+# The LEF and map paths are given in full, because the .lyt would look for
+# them beside the DEF and a missing LEF only warns.
+technology = db.Technology()
+technology.load(env("LAYER_TECH"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.map_file = env("LAYER_MAP")
+lefdef.read_lef_with_def = False
+lefdef.lef_files = [env("TECH_LEF"), env("CELL_LEF")] + env("LEFS", "").split()
+
+layout = db.Layout()
+layout.read(env("DEF_IN"), options)
+top = layout.top_cell()
+
+# ----------------------------------------------------------------------------
+# Cell layouts
+# ----------------------------------------------------------------------------
+# Each master's LEF view is replaced by its drawn layout. Vias that the DEF
+# defines stay as read.
+library = db.Layout()
+for gds in [env("CELL_GDS")] + env("GDS", "").split():
+    library.read(gds)
+
+masters = set()
+for instance in top.each_inst():
+    masters.add(instance.cell.name)
+
+missing = []
+for name in sorted(masters):
+    source = library.cell(name)
+    if source is None:
+        if not name.startswith("VIA"):
+            missing.append(name)
+        continue
+    target = layout.cell(name)
+    target.clear()
+    target.copy_tree(source)
+
+if missing:
+    sys.exit(f"stream_gds.py: no layout for {' '.join(missing)}")
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+layout.cleanup()
+os.makedirs(os.path.dirname(os.path.abspath(env("GDS_OUT"))), exist_ok=True)
+layout.write(env("GDS_OUT"))
+print(f"stream_gds.py: {top.name} with {len(masters)} masters from {env('DEF_IN')} to {env('GDS_OUT')}")
