@@ -1,0 +1,17 @@
+# ============================================================================
+# layout_hooks.tcl  Router options that OpenROAD's commands lack
+# ============================================================================
+
+# Options of the clock tree builder beyond OpenROAD's own: a bound on skew,
+# without which the builder spends skew on timing, and no copies of the
+# design's clock gates.
+proc clock_tree_options {max_skew} {
+    return [list -max_skew $max_skew -no_gate_clones]
+}
+
+# The layer range of set_routing_layers -clock does not reach short clock
+# nets that the global router leaves local, so the router's own per-net
+# setting holds them. Pin access may still leave the range.
+proc hold_net_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
