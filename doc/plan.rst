@@ -163,3 +163,54 @@ registers. With a clock-to-output of 5.32 ns at the slow corner and 5% late
 derate the read leaves about 0.7 ns of the 6.666 ns cycle, so the capture
 register must sit at the SRAM's output pins. The early bank clock helps both
 this read and the input hold of up to 1.08 ns on ``A_DIN``.
+
+5. Sizes
+========
+
+5.1 Cell counts
+---------------
+
+The first synthesis replaced the estimates of the plan. The counts below are
+those of synthesis at the slow corner with the main clock, before scan, and
+after placement with scan flip-flops and repair buffers.
+
+=====================  ===========  =============  ==========  ================
+Level                  Estimate     Synthesis      Flip-flops  Placed
+=====================  ===========  =============  ==========  ================
+``stripe_pipeline``    26,000       20,987         3,668       23,394
+``lbp_top`` own cells  28,000       39,218         5,046       71,332
+=====================  ===========  =============  ==========  ================
+
+``KERNEL_MAX`` stays at 5. At 3 the partition synthesizes to 9,744 cells
+(48% fewer), which is further from the estimate of 26,000 than the 20,987
+cells at 5. The partition holds more flip-flops than estimated (3,662 against
+2,900) because of the five-word row buffers (1,144) and the staging, shadow
+and active configuration (741).
+
+The top is 39% over its estimate. The read crossbar, 768 selects of 20 to 1,
+takes 15,500 cells and the write crossbar 7,700, against the plan's
+allowance of about 20,000 for both. Placement then adds about 32,000 buffers
+on the long nets between the banks, the spine and the partitions. The
+estimate of 28,000 is therefore replaced by 39,000 cells from synthesis.
+
+5.2 Partition outline
+---------------------
+
+The partition is 1,229.76 um x 514.08 um. The height is 136 rows of 3.78 um,
+34 steps of the 15.12 um grid, and the width follows from the placed area at
+68% of the core, with scan and padding counted:
+
+=======================================================  ==========
+Item                                                     um2
+=======================================================  ==========
+synthesized cells                                        344,195
+scan flip-flops, 3,668 x 14.5 um2 more than plain ones   53,242
+padding, one site each side of 7,182 pin-dense cells     26,062
+placed area                                              423,499
+core at 68% (1,229.76 um x 506.52 um)                    622,898
+=======================================================  ==========
+
+One row at the bottom and one at the top stay empty, because the cells'
+Metal1 rails reach 0.22 um past the row edge and would stick out of the
+outline. The channels between partitions are measured between outlines and
+are not changed by this margin.
