@@ -29,7 +29,7 @@ DONT_USE   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
 TOP_FILES    := $(shell tclsh flow/design_files.tcl designs/lbp_top.json files)
 STRIPE_FILES := $(shell tclsh flow/design_files.tcl designs/stripe_pipeline.json files)
 
-.PHONY: all rules synth synth-stripe synth-top
+.PHONY: all rules synth synth-stripe synth-top ci ci-function ci-layout ci-checks
 
 all: synth
 
@@ -72,3 +72,30 @@ synth-top:
 -include flow/lbp_top.mk
 -include flow/checks/checks.mk
 -include model/murphi/model.mk
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+CI_OUT := $(BUILD)/ci
+
+ci: ci-function ci-layout ci-checks
+
+# Lock, design description, testbench and mutants of both levels
+ci-function:
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/stripe_function
+	$(SIGNOFF) run signoff/lbp_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/top_function
+
+# The partition to GDS and the top as far as its flow goes, each held to the
+# sign-off command's checks of what it has reached
+ci-layout: synth
+	$(MAKE) final-stripe views-stripe
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --early $(BUILD)/stripe_pipeline/place/stripe_pipeline.def --out $(CI_OUT)/stripe_early
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions -j 8 --out $(CI_OUT)/stripe_layout
+	$(MAKE) place-top
+	$(SIGNOFF) run signoff/lbp_top.toml --early $(BUILD)/lbp_top/place/lbp_top.def --out $(CI_OUT)/top_early
+
+# The project's own checks
+ci-checks:
+	PNR="$(PNR)" tests/rules_bad_input.sh
+	$(MAKE) check-floorplan
+-include tools/equiv.mk
