@@ -1149,6 +1149,57 @@ module lbp_tb;
     stream[0].frame(shape(256, 5));
     quiet_all();
     wait_idle();
+
+    // Four stripes on one group of whole banks at a time, so that every
+    // half bank queues three stripes and every row stream meets every bank.
+    // All first frames claim before any second frame, so a second frame
+    // must never be served ahead of another stripe's first frame.
+    for (int group = 0; group < 4; group++) begin
+      int first_frame  [4];
+      int second_frame [4];
+      for (int s = 0; s < 4; s++) begin
+        int width;
+        width = 4 * bench_random.range(8, 12);
+        stream[s].configure(width, 5, whole_map(5 * group), stream[s].random_grid(), 10);
+        stream[s].frame(shape(width, 9));
+        first_frame[s] = stream[s].planner.frame_count;
+        stream[s].frame(shape(width, 5));
+        second_frame[s] = stream[s].planner.frame_count;
+      end
+      quiet_all();
+      wait_idle();
+      for (int s = 0; s < 4; s++)
+        for (int other = 0; other < 4; other++)
+          if (other != s) begin
+            if (!first_output[s].exists(second_frame[s]) || !first_output[other].exists(first_frame[other]))
+              fail($sformatf("overlap: banks %0d to %0d, frames without output", 5 * group, 5 * group + 4));
+            else if (first_output[s][second_frame[s]] < first_output[other][first_frame[other]])
+              fail($sformatf("overlap: banks %0d to %0d, stripe %0d served its second frame before the first frame of stripe %0d",
+                             5 * group, 5 * group + 4, s, other));
+          end
+    end
+
+    // Frames cut one or two pixels after their frame start, so that frame
+    // starts follow each other within a claim's wait. Stripes 0 and 2 share
+    // the lower halves of banks 0 to 4 and stripes 1 and 3 the upper halves,
+    // so claims queue while the other pair contends for the same banks.
+    for (int s = 0; s < 4; s++)
+      stream[s].configure(32, 5, half_map(0, s % 2), stream[s].random_grid(), 8);
+    for (int round = 0; round < 16; round++)
+      for (int s = 0; s < 4; s++) begin
+        int width;
+        width = 32 + 4 * ((round + s) % 4);
+        stream[s].set_kernel((round % 2) ? 3 : 5);
+        stream[s].set_width(width);
+        stream[s].gap(bench_random.range(0, 3));
+        stream[s].frame(shape(width, 1 + (round / 4) % 3));
+        stream[s].beat(stream[s].random_pixel(), 4'b0101);
+        if (round >= 8)
+          stream[s].beat(stream[s].random_pixel(), 4'b0000);
+        stream[s].frame(shape(width, 5 + round % 3));
+      end
+    quiet_all();
+    wait_idle();
   endtask
 
   // ==========================================================================

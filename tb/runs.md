@@ -23,7 +23,7 @@ The times are those of Verilator 5.046 on the RTL, one thread, with the 6.666 ns
 | `+test=stall` | stalls of 1 to 50 cycles from `out<s>_ready`, one across a frame boundary, and input gaps. Latency 12 is required for every window accepted more than 24 cycles after a stall ends | 5,809 | 0.4 s |
 | `+test=config_packets` | a packet right after a frame start, coefficients and shift changed in every frame, shifts 0 to 15 with clamping at both ends, every malformed case (unknown type, wrong length for every type, reserved bits of every payload, a pixel inside a packet), the clear packet, an error after a clear, two packets of one type. `config_error` is checked in every cycle against the 8-cycle bound | 3,053 | 0.2 s |
 | `+test=config_commit` | rules C1 to C5 failing one at a time and failing again at the next frame start, slots above the kernel ignored, a width change to 640 without a whole-slot map, a kernel change without a new map, over-long lines, pixels after a frame end, a frame without frame end, absent and scattered line end flags, frames shorter than the kernel | 9,229 | 0.7 s |
-| `+test=overlap` | two and three stripes on the same half banks with back-to-back frames and no blanking, a re-claim by the owner while another stripe waits, a new map committed while the previous frame still runs, one-line frames queueing behind a long frame. The stripe that waited must deliver its frame before the owner's next frame | 15,320 | 1.0 s |
+| `+test=overlap` | two and three stripes on the same half banks with back-to-back frames and no blanking, a re-claim by the owner while another stripe waits, a new map committed while the previous frame still runs, one-line frames queueing behind a long frame. The stripe that waited must deliver its frame before the owner's next frame. Then all four stripes on one group of five whole banks at a time, for every group, with two frames each: every half bank queues three stripes behind its owner, every row stream meets every bank of the group, and no stripe's second frame may deliver before another stripe's first frame. Last, frames cut one or two pixels after their frame start by the next frame start, on four stripes sharing banks 0 to 4 by halves, so that frame starts follow each other within a claim's wait | 33,790 | 2.3 s |
 | `+test=backpressure +seed=1` | random `out<s>_ready` and input gaps of up to 3 cycles on private and half-shared banks, random sets every frame | 14,178 | 1.0 s |
 | `+test=backpressure +seed=2` | the same with random maps and input gaps of up to 8 cycles | 13,307 | 1.3 s |
 | `+test=reset +seed=1` | a 2-cycle first reset with a frame start offered through it, a full frame at the reset values, four resets in mid-traffic (mid-frame, right after a frame start, with outputs held back and a malformed packet in flight, right after a configuration beat), beats held through a reset or first offered in the cycle after `rst_n` rises, stray pixels before the next frame start | 13,098 | 1.3 s |
@@ -31,7 +31,7 @@ The times are those of Verilator 5.046 on the RTL, one thread, with the 6.666 ns
 | `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 23,337 | 1.7 s |
 | `+test=random +seed=2` | the same with another seed | 24,819 | 1.7 s |
 
-All twelve runs take about 12 seconds together.
+All twelve runs take about 13 seconds together.
 
 ## Readings of the specification
 
@@ -39,6 +39,7 @@ The bench checks the following readings where the specification leaves room.
 
 * A pixel inside a packet drops the packet and sets `config_error` at that pixel. The configuration beats that follow are still counted as the dropped packet's payload until its length is reached.
 * After a reset no frame is open, so pixels before the first frame start are discarded.
+* A frame cut by the next frame start within its first line gives no output, and the frame that cuts it is checked as usual.
 * A clear packet acts at its header beat. A clear packet with a length other than 0 is malformed and sets the bit.
 * Values out of range in a well-formed packet (a width, kernel or bank number) are caught by the commit rules at the next frame start, not as a malformed packet.
 * Slots at the kernel size and above are ignored by the commit and claim nothing.
