@@ -89,7 +89,9 @@ only complete windows. Framing follows the flags of the pixel beats:
   stored and produce no output, so an over-long line can never reach the
   storage of another line or stripe.
 * A frame start that arrives before the frame end of the previous frame
-  ends that frame after its last complete line.
+  ends that frame after its last complete line. A frame cut so within its
+  first line gives no output, and the frame that cuts it is processed as
+  usual.
 
 Every line must hold at least ``W`` pixels. A shorter line is outside this
 specification, and the output of that stripe is then not specified until
@@ -265,8 +267,10 @@ last drained.
 beat waits inside the pipeline. After any stall the source is held until the
 queue has drained, so the latency returns to 12 cycles instead of keeping the
 delay of the stall. A stall is caused by ``out<s>_ready`` held low, by a bank
-shared with another stripe, or by a frame waiting for a half bank
-(section 5.3).
+shared with another stripe, by a frame waiting for a half bank
+(section 5.3), or by a frame start held until the claim of the frame before
+it has been granted, which only a frame cut within its first line can
+bring.
 
 5.3 Shared banks
 ----------------
