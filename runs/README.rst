@@ -1,0 +1,35 @@
+.. ============================================================================
+.. README.rst  Table of layout and sign-off runs
+.. ============================================================================
+
+===========
+Layout runs
+===========
+
+1. Runs
+=======
+
+Each run that reached a stage is listed below, at the slow corner with 5%
+OCV and 0.2 ns setup uncertainty unless the stage says otherwise. Hold is at
+the fast corner once a tree exists. A dash means the figure does not exist at
+that stage. The records in this folder give the cause and fix of each run
+that decided something.
+
+====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
+Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Overflow  DRC    Area (um2)   Record
+====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
+1     stripe_pipeline  detailed placement      +0.244    0          +0.325    0         -      413,640      ``001``
+2     stripe_pipeline  routed, extracted       -0.253    -0.253     +0.101    0         0      429,693      ``002``
+3     stripe_pipeline  sign-off                -0.190    -0.190     +0.105    0         0      426,792      ``002``
+4     stripe_pipeline  sign-off, PASS          +0.549    0          +0.106    0         0      426,792      ``002``
+====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
+
+Run 1 times ideal clocks. Runs 3 and 4 are the figures of the sign-off
+command; run 4 follows the constraint fix of run 3.
+
+2. Sign-off figures
+===================
+
+``signoff.csv`` holds the main figures of the last passing sign-off run of
+each level, written by the sign-off command's record option. The excerpts
+folder holds the verdict lines of those runs.
