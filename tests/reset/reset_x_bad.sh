@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# ============================================================================
+# reset_x_bad.sh  Reset X test must fail without a register's reset
+# ============================================================================
+# usage: tests/reset/reset_x_bad.sh
+# Two copies lose the reset of the sticky config_error register: the RTL of
+# stripe_config, and the partition's final netlist with that flop's reset pin
+# tied high. The unedited inputs must pass and each copy must fail on
+# config_error.
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-$root/build}
+case $build in /*) ;; *) build=$root/$build ;; esac
+netlist=${STRIPE_NETLIST:-$build/stripe_pipeline/final/stripe_pipeline.v}
+work=$build/reset_x/bad
+passed=0
+failed=0
+
+record() {
+    echo "reset_x_bad: $1: $2"
+    if [ "$2" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+}
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# ---------------------------------------------------------------------------
+# RTL without the reset of config_error
+# ---------------------------------------------------------------------------
+mkdir -p "$work/rtl_copy"
+cp -r "$root/rtl" "$work/rtl_copy/rtl"
+sed -i '/Sticky error/,/endmodule/{/if (!rst_n) begin/{n;/config_error <= 1.b0;/d}}' \
+    "$work/rtl_copy/rtl/stripe_config.sv"
+changed=$(diff "$root/rtl/stripe_config.sv" "$work/rtl_copy/rtl/stripe_config.sv" | grep -c '^[<>]')
+diff "$root/rtl/stripe_config.sv" "$work/rtl_copy/rtl/stripe_config.sv" | sed 's/^/reset_x_bad:   /'
+
+"$root/tests/reset/run_reset_x.sh" rtl "$work/rtl_good" >"$work/rtl_good.log" 2>&1
+good=$?
+RTL_ROOT=$work/rtl_copy "$root/tests/reset/run_reset_x.sh" rtl "$work/rtl_edited" >"$work/rtl_edited.log" 2>&1
+status=$?
+grep -E 'reset_x: (edge|before|first|[0-9]+ samples)' "$work/rtl_edited.log" | head -n 6
+
+if [ "$changed" -ne 1 ]; then
+    record rtl "FAIL: the edit changed $changed lines, not 1"
+elif [ $good -ne 0 ]; then
+    record rtl "FAIL: the unedited RTL does not pass"
+elif [ $status -eq 0 ]; then
+    record rtl "FAIL: the RTL without the reset passed"
+elif ! grep -q 'reset_x: edge 2 after release: config_error\[0\] is x' "$work/rtl_edited.log"; then
+    record rtl "FAIL: exit $status without config_error[0] unknown at edge 2"
+else
+    record rtl PASS
+fi
+
+# ---------------------------------------------------------------------------
+# Partition netlist with the reset pin of config_error tied high
+# ---------------------------------------------------------------------------
+if [ -s "$netlist" ]; then
+    awk '
+        index($0, "\\u_config.config_error$") && $0 ~ /^ *sg13g2_/ { inside = 1 }
+        inside && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); inside = 0 }
+        { print }
+    ' "$netlist" >"$work/stripe_pipeline.v"
+    changed=$(diff "$netlist" "$work/stripe_pipeline.v" | grep -c '^>')
+    diff "$netlist" "$work/stripe_pipeline.v" | sed 's/^/reset_x_bad:   /'
+
+    "$root/tests/reset/run_reset_x.sh" netlist "$work/netlist_good" >"$work/netlist_good.log" 2>&1
+    good=$?
+    STRIPE_NETLIST=$work/stripe_pipeline.v \
+        "$root/tests/reset/run_reset_x.sh" netlist "$work/netlist_edited" >"$work/netlist_edited.log" 2>&1
+    status=$?
+    grep -E 'reset_x: (edge|before|first|[0-9]+ samples)' "$work/netlist_edited.log" | head -n 6
+
+    if [ "$changed" -ne 1 ]; then
+        record netlist "FAIL: the edit changed $changed lines, not 1"
+    elif [ $good -ne 0 ]; then
+        record netlist "FAIL: the unedited netlist does not pass"
+    elif [ $status -eq 0 ]; then
+        record netlist "FAIL: the netlist without the reset passed"
+    elif ! grep -q 'reset_x: edge 2 after release: config_error is x' "$work/netlist_edited.log"; then
+        record netlist "FAIL: exit $status without config_error unknown at edge 2"
+    else
+        record netlist PASS
+    fi
+else
+    record netlist "FAIL: missing $netlist"
+fi
+
+echo "reset_x_bad: $passed passed, $failed failed"
+[ $failed -eq 0 ]
