@@ -99,6 +99,7 @@ ci-layout: synth
 ci-checks:
 	PNR="$(PNR)" tests/rules_bad_input.sh
 	$(MAKE) check-floorplan
+	$(MAKE) scan-shift-stripe scan-shift-top reset-x-rtl reset-x-netlist
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tests/scan/scan.mk
