@@ -145,6 +145,7 @@ module lbp_tb;
   int     outputs_checked [4] = '{0, 0, 0, 0};
   int     quiet_checks   = 0;
   longint first_output [4][int];
+  longint last_output_of [4][int];
   int     pixels_in      = 0;
   int     configs_in     = 0;
 
@@ -396,6 +397,7 @@ module lbp_tb;
           end
           if (!first_output[s].exists(expected.frame))
             first_output[s][expected.frame] = cycle;
+          last_output_of[s][expected.frame] = cycle;
           outputs_checked[s]++;
           head_seen[s]  = 1'b0;
           last_output   = cycle;
@@ -922,6 +924,16 @@ module lbp_tb;
     foreach (widths[i])
       failing_set(s, widths[i], 5, whole_map(5 * s), 32, 5, whole_map(5 * s));
     passing_set(s, 36, 3, whole_map(5 * s));
+    // C4 at 528, whose only bits above 512 are bits 9 and 4, with one half
+    // slot at a time, since the rule is checked slot by slot
+    for (int n = 0; n < 5; n++) begin
+      map_t map;
+      map = whole_map(5 * s);
+      map[n].half  = 1'b1;
+      map[n].upper = n % 2;
+      failing_set(s, 528, 5, map, 32, 5, whole_map(5 * s));
+    end
+    passing_set(s, 528, 5, whole_map(5 * s));
   endfunction
 
   function automatic void case_rule_kernel(int s);
@@ -1080,6 +1092,19 @@ module lbp_tb;
   // Run: overlapping maps
   // ==========================================================================
 
+  // Frame f_next of stripe s_next must begin its output after the last
+  // output of frame f_first of stripe s_first
+  function automatic void check_served_after(string label, int s_first, int f_first, int s_next, int f_next);
+    if (!last_output_of[s_first].exists(f_first) || !first_output[s_next].exists(f_next))
+      fail($sformatf("%s: frames without output", label));
+    else if (first_output[s_next][f_next] <= last_output_of[s_first][f_first])
+      fail($sformatf("%s: stripe %0d frame %0d began at cycle %0d, before stripe %0d frame %0d ended at cycle %0d",
+                     label, s_next, f_next, first_output[s_next][f_next], s_first, f_first, last_output_of[s_first][f_first]));
+    else
+      $display("%s: stripe %0d frame %0d ended at cycle %0d, stripe %0d frame %0d began at cycle %0d",
+               label, s_first, f_first, last_output_of[s_first][f_first], s_next, f_next, first_output[s_next][f_next]);
+  endfunction
+
   task automatic run_overlap();
     stim_item_t inserted[$];
     int         words[$];
@@ -1200,6 +1225,114 @@ module lbp_tb;
       end
     quiet_all();
     wait_idle();
+
+    protocol_cases();
+  endtask
+
+  // ==========================================================================
+  // Cases of the protocol models
+  // ==========================================================================
+
+  // Every stripe sends a set of 38 beats first, so its frame starts fall in
+  // the cycles that its gaps give.
+  task automatic protocol_cases();
+    // TB-2: stripe 0 cuts a frame that waits for half banks held by stripe 1,
+    // then moves to free half banks. Its next frame start is held until the
+    // cut frame has been granted.
+    begin
+      int holder;
+      int moved;
+      stream[1].configure(256, 5, half_map(10, 1'b0), stream[1].random_grid(), 10);
+      stream[1].frame(shape(256, 8));
+      holder = stream[1].planner.frame_count;
+      stream[0].configure(64, 3, half_map(10, 1'b0), stream[0].random_grid(), 9);
+      stream[0].gap(20);
+      stream[0].beat(stream[0].random_pixel(), 4'b0101);
+      stream[0].set_map(half_map(15, 1'b0));
+      stream[0].frame(shape(64, 5));
+      moved = stream[0].planner.frame_count;
+      quiet_all();
+      wait_idle();
+      check_served_after("TB-2", 1, holder, 0, moved);
+    end
+
+    // TB-3: one-line frames back to back on every stripe at once, each on
+    // half banks of its own, so that a stripe's third claim follows its first
+    // release and claims and releases of different stripes meet in one cycle
+    for (int s = 0; s < 4; s++) begin
+      stream[s].configure(32, 3, half_map(5 * s, 1'b1), stream[s].random_grid(), 9);
+      repeat (3) stream[s].frame(shape(32, 1));
+      stream[s].frame(shape(32, 4));
+    end
+    quiet_all();
+    wait_idle();
+
+    // TB-4: stripe 1 owns the half banks, then stripes 0 and 3 claim them in
+    // that order
+    begin
+      int owner_frame;
+      int second;
+      int third;
+      for (int s = 0; s < 4; s++)
+        if (s != 2)
+          stream[s].configure(64, 5, half_map(15, 1'b1), stream[s].random_grid(), 10);
+      stream[1].frame(shape(64, 8));
+      owner_frame = stream[1].planner.frame_count;
+      stream[0].gap(40);
+      stream[0].frame(shape(64, 5));
+      second = stream[0].planner.frame_count;
+      stream[3].gap(80);
+      stream[3].frame(shape(64, 5));
+      third = stream[3].planner.frame_count;
+      quiet_all();
+      wait_idle();
+      check_served_after("TB-4", 1, owner_frame, 0, second);
+      check_served_after("TB-4", 0, second, 3, third);
+    end
+
+    // TB-5: claims in consecutive cycles, stripe 0 on X and Y, stripe 1 on
+    // X, stripe 2 on Y and X in the other slot order
+    begin
+      map_t map [3];
+      int   frames [3];
+      map[0] = half_map(12, 1'b0);
+      map[1] = half_map(15, 1'b0);
+      map[1][0] = map[0][0];
+      map[2] = half_map(16, 1'b1);
+      map[2][0] = map[0][1];
+      map[2][1] = map[0][0];
+      for (int s = 0; s < 3; s++) begin
+        stream[s].configure(64, 3, map[s], stream[s].random_grid(), 9);
+        stream[s].gap(s);
+        stream[s].frame(shape(64, 6));
+        frames[s] = stream[s].planner.frame_count;
+      end
+      quiet_all();
+      wait_idle();
+      check_served_after("TB-5", 0, frames[0], 1, frames[1]);
+      check_served_after("TB-5", 1, frames[1], 2, frames[2]);
+    end
+
+    // TB-6: stripe 0 runs three frames back to back, and stripe 1 claims the
+    // same half banks two cycles after stripe 0's second claim. Stripe 1
+    // waits for both earlier frames and goes before stripe 0's third.
+    begin
+      int frames [3];
+      int waiter;
+      stream[0].configure(64, 5, half_map(5, 1'b0), stream[0].random_grid(), 10);
+      for (int f = 0; f < 3; f++) begin
+        stream[0].frame(shape(64, 6));
+        frames[f] = stream[0].planner.frame_count;
+      end
+      stream[1].configure(64, 5, half_map(5, 1'b0), stream[1].random_grid(), 10);
+      stream[1].gap(64 * 6 + 2);
+      stream[1].frame(shape(64, 6));
+      waiter = stream[1].planner.frame_count;
+      quiet_all();
+      wait_idle();
+      check_served_after("TB-6", 0, frames[1], 1, waiter);
+      check_served_after("TB-6", 1, waiter, 0, frames[2]);
+    end
   endtask
 
   // ==========================================================================

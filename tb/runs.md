@@ -22,8 +22,8 @@ The times are those of Verilator 5.046 on the RTL, one thread, with the 6.666 ns
 | `+test=latency` | kernels 3 and 5, widths 32 to 1,024, whole and half-slot maps, a new set at every frame sent inside the frame before, frames ended by the next frame start, coefficient changes in every frame, input gaps. Every latency must be exactly 12 cycles. Prints `FIGURE latency_cycles` | 9,044 | 0.7 s |
 | `+test=stall` | stalls of 1 to 50 cycles from `out<s>_ready`, one across a frame boundary, and input gaps. Latency 12 is required for every window accepted more than 24 cycles after a stall ends | 5,809 | 0.4 s |
 | `+test=config_packets` | a packet right after a frame start, coefficients and shift changed in every frame, shifts 0 to 15 with clamping at both ends, every malformed case (unknown type, wrong length for every type, reserved bits of every payload, a pixel inside a packet), the clear packet, an error after a clear, two packets of one type. `config_error` is checked in every cycle against the 8-cycle bound | 3,053 | 0.2 s |
-| `+test=config_commit` | rules C1 to C5 failing one at a time and failing again at the next frame start, slots above the kernel ignored, a width change to 640 without a whole-slot map, a kernel change without a new map, over-long lines, pixels after a frame end, a frame without frame end, absent and scattered line end flags, frames shorter than the kernel | 9,229 | 0.7 s |
-| `+test=overlap` | two and three stripes on the same half banks with back-to-back frames and no blanking, a re-claim by the owner while another stripe waits, a new map committed while the previous frame still runs, one-line frames queueing behind a long frame. The stripe that waited must deliver its frame before the owner's next frame. Then all four stripes on one group of five whole banks at a time, for every group, with two frames each: every half bank queues three stripes behind its owner, every row stream meets every bank of the group, and no stripe's second frame may deliver before another stripe's first frame. Last, frames cut one or two pixels after their frame start by the next frame start, on four stripes sharing banks 0 to 4 by halves, so that frame starts follow each other within a claim's wait | 33,790 | 2.3 s |
+| `+test=config_commit` | rules C1 to C5 failing one at a time and failing again at the next frame start, width 528 with a half slot in each of the five slots in turn (C4 fails) and on whole slots (passes), slots above the kernel ignored, a width change to 640 without a whole-slot map, a kernel change without a new map, over-long lines, pixels after a frame end, a frame without frame end, absent and scattered line end flags, frames shorter than the kernel | 11,204 | 0.9 s |
+| `+test=overlap` | two and three stripes on the same half banks with back-to-back frames and no blanking, a re-claim by the owner while another stripe waits, a new map committed while the previous frame still runs, one-line frames queueing behind a long frame. The stripe that waited must deliver its frame before the owner's next frame. Then all four stripes on one group of five whole banks at a time, for every group, with two frames each: every half bank queues three stripes behind its owner, every row stream meets every bank of the group, and no stripe's second frame may deliver before another stripe's first frame. Last, frames cut one or two pixels after their frame start by the next frame start, on four stripes sharing banks 0 to 4 by halves, so that frame starts follow each other within a claim's wait. Then the protocol model cases TB-2 to TB-6 (section below) | 40,497 | 2.6 s |
 | `+test=backpressure +seed=1` | random `out<s>_ready` and input gaps of up to 3 cycles on private and half-shared banks, random sets every frame | 14,178 | 1.0 s |
 | `+test=backpressure +seed=2` | the same with random maps and input gaps of up to 8 cycles | 13,307 | 1.3 s |
 | `+test=reset +seed=1` | a 2-cycle first reset with a frame start offered through it, a full frame at the reset values, four resets in mid-traffic (mid-frame, right after a frame start, with outputs held back and a malformed packet in flight, right after a configuration beat), beats held through a reset or first offered in the cycle after `rst_n` rises, stray pixels before the next frame start | 13,098 | 1.3 s |
@@ -31,7 +31,24 @@ The times are those of Verilator 5.046 on the RTL, one thread, with the 6.666 ns
 | `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 23,337 | 1.7 s |
 | `+test=random +seed=2` | the same with another seed | 24,819 | 1.7 s |
 
-All twelve runs take about 13 seconds together.
+All twelve runs take about 14 seconds together. In the sign-off bench check, which runs three at a time, their wall times add up to 17.2 seconds.
+
+## Protocol model cases
+
+Each counterexample of the protocol models is a case of the runs below. A case passes when every output equals the reference model's output for each frame alone and the named check holds. The bench sees only the ports, so a case whose outcome is internal relies on the RTL's own assertions, which fire during every run. The ordering checks compare the last output of one frame with the first output of the frame that must follow it.
+
+| case | run | what it checks |
+|---|---|---|
+| TB-1 | `overlap`, first part | Stripes 0 and 1 on the same half banks. Stripe 1 claims while stripe 0's first frame runs, and stripe 0's second frame follows with no blanking. Stripe 1's frame must deliver before stripe 0's second frame, and every pixel of both must be right. The RTL has no assertion that two stripes never hold one half bank, so a second writer would show only as wrong pixels |
+| TB-2 | `overlap`, TB-2 part | Stripe 0 cuts a frame one pixel after its frame start while stripe 1 holds its half banks, then moves to free half banks with a new map. Stripe 0's next frame must begin its output after stripe 1's frame has ended. Assertion `claim_valid[s] \|-> !claim_waiting[s] && !grant_waiting[s]` in `lbp_bank_allocator` (one waiting claim per stripe) and `grant_has_claim` in `window_builder` |
+| TB-3 | `overlap`, TB-3 part and the cut-frame part | One-line frames back to back on all four stripes at once, each stripe on half banks of its own, so that a stripe's third frame start waits for its first release and claims and releases of different stripes fall in one cycle. Assertions `count_next != 2'd3` in `lbp_half_bank`, `claim_select[s] && !release_held[s] \|-> frame_count[s] < 2'd2` in `lbp_bank_allocator` and `frame_start_allowed` in `window_builder` |
+| TB-4 | `overlap`, TB-4 part | Stripe 1 owns the half banks, stripe 0 claims 40 cycles later and stripe 3 80 cycles later. Stripe 0 must follow stripe 1 and stripe 3 must follow stripe 0. Queue depth assertion in `lbp_half_bank` |
+| TB-5 | `overlap`, TB-5 part | Stripe 0 claims half banks X and Y, stripe 1 claims X and stripe 2 claims Y and X in the other slot order, in three consecutive cycles. All frames complete (the watchdog fails a deadlock) in the order 0, 1, 2 |
+| TB-6 | `overlap`, TB-6 part | Stripe 0 runs three frames back to back on one set of half banks, and stripe 1 claims them two cycles after stripe 0's second frame start. Stripe 1 must follow stripe 0's second frame and precede its third. Assertions on the frame count in `lbp_half_bank` and `lbp_bank_allocator` |
+| TB-7 | `workload`, `backpressure +seed=1`, `overlap` | Two stripes on the two halves of one bank, starting in the same cycle (workload stripes 2 and 3) and in the cut-frame part. Every pixel must be right. Assertions `grant_only_when_requested` in `stripe_write_queue` and `row_buffer` (one grant per request) |
+| TB-8 | `workload`, `overlap` | As TB-7. Row 1 reads each word of the line being written right after its write grant whenever its prefetch catches up with the writes, which happens in every frame. The pixels built from those reads must be right |
+| TB-9 | `overlap`, whole-bank groups and first part | A half bank passes from a frame with its last reads in flight to a waiting stripe, in every group of five whole banks. Both stripes' pixels must be right. Assertion `return_was_requested` in `row_buffer` (no read data without a read outstanding) |
+| TB-10 | `overlap`, first part and cut-frame part | A stripe's last reads compete at the bank with another stripe on the other halves, while its own next frame or a waiting stripe claims the same half banks. Every pixel must be right. No RTL assertion states that no access is granted after its frame's release, so a late access shows only as wrong pixels |
 
 ## Readings of the specification
 
