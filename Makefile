@@ -100,7 +100,9 @@ ci-checks:
 	PNR="$(PNR)" tests/rules_bad_input.sh
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-stripe scan-shift-top reset-x-rtl reset-x-netlist
+	$(MAKE) compliance-stripe targets-stripe
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tests/scan/scan.mk
 -include tests/reset/reset.mk
+-include flow/checks/compliance.mk

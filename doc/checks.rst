@@ -193,3 +193,263 @@ floorplan_stripe_scan_chain_ends is shown only through the top's case, which
 runs the same code. Likewise floorplan_top_scan_flops,
 floorplan_top_scan_balance, floorplan_top_metal5_tracks and
 floorplan_top_signal_layers run the code that the partition's cases show.
+
+7. Compliance report and unmeasured targets
+===========================================
+
+The routed database of each level is held to the product rules and to the
+targets of the specification that sign-off does not measure. Both checks
+read the routed DEF with the kit's LEFs (and the partition's abstract LEF at
+the top) in OpenROAD, and the product rules from ``build/rules/rules.tcl``.
+The targets check also reads the last sign-off run of the level and times
+the clock tree in one OpenROAD session for each mode and corner. The make
+targets below are kept in ``flow/checks/compliance.mk``.
+
+=================  ===================================================  ===============================================
+Make target        DEF                                                  Report
+=================  ===================================================  ===============================================
+compliance-stripe  ``build/stripe_pipeline/final/stripe_pipeline.def``  ``build/stripe_pipeline/checks/compliance.txt``
+compliance-top     ``build/lbp_top/final/lbp_top.def``                  ``build/lbp_top/checks/compliance.txt``
+targets-stripe     ``build/stripe_pipeline/final/stripe_pipeline.def``  ``build/stripe_pipeline/checks/targets.txt``
+targets-top        ``build/lbp_top/final/lbp_top.def``                  ``build/lbp_top/checks/targets.txt``
+compliance-bad     ``build/stripe_pipeline/final/stripe_pipeline.def``  log only
+=================  ===================================================  ===============================================
+
+The reports have the form of section 1, with ``PASS`` or ``FAIL`` on each
+line. A failed item whose key is a row of ``signoff/pending`` is still
+printed as ``FAIL``, but it does not make the check exit with 1. The
+variables ``STRIPE_ROUTED_DEF`` and ``TOP_ROUTED_DEF`` select another DEF,
+such as the top's placed one. On a DEF without signal routing, every item
+that judges wires fails with the figure ``not_routed``.
+
+7.1 Compliance items
+--------------------
+
+The compliance items are given below, with ``<level>`` being ``stripe`` or
+``top``. Each figure is the count of violations over the count of shapes or
+instances checked.
+
+==================================  =============================================  ================================
+Key                                 Target                                         Source
+==================================  =============================================  ================================
+compliance_<level>_reserved_tracks  no signal or clock wire, via or pin on Metal5  specification, technology change
+                                    within the LEF spacing of a reserved track
+compliance_<level>_strap_spacing    every Metal5 supply shape at the LEF spacing   design review DR-7
+                                    from the reserved tracks
+compliance_<level>_trunk_layers     no trunk wire below Metal4 outside pin access  specification, technology change
+                                    stubs of at most 2.5 um
+compliance_<level>_trunk_spacing    trunk shapes on Metal4 and Metal5 at least     specification, technology change
+                                    0.42 um from other nets and reserved tracks
+compliance_<level>_padding          no cell closer than one site beside an         specification, technology change
+                                    instance of a pin-dense master
+==================================  =============================================  ================================
+
+Reserved track k is centred at k x 1.68 um from the level's origin, every
+fourth track of the 0.42 um Metal5 grid, and is a band of the minimum Metal5
+width (0.20 um) across the die, like the product rules' obstructions. The gap
+of a Metal5 shape is measured across the tracks to the nearest band. The
+required spacing is read from the Metal5 spacing table of the technology LEF.
+Its row is the wider of the shape's width (its smaller side) and 0.20 um, and
+its column is the shape's length along the track. The table's thresholds are
+strict, so a shape of exactly 0.39 um needs 0.21 um, and a wider one with a
+run over 1 um needs 0.24 um. Signal shapes are the wires, router patches, via
+pads and pins of every net that is not a supply. Supply shapes are the
+straps, rails, via pads and pins of the supply nets.
+
+The clock network is followed from the port ``clk`` through buffers and
+inverters (one signal input and one signal output in the LEF) and clock
+gates (an output ``GCLK``). A net with a load on any other cell, such as a
+register or a bank, is a leaf net, and every other net is a trunk net. A
+partition's clock pin ends the walk at the top without making its net a
+leaf. In the partition this gives 160 trunk nets, the same nets that the
+clock tree stage gives the trunk rule.
+
+A piece of a trunk net below Metal4 is a set of wires, patches and vias up
+to Via3 that touch one another. It is a pin access stub when it touches
+exactly one pin of the net, rises through a Via3 to Metal4 and holds at most
+2.5 um of wire, counted along the centre lines. That is the length that the
+route stage allows to its longest single wire below Metal4, whereas this
+check adds up the whole piece. Every wire of any other piece is a violation.
+
+The trunk spacing is the edge-to-edge distance from each trunk shape on
+Metal4 and Metal5 to the wires, patches, via pads, supply shapes, block pins
+and cell pins of other nets on the same layer, and on Metal5 also to the
+reserved bands. It must be at least the trunk rule's double spacing, 0.42 um
+on both layers. A trunk shape within 2.5 um of a pin of its own net is pin
+access, where the router tapers to the default width and spacing. Such
+shapes are counted in the log and are not judged. Obstructions of cells and
+macros are not wires and are not neighbours.
+
+A pin-dense master is one of the 19 masters that the product rules pad. In
+its row, the free space between such an instance and the nearest other cell
+on each side must be at least one site (0.48 um). Fill and decap cells
+(class CORE SPACER) leave their sites free, a macro across the row counts as
+a cell, and the die edge is no neighbour.
+
+7.2 Target items
+----------------
+
+The target items are given below. The modes are ``func`` and ``shift``, and
+the corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
+``fast`` (1.32 V, -40 C).
+
+=============================================  ==============================================  ===============================
+Key                                            Target                                          Source
+=============================================  ==============================================  ===============================
+targets_<level>_instances                      at most the sign-off cells limit (52,000 and    plan 5.1, level limits
+                                               56,000), reported against the estimate
+                                               (26,000 and 28,000)
+targets_<level>_electromigration               every supply wire and via within the            specification, power
+                                               technology LEF's DCCURRENTDENSITY
+targets_<level>_clock_slew_<mode>_<corner>     every clock-tree pin within its slew limit      specification, clock paths
+targets_<level>_clock_skew_<corner>            reported                                        report only
+targets_<level>_insertion_delay_<corner>       reported                                        report only
+=============================================  ==============================================  ===============================
+
+The instances are the cells of class CORE other than fill, decap and well
+tap cells. Banks and partitions are counted apart. The figure gives the
+count, the estimate and their ratio.
+
+The currents are those of sign-off's static drop solution, one file per
+supply net (``ir/NET.current.csv``, in amperes per resistor). They are used
+only when the last sign-off run of the level read the same DEF, by SHA-256,
+and the item fails with ``missing``, ``no_layout`` or ``stale`` otherwise. A
+resistor between two nodes on one layer is a wire, whose limit is the
+layer's DCCURRENTDENSITY AVERAGE (mA per um) times the width of the widest
+supply shape that holds both nodes, measured across the segment. Where no
+shape holds both, as from a rail to a cell's supply pin, the narrower of the
+widest shapes that hold each node is taken. A resistor between two layers is
+a via. Its limit is the cut layer's value times the cuts of the supply via
+whose origin lies in the box of the two nodes, grown by 0.5 um, and of
+several such vias the one with the fewest cuts. The kit gives its via limits
+per via (SG13G2 Process Specification, section 2.15), so the LEF's values
+for cut layers are read in mA per cut. The limits are 1 mA/um on Metal1,
+2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA per cut of Via1
+to Via4 and 1.4 mA per cut of TopVia1. The figure is the largest current as
+a share of its limit.
+
+Sign-off feeds a partition over the whole length of its Metal5 supply pins,
+so the Metal5 straps carry almost no current along their length. The
+currents that matter are those of the Via4 arrays under them and of the
+Metal4 straps.
+
+Each mode and corner is timed in a session of its own, with that corner's
+Liberty and sign-off's ``parasitics/CORNER.spef`` when the run is current,
+or else with parasitics extracted by the flow's rules
+(``rcx_patterns.rules``). The SDC is read with the clock tree built, so the
+clock is propagated. Every pin on the nets of the clock network is judged:
+buffers, inverters, clock gates, and the clock pins of registers, banks and
+partitions. The slew is the larger of rise and fall. The limit is the SDC's
+``set_max_transition -clock_path`` if there is one, else the pin's Liberty
+``max_transition`` (a bus's value for each bit), else the library's
+``default_max_transition``. The constraints set no clock path limit and the
+plan sets no clock slew target, so the limits are Liberty's. The clock port
+itself is not judged, since its slew comes from the SDC's driving cell.
+
+The insertion delay is the latest rising arrival at each register and bank
+clock pin in ``func`` mode, without the SDC's derates, and the figure gives
+its range. The skew is the width of that range. Sign-off's clock skew figure
+is computed in its own way and is not compared.
+
+7.3 Results
+-----------
+
+The partition's figures below come from ``make compliance-stripe`` and
+``make targets-stripe`` on the routed DEF
+``build/stripe_pipeline/final/stripe_pipeline.def``, which is the DEF that
+the last sign-off run of the partition read. The top is only placed, so its
+checks were run on ``build/lbp_top/place/lbp_top.def`` (SHA-256 beginning
+``f6f918e5``) through ``TOP_ROUTED_DEF``.
+
+==============================  =====================================  =====================  ======
+Item                            Partition                              Top (placed)           Result
+==============================  =====================================  =====================  ======
+reserved_tracks                 0/9,961                                not_routed             PASS, top FAIL
+strap_spacing                   0/171, smallest margin 0.000 um        0/7,139                PASS
+trunk_layers                    3/1,786                                not_routed             FAIL
+trunk_spacing                   0/1,954, closest 0.55 um               not_routed             PASS, top FAIL
+padding                         0/7,198, smallest gap 0.48 um          0/20,968               PASS
+instances                       24,172 of 26,000 (0.93)                70,170 of 28,000       PASS, top FAIL
+                                                                       (2.51)
+electromigration                26.0 % (Via4, 0.417 of 1.6 mA)         no_layout              PASS, top FAIL
+clock slew, slow                0.182 ns (limit 2.507 ns)              not_routed             PASS, top FAIL
+clock slew, typ                 0.119 ns                               not_routed             PASS, top FAIL
+clock slew, fast                0.092 ns                               not_routed             PASS, top FAIL
+clock skew, slow / typ / fast   0.107 / 0.064 / 0.054 ns               not_routed             reported
+insertion delay, slow           1.067 to 1.174 ns                      not_routed             reported
+insertion delay, typ            0.685 to 0.749 ns                      not_routed             reported
+insertion delay, fast           0.455 to 0.509 ns                      not_routed             reported
+==============================  =====================================  =====================  ======
+
+The slews are the same in both modes. The straps' margin of zero is by
+design, since a 1.00 um strap centred between reserved tracks lies exactly
+0.24 um from each. The largest shares of the electromigration limit by layer
+are 16.6 % on Metal1 (a cell's 0.26 um supply pin), 4.6 % on Via1 to Via3,
+11.5 % on Metal4 and 26.0 % on Via4.
+
+The partition's three trunk wires below Metal4 are one piece of
+``clknet_leaf_8_clk`` at (1180.34, 436.28) um. It holds 2.69 um of Metal3
+between the clock pin of ``u_output.g_entry[5].u_gate.u_gate`` and its Via3,
+and 1.08 um of that Metal3 carries the trunk rule, so it is routing rather
+than pin access. The route stage passed it because its longest single wire
+is shorter than 2.5 um. Sixteen pin access shapes of seven trunk nets lie
+0.31 to 0.36 um from other nets on Metal4. They are short pieces of Metal4, up to 0.62 um long, just above a
+Via3, where the router tapers to the default rule.
+
+At the top, the instance count is 2.5 times the estimate and above the
+ceiling of 56,000, as section 5.1 of the plan already records for the
+placed cells. Every item that needs wires, a clock tree or a sign-off run
+with a layout fails until the top is routed.
+
+7.4 Bad inputs
+--------------
+
+``tests/compliance_bad.sh`` (``make compliance-bad``) shows that both checks
+fail on bad inputs. It runs the compliance check on a copy of the routed
+partition's DEF and then on one edited copy per case, made by a Tcl text
+edit or a sed script from ``tests/cases/compliance_bad/``. A case passes when
+its item fails on the edited copy and the check exits with 1, and the
+unedited copy either passed the item or counted fewer violations. The target
+cases share one run at the slow corner of ``func``, with three edits that
+each touch only their own item. Pending rows are ignored in these runs. The
+cases are given below, and all of them passed in the run of the partition
+described in 7.3.
+
+========================  ==============================================  =================================
+Case                      Edit                                            Item expected to fail
+========================  ==============================================  =================================
+signal_on_reserved_track  a 104.6 um Metal5 signal wire moved onto the    compliance_stripe_reserved_tracks
+                          nearest reserved track
+trunk_on_metal3           a 16.2 um Metal4 trunk wire moved to Metal3     compliance_stripe_trunk_layers
+padded_cells_abutted      the closest two padded cells of a row           compliance_stripe_padding
+                          abutted
+wide_strap                the first Metal5 strap widened to 1.06 um       compliance_stripe_strap_spacing
+missing_def               DEF missing                                     compliance_stripe_inputs
+cells_limit               a cells limit of 20,000                         targets_stripe_instances
+clock_slew_limit          ``set_max_transition -clock_path 0.05``         targets_stripe_clock_slew_func_slow
+current_over_limit        the largest supply current made ten times       targets_stripe_electromigration
+                          larger
+========================  ==============================================  =================================
+
+The trunk case raised the count from three to four, since the unedited
+partition already fails the item. The edited copies gave 1/9,961 on the
+reserved tracks, 2/7,198 on padding, 1/171 on the straps, 0.182 ns against
+0.05 ns and 255.9 % of the limit.
+
+7.5 Limits of the checks
+------------------------
+
+The compliance check reads the DEF, so the router's patches are decoded from
+the wire data, and an unreadable patch fails the items that read wires. A
+partition is checked on its own database, and its inside is not checked
+again at the top. The trunk spacing is not judged against obstructions, and
+pin access within 2.5 um of a pin is exempt. The stub length is the
+project's own choice.
+
+The electromigration item covers only what sign-off's static solution
+covers, which is the supply grid of the level from its own pins or feed
+points. Signal wires are not checked for current. The clock slew limits are
+Liberty's, about 2.5 ns, far above the tree's slews. Sign-off's own limit on
+the clock pin slew of registers at the typical corner is not repeated here.
+The top's items share the code of the partition's and have no case of their
+own.
