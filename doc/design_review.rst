@@ -102,14 +102,17 @@ marked *open* does not exist yet or has not passed.
      - high
      - TopMetal1 lands on every third band only, and the tier gaps carry the
        rest of the east-west traffic.
-     - First global route of the top, congestion map in runs/ (*open*).
+     - First global route of the top (run record 003): Metal5 over a tier
+       carries 527 to 819 wires against 577 tracks at 60%, and 349 to 408
+       with the 600 um spine. *Open* until the top routes.
    * - DR-10
      - A 220 um spine would be 78 to 88% dense with 917 tracks against about
        1,000 crossing wires.
      - high
      - A spine of about 300 um at moderate density, and the three pin
        channels as further corridors.
-     - First global route of the top, overflow in runs/ (*open*).
+     - First global route of the top (run record 003): the 300 um spine
+       overflowed, see DR-14. *Open*.
    * - DR-11
      - Only one rail in four can take a straight via stack to TopMetal1, a
        Metal5 trunk at double spacing fits only the middle track of a gap,
@@ -123,9 +126,10 @@ marked *open* does not exist yet or has not passed.
 2. Changes after the review
 ==========================
 
-Two later findings are kept in the table below. DR-12 records a change of the
-plan's fix for DR-5 and its own review. DR-13 is a weakness that the same
-review found by simulation.
+Three later findings are kept in the table below. DR-12 records a change of
+the plan's fix for DR-5 and its own review. DR-13 is a weakness that the same
+review found by simulation, and DR-14 a fault of the routing budget that the
+first global route of the top found.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +163,19 @@ review found by simulation.
      - *Open*: the bench has no short-line case, since the specification
        defines no output for it. The review's simulation showed the hang
        before the fix and was not repeated after it.
+   * - DR-14
+     - The first global route of the top found 2,030 to 3,507 wires across
+       the spine's east-west cut, against about 1,000 planned. Each of the
+       960 captured bank words runs the height of the spine to the read
+       selects of all four partitions, and the fanout limit of 8 splits each
+       net into a tree that crosses a cut more than once.
+     - high
+     - The spine was widened to 600 um, which cuts the overflow at the
+       router's layer shares from 154,044 to 3,343 and leaves the top at
+       53.6% of its free area. A read select per tier beside the banks,
+       which would carry 16 lines instead of 960 words up the spine, is the
+       proposed fix and needs its own review.
+     - Run record 003. *Open*: the top does not route yet.
 
 3. Method
 ==========

@@ -22,9 +22,15 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
 2     stripe_pipeline  routed, extracted       -0.253    -0.253     +0.101    0         0      429,693      ``002``
 3     stripe_pipeline  sign-off                -0.190    -0.190     +0.105    0         0      426,792      ``002``
 4     stripe_pipeline  sign-off, PASS          +0.549    0          +0.106    0         0      426,792      ``002``
+5     lbp_top          global route, plan A    +0.093    0          -0.727    243,004   -      1,059,336    ``003``
+6     lbp_top          global route, B         +0.221    0          -0.73     35,228    -      1,038,512    ``003``
+7     lbp_top          global route, C         -0.433    -          -         94,637    -      -            ``003``
+8     lbp_top          global route, D         +0.337    0          -         46,931    -      -            ``003``
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
-Run 1 times ideal clocks. Runs 3 and 4 are the figures of the sign-off
+Runs 1 and 5 to 8 time ideal clocks, and their hold is at the slow corner.
+The top's overflow is at the plan's 60% budget, WNS after setup repair at
+placement, and area is the top's own cells. Runs 3 and 4 are the figures of the sign-off
 command; run 4 follows the constraint fix of run 3.
 
 2. Sign-off figures
