@@ -172,9 +172,10 @@ first global route of the top found.
      - high
      - The spine was widened to 600 um, which cuts the overflow at the
        router's layer shares from 154,044 to 3,343 and leaves the top at
-       53.6% of its free area. A read select per tier beside the banks,
-       which would carry 16 lines instead of 960 words up the spine, is the
-       proposed fix and needs its own review.
+       53.6% of its free area. Two fixes are proposed, each needing its own
+       review and routing run: the read selects gathered at the middle of
+       the spine, so that each word crosses a cut once, or a first select in
+       each tier.
      - Run record 003. *Open*: the top does not route yet.
 
 3. Method
