@@ -29,7 +29,7 @@ DONT_USE   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
 TOP_FILES    := $(shell tclsh flow/design_files.tcl designs/lbp_top.json files)
 STRIPE_FILES := $(shell tclsh flow/design_files.tcl designs/stripe_pipeline.json files)
 
-.PHONY: all rules synth synth-stripe synth-top ci ci-function ci-layout ci-checks
+.PHONY: all rules synth synth-stripe synth-top ci ci-function ci-layout ci-checks signoff
 
 all: synth
 
@@ -106,3 +106,26 @@ ci-checks:
 -include tests/scan/scan.mk
 -include tests/reset/reset.mk
 -include flow/checks/compliance.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level from a clean build, then the project's own scripts.
+# Every step runs, and the target fails if any step failed.
+# ---------------------------------------------------------------------------
+SIGNOFF_STEPS := \
+    "$(MAKE) final-stripe views-stripe" \
+    "$(SIGNOFF) run signoff/stripe_pipeline.toml" \
+    "$(MAKE) equiv-stripe" \
+    "$(MAKE) check-floorplan-stripe compliance-stripe targets-stripe" \
+    "$(MAKE) scan-shift-stripe reset-x-rtl reset-x-netlist" \
+    "$(MAKE) place-top" \
+    "$(MAKE) check-floorplan-top compliance-top targets-top scan-shift-top" \
+    "$(SIGNOFF) run signoff/lbp_top.toml"
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if ! $$step; then echo "=== FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "make signoff: $$failed steps failed"; \
+	test $$failed -eq 0
