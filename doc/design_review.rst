@@ -124,7 +124,7 @@ marked *open* does not exist yet or has not passed.
        checks (*open*).
 
 2. Changes after the review
-==========================
+===========================
 
 Three later findings are kept in the table below. DR-12 records a change of
 the plan's fix for DR-5 and its own review. DR-13 is a weakness that the same

@@ -2,9 +2,9 @@
 .. interface.rst  Ports, stream format and register behaviour
 .. ============================================================================
 
-=====================================
+=======================================
 muskrat-lbp line-buffer pool: interface
-=====================================
+=======================================
 
 1. Design
 =========

@@ -2,9 +2,9 @@
 .. plan.rst  Block plan: structure, floorplan, clocking and budgets
 .. ============================================================================
 
-==========================
+============================
 muskrat-lbp line-buffer pool
-==========================
+============================
 
 1. Design
 =========
@@ -28,23 +28,23 @@ pipeline ``stripe_pipeline`` is hardened once and placed four times
 
 The units of each level are listed below, one module per file.
 
-=========================  ========  ===============================================
-Unit                       Level     Function
-=========================  ========  ===============================================
-``lbp_reset_sync``         top       reset synchronizer, bypassed in test mode
-``lbp_packet_decoder``     top       beat classification and packet parsing
-``lbp_bank_allocator``     top       half-bank ownership and per-bank arbitration
-``lbp_write_crossbar``     top       4-to-1 write select at each bank
-``lbp_read_crossbar``      top       20-to-1 read select into 16 read lines
-``lbp_bank``               top       SRAM wrapper with input and capture registers
-``lbp_clock_gate``         both      clock gate wrapper with scan test enable
-``stripe_config``          partition staging, shadow and active configuration
-``window_builder``         partition framing, bank requests, row buffers, window
-``multiply_array``         partition 25 products, two stages
-``adder_tree``             partition sum of 25 products, three stages
-``round_clamp``            partition rounding, shift and clamp
-``output_packer``          partition output FIFO and output register
-=========================  ========  ===============================================
+=========================  =========  ===============================================
+Unit                       Level      Function
+=========================  =========  ===============================================
+``lbp_reset_sync``         top        reset synchronizer, bypassed in test mode
+``lbp_packet_decoder``     top        beat classification and packet parsing
+``lbp_bank_allocator``     top        half-bank ownership and per-bank arbitration
+``lbp_write_crossbar``     top        4-to-1 write select at each bank
+``lbp_read_crossbar``      top        20-to-1 read select into 16 read lines
+``lbp_bank``               top        SRAM wrapper with input and capture registers
+``lbp_clock_gate``         both       clock gate wrapper with scan test enable
+``stripe_config``          partition  staging, shadow and active configuration
+``window_builder``         partition  framing, bank requests, row buffers, window
+``multiply_array``         partition  25 products, two stages
+``adder_tree``             partition  sum of 25 products, three stages
+``round_clamp``            partition  rounding, shift and clamp
+``output_packer``          partition  output FIFO and output register
+=========================  =========  ===============================================
 
 3. Pipeline
 ===========
@@ -58,7 +58,7 @@ against the bound of 14 cycles. The stages are given below.
 =====  =========================================================  =========
 Cycle  Stage                                                      Level
 =====  =========================================================  =========
-0      beat accepted into the input FIFO (falls through if empty)  top
+0      beat accepted into the input buffer (one skid entry)       top
 1      decoder register                                           top
 2      spine register toward the partition                        top
 3      partition input queue                                      partition
@@ -79,9 +79,11 @@ credits, one for each entry of its input queue, and returns one with
 when the row words for its column are present and an output FIFO entry is
 reserved for it, so a pixel never stalls after it has been taken. The output
 FIFO holds every pixel in flight, and ``out<s>_ready`` reaches the input only
-through the reservation. ``in<s>_ready`` is high only while the input FIFO is
+through the reservation. ``in<s>_ready`` is high only while the input buffer is
 empty and the partition reports no backlog, so that the latency returns to
-12 cycles after every stall.
+12 cycles after every stall. Because ready is registered from a credit count
+of at least two, an accepted beat always moves on at once, and the input
+buffer's skid entry is never used in operation.
 
 3.3 Bank access
 ---------------
@@ -214,3 +216,84 @@ One row at the bottom and one at the top stay empty, because the cells'
 Metal1 rails reach 0.22 um past the row edge and would stick out of the
 outline. The channels between partitions are measured between outlines and
 are not changed by this margin.
+
+6. Floorplan
+============
+
+6.1 Top
+-------
+
+The floorplan follows the data. The bank region lies in the west, the spine
+in the middle and the four partitions in the east, stacked north to south in
+stripe order. The figures below are those of the floorplan in use (run
+record 003, floorplan B).
+
+=======================  ===================================================
+Item                     Value
+=======================  ===================================================
+die                      2,902.56 um x 2,131.92 um, 6.19 mm2, 1.36:1
+height                   4 x 514.08 + 3 x 15.12 + 2 x 15.12 margins
+width                    15.36 + 1,041.82 banks + 600 spine + 1,229.76
+                         partitions + 15.36
+bank tiers               7, 7 and 6 banks at y = 1,527.12, 771.12 and 15.12,
+                         with gaps of 159.52 um
+bank pairs               every 307.68 um, pin channels of 59.78 um
+bank orientation         R90 with pins east, MXR90 with pins west; the
+                         seventh bank of a tier faces the spine
+partitions               x = 1,657.44, y from 1,602.72 (``u_stripe0``) to
+                         15.12 (``u_stripe3``), channels of 15.12 um
+keep-outs                5 um halo around every bank
+free area of the top     1.939 mm2
+=======================  ===================================================
+
+The spine was first drawn at 300 um as planned. Its global route overflowed
+by far, because every captured bank word crosses the spine's cuts on its way
+to the read selects of all four partitions (design review finding DR-14).
+At 600 um the top places at 53.6% of its free area, against the target of
+62%, which stands as a listed miss.
+
+The west input pins sit in the two tier gaps on Metal3, stripes 0 and 1 in
+the northern gap and 2 and 3 in the southern one, so that their wires follow
+the gap corridors east. Each east output pin is placed at the height of its
+partition's own pin. The control pins are on Metal4 on the north edge above
+the spine.
+
+6.2 Partition
+-------------
+
+The partition's interface pins are on the west edge on Metal3, grouped in the
+order the spine needs them: the beat, credit, claim and release pins in the
+north part, the request and write pins below them, ``clk`` at the middle,
+the read data in the south part and the reset, scan and test pins at the
+south end. The output pins are on the east edge around its middle.
+
+7. Power grid
+=============
+
+The chip's TopMetal2 grid feeds the block on TopMetal1. The layers of each
+level are given below.
+
+=========  ==============  =========  ==============  =========================
+Level      Layer           Width      Pitch per net   Use
+=========  ==============  =========  ==============  =========================
+top        TopMetal1       10.0 um    51.28 um        supply pins, north-south
+top        Metal5          0.99 um    60.48 um        core straps, legal centres
+top        Metal5          0.99 um    every third     over each bank's supply
+                                      band            bands
+top        Metal4          1.60 um    51.28 um        bars joining the rails
+                                                      under each TopMetal1 strap
+partition  Metal5          1.00 um    120.96 um       supply pins
+partition  Metal4          1.20 um    80.64 um        supply pins
+both       Metal1          0.44 um    every row       cell rails
+=========  ==============  =========  ==============  =========================
+
+The TopMetal1 pitch is one sixth of the bank-pair pitch, which puts a strap
+of each net beside every pin channel. The top's Metal5 straps are 0.99 um
+rather than the 1.00 um that the rules allow, because the grid builder drops
+a strap whose gap to a reserved track equals the spacing table's value
+exactly.
+
+The 2% drop limit is shared as 1% in the top grid and 1% inside a
+partition. The partition's sign-off drop is 0.34% at 23.8 mW. The top's drop
+estimate at placement is 0.17% on VDD with each partition charged 50 mW; the
+top's sign-off drop is not measured yet.

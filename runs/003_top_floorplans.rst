@@ -30,14 +30,14 @@ The planned floorplan A failed global route by far, with 29% of the die
 above what detailed routing can fill. Its cuts against the plan's routing
 budget are given below.
 
-==========================================  ============  =============  =============  ==============
+==========================================  ============  =============  ==============  ==========
 Cut                                         Plan demand   Plan capacity  Measured        Measured
                                                                          demand          capacity
-==========================================  ============  =============  =============  ==============
+==========================================  ============  =============  ==============  ==========
 east-west line through spine and channels   about 1,000   about 1,200    2,030 to 3,507  1,149
 Metal5 over one tier                        up to 620     about 560      527 to 819      577
 each tier gap                               rest          about 600      834 to 1,155    389
-==========================================  ============  =============  =============  ==============
+==========================================  ============  =============  ==============  ==========
 
 At the middle of the spine 1,530 of about 2,300 crossings belong to the nets
 of the bank capture registers. Every captured word runs the whole height of
