@@ -49,3 +49,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Technology views
+# ----------------------------------------------------------------------------
+# The kit's own LEFs, which the flow uses: the grid's TopVia1 arrays come from
+# the kit's via rule viaTop1Array.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
