@@ -90,7 +90,7 @@ ci-function:
 ci-layout: synth
 	$(MAKE) final-stripe views-stripe
 	$(SIGNOFF) run signoff/stripe_pipeline.toml --early $(BUILD)/stripe_pipeline/place/stripe_pipeline.def --out $(CI_OUT)/stripe_early
-	$(SIGNOFF) run signoff/stripe_pipeline.toml --only placement,macros,grid,routing,antenna,slack,electrical,clocks,sdc,constrained,exceptions -j 8 --out $(CI_OUT)/stripe_layout
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks,sdc,constrained,exceptions,power,ir -j 8 --out $(CI_OUT)/stripe_layout
 	$(MAKE) equiv-stripe
 	$(MAKE) place-top
 	$(SIGNOFF) run signoff/lbp_top.toml --early $(BUILD)/lbp_top/place/lbp_top.def --out $(CI_OUT)/top_early
@@ -100,7 +100,7 @@ ci-checks:
 	PNR="$(PNR)" tests/rules_bad_input.sh
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-stripe scan-shift-top reset-x-rtl reset-x-netlist
-	$(MAKE) compliance-stripe targets-stripe
+	$(MAKE) compliance-stripe targets-stripe STRIPE_SIGNOFF_DIR=$(CI_OUT)/stripe_layout
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tests/scan/scan.mk

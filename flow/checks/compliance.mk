@@ -60,7 +60,9 @@ compliance-bad:
 # ----------------------------------------------------------------------------
 # Clock slew reads sign-off's parasitics of each corner when its last run
 # read this DEF, and extracts with the flow's rules otherwise.
-targets_spef = $(foreach pair,$(CHECK_SPEF_NAMES),SPEF_$(word 1,$(subst :, ,$(pair)))=$(BUILD)/signoff/$(1)/parasitics/$(word 2,$(subst :, ,$(pair))).spef)
+STRIPE_SIGNOFF_DIR ?= $(BUILD)/signoff/stripe_pipeline
+TOP_SIGNOFF_DIR    ?= $(BUILD)/signoff/lbp_top
+targets_spef = $(foreach pair,$(CHECK_SPEF_NAMES),SPEF_$(word 1,$(subst :, ,$(pair)))=$(2)/parasitics/$(word 2,$(subst :, ,$(pair))).spef)
 
 TARGETS_ENV = env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
     STRIPE_LEF=$(STRIPE_VIEW_LEF) MODES="$(CHECK_MODES)" CORNERS="$(CHECK_CORNERS)" \
@@ -70,9 +72,9 @@ targets-stripe:
 	mkdir -p $(BUILD)/stripe_pipeline/checks
 	set -o pipefail; $(TARGETS_ENV) LEVEL=stripe_pipeline DEF=$(STRIPE_ROUTED_DEF) \
 	    LIMITS=signoff/stripe_pipeline.limits.toml PLAN_INSTANCES=$(STRIPE_PLAN_INSTANCES) \
-	    SIGNOFF_DIR=$(BUILD)/signoff/stripe_pipeline SDC=constraints/stripe_pipeline.sdc \
+	    SIGNOFF_DIR=$(STRIPE_SIGNOFF_DIR) SDC=constraints/stripe_pipeline.sdc \
 	    LIBS_slow="$(LIB_SLOW)" LIBS_typ="$(LIB_TYP)" LIBS_fast="$(LIB_FAST)" \
-	    $(call targets_spef,stripe_pipeline) \
+	    $(call targets_spef,stripe_pipeline,$(STRIPE_SIGNOFF_DIR)) \
 	    REPORT=$(BUILD)/stripe_pipeline/checks/targets.txt \
 	    $(CHECK_TOOL) flow/checks/targets.tcl 2>&1 \
 	    | tee $(BUILD)/stripe_pipeline/checks/targets.log | grep -v '^\[INFO'
@@ -81,11 +83,11 @@ targets-top:
 	mkdir -p $(BUILD)/lbp_top/checks
 	set -o pipefail; $(TARGETS_ENV) LEVEL=lbp_top DEF=$(TOP_ROUTED_DEF) \
 	    LIMITS=signoff/lbp_top.limits.toml PLAN_INSTANCES=$(TOP_PLAN_INSTANCES) \
-	    SIGNOFF_DIR=$(BUILD)/signoff/lbp_top SDC=constraints/lbp_top.sdc \
+	    SIGNOFF_DIR=$(TOP_SIGNOFF_DIR) SDC=constraints/lbp_top.sdc \
 	    LIBS_slow="$(LIB_SLOW) $(SRAM_SLOW) $(BUILD)/stripe_pipeline/views/stripe_pipeline_slow.lib" \
 	    LIBS_typ="$(LIB_TYP) $(SRAM_TYP) $(BUILD)/stripe_pipeline/views/stripe_pipeline_typ.lib" \
 	    LIBS_fast="$(LIB_FAST) $(SRAM_FAST) $(BUILD)/stripe_pipeline/views/stripe_pipeline_fast.lib" \
-	    $(call targets_spef,lbp_top) \
+	    $(call targets_spef,lbp_top,$(TOP_SIGNOFF_DIR)) \
 	    REPORT=$(BUILD)/lbp_top/checks/targets.txt \
 	    $(CHECK_TOOL) flow/checks/targets.tcl 2>&1 \
 	    | tee $(BUILD)/lbp_top/checks/targets.log | grep -v '^\[INFO'
