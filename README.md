@@ -17,7 +17,7 @@ and no sign-off run (see *Open items*).
 ## Targets and results
 
 The figures below come from the runs named in the last column, on the
-sources of commit `FIGCOMMIT` unless the row says otherwise. Sign-off figures
+sources of commit `4897be7` unless the row says otherwise. Sign-off figures
 are those of the sign-off command; the others are the project's own scripts
 and the flow's reports, recorded in `runs/`.
 
