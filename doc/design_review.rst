@@ -86,15 +86,19 @@ marked *open* does not exist yet or has not passed.
      - medium
      - Straps of at most the width that the rules script derives from the
        LEF, centred between reserved tracks.
-     - Product rules script output and the compliance report (*open*).
+     - Product rules script (straps of at most 1.00 um centred between
+       reserved tracks) and the compliance report: 0 of 171 Metal5 power
+       shapes of the partition too close to a reserved track. The top's
+       7,139 straps pass the floorplan stage's own check; its compliance
+       report waits for routing.
    * - DR-8
      - The first cut of 2,800 um x 2,100 um is 11% over the 5.3 mm2 of the
        statement of work and leaves the top at 38 to 53% utilization.
      - high
      - Budgets recomputed with the real 0.0708 mm2 banks. Die, spine and
        channels set from the first synthesis per region.
-     - Floorplan check at each placement and the floorplan run records
-       (*open*).
+     - Floorplan check at each placement and run record 003 (four
+       floorplans). The top's 62% is a listed miss at 53.6%.
    * - DR-9
      - Turned banks put 105 supply bands under Metal5. A strap on every band
        takes 315 of a tier's 1,065 free tracks and the crossing lines need
@@ -120,8 +124,9 @@ marked *open* does not exist yet or has not passed.
      - medium
      - A short Metal4 bar joins the rails under each TopMetal1 strap, trunks
        on middle tracks, partitions a whole number of rows on the grid.
-     - Compliance report of each level and sign-off's grid, routing and drc
-       checks (*open*).
+     - The partition's sign-off grid, routing and drc checks pass, and its
+       compliance report finds no wire on a reserved track. The top's
+       routing and compliance report are *open*.
 
 2. Changes after the review
 ===========================
