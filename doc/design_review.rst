@@ -181,7 +181,8 @@ first global route of the top found.
        review and routing run: the read selects gathered at the middle of
        the spine, so that each word crosses a cut once, or a first select in
        each tier.
-     - Run record 003. *Open*: the top does not route yet.
+     - Run records 003 and 004 (ten placement constraints on the read
+       selects, none better). *Open*: the top does not route yet.
 
 3. Method
 ==========

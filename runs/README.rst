@@ -26,11 +26,13 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
 6     lbp_top          global route, B         +0.221    0          -0.73     35,228    -      1,038,512    ``003``
 7     lbp_top          global route, C         -0.433    -          -         94,637    -      -            ``003``
 8     lbp_top          global route, D         +0.337    0          -         46,931    -      -            ``003``
+9     lbp_top          ten select tries on B   -2.645    -650.4     -         45,310    -      -            ``004``
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1 and 5 to 8 time ideal clocks, and their hold is at the slow corner.
 The top's overflow is at the plan's 60% budget, WNS after setup repair at
-placement, and area is the top's own cells. Runs 3 and 4 are the figures of the sign-off
+placement, and area is the top's own cells. Run 9 gives the worst WNS and TNS
+and the best overflow of its ten tries, none better than run 6. Runs 3 and 4 are the figures of the sign-off
 command; run 4 follows the constraint fix of run 3.
 
 2. Sign-off figures
