@@ -89,7 +89,9 @@ measures it.
 
 - The top does not route. The captured bank words cross the spine three
   times more often than the routing budget counted (finding DR-14); a 600 um
-  spine still overflows 3,343 at global route. The clock tree, routing, GDS,
+  spine still overflows 3,343 at global route, and ten placement constraints
+  on the read selects did not help (`runs/004_top_read_select_placement.rst`).
+  The fix needs a change of the read crossbar. The clock tree, routing, GDS,
   sign-off and flat timing of the top, and the top's compliance and target
   checks, wait for it.
 - The top's utilization, 53.6% of its free area against 62%, is a listed
