@@ -79,6 +79,7 @@ synth-top:
 CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-layout ci-checks
+	@echo "ci: 3 passed, 0 failed"
 
 # Lock, design description, testbench and mutants of both levels
 ci-function:
