@@ -7,78 +7,7 @@
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-set results {}
-
-proc record {key pass figure target} {
-    lappend ::results [list $key $pass $figure $target]
-}
-
-proc detail {text} {
-    puts "  $text"
-}
-
-# The body's last command, or its return, gives {pass figure}. An error in
-# the body fails the item with the figure "error".
-proc item {key target body} {
-    set code [catch {uplevel 1 $body} outcome]
-    if {$code == 1} {
-        detail "$key: $outcome"
-        record $key 0 error $target
-        return
-    }
-    lassign $outcome pass figure
-    record $key $pass $figure $target
-}
-
-proc environment {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "environment variable $name is not set"
-    }
-    return $::env($name)
-}
-
-# A failed item whose key is a row of the pending list is still printed as
-# FAIL, but does not fail the run.
-proc finish {} {
-    set listed {}
-    if {[info exists ::env(PENDING)] && [file readable $::env(PENDING)]} {
-        set in [open $::env(PENDING)]
-        foreach line [split [read $in] \n] {
-            set line [string trim $line]
-            if {$line ne "" && ![string match #* $line]} {
-                dict set listed [lindex [regexp -inline {^\S+} $line] 0] 1
-            }
-        }
-        close $in
-    }
-
-    set lines {}
-    lassign {0 0 0} passed failed unlisted
-    foreach result $::results {
-        lassign $result key pass figure target
-        if {$pass} {
-            lappend lines "PASS $key $figure $target"
-            incr passed
-            continue
-        }
-        lappend lines "FAIL $key $figure $target"
-        incr failed
-        if {[dict exists $listed $key]} {
-            puts "$key is listed as pending"
-        } else {
-            incr unlisted
-        }
-    }
-    lappend lines "$passed passed, $failed failed"
-
-    set report [open $::report w]
-    foreach line $lines {
-        puts $report $line
-        puts $line
-    }
-    close $report
-    exit [expr {$unlisted > 0}]
-}
+source [file join [file dirname [info script]] results.tcl]
 
 # ----------------------------------------------------------------------------
 # Inputs

@@ -7,12 +7,7 @@
 # CLOCK_PORT (clk). With CLOCK_OUT set, the script measures the clock tree of
 # CLOCK_MODE at CLOCK_CORNER into that file and exits.
 
-proc environment {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "environment variable $name is not set"
-    }
-    return $::env($name)
-}
+source [file join [file dirname [info script]] results.tcl]
 
 proc read_layout {} {
     set names {TECH_LEF CELL_LEF SRAM_LEF}
@@ -268,73 +263,6 @@ if {[info exists ::env(CLOCK_OUT)]} {
         latency_max [lindex $latencies end] latency_mean [expr {$sum / [llength $latencies]}]]
     close $result
     exit 0
-}
-
-# ----------------------------------------------------------------------------
-# Results
-# ----------------------------------------------------------------------------
-set results {}
-
-proc record {key pass figure target} {
-    lappend ::results [list $key $pass $figure $target]
-}
-
-proc detail {text} {
-    puts "  $text"
-}
-
-# The body's last command, or its return, gives {pass figure}. An error in
-# the body fails the item with the figure "error".
-proc item {key target body} {
-    set code [catch {uplevel 1 $body} outcome]
-    if {$code == 1} {
-        detail "$key: $outcome"
-        record $key 0 error $target
-        return
-    }
-    lassign $outcome pass figure
-    record $key $pass $figure $target
-}
-
-# A failed item whose key is a row of the pending list is still printed as
-# FAIL, but does not fail the run.
-proc finish {} {
-    set listed {}
-    if {[info exists ::env(PENDING)] && [file readable $::env(PENDING)]} {
-        set in [open $::env(PENDING)]
-        foreach line [split [read $in] \n] {
-            set line [string trim $line]
-            if {$line ne "" && ![string match #* $line]} {
-                dict set listed [lindex [regexp -inline {^\S+} $line] 0] 1
-            }
-        }
-        close $in
-    }
-    set lines {}
-    lassign {0 0 0} passed failed unlisted
-    foreach result $::results {
-        lassign $result key pass figure target
-        if {$pass} {
-            lappend lines "PASS $key $figure $target"
-            incr passed
-            continue
-        }
-        lappend lines "FAIL $key $figure $target"
-        incr failed
-        if {[dict exists $listed $key]} {
-            puts "$key is listed as pending"
-        } else {
-            incr unlisted
-        }
-    }
-    lappend lines "$passed passed, $failed failed"
-    set report [open $::report w]
-    foreach line $lines {
-        puts $report $line
-        puts $line
-    }
-    close $report
-    exit [expr {$unlisted > 0}]
 }
 
 # ----------------------------------------------------------------------------

@@ -3,8 +3,10 @@
 set first ""
 foreach inst [$block getInsts] {
     if {[register_kind $inst] ne "scan" || ![string match *reset_sync* [$inst getName]]} continue
+    # A tie cell named after its load may drive the first stage's D, so only
+    # a register counts as the stage's source.
     set source [driving_inst [[$inst findITerm D] getNet]]
-    if {$source eq "" || ![string match *reset_sync* [$source getName]]} {
+    if {$source eq "" || [register_kind $source] ne "scan" || ![string match *reset_sync* [$source getName]]} {
         set first $inst
     }
 }
