@@ -215,9 +215,9 @@ targets-top        ``build/lbp_top/final/lbp_top.def``                  ``build/
 compliance-bad     ``build/stripe_pipeline/final/stripe_pipeline.def``  log only
 =================  ===================================================  ===============================================
 
-The reports have the form of section 1, with ``PASS`` or ``FAIL`` on each
-line. A failed item whose key is a row of ``signoff/pending`` is still
-printed as ``FAIL``, but it does not make the check exit with 1. The
+The reports have the form of section 1, with ``PASS``, ``FAIL`` or ``OPEN``
+on each line. A failed item whose key is a row of ``signoff/pending`` is
+printed as ``OPEN`` and does not make the check exit with 1. The
 variables ``STRIPE_ROUTED_DEF`` and ``TOP_ROUTED_DEF`` select another DEF,
 such as the top's placed one. On a DEF without signal routing, every item
 that judges wires fails with the figure ``not_routed``.
@@ -364,17 +364,17 @@ checks were run on ``build/lbp_top/place/lbp_top.def`` (SHA-256 beginning
 ==============================  =====================================  =====================  ======
 Item                            Partition                              Top (placed)           Result
 ==============================  =====================================  =====================  ======
-reserved_tracks                 0/9,961                                not_routed             PASS, top FAIL
+reserved_tracks                 0/9,961                                not_routed             PASS, top OPEN (listed)
 strap_spacing                   0/171, smallest margin 0.000 um        0/7,139                PASS
-trunk_layers                    3/1,786                                not_routed             FAIL
-trunk_spacing                   0/1,954, closest 0.55 um               not_routed             PASS, top FAIL
+trunk_layers                    3/1,786                                not_routed             OPEN (listed)
+trunk_spacing                   0/1,954, closest 0.55 um               not_routed             PASS, top OPEN (listed)
 padding                         0/7,198, smallest gap 0.48 um          0/20,968               PASS
-instances                       24,172 of 26,000 (0.93)                70,170 of 28,000       PASS, top FAIL
+instances                       24,172 of 26,000 (0.93)                70,170 of 28,000       PASS, top OPEN (listed)
                                                                        (2.51)
-electromigration                26.0 % (Via4, 0.417 of 1.6 mA)         no_layout              PASS, top FAIL
-clock slew, slow                0.182 ns (limit 2.507 ns)              not_routed             PASS, top FAIL
-clock slew, typ                 0.119 ns                               not_routed             PASS, top FAIL
-clock slew, fast                0.092 ns                               not_routed             PASS, top FAIL
+electromigration                26.0 % (Via4, 0.417 of 1.6 mA)         no_layout              PASS, top OPEN (listed)
+clock slew, slow                0.182 ns (limit 2.507 ns)              not_routed             PASS, top OPEN (listed)
+clock slew, typ                 0.119 ns                               not_routed             PASS, top OPEN (listed)
+clock slew, fast                0.092 ns                               not_routed             PASS, top OPEN (listed)
 clock skew, slow / typ / fast   0.107 / 0.064 / 0.054 ns               not_routed             reported
 insertion delay, slow           1.067 to 1.174 ns                      not_routed             reported
 insertion delay, typ            0.685 to 0.749 ns                      not_routed             reported
