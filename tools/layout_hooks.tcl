@@ -15,3 +15,9 @@ proc clock_tree_options {max_skew} {
 proc hold_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# The tree builder takes a clock pin's set_clock_latency as skew to build,
+# then removes it, so that the pin is timed through the tree.
+proc pin_latency_options {} {
+    return [list -latency_as_skew]
+}
