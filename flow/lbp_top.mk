@@ -7,6 +7,8 @@ TOP_NETLIST     := $(TOP_BUILD)/synth/synth.v
 TOP_SDC         := constraints/lbp_top.sdc
 TOP_STRIPE_LEF  := $(BUILD)/stripe_pipeline/views/stripe_pipeline.lef
 TOP_STRIPE_LIB  := $(BUILD)/stripe_pipeline/views/stripe_pipeline_slow.lib
+TOP_STRIPE_FAST := $(BUILD)/stripe_pipeline/views/stripe_pipeline_fast.lib
+TOP_STRIPE_GDS  := $(BUILD)/stripe_pipeline/final/stripe_pipeline.gds
 TOP_COMMON      := flow/scripts/load.tcl flow/lbp_top/settings.tcl $(BUILD)/rules/rules.tcl $(TOP_SDC)
 TOP_FLOORPLAN   := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
                    $(addprefix flow/lbp_top/,floorplan.tcl die.tcl banks.tcl partitions.tcl pins.tcl pdn.tcl)
@@ -22,7 +24,7 @@ TOP_ENV = env LEVEL_SETTINGS=flow/lbp_top/settings.tcl DESIGN=lbp_top \
 TOP_DRAW = env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     LEFS="$(SRAM_LEF) $(TOP_STRIPE_LEF)"
 
-.PHONY: floorplan-top place-top groute-top
+.PHONY: floorplan-top place-top groute-top cts-top route-top final-top
 
 $(TOP_STRIPE_LEF) $(TOP_STRIPE_LIB):
 	$(MAKE) views-stripe
@@ -88,3 +90,84 @@ groute-top: place-top
 	    $(TOP_BUILD)/place/lbp_top.odb $(TOP_COMMON) flow/lbp_top/groute.tcl -- \
 	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/place/lbp_top.odb OUT_DIR=$(TOP_BUILD)/groute \
 	    $(PNR) flow/lbp_top/groute.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing: settings, corners and hooks
+# ----------------------------------------------------------------------------
+# The settings from the tree on stand in a file of their own, which reads
+# the placement's settings, so that changing them reruns no placement.
+TOP_LAYOUT_SETTINGS := flow/lbp_top/layout_settings.tcl
+TOP_HOOKS           := tools/layout_hooks.tcl
+TOP_LAYOUT_COMMON    = $(TOP_COMMON) $(TOP_LAYOUT_SETTINGS) $(TOP_HOOKS) \
+                       $(TOP_STRIPE_LIB) $(TOP_STRIPE_FAST)
+
+# Setup at the slow corner and hold at the fast one, each with the SRAM's
+# and the partition's view of that corner
+TOP_LAYOUT_ENV = $(TOP_ENV) LEVEL_SETTINGS=$(TOP_LAYOUT_SETTINGS) LAYOUT_HOOKS=$(TOP_HOOKS) \
+    CORNERS="slow fast" \
+    LIBS_SLOW="$(LIB_SLOW) $(SRAM_SLOW) $(TOP_STRIPE_LIB)" \
+    LIBS_FAST="$(LIB_FAST) $(SRAM_FAST) $(TOP_STRIPE_FAST)"
+
+$(TOP_STRIPE_FAST) $(TOP_STRIPE_GDS):
+	$(MAKE) final-stripe views-stripe
+
+# ----------------------------------------------------------------------------
+# Clock tree: bank clock lead, tree, trunk rule, scan enable tree, setup and
+# hold repair at both corners, then the tree by sink group, a session a corner
+# ----------------------------------------------------------------------------
+cts-top: place-top $(TOP_STRIPE_FAST)
+	flow/stage.sh $(TOP_BUILD)/cts/cts.stamp \
+	    $(TOP_BUILD)/place/lbp_top.odb $(TOP_LAYOUT_COMMON) \
+	    flow/scripts/cts.tcl flow/scripts/reports.tcl flow/lbp_top/cts_hooks.tcl -- \
+	    $(TOP_LAYOUT_ENV) LEVEL_HOOKS=flow/lbp_top/cts_hooks.tcl \
+	    DB_IN=$(TOP_BUILD)/place/lbp_top.odb OUT_DIR=$(TOP_BUILD)/cts \
+	    $(PNR) flow/scripts/cts.tcl
+	flow/stage.sh $(TOP_BUILD)/cts/tree_slow.stamp \
+	    $(TOP_BUILD)/cts/lbp_top.odb $(TOP_LAYOUT_COMMON) flow/lbp_top/clock_report.tcl -- \
+	    $(TOP_ENV) LEVEL_SETTINGS=$(TOP_LAYOUT_SETTINGS) CORNER=slow STRIPE_LIB=$(TOP_STRIPE_LIB) \
+	    DB_IN=$(TOP_BUILD)/cts/lbp_top.odb OUT_DIR=$(TOP_BUILD)/cts \
+	    $(PNR) flow/lbp_top/clock_report.tcl
+	flow/stage.sh $(TOP_BUILD)/cts/tree_fast.stamp \
+	    $(TOP_BUILD)/cts/lbp_top.odb $(TOP_LAYOUT_COMMON) flow/lbp_top/clock_report.tcl -- \
+	    $(TOP_ENV) LEVEL_SETTINGS=$(TOP_LAYOUT_SETTINGS) CORNER=fast STRIPE_LIB=$(TOP_STRIPE_FAST) \
+	    LIBS="$(LIB_FAST) $(SRAM_FAST) $(TOP_STRIPE_FAST)" \
+	    DB_IN=$(TOP_BUILD)/cts/lbp_top.odb OUT_DIR=$(TOP_BUILD)/cts \
+	    $(PNR) flow/lbp_top/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Routing: diodes at the partition edges, global route and repair, antennas,
+# fill, detailed route, extraction
+# ----------------------------------------------------------------------------
+route-top: cts-top
+	flow/stage.sh $(TOP_BUILD)/route/route.stamp \
+	    $(TOP_BUILD)/cts/lbp_top.odb $(TOP_LAYOUT_COMMON) \
+	    flow/scripts/route.tcl flow/scripts/reports.tcl flow/lbp_top/route_hooks.tcl -- \
+	    $(TOP_LAYOUT_ENV) LEVEL_HOOKS=flow/lbp_top/route_hooks.tcl \
+	    DB_IN=$(TOP_BUILD)/cts/lbp_top.odb OUT_DIR=$(TOP_BUILD)/route \
+	    $(PNR) flow/scripts/route.tcl
+
+# ----------------------------------------------------------------------------
+# Final layout: DEF, netlist and parasitics, GDS merged with the SRAM's and
+# the partition's, and picture
+# ----------------------------------------------------------------------------
+TOP_PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+TOP_PLATFORM  = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+TOP_FINAL     = $(TOP_BUILD)/final
+TOP_ROUTED    = $(addprefix $(TOP_BUILD)/route/lbp_top.,def v spef)
+
+# The partition's LEF is named in full: the DEF reader looks for a relative
+# path beside the DEF, and a macro that it misses only warns.
+final-top: route-top $(TOP_STRIPE_GDS)
+	flow/stage.sh $(TOP_FINAL)/copy.stamp $(TOP_ROUTED) -- \
+	    install -D -m 644 -t $(TOP_FINAL) $(TOP_ROUTED)
+	flow/stage.sh $(TOP_FINAL)/gds.stamp \
+	    $(TOP_FINAL)/lbp_top.def $(TOP_STRIPE_LEF) $(TOP_STRIPE_GDS) flow/scripts/stream_gds.py -- \
+	    env DEF_IN=$(TOP_FINAL)/lbp_top.def GDS_OUT=$(TOP_FINAL)/lbp_top.gds \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_GDS=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    LEFS="$(SRAM_LEF) $(abspath $(TOP_STRIPE_LEF))" GDS="$(SRAM_GDS) $(TOP_STRIPE_GDS)" \
+	    LAYER_TECH=$(TOP_PLATFORM)/sg13g2.lyt LAYER_MAP=$(TOP_PLATFORM)/sg13g2.map \
+	    $(TOP_PYTHON) flow/scripts/stream_gds.py
+	flow/stage.sh $(TOP_FINAL)/image.stamp \
+	    $(TOP_FINAL)/lbp_top.def flow/scripts/draw.tcl -- \
+	    $(TOP_DRAW) DEF_IN=$(TOP_FINAL)/lbp_top.def IMAGE=$(TOP_FINAL)/lbp_top_route.png \
+	    $(PNR_DRAW) flow/scripts/draw.tcl

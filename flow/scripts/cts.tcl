@@ -2,7 +2,9 @@
 # cts.tcl  Clock tree, scan enable tree and timing repair
 # ============================================================================
 # Environment: as load.tcl with DB_IN, CORNERS, OUT_DIR, and LAYOUT_HOOKS (a
-# file with the procs clock_tree_options and hold_net_layers)
+# file with the procs clock_tree_options and hold_net_layers); optional
+# LEVEL_HOOKS (a file with the proc level_before_tree, which returns further
+# options of the tree)
 
 set script_dir [file dirname [file normalize [info script]]]
 source [file join $script_dir load.tcl]
@@ -43,10 +45,15 @@ set clock_gates [count_masters $clock_gate_master]
 estimate_parasitics -placement
 rules_pad_pin_dense_cells
 source [flow_env LAYOUT_HOOKS]
+set level_options {}
+if {[flow_env LEVEL_HOOKS none] ne "none"} {
+    source [flow_env LEVEL_HOOKS]
+    set level_options [level_before_tree]
+}
 clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -apply_ndr            none \
-    {*}[clock_tree_options $cts_max_skew]
+    {*}[clock_tree_options $cts_max_skew] {*}$level_options
 report_cts -out_file [file join $out_dir cts.rpt]
 
 # ----------------------------------------------------------------------------
@@ -54,9 +61,14 @@ report_cts -out_file [file join $out_dir cts.rpt]
 # ----------------------------------------------------------------------------
 # The clock network is walked from the clock port through buffers, inverters
 # and clock gates. A net whose loads include a register clock pin is a leaf
-# net. Every other net of the network is trunk and gets double spacing.
+# net. Every other net of the network is trunk and gets double spacing. The
+# clock pin of a hardened level in cts_trunk_masters continues the trunk,
+# since that level's own tree holds its leaf nets.
 set trunk_rule [rules_create_clock_trunk_ndr]
 set tree_cell  {^sg13g2_(buf|inv|slgcp)_}
+if {![info exists cts_trunk_masters]} {
+    set cts_trunk_masters {}
+}
 set trunk_nets {}
 set leaf_nets  {}
 set pending    [list [[$block findBTerm clk] getNet]]
@@ -75,7 +87,7 @@ while {[llength $pending] > 0} {
                     lappend pending [$output getNet]
                 }
             }
-        } else {
+        } elseif {[[$inst getMaster] getName] ni $cts_trunk_masters} {
             set leaf 1
         }
     }

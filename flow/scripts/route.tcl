@@ -3,7 +3,8 @@
 # ============================================================================
 # Environment: as load.tcl with DB_IN, CORNERS, OUT_DIR, and LAYOUT_HOOKS (a
 # file with the proc hold_net_layers); optional RCX_RULES (default the
-# platform's rcx_patterns.rules)
+# platform's rcx_patterns.rules), and LEVEL_HOOKS (a file with the proc
+# level_before_global_route)
 
 set ::clock_tree_built 1
 set script_dir [file dirname [file normalize [info script]]]
@@ -12,6 +13,7 @@ source [file join $script_dir reports.tcl]
 
 set out_dir [flow_env OUT_DIR]
 file mkdir $out_dir
+set route_start [clock seconds]
 set design [flow_env DESIGN]
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
@@ -59,6 +61,10 @@ puts "route: $reserved reserved Metal5 track obstructions"
 # ----------------------------------------------------------------------------
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------
+if {[flow_env LEVEL_HOOKS none] ne "none"} {
+    source [flow_env LEVEL_HOOKS]
+    level_before_global_route
+}
 global_route -congestion_report_file [file join $out_dir congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -82,6 +88,21 @@ report_worst_slack -min -digits 3
 # ----------------------------------------------------------------------------
 repair_antennas $route_diode -ratio_margin 10
 check_antennas -report_file [file join $out_dir antenna_global.rpt]
+
+# ----------------------------------------------------------------------------
+# Overflow
+# ----------------------------------------------------------------------------
+# The global router writes its congestion report only where the routes
+# exceed the layers' adjusted capacity. A level that sets route_overflow_stop
+# ends here with the global route saved, and runs no detailed route.
+if {[info exists route_overflow_stop] && $route_overflow_stop} {
+    write_db [file join $out_dir ${design}_groute.odb]
+    stage_reports $out_dir $flow_corners
+    set congestion [file join $out_dir congestion.rpt]
+    if {[file exists $congestion] && [file mtime $congestion] >= $route_start && [file size $congestion] > 0} {
+        error "route.tcl: the global route overflows, see congestion.rpt; no detailed route is run"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -40,8 +40,7 @@ top = layout.top_cell()
 # Each master's LEF view is replaced by its drawn layout. Vias that the DEF
 # defines stay as read.
 library = db.Layout()
-for gds in [env("CELL_GDS")] + env("GDS", "").split():
-    library.read(gds)
+library.read(env("CELL_GDS"))
 
 masters = set()
 for instance in top.each_inst():
@@ -57,6 +56,17 @@ for name in sorted(masters):
     target = layout.cell(name)
     target.clear()
     target.copy_tree(source)
+
+# A macro's GDS is read into the design itself, where it replaces the
+# macro's LEF view by name. Its own copies of the kit's cells and vias then
+# merge with the design's instead of being added a second time.
+macro_options = db.LoadLayoutOptions()
+macro_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+for gds in env("GDS", "").split():
+    drawn = db.Layout()
+    drawn.read(gds)
+    missing = [name for name in missing if drawn.cell(name) is None]
+    layout.read(gds, macro_options)
 
 if missing:
     sys.exit(f"stream_gds.py: no layout for {' '.join(missing)}")

@@ -1,0 +1,40 @@
+# ============================================================================
+# layout_settings.tcl  Clock tree and routing settings of lbp_top
+# ============================================================================
+
+# The settings up to placement come first. They stand in a file of their own
+# so that a change below reruns no placement.
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clusters of eight keep every clock net within the kit's fanout limit. The
+# partition's clock pin is a sink whose own tree latency its timing view
+# gives, and the net into it is trunk.
+set cts_cluster_size    8
+set cts_max_skew        0.15
+set cts_trunk_layers    Metal4-Metal5
+set cts_trunk_masters   {stripe_pipeline}
+
+# The SRAM clock leads the bank's input and capture registers, which widens
+# the read into the capture register and the hold window on A_DIN and A_ADDR.
+set bank_clock_lead     0.4
+set bank_clock_pin      A_CLK
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Hold into the SRAM inputs is met with this margin at the fast corner
+set cts_hold_margin     0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_diode         sg13g2_antennanp
+# Longest trunk wire below Metal4 that counts as the way into a pin (um)
+set route_trunk_stub    2.5
+set route_fillers       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# A global route over the adjusted capacity ends the stage before the
+# detailed route
+set route_overflow_stop 1

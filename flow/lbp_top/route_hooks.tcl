@@ -1,0 +1,72 @@
+# ============================================================================
+# route_hooks.tcl  Routing steps of lbp_top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Diodes at the partition edges
+# ----------------------------------------------------------------------------
+# The partition's abstract carries no antenna values, so a top net into or out
+# of it can break the antenna rule in the merged GDS while the router's own
+# check passes. Each partition input therefore gets a diode beside its pin,
+# and each gate input that a partition output drives gets one beside the
+# gate, before the global route. The east port nets, kept untouched since
+# placement, run 15 um from a partition pin to the die edge and get none.
+proc level_before_global_route {} {
+    global stripe_master stripe_halo route_diode
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $route_diode]
+    if {$master eq "NULL"} {
+        error "route_hooks.tcl: no master $route_diode"
+    }
+    set diode_pin ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set diode_pin [$mterm getName]
+        }
+    }
+    set stripes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $stripe_master} {
+            lappend stripes $inst
+        }
+    }
+    set west [tcl::mathfunc::min {*}[lmap inst $stripes { [$inst getBBox] xMin }]]
+    set west [expr {$west - [ord::microns_to_dbu $stripe_halo] - [$master getWidth]}]
+
+    set sites {}
+    foreach inst $stripes {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sites [list $net [expr {min($x, $west)}] $y]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lassign [[$load getInst] getLocation] x y
+                        lappend sites [list $net $x $y]
+                    }
+                }
+            }
+        }
+    }
+
+    set count 0
+    foreach site $sites {
+        lassign $site net x y
+        set diode [odb::dbInst_create $block $master partition_antenna_$count]
+        [$diode findITerm $diode_pin] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr count
+    }
+    puts "route: $count diodes at the partition edges"
+
+    global_connect
+    rules_pad_pin_dense_cells
+    detailed_placement
+    check_placement
+}
