@@ -318,6 +318,41 @@ package lbp_stimulus_pkg;
         beat(random_pixel(), (x == 0 && frame_shape.trailing > 1) ? 4'b0100 : 4'b0000);
     endfunction
 
+    // One frame with the line lengths given, for lines shorter than the
+    // width. A frame marked unspecified carries position -2 on its frame
+    // start, so that the bench drops its output.
+    function void lines_frame(int lengths[$], bit end_flag, bit unspecified);
+      frames_made++;
+      foreach (lengths[y])
+        for (int x = 0; x < lengths[y]; x++) begin
+          logic [3:0] sync;
+          sync = '0;
+          sync[FRAME_START] = (y == 0) && (x == 0);
+          sync[LINE_START]  = (x == 0);
+          sync[LINE_END]    = (x == lengths[y] - 1);
+          if (y == lengths.size() - 1 && x == lengths[y] - 1)
+            sync[FRAME_END] = end_flag;
+          if (sync == CONFIG_SYNC)
+            sync[LINE_END] = 1'b0;
+          beat(random_pixel(), sync);
+          if (unspecified && sync[FRAME_START])
+            items[items.size() - 1].position = -2;
+        end
+    endfunction
+
+    // Ordinary pixels of a frame that is not open, in lines of the width given
+    function void stray_lines(int lines, int width, bit end_flag);
+      for (int y = 0; y < lines; y++)
+        for (int x = 0; x < width; x++) begin
+          logic [3:0] sync;
+          sync = '0;
+          sync[LINE_START] = (x == 0);
+          sync[LINE_END]   = (x == width - 1);
+          sync[FRAME_END]  = end_flag && (y == lines - 1) && (x == width - 1);
+          beat(random_pixel(), sync);
+        end
+    endfunction
+
     function void push_at(stim_item_t inserted[$], int position);
       foreach (inserted[i])
         if (inserted[i].position == position)

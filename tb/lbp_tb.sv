@@ -149,6 +149,23 @@ module lbp_tb;
   int     pixels_in      = 0;
   int     configs_in     = 0;
 
+  // Review run: no-bubble watch, per-stripe latency, return after a stall,
+  // and frames whose output the specification leaves open
+  bit     bubble_watch     [4] = '{0, 0, 0, 0};
+  bit     bubble_started   [4] = '{0, 0, 0, 0};
+  int     bubble_cycles    [4] = '{0, 0, 0, 0};
+  bit     latency_on       [4] = '{0, 0, 0, 0};
+  bit     recovery_rule    = 1'b0;
+  longint stall_recover    [4][$];
+  int     recovered_checked [4] = '{0, 0, 0, 0};
+  int     recovery_exempt  [4] = '{0, 0, 0, 0};
+  bit     loose_active     [4] = '{0, 0, 0, 0};
+  bit     loose_frames     [4][int];
+  int     loose_last       [4] = '{0, 0, 0, 0};
+  longint loose_first      [4] = '{0, 0, 0, 0};
+  int     loose_dropped    [4] = '{0, 0, 0, 0};
+  int     loose_expected   [4] = '{0, 0, 0, 0};
+
   initial
     for (int s = 0; s < 4; s++)
       for (int i = 0; i < 16; i++)
@@ -236,6 +253,8 @@ module lbp_tb;
         model[s].reset();
         head_seen[s]    = 1'b0;
         prev_stalled[s] = 1'b0;
+        bubble_started[s] = 1'b0;
+        loose_active[s]   = 1'b0;
         idle_cycles[s]  = 0;
         ready_cycles[s] = 0;
         for (int i = 0; i < 16; i++)
@@ -298,6 +317,7 @@ module lbp_tb;
           stall_left[s] = item.count;
           stall_first[s].push_back(cycle);
           stall_last[s].push_back(cycle + item.count - 1);
+          stall_recover[s].push_back(-1);
         end
         void'(stream[s].items.pop_front());
       end
@@ -318,10 +338,29 @@ module lbp_tb;
     else
       ready_cycles[s] = 0;
 
+    // First cycle with in_ready high after the last stall ended
+    if (stall_recover[s].size() > 0 && stall_recover[s][$] < 0 && cycle > stall_last[s][$] && in_ready[s])
+      stall_recover[s][$] = cycle;
+
+    // An uncontended stripe with a source that is always valid never sees a bubble
+    if (bubble_watch[s] && bubble_started[s] && offer) begin
+      bubble_cycles[s]++;
+      if (!in_ready[s])
+        fail($sformatf("stripe %0d: in_ready low with a beat offered on private banks (model line %0d column %0d, frame %0d)",
+                       s, model[s].line, model[s].column, model[s].frame_count));
+    end
+
     if (offer && in_ready[s]) begin
       stim_item_t item;
       item = stream[s].items.pop_front();
       model[s].accept(item.data, item.sync, cycle);
+      if (bubble_watch[s])
+        bubble_started[s] = 1'b1;
+      if (item.position == -2) begin
+        loose_frames[s][model[s].frame_count] = 1'b1;
+        loose_last[s]   = model[s].frame_count;
+        loose_active[s] = 1'b1;
+      end
       if (item.sync == CONFIG_SYNC)
         configs_in++;
       else
@@ -340,9 +379,41 @@ module lbp_tb;
 
   function automatic bit stall_exempt(int s, longint accepted, longint first_valid);
     for (int i = 0; i < stall_first[s].size(); i++)
-      if (accepted <= stall_last[s][i] + STALL_RECOVERY && first_valid >= stall_first[s][i])
+      if (recovery_rule) begin
+        // Exempt only until in_ready rises again after the stall
+        if (first_valid >= stall_first[s][i] && (stall_recover[s][i] < 0 || accepted < stall_recover[s][i]))
+          return 1'b1;
+      end
+      else if (accepted <= stall_last[s][i] + STALL_RECOVERY && first_valid >= stall_first[s][i])
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic bit after_recovery(int s, longint accepted);
+    for (int i = 0; i < stall_first[s].size(); i++)
+      if (stall_recover[s][i] >= 0 && accepted >= stall_recover[s][i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Output of a frame that the specification leaves open: the model's beats
+  // of it are dropped, and a beat that appears no later than the acceptance
+  // of the next expected beat's newest pixel cannot belong to it
+  function automatic void drop_loose_expected(int s);
+    while (model[s].expected.size() > 0 && loose_frames[s].exists(model[s].expected[0].frame)) begin
+      void'(model[s].expected.pop_front());
+      loose_expected[s]++;
+    end
+  endfunction
+
+  function automatic bit loose_beat(int s);
+    if (!loose_active[s])
+      return 1'b0;
+    if (model[s].expected.size() == 0)
+      return 1'b1;
+    if (model[s].expected[0].frame < loose_last[s])
+      return 1'b0;
+    return model[s].expected[0].accept_cycle >= loose_first[s];
   endfunction
 
   function automatic void step_output(int s);
@@ -360,7 +431,16 @@ module lbp_tb;
       ready = bench_random.chance(ready_percent[s]);
     out_ready[s] = ready;
 
-    if (out_valid[s]) begin
+    if (loose_frames[s].size() > 0)
+      drop_loose_expected(s);
+    if (out_valid[s] && !prev_stalled[s])
+      loose_first[s] = cycle;
+
+    if (out_valid[s] && loose_beat(s)) begin
+      if (ready)
+        loose_dropped[s]++;
+    end
+    else if (out_valid[s]) begin
       if (model[s].expected.size() == 0) begin
         if (ready || !prev_stalled[s])
           fail($sformatf("stripe %0d: output beat with none expected (pixel %h sync %b)", s, out_pixel[s], out_sync[s]));
@@ -378,13 +458,19 @@ module lbp_tb;
             fail($sformatf("stripe %0d frame %0d line %0d column %0d: output pixel %h sync %b, expected pixel %h sync %b",
                            s, expected.frame, expected.line, expected.column,
                            out_pixel[s], out_sync[s], expected.pixel, expected.sync));
+          if (expected.frame > loose_last[s])
+            loose_active[s] = 1'b0;
           latency = int'(head_first[s] - expected.accept_cycle);
-          if (check_latency) begin
+          if (check_latency || latency_on[s]) begin
             if (stall_exempt(s, expected.accept_cycle, head_first[s])) begin
               if (latency != LATENCY)
                 late_after_stall[s]++;
+              if (recovery_rule)
+                recovery_exempt[s]++;
             end
             else begin
+              if (recovery_rule && after_recovery(s, expected.accept_cycle))
+                recovered_checked[s]++;
               latency_count++;
               if (latency > latency_max)
                 latency_max = latency;
@@ -1539,6 +1625,376 @@ module lbp_tb;
   endtask
 
   // ==========================================================================
+  // Run: cases of the second plan review
+  // ==========================================================================
+
+  function automatic bit stripes_idle(int first, int last);
+    for (int s = first; s <= last; s++)
+      if (stream[s].items.size() > 0 || held[s] || gap_left[s] > 0 || model[s].expected.size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_stripes(int first, int last);
+    @(posedge clk);
+    while (!stripes_idle(first, last))
+      @(posedge clk);
+  endtask
+
+  // Part 1: a frame whose claim waits stalls its input and loses nothing,
+  // and frames on private banks never see a bubble
+  task automatic review_claim_wait();
+    int           first_frame;
+    int           next_frame;
+    int           waiting_frame;
+    frame_shape_t frame_shape;
+
+    stream[0].configure(1024, 5, whole_map(0), gauss_grid(), 8);
+    stream[1].configure(1024, 5, whole_map(0), edge_grid(), 4);
+    stream[2].configure(1024, 5, whole_map(10), stream[2].random_grid(), 11);
+    stream[3].configure(1024, 5, whole_map(15), gauss_grid(), 8);
+    for (int s = 2; s < 4; s++) begin
+      bubble_watch[s] = 1'b1;
+      latency_on[s]   = 1'b1;
+    end
+    release_reset(2);
+
+    // Stripe 1 claims banks 0 to 4 in line 2 of stripe 0's frame, and
+    // stripe 0's next frame claims them while stripe 1 waits
+    stream[0].frame(shape(1024, 8));
+    first_frame = stream[0].planner.frame_count;
+    stream[0].frame(shape(1024, 6));
+    next_frame = stream[0].planner.frame_count;
+    stream[1].gap(2 * 1024 + 300);
+    stream[1].frame(shape(1024, 6));
+    waiting_frame = stream[1].planner.frame_count;
+
+    // Back to back on private banks, with a frame cut by the next frame
+    // start and sets changed between frames
+    stream[2].frame(shape(1024, 6));
+    stream[2].frame(shape(1024, 5));
+    stream[2].configure(256, 3, whole_map(10), stream[2].random_grid(), 9);
+    repeat (3) stream[2].frame(shape(256, 5));
+    frame_shape = shape(1024, 6);
+    frame_shape.end_flag = 1'b0;
+    stream[3].frame(frame_shape);
+    stream[3].frame(shape(1024, 5));
+    stream[3].set_width(64);
+    repeat (4) stream[3].frame(shape(64, 5));
+    stream[3].set_kernel(3);
+    stream[3].set_width(1024);
+    stream[3].frame(shape(1024, 4));
+
+    quiet_all();
+    wait_idle();
+    check_served_after("review 1", 0, first_frame, 1, waiting_frame);
+    check_served_after("review 1", 1, waiting_frame, 0, next_frame);
+    for (int s = 2; s < 4; s++) begin
+      $display("review 1: stripe %0d, %0d cycles with a beat offered watched for bubbles", s, bubble_cycles[s]);
+      if (bubble_cycles[s] < 10000)
+        fail($sformatf("review 1: stripe %0d watched only %0d cycles", s, bubble_cycles[s]));
+      bubble_watch[s] = 1'b0;
+      latency_on[s]   = 1'b0;
+    end
+  endtask
+
+  // Part 2: a short line and a missing frame end never hang the port
+  task automatic review_short_line();
+    int           lengths[$];
+    int           after_short;
+    int           waiting_frame;
+    frame_shape_t frame_shape;
+
+    stream[0].configure(64, 3, half_map(0, 1'b0), stream[0].random_grid(), 9);
+    stream[1].configure(64, 3, half_map(0, 1'b0), stream[1].random_grid(), 9);
+    stream[2].configure(128, 5, half_map(5, 1'b0), stream[2].random_grid(), 10);
+    stream[3].configure(128, 5, half_map(5, 1'b0), stream[3].random_grid(), 10);
+    release_reset(2);
+
+    // Line 0 ends with a line start at column 40, then packets and the
+    // next frame behind it
+    lengths = '{40, 64, 64, 64, 64, 64};
+    stream[0].lines_frame(lengths, 1'b1, 1'b1);
+    stream[0].header(9, 0);
+    stream[0].set_coefficients(stream[0].random_grid());
+    stream[0].set_shift(8);
+    stream[0].frame(shape(64, 6));
+    after_short = stream[0].planner.frame_count;
+    stream[0].quiet();
+    stream[0].clear();
+
+    // A frame cut by the next frame start
+    frame_shape = shape(64, 5);
+    frame_shape.end_flag = 1'b0;
+    stream[0].frame(frame_shape);
+    stream[0].frame(shape(64, 6));
+
+    // A short line in a frame that the next frame start cuts
+    lengths = '{64, 64, 20, 64};
+    stream[0].lines_frame(lengths, 1'b0, 1'b1);
+    stream[0].set_width(96);
+    stream[0].frame(shape(96, 5));
+    stream[0].quiet();
+
+    // Stripe 1 claims the same half banks during the short-line frame
+    stream[1].gap(150);
+    stream[1].frame(shape(64, 6));
+    waiting_frame = stream[1].planner.frame_count;
+    stream[1].frame(shape(64, 4));
+
+    // Stripe 3 waits for the half banks of a frame that stripe 2 cuts
+    frame_shape = shape(128, 6);
+    frame_shape.end_flag = 1'b0;
+    stream[2].frame(frame_shape);
+    stream[2].frame(shape(128, 6));
+    stream[3].gap(300);
+    stream[3].frame(shape(128, 6));
+
+    quiet_all();
+    wait_idle();
+    check_served_after("review 2", 1, waiting_frame, 0, after_short);
+    $display("review 2: stripe 0 frames with a short line gave %0d output beats, the model %0d; none compared",
+             loose_dropped[0], loose_expected[0]);
+  endtask
+
+  // Part 3: pixels of the old frame after a mid-frame reset, and a first
+  // set that fails its commit
+  task automatic review_reset_stray();
+    map_t map;
+
+    for (int s = 0; s < 4; s++)
+      stream[s].configure(256, 5, whole_map(5 * s), stream[s].random_grid(), 9);
+    release_reset(2);
+    for (int s = 0; s < 4; s++)
+      stream[s].frame(shape(256, 10));
+    while (!model[0].frame_open || model[0].line < 4)
+      @(posedge clk);
+    $display("review 3: reset at cycle %0d in line %0d of stripe 0's frame", cycle, model[0].line);
+    assert_reset(1'b0);
+
+    // The source goes on with the rest of the old frame
+    for (int s = 0; s < 4; s++) begin
+      repeat (100) stream[s].beat(stream[s].random_pixel(), 4'b0000);
+      stream[s].stray_lines(1, 256, 1'b0);
+      case (s)
+        0, 1: begin
+          stream[s].set_width(128);
+          stream[s].set_kernel(3);
+          stream[s].set_coefficients(stream[s].random_grid());
+          stream[s].set_shift(7);
+          if (s == 0)
+            stream[s].header(0, 0);
+        end
+        2: stream[s].set_width(30);
+        default: begin
+          map = half_map(15, 1'b0);
+          map[1].bank = 15;
+          stream[s].set_width(512);
+          stream[s].set_kernel(3);
+          stream[s].set_map(map);
+        end
+      endcase
+      stream[s].stray_lines(2, 256, 1'b1);
+      stream[s].beat(stream[s].random_pixel(), 4'b0100);
+      stream[s].quiet();
+      stream[s].frame(shape(stream[s].next_width(), 5));
+      stream[s].quiet();
+    end
+    release_reset(2);
+    wait_idle();
+  endtask
+
+  // Part 4: last reads of a frame held at a busy bank while another stripe
+  // waits for its half banks, then its next frame
+  task automatic review_prefetch();
+    stream[0].configure(64, 5, half_map(0, 1'b0), gauss_grid(), 8);
+    stream[1].configure(64, 5, half_map(0, 1'b0), stream[1].random_grid(), 10);
+    stream[2].configure(512, 5, half_map(0, 1'b1), stream[2].random_grid(), 12);
+    stream[3].configure(128, 3, half_map(0, 1'b1), stream[3].random_grid(), 9);
+    release_reset(2);
+
+    for (int round = 0; round < 12; round++) begin
+      int width;
+      int first_frame;
+      int next_frame;
+      int waiting_frame;
+      width = 64 + 16 * (round % 4);
+      while (stream[2].items.size() < 4000)
+        stream[2].frame(shape(512, 8));
+      if (round % 4 == 1)
+        stream[3].frame(shape(128, 5));
+      stream[0].set_width(width);
+      stream[0].set_kernel((round % 3 == 2) ? 3 : 5);
+      stream[0].frame(shape(width, 5 + round % 3));
+      first_frame = stream[0].planner.frame_count;
+      stream[0].frame(shape(width, 5));
+      next_frame = stream[0].planner.frame_count;
+      stream[1].gap(2 * width + round);
+      stream[1].frame(shape(64, 5 + round % 2));
+      waiting_frame = stream[1].planner.frame_count;
+      wait_stripes(0, 1);
+      check_served_after("review 4", 0, first_frame, 1, waiting_frame);
+      check_served_after("review 4", 1, waiting_frame, 0, next_frame);
+    end
+    quiet_all();
+    wait_idle();
+  endtask
+
+  // Part 5: map rules C3 and C5, with the previous set kept
+  task automatic review_map_rules();
+    map_t map;
+
+    strict_error = 1'b1;
+    stream[0].configure(256, 5, whole_map(0), stream[0].random_grid(), 9);
+    stream[1].configure(32, 3, whole_map(5), stream[1].random_grid(), 8);
+    stream[2].configure(64, 3, whole_map(10), stream[2].random_grid(), 9);
+    stream[3].configure(128, 5, half_map(15, 1'b1), stream[3].random_grid(), 10);
+    release_reset(2);
+    for (int s = 0; s < 4; s++) begin
+      stream[s].frame(shape(stream[s].next_width(), 5));
+      stream[s].quiet();
+    end
+
+    // Width 512, kernel 3, slots 0 and 1 both on bank 0 half 0
+    map = half_map(0, 1'b0);
+    map[1].bank = 0;
+    stream[0].set_width(512);
+    stream[0].set_kernel(3);
+    stream[0].set_map(map);
+    stream[0].frame(shape(256, 5));
+    error_then_clear(0);
+    stream[0].frame(shape(256, 5));
+    error_then_clear(0);
+    map[1].bank = 1;
+    stream[0].set_map(map);
+    stream[0].frame(shape(512, 4));
+    stream[0].quiet();
+
+    // Every bank number from 20 to 31
+    for (int bank = 20; bank < 32; bank++) begin
+      map = whole_map(5);
+      map[bank % 3].bank = bank;
+      stream[1].set_map(map);
+      stream[1].frame(shape(32, 4));
+      error_then_clear(1);
+    end
+    stream[1].set_map(whole_map(5));
+    stream[1].frame(shape(32, 4));
+    stream[1].quiet();
+
+    // Kernel 3 to 5 without a new map, slots 3 and 4 on the storage of
+    // slots 0 to 2: equal whole slots, an equal half slot, a whole slot on
+    // a half slot's bank
+    map = whole_map(10);
+    map[3] = map[0];
+    map[4] = map[2];
+    stream[2].set_map(map);
+    stream[2].frame(shape(64, 4));
+    stream[2].quiet();
+    stream[2].set_kernel(5);
+    stream[2].set_coefficients(stream[2].random_grid());
+    stream[2].frame(shape(64, 6));
+    error_then_clear(2);
+    map = half_map(10, 1'b0);
+    map[3] = map[1];
+    map[4].upper = 1'b1;
+    stream[2].set_kernel(3);
+    stream[2].set_map(map);
+    stream[2].frame(shape(64, 4));
+    stream[2].quiet();
+    stream[2].set_kernel(5);
+    stream[2].frame(shape(64, 6));
+    error_then_clear(2);
+    map = half_map(10, 1'b0);
+    map[4].bank = 12;
+    map[4].half = 1'b0;
+    stream[2].set_kernel(3);
+    stream[2].set_map(map);
+    stream[2].frame(shape(64, 4));
+    stream[2].quiet();
+    stream[2].set_kernel(5);
+    stream[2].frame(shape(64, 6));
+    error_then_clear(2);
+    stream[2].set_map(whole_map(10));
+    stream[2].frame(shape(64, 6));
+    stream[2].quiet();
+
+    // A whole slot and a half slot on one bank
+    map = half_map(15, 1'b1);
+    map[2].bank = 15;
+    map[2].half = 1'b0;
+    stream[3].set_map(map);
+    stream[3].frame(shape(128, 6));
+    error_then_clear(3);
+    stream[3].set_map(half_map(15, 1'b0));
+    stream[3].frame(shape(128, 6));
+    stream[3].quiet();
+
+    quiet_all();
+    wait_idle();
+    strict_error = 1'b0;
+  endtask
+
+  // Part 6: the fixed latency returns as soon as in_ready rises after an
+  // output stall that filled the output FIFO
+  task automatic review_stall_latency();
+    stim_item_t inserted[$];
+    int         lengths[4] = '{24, 32, 48, 64};
+
+    recovery_rule = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      latency_on[s] = 1'b1;
+      stream[s].configure(1024, 5, whole_map(5 * s), stream[s].random_grid(), 12);
+    end
+    release_reset(2);
+    for (int s = 0; s < 4; s++) begin
+      inserted.delete();
+      insert_control(inserted, at(5, 200 + 150 * s), ITEM_STALL, lengths[s]);
+      stream[s].frame(shape(1024, 7), inserted);
+      // A stall whose drain crosses the line end
+      inserted.delete();
+      insert_control(inserted, at(4, 990), ITEM_STALL, 40);
+      stream[s].frame(shape(1024, 5), inserted);
+    end
+    wait_idle();
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < stall_first[s].size(); i++)
+        $display("review 6: stripe %0d stall %0d cycles from cycle %0d, in_ready high again at cycle %0d",
+                 s, stall_last[s][i] - stall_first[s][i] + 1, stall_first[s][i], stall_recover[s][i]);
+      $display("review 6: stripe %0d, %0d windows exempt, %0d windows accepted after in_ready rose held to %0d cycles",
+               s, recovery_exempt[s], recovered_checked[s], LATENCY);
+      if (recovered_checked[s] == 0)
+        fail($sformatf("review 6: stripe %0d has no window after a stall", s));
+      latency_on[s] = 1'b0;
+    end
+    recovery_rule = 1'b0;
+  endtask
+
+  task automatic run_review();
+    int  part = 0;
+    bit  started = 1'b0;
+    void'($value$plusargs("part=%d", part));
+    for (int p = 1; p <= 6; p++)
+      if (part == 0 || part == p) begin
+        if (started) begin
+          quiet_all();
+          wait_idle();
+          assert_reset(1'b0);
+        end
+        started = 1'b1;
+        $display("review part %0d from cycle %0d", p, cycle);
+        case (p)
+          1: review_claim_wait();
+          2: review_short_line();
+          3: review_reset_stray();
+          4: review_prefetch();
+          5: review_map_rules();
+          default: review_stall_latency();
+        endcase
+      end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1573,6 +2029,7 @@ module lbp_tb;
       "backpressure":   run_backpressure();
       "random":         run_random();
       "reset":          run_reset();
+      "review":         run_review();
       default: begin
         release_reset(2);
         fail($sformatf("unknown test %s", test_name));

@@ -33,6 +33,40 @@ The times are those of Verilator 5.046 on the RTL, one thread, with the 6.666 ns
 
 All twelve runs take about 14 seconds together. In the sign-off bench check, which runs three at a time, their wall times add up to 17.2 seconds.
 
+## Review run
+
+`+test=review` holds the six cases of the plan's second review as parts, run in order with a reset between them. `+part=N` runs part N alone. The run passes on the RTL as it stands.
+
+| part | checks | cycles | time |
+|---|---|---|---|
+| `+part=1` | Stripes 0 and 1 at width 1,024 and kernel 5 on the same whole banks 0 to 4. Stripe 1 claims in line 2 of stripe 0's frame and stalls its input until stripe 0 releases, and stripe 0's next frame follows stripe 1. Every pixel of the three frames must be right. Stripes 2 and 3 run back-to-back frames on private banks with outputs ready and sources always valid, among them a frame cut by the next frame start and width and kernel changes between frames. `in<s>_ready` must never be low while their beat is offered (15,179 and 16,683 cycles watched), and every latency must be 12 | 20,600 | 2.0 s |
+| `+part=2` | Width 64, kernel 3. Line 0 of a frame ends with a line start at column 40, followed by a malformed packet, a new set and the next frame. Then a frame without frame end, cut by the next frame start, and a frame with a 20-pixel line cut by the next frame start. The port must not hang, `config_error` must follow the packets, and the frames after the short lines must be right. Stripe 1 claims the short-line frame's half banks during that frame and must deliver before stripe 0's next frame. Stripe 3 waits for the half banks of a frame that stripe 2 cuts | 2,898 | 0.3 s |
+| `+part=3` | A reset in line 4 of a frame on every stripe. The source then sends 100 pixels, one line, packets, two more lines ending in a frame end and a stray line start, all without frame start. No output may appear. Stripes 0 and 1 send a new width, kernel, coefficients and shift among those pixels, and stripe 0 a malformed packet. Stripe 2 sends width 30 and stripe 3 a map with two slots on one half bank, so the first commit after reset fails and the reset values stay active. The first frame of each stripe must be right, and `config_error` must match at the quiet points | 7,170 | 0.7 s |
+| `+part=4` | Stripes 0 and 1 on the lower halves of banks 0 to 4, stripes 2 and 3 on the upper halves, stripe 2 running 512-wide frames throughout. In twelve rounds of widths 64 to 112 and kernels 3 and 5, stripe 1 claims during stripe 0's frame and stripe 0's next frame follows stripe 1. Every pixel must be right and the order must hold. The ownership check counts 13 releases that follow a read which lost its bank while another stripe waited | 18,416 | 1.9 s |
+| `+part=5` | Width 512 and kernel 3 with slots 0 and 1 both on bank 0 half 0 (C5, failing at two frame starts), every bank number from 20 to 31 in turn (C3), a kernel change from 3 to 5 with slot 3 or 4 on the storage of slots 0 to 2 in three ways (C5), and a whole and a half slot on one bank. Each failing commit must set `config_error` within 8 cycles and leave the previous set in use, with every output right | 6,110 | 0.6 s |
+| `+part=6` | Width 1,024 and kernel 5 on private banks, outputs ready except stalls of 24 to 64 cycles in mid-line and of 40 cycles ten pixels before a line end, sources always valid. Every window whose newest pixel is accepted from the first cycle with `in<s>_ready` high after a stall must have latency 12, in the same line as the stall too (about 2,400 to 2,850 windows per stripe) | 12,523 | 1.2 s |
+| all parts | as above | 67,407 | 7.0 s |
+
+The sign-off bench check takes at most twelve runs, and the twelve above fill it, so the review run stands outside `designs/lbp_top.json`. It runs in its own build, which also binds the ownership check below into the design and so checks all thirteen runs (12.7 s for the thirteen, three at a time):
+
+```
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  --top-module lbp_tb --x-initial unique --x-assign unique -Irtl -Itb -Imodel --Mdir build/review -o bench \
+  $FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(tclsh flow/design_files.tcl designs/lbp_top.json files) \
+  $(tclsh flow/design_files.tcl designs/lbp_top.json bench files) tb/lbp_ownership_check.sv
+build/review/bench +test=review +period_ns=6.666
+```
+
+### Ownership check
+
+`tb/lbp_ownership_check.sv` is bound into `lbp_bank_allocator` and takes the access addresses from `lbp_top`. In every cycle it asserts that each access granted at a bank to stripe s addresses a half bank that stripe s owns in that cycle, with address bit 7 naming the half, so that a whole slot covers both halves. The sign-off bench check refuses a bound module, so the check runs only in the review build. A netlist without the allocator's module leaves it unbound. With the owner of half bank 0 forced to stripe 3 for ten cycles of `+part=1` in a copy of the bench, it failed at the first grant to stripe 0 (bank 0, channel 4, address 5).
+
+The review run's other new checks were seen to fail in the same copy: `in2_ready` forced low for three cycles failed the bubble check, `in0_ready` taken from the input buffer alone (the decoder's flow control forced on) during the first stall of `+part=6` gave latency 14 after `in0_ready` rose and failed the rule, and an output pixel forced in the frame after the short line of `+part=2` failed the comparison.
+
 ## Protocol model cases
 
 Each counterexample of the protocol models is a case of the runs below. A case passes when every output equals the reference model's output for each frame alone and the named check holds. The bench sees only the ports, so a case whose outcome is internal relies on the RTL's own assertions, which fire during every run. The ordering checks compare the last output of one frame with the first output of the frame that must follow it.
@@ -64,3 +98,7 @@ The bench checks the following readings where the specification leaves room.
 * `config_error` at a cycle may show the value after any beat accepted 1 to 8 cycles earlier. This is checked in every cycle of the two configuration runs, which have no stalls, and at quiet points elsewhere.
 * The latency is counted from the cycle in which `in<s>_valid` and `in<s>_ready` are both high to the first cycle in which `out<s>_valid` is high with the result. It must equal 12 for every window in the latency and configuration runs, and in the stall run for every window accepted more than 24 cycles after a stall ends.
 * `in<s>_ready` and `out<s>_valid` must be low from the first rising edge while `rst_n` is low until the second rising edge after it rises.
+* A frame with a line shorter than the width has no specified output. The model's beats for it are dropped, and an output beat is taken as that frame's while it becomes valid no later than the acceptance of the newest pixel of the next window that the model expects. Everything else is compared, including the next frame.
+* The pixels that follow a mid-frame reset belong to no open frame and are discarded, as after any reset, while the packets among them are decoded as usual.
+* After an output stall the input queue has drained when `in<s>_ready` is high again, so every window whose newest pixel is accepted from that cycle on has latency 12 (review run only; the stall run keeps its 24-cycle rule).
+* With private banks, outputs ready and a source that is always valid, `in<s>_ready` is never low while a beat is offered, from the first accepted beat on, across frame starts, cut frames and packets between frames.
