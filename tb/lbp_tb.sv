@@ -1430,9 +1430,11 @@ module lbp_tb;
     int width;
     int kernel;
     int lines;
+    int count;
     width  = stream[s].next_width();
     kernel = stream[s].planner.shadow.commit_ok() ? stream[s].planner.shadow.kernel : stream[s].planner.active.kernel;
-    for (int count = 0; count < pixels; count += width * lines) begin
+    count  = 0;
+    while (count < pixels) begin
       bit last;
       stim_item_t   inserted[$];
       int           words[$];
@@ -1468,7 +1470,10 @@ module lbp_tb;
         insert_control(inserted, at(bench_random.range(0, lines - 1), bench_random.range(1, width - 1)),
                        ITEM_STALL, bench_random.range(1, 20));
       frame_shape = shape(width, lines);
-      last = count + width * lines >= pixels;
+
+      // Count the frame at its own width, before width moves to the next set
+      count += width * lines;
+      last   = count >= pixels;
       frame_shape.end_flag      = last || bench_random.chance(85);
       frame_shape.line_end_mode = bench_random.chance(80) ? 0 : 2;
       if (bench_random.chance(15)) begin
