@@ -54,12 +54,12 @@
       "+test=config_packets",
       "+test=config_commit",
       "+test=overlap",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=review"
     ],
     "instance": "dut.u_stripe0",
     "timescale": "1ns/1ps"

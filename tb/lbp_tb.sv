@@ -1500,13 +1500,14 @@ module lbp_tb;
     gap_max = bench_random.range(2, 8);
   endfunction
 
-  task automatic run_backpressure();
+  // Private and half-shared banks with gaps of up to 3 cycles, or random
+  // maps with gaps of up to 8
+  task automatic backpressure_part(bit random_maps);
     random_traffic_settings(40, 35);
-    gap_max = (seed % 2) ? 3 : 8;
+    gap_max = random_maps ? 8 : 3;
     for (int s = 0; s < 4; s++)
       $display("stripe %0d: out_ready high %0d%%, input gaps %0d%% up to %0d cycles", s, ready_percent[s], gap_percent[s], gap_max);
-    if (seed % 2) begin
-      // Private banks, and stripes 2 and 3 sharing banks by halves
+    if (!random_maps) begin
       stream[0].configure(256, 5, whole_map(0), gauss_grid(), 8);
       stream[1].configure(640, 3, whole_map(5), edge_grid(), 4);
       stream[2].configure(128, 5, half_map(10, 1'b0), stream[2].random_grid(), 12);
@@ -1520,6 +1521,17 @@ module lbp_tb;
     for (int s = 0; s < 4; s++)
       random_frames(s, 3000, 0, 1'b0);
     wait_idle();
+  endtask
+
+  task automatic run_backpressure();
+    backpressure_part(1'b0);
+    final_checks();
+
+    // Random maps, from the generators of the next seed
+    assert_reset(1'b0);
+    reseed(seed + 1);
+    $display("backpressure random maps from cycle %0d, seed %0d", cycle, seed + 1);
+    backpressure_part(1'b1);
   endtask
 
   task automatic run_random();
@@ -1999,6 +2011,25 @@ module lbp_tb;
       end
   endtask
 
+  // Every output must have arrived and none may follow
+  task automatic final_checks();
+    set_ready(100);
+    for (int s = 0; s < 4; s++)
+      gap_percent[s] = 0;
+    quiet_all();
+    wait_idle();
+    wait_cycles(64);
+    for (int s = 0; s < 4; s++)
+      if (config_error[s] !== model[s].error)
+        fail($sformatf("stripe %0d: config_error %b at the end, expected %b", s, config_error[s], model[s].error));
+  endtask
+
+  function automatic void reseed(int value);
+    bench_random = new(value);
+    for (int s = 0; s < 4; s++)
+      stream[s].random = new(value * 8 + s + 1);
+  endfunction
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2041,16 +2072,7 @@ module lbp_tb;
       end
     endcase
 
-    // Every output must have arrived and none may follow
-    set_ready(100);
-    for (int s = 0; s < 4; s++)
-      gap_percent[s] = 0;
-    quiet_all();
-    wait_idle();
-    wait_cycles(64);
-    for (int s = 0; s < 4; s++)
-      if (config_error[s] !== model[s].error)
-        fail($sformatf("stripe %0d: config_error %b at the end, expected %b", s, config_error[s], model[s].error));
+    final_checks();
     end_run();
   end
 
