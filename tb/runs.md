@@ -24,14 +24,28 @@ The times are those of Verilator 5.046 on the RTL, one thread, with the 6.666 ns
 | `+test=config_packets` | a packet right after a frame start, coefficients and shift changed in every frame, shifts 0 to 15 with clamping at both ends, every malformed case (unknown type, wrong length for every type, reserved bits of every payload, a pixel inside a packet), the clear packet, an error after a clear, two packets of one type. `config_error` is checked in every cycle against the 8-cycle bound | 3,053 | 0.2 s |
 | `+test=config_commit` | rules C1 to C5 failing one at a time and failing again at the next frame start, width 528 with a half slot in each of the five slots in turn (C4 fails) and on whole slots (passes), slots above the kernel ignored, a width change to 640 without a whole-slot map, a kernel change without a new map, over-long lines, pixels after a frame end, a frame without frame end, absent and scattered line end flags, frames shorter than the kernel | 11,204 | 0.9 s |
 | `+test=overlap` | two and three stripes on the same half banks with back-to-back frames and no blanking, a re-claim by the owner while another stripe waits, a new map committed while the previous frame still runs, one-line frames queueing behind a long frame. The stripe that waited must deliver its frame before the owner's next frame. Then all four stripes on one group of five whole banks at a time, for every group, with two frames each: every half bank queues three stripes behind its owner, every row stream meets every bank of the group, and no stripe's second frame may deliver before another stripe's first frame. Last, frames cut one or two pixels after their frame start by the next frame start, on four stripes sharing banks 0 to 4 by halves, so that frame starts follow each other within a claim's wait. Then the protocol model cases TB-2 to TB-6 (section below) | 40,497 | 2.6 s |
-| `+test=backpressure +seed=1` | random `out<s>_ready` and input gaps of up to 3 cycles on private and half-shared banks, random sets every frame | 14,178 | 1.0 s |
-| `+test=backpressure +seed=2` | the same with random maps and input gaps of up to 8 cycles | 13,307 | 1.3 s |
-| `+test=reset +seed=1` | a 2-cycle first reset with a frame start offered through it, a full frame at the reset values, four resets in mid-traffic (mid-frame, right after a frame start, with outputs held back and a malformed packet in flight, right after a configuration beat), beats held through a reset or first offered in the cycle after `rst_n` rises, stray pixels before the next frame start | 13,098 | 1.3 s |
-| `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 8,163 | 0.8 s |
-| `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 23,337 | 1.7 s |
-| `+test=random +seed=2` | the same with another seed | 24,819 | 1.7 s |
+| `+test=backpressure` | random `out<s>_ready` and input gaps of up to 3 cycles on private and half-shared banks, random sets every frame. Then, after the end-of-run checks and a reset, the same with random maps and input gaps of up to 8 cycles, drawn from the generators of the next seed (part 2 starts at cycle 8,834) | 24,223 | 1.8 s |
+| `+test=reset +seed=1` | a 2-cycle first reset with a frame start offered through it, a full frame at the reset values, four resets in mid-traffic (mid-frame, right after a frame start, with outputs held back and a malformed packet in flight, right after a configuration beat), beats held through a reset or first offered in the cycle after `rst_n` rises, stray pixels before the next frame start | 13,841 | 1.6 s |
+| `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 9,996 | 1.1 s |
+| `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 21,581 | 1.6 s |
+| `+test=random +seed=2` | the same with another seed | 31,839 | 2.4 s |
+| `+test=review` | the six cases of the plan's second review (section below) | 67,407 | 5.0 s |
 
-All twelve runs take about 14 seconds together. In the sign-off bench check, which runs three at a time, their wall times add up to 17.2 seconds.
+In the sign-off bench check, which runs three at a time, the wall times of the twelve runs add up to 19.5 seconds.
+
+## Random frames
+
+The backpressure, reset and random runs send each stripe's random traffic in phases of 3,000 or 1,500 pixels, with a new random set inside every frame. About 15% of the frames inside a phase have no frame end and are cut by the next frame start. The last frame of a phase always ends with its frame end, because an open frame keeps its half banks (interface specification, section 5.3) and a stripe waiting for them could never finish. The phase count therefore adds each frame at its own width, before the width of the next set is taken.
+
+When the count took the next frame's width, a phase could stop after a cut frame whose frame end was left clear. Three of the first 16 random seeds then hung, each on a stripe whose last frame of the first phase was still open and owned the half banks that other stripes waited for. The table below gives the cycle at which the watchdog stopped them, and the cycles after the change.
+
+| `+test=random` | open frame | waiting stripes | before | after |
+|---|---|---|---|---|
+| `+seed=5` | stripe 3, width 164, 4 lines, owning bank 3 half 1 and banks 4 to 7 | 0, 1 and 2 | hang, 13,232 | pass, 22,100 |
+| `+seed=9` | stripe 0, width 148, 6 lines, owning bank 13, bank 14 half 0 and bank 16 half 1 | 1 and 3 | hang, 14,426 | pass, 29,596 |
+| `+seed=15` | stripe 2, width 40, 7 lines, owning bank 10 half 0 | 1 | hang, 12,441 | pass, 24,442 |
+
+Random seeds 1 to 16 and backpressure seeds 1 to 8 pass (13,800 to 31,839 and 15,285 to 33,798 cycles). The phases now stop at their pixel count, where some ran past it before, so several runs are shorter. The first part of the backpressure run takes 8,833 cycles, against 14,178 for the same setting before.
 
 ## Review run
 
@@ -39,33 +53,19 @@ All twelve runs take about 14 seconds together. In the sign-off bench check, whi
 
 | part | checks | cycles | time |
 |---|---|---|---|
-| `+part=1` | Stripes 0 and 1 at width 1,024 and kernel 5 on the same whole banks 0 to 4. Stripe 1 claims in line 2 of stripe 0's frame and stalls its input until stripe 0 releases, and stripe 0's next frame follows stripe 1. Every pixel of the three frames must be right. Stripes 2 and 3 run back-to-back frames on private banks with outputs ready and sources always valid, among them a frame cut by the next frame start and width and kernel changes between frames. `in<s>_ready` must never be low while their beat is offered (15,179 and 16,683 cycles watched), and every latency must be 12 | 20,600 | 2.0 s |
-| `+part=2` | Width 64, kernel 3. Line 0 of a frame ends with a line start at column 40, followed by a malformed packet, a new set and the next frame. Then a frame without frame end, cut by the next frame start, and a frame with a 20-pixel line cut by the next frame start. The port must not hang, `config_error` must follow the packets, and the frames after the short lines must be right. Stripe 1 claims the short-line frame's half banks during that frame and must deliver before stripe 0's next frame. Stripe 3 waits for the half banks of a frame that stripe 2 cuts | 2,898 | 0.3 s |
-| `+part=3` | A reset in line 4 of a frame on every stripe. The source then sends 100 pixels, one line, packets, two more lines ending in a frame end and a stray line start, all without frame start. No output may appear. Stripes 0 and 1 send a new width, kernel, coefficients and shift among those pixels, and stripe 0 a malformed packet. Stripe 2 sends width 30 and stripe 3 a map with two slots on one half bank, so the first commit after reset fails and the reset values stay active. The first frame of each stripe must be right, and `config_error` must match at the quiet points | 7,170 | 0.7 s |
-| `+part=4` | Stripes 0 and 1 on the lower halves of banks 0 to 4, stripes 2 and 3 on the upper halves, stripe 2 running 512-wide frames throughout. In twelve rounds of widths 64 to 112 and kernels 3 and 5, stripe 1 claims during stripe 0's frame and stripe 0's next frame follows stripe 1. Every pixel must be right and the order must hold. The ownership check counts 13 releases that follow a read which lost its bank while another stripe waited | 18,416 | 1.9 s |
-| `+part=5` | Width 512 and kernel 3 with slots 0 and 1 both on bank 0 half 0 (C5, failing at two frame starts), every bank number from 20 to 31 in turn (C3), a kernel change from 3 to 5 with slot 3 or 4 on the storage of slots 0 to 2 in three ways (C5), and a whole and a half slot on one bank. Each failing commit must set `config_error` within 8 cycles and leave the previous set in use, with every output right | 6,110 | 0.6 s |
-| `+part=6` | Width 1,024 and kernel 5 on private banks, outputs ready except stalls of 24 to 64 cycles in mid-line and of 40 cycles ten pixels before a line end, sources always valid. Every window whose newest pixel is accepted from the first cycle with `in<s>_ready` high after a stall must have latency 12, in the same line as the stall too (about 2,400 to 2,850 windows per stripe) | 12,523 | 1.2 s |
-| all parts | as above | 67,407 | 7.0 s |
+| `+part=1` | Stripes 0 and 1 at width 1,024 and kernel 5 on the same whole banks 0 to 4. Stripe 1 claims in line 2 of stripe 0's frame and stalls its input until stripe 0 releases, and stripe 0's next frame follows stripe 1. Every pixel of the three frames must be right. Stripes 2 and 3 run back-to-back frames on private banks with outputs ready and sources always valid, among them a frame cut by the next frame start and width and kernel changes between frames. `in<s>_ready` must never be low while their beat is offered (15,179 and 16,683 cycles watched), and every latency must be 12 | 20,600 | 1.5 s |
+| `+part=2` | Width 64, kernel 3. Line 0 of a frame ends with a line start at column 40, followed by a malformed packet, a new set and the next frame. Then a frame without frame end, cut by the next frame start, and a frame with a 20-pixel line cut by the next frame start. The port must not hang, `config_error` must follow the packets, and the frames after the short lines must be right. Stripe 1 claims the short-line frame's half banks during that frame and must deliver before stripe 0's next frame. Stripe 3 waits for the half banks of a frame that stripe 2 cuts | 2,898 | 0.2 s |
+| `+part=3` | A reset in line 4 of a frame on every stripe. The source then sends 100 pixels, one line, packets, two more lines ending in a frame end and a stray line start, all without frame start. No output may appear. Stripes 0 and 1 send a new width, kernel, coefficients and shift among those pixels, and stripe 0 a malformed packet. Stripe 2 sends width 30 and stripe 3 a map with two slots on one half bank, so the first commit after reset fails and the reset values stay active. The first frame of each stripe must be right, and `config_error` must match at the quiet points | 7,170 | 0.5 s |
+| `+part=4` | Stripes 0 and 1 on the lower halves of banks 0 to 4, stripes 2 and 3 on the upper halves, stripe 2 running 512-wide frames throughout. In twelve rounds of widths 64 to 112 and kernels 3 and 5, stripe 1 claims during stripe 0's frame and stripe 0's next frame follows stripe 1. Every pixel must be right and the order must hold. The rounds aim at releases that follow a read which lost its bank while another stripe waits, which the bench does not count because it sees only the ports | 18,416 | 1.3 s |
+| `+part=5` | Width 512 and kernel 3 with slots 0 and 1 both on bank 0 half 0 (C5, failing at two frame starts), every bank number from 20 to 31 in turn (C3), a kernel change from 3 to 5 with slot 3 or 4 on the storage of slots 0 to 2 in three ways (C5), and a whole and a half slot on one bank. Each failing commit must set `config_error` within 8 cycles and leave the previous set in use, with every output right | 6,110 | 0.5 s |
+| `+part=6` | Width 1,024 and kernel 5 on private banks, outputs ready except stalls of 24 to 64 cycles in mid-line and of 40 cycles ten pixels before a line end, sources always valid. Every window whose newest pixel is accepted from the first cycle with `in<s>_ready` high after a stall must have latency 12, in the same line as the stall too (about 2,400 to 2,850 windows per stripe) | 12,523 | 0.9 s |
+| all parts | as above | 67,407 | 5.0 s |
 
-The sign-off bench check takes at most twelve runs, and the twelve above fill it, so the review run stands outside `designs/lbp_top.json`. It runs in its own build, which also binds the ownership check below into the design and so checks all thirteen runs (12.7 s for the thirteen, three at a time):
+### Ownership assertion
 
-```
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module lbp_tb --x-initial unique --x-assign unique -Irtl -Itb -Imodel --Mdir build/review -o bench \
-  $FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-  $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  -v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $(tclsh flow/design_files.tcl designs/lbp_top.json files) \
-  $(tclsh flow/design_files.tcl designs/lbp_top.json bench files) tb/lbp_ownership_check.sv
-build/review/bench +test=review +period_ns=6.666
-```
+The bench sees only the ports, so the ownership of the half banks is checked by an RTL assertion of `lbp_bank_allocator`, `owner_of_granted_half`, which fires in every run. In every cycle it requires each access granted at a bank to stripe s to address a half bank that stripe s owns in that cycle. Address bit 7 names the half, so a whole slot, which owns both halves, meets the rule with either value. The rule is seen to fail when the owner of half bank 0 is forced to stripe 3 for ten cycles of `+part=1`: the first grant to stripe 0 (bank 0, channel 4, address 5) breaks it. A netlist without the allocator's module does not carry the assertion.
 
-### Ownership check
-
-`tb/lbp_ownership_check.sv` is bound into `lbp_bank_allocator` and takes the access addresses from `lbp_top`. In every cycle it asserts that each access granted at a bank to stripe s addresses a half bank that stripe s owns in that cycle, with address bit 7 naming the half, so that a whole slot covers both halves. The sign-off bench check refuses a bound module, so the check runs only in the review build. A netlist without the allocator's module leaves it unbound. With the owner of half bank 0 forced to stripe 3 for ten cycles of `+part=1` in a copy of the bench, it failed at the first grant to stripe 0 (bank 0, channel 4, address 5).
-
-The review run's other new checks were seen to fail in the same copy: `in2_ready` forced low for three cycles failed the bubble check, `in0_ready` taken from the input buffer alone (the decoder's flow control forced on) during the first stall of `+part=6` gave latency 14 after `in0_ready` rose and failed the rule, and an output pixel forced in the frame after the short line of `+part=2` failed the comparison.
+The review run's other new checks were seen to fail in a copy of the bench with forced values: `in2_ready` forced low for three cycles failed the bubble check, `in0_ready` taken from the input buffer alone (the decoder's flow control forced on) during the first stall of `+part=6` gave latency 14 after `in0_ready` rose and failed the rule, and an output pixel forced in the frame after the short line of `+part=2` failed the comparison.
 
 ## Protocol model cases
 
@@ -73,16 +73,16 @@ Each counterexample of the protocol models is a case of the runs below. A case p
 
 | case | run | what it checks |
 |---|---|---|
-| TB-1 | `overlap`, first part | Stripes 0 and 1 on the same half banks. Stripe 1 claims while stripe 0's first frame runs, and stripe 0's second frame follows with no blanking. Stripe 1's frame must deliver before stripe 0's second frame, and every pixel of both must be right. The RTL has no assertion that two stripes never hold one half bank, so a second writer would show only as wrong pixels |
+| TB-1 | `overlap`, first part | Stripes 0 and 1 on the same half banks. Stripe 1 claims while stripe 0's first frame runs, and stripe 0's second frame follows with no blanking. Stripe 1's frame must deliver before stripe 0's second frame, and every pixel of both must be right. An access by the stripe that does not own the half bank fails `owner_of_granted_half` |
 | TB-2 | `overlap`, TB-2 part | Stripe 0 cuts a frame one pixel after its frame start while stripe 1 holds its half banks, then moves to free half banks with a new map. Stripe 0's next frame must begin its output after stripe 1's frame has ended. Assertion `claim_valid[s] \|-> !claim_waiting[s] && !grant_waiting[s]` in `lbp_bank_allocator` (one waiting claim per stripe) and `grant_has_claim` in `window_builder` |
 | TB-3 | `overlap`, TB-3 part and the cut-frame part | One-line frames back to back on all four stripes at once, each stripe on half banks of its own, so that a stripe's third frame start waits for its first release and claims and releases of different stripes fall in one cycle. Assertions `count_next != 2'd3` in `lbp_half_bank`, `claim_select[s] && !release_held[s] \|-> frame_count[s] < 2'd2` in `lbp_bank_allocator` and `frame_start_allowed` in `window_builder` |
 | TB-4 | `overlap`, TB-4 part | Stripe 1 owns the half banks, stripe 0 claims 40 cycles later and stripe 3 80 cycles later. Stripe 0 must follow stripe 1 and stripe 3 must follow stripe 0. Queue depth assertion in `lbp_half_bank` |
 | TB-5 | `overlap`, TB-5 part | Stripe 0 claims half banks X and Y, stripe 1 claims X and stripe 2 claims Y and X in the other slot order, in three consecutive cycles. All frames complete (the watchdog fails a deadlock) in the order 0, 1, 2 |
 | TB-6 | `overlap`, TB-6 part | Stripe 0 runs three frames back to back on one set of half banks, and stripe 1 claims them two cycles after stripe 0's second frame start. Stripe 1 must follow stripe 0's second frame and precede its third. Assertions on the frame count in `lbp_half_bank` and `lbp_bank_allocator` |
-| TB-7 | `workload`, `backpressure +seed=1`, `overlap` | Two stripes on the two halves of one bank, starting in the same cycle (workload stripes 2 and 3) and in the cut-frame part. Every pixel must be right. Assertions `grant_only_when_requested` in `stripe_write_queue` and `row_buffer` (one grant per request) |
+| TB-7 | `workload`, `backpressure`, `overlap` | Two stripes on the two halves of one bank, starting in the same cycle (workload stripes 2 and 3) and in the cut-frame part. Every pixel must be right. Assertions `grant_only_when_requested` in `stripe_write_queue` and `row_buffer` (one grant per request) |
 | TB-8 | `workload`, `overlap` | As TB-7. Row 1 reads each word of the line being written right after its write grant whenever its prefetch catches up with the writes, which happens in every frame. The pixels built from those reads must be right |
 | TB-9 | `overlap`, whole-bank groups and first part | A half bank passes from a frame with its last reads in flight to a waiting stripe, in every group of five whole banks. Both stripes' pixels must be right. Assertion `return_was_requested` in `row_buffer` (no read data without a read outstanding) |
-| TB-10 | `overlap`, first part and cut-frame part | A stripe's last reads compete at the bank with another stripe on the other halves, while its own next frame or a waiting stripe claims the same half banks. Every pixel must be right. No RTL assertion states that no access is granted after its frame's release, so a late access shows only as wrong pixels |
+| TB-10 | `overlap`, first part and cut-frame part | A stripe's last reads compete at the bank with another stripe on the other halves, while its own next frame or a waiting stripe claims the same half banks. Every pixel must be right. A late access fails `owner_of_granted_half` once the half bank has passed to the waiting stripe. No RTL assertion covers a late access while its own stripe's next frame holds the half bank, which shows only as wrong pixels |
 
 ## Readings of the specification
 
