@@ -165,9 +165,9 @@ first global route of the top found.
      - medium
      - A frame start waits until the claim of the frame before it has been
        granted. Short lines stay outside the specification.
-     - *Open*: the bench has no short-line case, since the specification
-       defines no output for it. The review's simulation showed the hang
-       before the fix and was not repeated after it.
+     - Bench run ``test=review``, part 2 (short lines, a stripe waiting
+       for the short-line stripe's half banks, frames cut by the next frame
+       start).
    * - DR-14
      - The first global route of the top found 2,030 to 3,507 wires across
        the spine's east-west cut, against about 1,000 planned. Each of the
@@ -184,7 +184,89 @@ first global route of the top found.
      - Run records 003 and 004 (ten placement constraints on the read
        selects, none better). *Open*: the top does not route yet.
 
-3. Method
+3. Second review of the plan
+============================
+
+A second reading of the plan worked six more cases through it. Each held
+against the plan as first written, and each was already handled by the
+design as built. The specification now states each outcome, and the bench
+run ``test=review`` has one part for each case. Every part passed on the RTL
+without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - A frame waiting for its claim takes lines 0 to K - 2 at full rate,
+       since they need no row words and give no output. Its write words
+       cannot be written until the owner's frame ends, and a full line is
+       256 words, so words would be lost.
+     - high
+     - A pixel that completes a write word is taken only while the write
+       queue has room, so a waiting frame stalls its own input with nothing
+       lost. An uncontended frame start still has no bubble.
+     - ``test=review``, part 1 (1,024 wide, kernel 5, claiming during
+       another stripe's frame, and no-bubble watch over back-to-back
+       frames).
+   * - DR-16
+     - A line that ends early (pixels dropped by the DMA) leaves words that
+       the row streams wait for and that are never written. The port hangs
+       behind the missing pixel until reset, and a stripe waiting for its
+       half banks hangs too.
+     - high
+     - After a short line the rest of the frame is taken without waiting
+       for row words, its output is unspecified until the next frame start,
+       and its half banks are released at its end. A missing frame end is
+       ended by the next frame start.
+     - ``test=review``, part 2.
+   * - DR-17
+     - After a reset in mid-frame the DMA goes on with pixels of the old
+       frame. With no frame open they have no claim, and their bank accesses
+       would never be granted.
+     - medium
+     - No frame is open after reset, so pixels before the first frame start
+       are discarded and packets are decoded. The active set after reset
+       holds valid values, so a first failing set keeps them.
+     - ``test=review``, part 3, and the ``test=reset`` runs.
+   * - DR-18
+     - The frame height is known only at its frame end, so the row streams
+       have prefetched past the last line. A read still held at a busy bank
+       could be granted after the half bank has passed to another stripe,
+       or return into the next frame's row buffer.
+     - high
+     - Row streams stop at the frame end, held requests stay until granted,
+       returning words of the old frame are discarded, and the release waits
+       until no access of the frame is outstanding.
+     - ``test=review``, part 4, with a third stripe keeping the banks busy,
+       and the assertion ``owner_of_granted_half``.
+   * - DR-19
+     - The map check accepted two slots on one half bank and bank numbers
+       20 to 31, so one line overwrote another with no error.
+     - high
+     - Rules C3 and C5 of the commit check. Every slot always holds a bank,
+       since the map packet loads all five.
+     - ``test=review``, part 5, and ``test=config_commit``.
+   * - DR-20
+     - After an output stall only the input queue is drained, so results
+       left in the output FIFO would keep the latency above 12 cycles for
+       the rest of the line.
+     - medium
+     - A pixel is taken only with an output FIFO entry reserved, and the
+       nine entries cover little more than the pixels in flight, so a stall
+       leaves only a few results queued. The source is held until the input
+       queue has drained, and those results leave in the cycles before the
+       next accepted pixel reaches the window builder. In the bench,
+       ``in<s>_ready`` rose 8 cycles after each stall ended.
+     - ``test=review``, part 6 (latency of every window accepted after
+       ``in<s>_ready`` rises again, same line included).
+
+4. Method
 ==========
 
 Each case was recomputed against the plan from the kit's LEF, Liberty and

@@ -95,8 +95,12 @@ only complete windows. Framing follows the flags of the pixel beats:
 
 Every line must hold at least ``W`` pixels. A shorter line is outside this
 specification, and the output of that stripe is then not specified until
-the next frame start. It never affects another stripe, and a frame start is
-held back until the claim of the frame before it has been granted. The line end flag of an input pixel is not used.
+the next frame start. It never affects another stripe and never holds the
+port: the rest of that frame is taken without waiting for row words, the
+beats behind it (frame end, packets, the next frame start) pass as usual, and
+the frame releases its half banks at its end. A frame start is held back
+until the claim of the frame before it has been granted. The line end flag of
+an input pixel is not used.
 
 3.3 Output image
 ----------------
@@ -219,8 +223,9 @@ C5    no two slots ``n, m < K`` share storage: a whole slot shares with any slot
       of the same bank, and half slots share when bank and half are equal
 ====  ==========================================================================
 
-Slots at ``K`` and above are ignored. Maps of different stripes may overlap
-(section 5.3).
+Every slot always holds a bank, from reset or from the last bank map packet,
+which loads all five. Slots at ``K`` and above are ignored. Maps of different
+stripes may overlap (section 5.3).
 
 Each frame uses the set that was active at its frame start for all of its
 windows, even while the next frame has already started, so that back-to-back
@@ -292,12 +297,22 @@ whole slot claims both halves). The claims follow these rules:
 * A stripe sends its next claim only after its previous frame's claim has
   been granted, and a release is applied before a claim of the same cycle.
 
-A frame whose claim is waiting holds back its first bank access and then
-stalls, but the input of other stripes is never held. A frame keeps the map
+A frame whose claim is waiting holds back its first bank access. Its pixels
+are taken only while its write queue has room, so it then stalls with nothing
+lost, but the input of other stripes is never held. A frame keeps the map
 it started with until its last access, even if a later frame commits a new
 map. Frames on overlapping maps therefore run one after another, and each
 produces exactly the output that it would produce alone. No order of claims
 can deadlock or starve a stripe.
+
+A frame's height is known only at its frame end, so its row streams may have
+requested words for the line after its last one. Such a read names a line of
+the frame that has been written, never a line that does not exist. A frame
+requests no word after its frame end, every request already made is held
+until it is granted, and a word that returns after the frame end is
+discarded. The frame's release waits until every access of the frame has been
+granted, so no access of a frame is ever granted after its half banks have
+passed on.
 
 5.4 Requests that meet
 ----------------------
@@ -344,6 +359,13 @@ after ``rst_n`` rises. A reset clears every beat and access in flight, the confi
 it is written again. A beat offered in the first cycle after ``rst_n`` rises
 is accepted once ``in<s>_ready`` rises and is processed as usual. The block
 has one reset, so there is no reset of one part alone.
+
+After a reset no frame is open. Pixels that arrive before the first frame
+start, such as the rest of a frame that the reset cut, are accepted and
+discarded with no claim and no output, and configuration packets among them
+are decoded as usual. The active set after a reset holds the values of
+section 4.3, which pass every rule, so a first shadow set that fails a rule
+leaves those values in use and sets ``config_error``.
 
 7. Scan and test
 ================
