@@ -10,6 +10,7 @@ module lbp_bank_allocator
 
   input  logic [REQUESTER_COUNT-1:0]                         access_valid,
   input  logic [REQUESTER_COUNT-1:0][BANK_BITS-1:0]          access_bank,
+  input  logic [REQUESTER_COUNT-1:0]                         access_half,
   output logic [REQUESTER_COUNT-1:0]                         access_grant,
   output logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0]         bank_grant,
 
@@ -161,6 +162,16 @@ module lbp_bank_allocator
       .owned         (half_owned[h]),
       .waiting       (half_waiting[h])
     );
+  end
+
+  // Every granted access lies in a half bank that its stripe owns. Address
+  // bit 7 names the half, and a whole slot owns both halves. The check is
+  // the only reader of access_half.
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : g_owner_check
+    for (genvar i = 0; i < REQUESTER_COUNT; i++) begin : g_requester
+      owner_of_granted_half : assert property (@(posedge clk) disable iff (!rst_n)
+        bank_grant[b][i] |-> half_owned[2*b + int'(access_half[i])][i / CHANNEL_COUNT]);
+    end
   end
 
   // A frame holds a half bank when its stripe owns it and does not wait in its queue

@@ -384,12 +384,20 @@ module lbp_top
 
   // Requester 5s + c is channel c of stripe s, so the stripe buses line up
   logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] bank_grant;
+  logic [REQUESTER_COUNT-1:0]                 acc_half;
+
+  for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_half
+    for (genvar c = 0; c < CHANNEL_COUNT; c++) begin : g_channel
+      assign acc_half[CHANNEL_COUNT*s+c] = acc_addr[s][c*ADDRESS_BITS + ADDRESS_BITS - 1];
+    end
+  end
 
   lbp_bank_allocator u_allocator (
     .clk           (clk),
     .rst_n         (sync_rst_n),
     .access_valid  (acc_valid),
     .access_bank   (acc_bank),
+    .access_half   (acc_half),
     .access_grant  (acc_grant),
     .bank_grant    (bank_grant),
     .claim_valid   (claim_valid),

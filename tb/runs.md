@@ -63,7 +63,7 @@ Random seeds 1 to 16 and backpressure seeds 1 to 8 pass (13,800 to 31,839 and 15
 
 ### Ownership assertion
 
-The bench sees only the ports, so the ownership of the half banks is checked by an RTL assertion of `lbp_bank_allocator`, `owner_of_granted_half`, which fires in every run. In every cycle it requires each access granted at a bank to stripe s to address a half bank that stripe s owns in that cycle. Address bit 7 names the half, so a whole slot, which owns both halves, meets the rule with either value. The rule is seen to fail when the owner of half bank 0 is forced to stripe 3 for ten cycles of `+part=1`: the first grant to stripe 0 (bank 0, channel 4, address 5) breaks it. A netlist without the allocator's module does not carry the assertion.
+The bench sees only the ports, so the ownership of the half banks is checked by an RTL assertion of `lbp_bank_allocator`, `owner_of_granted_half`, which fires in every run. In every cycle it requires each access granted at a bank to stripe s to address a half bank that stripe s owns in that cycle. Address bit 7 names the half, so a whole slot, which owns both halves, meets the rule with either value. The rule was seen to fail on a bad input: with the assertion reading the other half of each bank, the `overlap` run stops at its first grant (bank 0, requester 0) with the assertion's error, and the sign-off bench check reports it. A netlist without the allocator's module does not carry the assertion.
 
 The review run's other new checks were seen to fail in a copy of the bench with forced values: `in2_ready` forced low for three cycles failed the bubble check, `in0_ready` taken from the input buffer alone (the decoder's flow control forced on) during the first stall of `+part=6` gave latency 14 after `in0_ready` rose and failed the rule, and an output pixel forced in the frame after the short line of `+part=2` failed the comparison.
 
