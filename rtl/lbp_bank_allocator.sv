@@ -21,36 +21,93 @@ module lbp_bank_allocator
 );
 
   // ==========================================================================
+  // Slot parity
+  // ==========================================================================
+
+  // Read channels 1 and 2 are granted only in even cycles and channels 3 and 4
+  // only in odd ones. Grant to read-line register is a fixed pipeline, so the
+  // two channels that share a read line never return in the same cycle.
+  logic                       slot_odd;
+  logic [REQUESTER_COUNT-1:0] slot_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_odd <= 1'b0;
+    end else begin
+      slot_odd <= !slot_odd;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < REQUESTER_COUNT; i++) begin
+      if (i % CHANNEL_COUNT == 0) begin
+        slot_allowed[i] = 1'b1;
+      end else if (i % CHANNEL_COUNT <= 2) begin
+        slot_allowed[i] = !slot_odd;
+      end else begin
+        slot_allowed[i] = slot_odd;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Bank arbitration
   // ==========================================================================
 
   logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] bank_request;
+  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] even_request;
+  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] odd_request;
+  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] even_grant;
+  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] odd_grant;
   logic [REQUESTER_COUNT-1:0]                 granted;
 
   // A requester granted in the last cycle still shows its old request, so it is masked
   always_comb begin
     for (int b = 0; b < BANK_COUNT; b++) begin
       for (int i = 0; i < REQUESTER_COUNT; i++) begin
-        bank_request[b][i] = access_valid[i] && access_bank[i] == BANK_BITS'(b) && !access_grant[i];
+        bank_request[b][i] = access_valid[i] && access_bank[i] == BANK_BITS'(b) && !access_grant[i] && slot_allowed[i];
       end
+      even_request[b] = slot_odd ? '0 : bank_request[b];
+      odd_request[b]  = slot_odd ? bank_request[b] : '0;
     end
   end
 
+  // Each parity keeps its own round-robin state. With one shared state a grant
+  // in an odd cycle can move the priority past an even-only requester every
+  // time, and that requester could starve.
   for (genvar b = 0; b < BANK_COUNT; b++) begin : g_bank
     lbp_round_robin #(
       .REQUESTS (REQUESTER_COUNT)
-    ) u_arbiter (
+    ) u_even_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (bank_request[b]),
-      .grant   (bank_grant[b])
+      .request (even_request[b]),
+      .grant   (even_grant[b])
     );
+
+    lbp_round_robin #(
+      .REQUESTS (REQUESTER_COUNT)
+    ) u_odd_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (odd_request[b]),
+      .grant   (odd_grant[b])
+    );
+
+    assign bank_grant[b] = even_grant[b] | odd_grant[b];
   end
 
   always_comb begin
     granted = '0;
     for (int b = 0; b < BANK_COUNT; b++) begin
       granted = granted | bank_grant[b];
+    end
+  end
+
+  // Read channels only in their own parity
+  for (genvar i = 0; i < REQUESTER_COUNT; i++) begin : g_requester
+    if (i % CHANNEL_COUNT != 0) begin : g_read
+      assert property (@(posedge clk) disable iff (!rst_n) granted[i] |-> slot_odd == (i % CHANNEL_COUNT >= 3));
     end
   end
 

@@ -4,47 +4,65 @@
 
 module lbp_read_crossbar
   import lbp_pkg::*;
-(
-  input  logic                                               clk,
-  input  logic                                               rst_n,
-  input  logic                                               scan_en,
+#(
+  parameter int LINES = 2
+) (
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+  input  logic                                          scan_en,
 
-  input  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0]         bank_grant,
-  input  logic [BANK_COUNT-1:0][WORD_WIDTH-1:0]              bank_read_data,
+  input  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0]    bank_grant,
+  input  logic [BANK_COUNT-1:0][WORD_WIDTH-1:0]         bank_read_data,
 
-  output logic [STRIPE_COUNT*READ_COUNT-1:0]                 line_valid,
-  output logic [STRIPE_COUNT*READ_COUNT-1:0][WORD_WIDTH-1:0] line_data
+  output logic [STRIPE_COUNT*READ_COUNT-1:0]            channel_valid,
+  output logic [STRIPE_COUNT*LINES-1:0][WORD_WIDTH-1:0] line_data
 );
 
-  localparam int LINE_COUNT = STRIPE_COUNT * READ_COUNT;
+  localparam int CHANNELS   = STRIPE_COUNT * READ_COUNT;
+  localparam int LINE_COUNT = STRIPE_COUNT * LINES;
 
   // ==========================================================================
   // Select pipeline
   // ==========================================================================
 
-  // Line 4s + r carries row r + 1 of stripe s, which is requester 5s + r + 1.
-  // Its bank number follows the grant through the bank input register, the
-  // macro access and the capture register, so the select is ready in a register.
-  logic [LINE_COUNT-1:0]                granted;
+  // Channel 4s + r is row r + 1 of stripe s, which is requester 5s + r + 1, and
+  // it returns on line 2s + r mod 2. The bank number follows the grant through
+  // the bank input register, the macro access and the capture register, so
+  // the select is ready in a register.
+  logic [CHANNELS-1:0]                  channel_granted;
   logic [LINE_COUNT-1:0][BANK_BITS-1:0] granted_bank;
 
   always_comb begin
     for (int s = 0; s < STRIPE_COUNT; s++) begin
       for (int r = 0; r < READ_COUNT; r++) begin
-        granted[READ_COUNT*s+r]      = 1'b0;
-        granted_bank[READ_COUNT*s+r] = '0;
+        channel_granted[READ_COUNT*s+r] = 1'b0;
         for (int b = 0; b < BANK_COUNT; b++) begin
           if (bank_grant[b][CHANNEL_COUNT*s+r+1]) begin
-            granted[READ_COUNT*s+r]      = 1'b1;
-            granted_bank[READ_COUNT*s+r] = granted_bank[READ_COUNT*s+r] | BANK_BITS'(b);
+            channel_granted[READ_COUNT*s+r] = 1'b1;
           end
         end
       end
     end
   end
 
-  logic [LINE_COUNT-1:0]                accessing;
-  logic [LINE_COUNT-1:0]                reading;
+  always_comb begin
+    for (int s = 0; s < STRIPE_COUNT; s++) begin
+      for (int a = 0; a < LINES; a++) begin
+        granted_bank[LINES*s+a] = '0;
+        for (int r = a; r < READ_COUNT; r += LINES) begin
+          for (int b = 0; b < BANK_COUNT; b++) begin
+            if (bank_grant[b][CHANNEL_COUNT*s+r+1]) begin
+              granted_bank[LINES*s+a] = granted_bank[LINES*s+a] | BANK_BITS'(b);
+            end
+          end
+        end
+      end
+    end
+  end
+
+  logic [CHANNELS-1:0]                  channel_accessing;
+  logic [CHANNELS-1:0]                  channel_reading;
+  logic [CHANNELS-1:0]                  channel_captured;
   logic [LINE_COUNT-1:0]                captured;
   logic [LINE_COUNT-1:0][BANK_BITS-1:0] accessing_bank;
   logic [LINE_COUNT-1:0][BANK_BITS-1:0] reading_bank;
@@ -52,13 +70,13 @@ module lbp_read_crossbar
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accessing <= '0;
-      reading   <= '0;
-      captured  <= '0;
+      channel_accessing <= '0;
+      channel_reading   <= '0;
+      channel_captured  <= '0;
     end else begin
-      accessing <= granted;
-      reading   <= accessing;
-      captured  <= reading;
+      channel_accessing <= channel_granted;
+      channel_reading   <= channel_accessing;
+      channel_captured  <= channel_reading;
     end
   end
 
@@ -68,12 +86,34 @@ module lbp_read_crossbar
     captured_bank  <= reading_bank;
   end
 
+  always_comb begin
+    for (int s = 0; s < STRIPE_COUNT; s++) begin
+      for (int a = 0; a < LINES; a++) begin
+        captured[LINES*s+a] = 1'b0;
+        for (int r = a; r < READ_COUNT; r += LINES) begin
+          captured[LINES*s+a] = captured[LINES*s+a] | channel_captured[READ_COUNT*s+r];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Channel valids
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_valid <= '0;
+    end else begin
+      channel_valid <= channel_captured;
+    end
+  end
+
   // ==========================================================================
   // Read lines
   // ==========================================================================
 
   for (genvar l = 0; l < LINE_COUNT; l++) begin : g_line
-    logic                  valid_held;
     logic [WORD_WIDTH-1:0] selected;
     logic [WORD_WIDTH-1:0] data_held;
     logic                  line_clk;
@@ -84,14 +124,6 @@ module lbp_read_crossbar
         if (captured_bank[l] == BANK_BITS'(b)) begin
           selected = selected | bank_read_data[b];
         end
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_held <= 1'b0;
-      end else begin
-        valid_held <= captured[l];
       end
     end
 
@@ -106,10 +138,21 @@ module lbp_read_crossbar
       data_held <= selected;
     end
 
-    assign line_valid[l] = valid_held;
-    assign line_data[l]  = data_held;
+    assign line_data[l] = data_held;
 
     assert property (@(posedge clk) disable iff (!rst_n) captured[l] |-> captured_bank[l] < BANK_BITS'(BANK_COUNT));
+  end
+
+  // ==========================================================================
+  // Shared lines
+  // ==========================================================================
+
+  // One grant and one return per line and cycle
+  for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_stripe
+    for (genvar a = 0; a < LINES; a++) begin : g_shared
+      assert property (@(posedge clk) disable iff (!rst_n) !(channel_granted[READ_COUNT*s+a] && channel_granted[READ_COUNT*s+a+LINES]));
+      assert property (@(posedge clk) disable iff (!rst_n) !(channel_captured[READ_COUNT*s+a] && channel_captured[READ_COUNT*s+a+LINES]));
+    end
   end
 
 endmodule

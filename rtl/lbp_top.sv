@@ -655,14 +655,29 @@ module lbp_top
   // Read crossbar
   // ==========================================================================
 
-  lbp_read_crossbar u_read_crossbar (
+  // Two read lines per stripe: line A carries rows 1 and 3, line B rows 2 and 4.
+  // Each line register drives both of its rd_data pin groups, and the
+  // partition takes a word only on its own channel's rd_valid.
+  localparam int READ_LINES = 2;
+
+  logic [STRIPE_COUNT*READ_LINES-1:0][WORD_WIDTH-1:0] line_data;
+
+  lbp_read_crossbar #(
+    .LINES (READ_LINES)
+  ) u_read_crossbar (
     .clk             (clk),
     .rst_n           (sync_rst_n),
     .scan_en         (scan_en),
     .bank_grant      (bank_grant),
     .bank_read_data  (bank_read_data),
-    .line_valid      (rd_valid),
-    .line_data       (rd_data)
+    .channel_valid   (rd_valid),
+    .line_data       (line_data)
   );
+
+  for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_read
+    for (genvar r = 0; r < READ_COUNT; r++) begin : g_row
+      assign rd_data[s][r*WORD_WIDTH +: WORD_WIDTH] = line_data[READ_LINES*s+r%READ_LINES];
+    end
+  end
 
 endmodule
