@@ -13,6 +13,7 @@ module lbp_bank_allocator
   input  logic [REQUESTER_COUNT-1:0]                         access_half,
   output logic [REQUESTER_COUNT-1:0]                         access_grant,
   output logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0]         bank_grant,
+  output logic                                               slot_odd,
 
   input  logic [STRIPE_COUNT-1:0]                            claim_valid,
   input  logic [STRIPE_COUNT-1:0][HALF_BANK_COUNT-1:0]       claim_mask,
@@ -24,10 +25,19 @@ module lbp_bank_allocator
   // Slot parity
   // ==========================================================================
 
+  function automatic logic slot_of(input int requester);
+    if (requester % CHANNEL_COUNT == 0) begin
+      return logic'((requester / CHANNEL_COUNT) % 2);
+    end
+    return requester % CHANNEL_COUNT >= 3;
+  endfunction
+
   // Read channels 1 and 2 are granted only in even cycles and channels 3 and 4
   // only in odd ones. Grant to read-line register is a fixed pipeline, so the
-  // two channels that share a read line never return in the same cycle.
-  logic                       slot_odd;
+  // two channels that share a read line never return in the same cycle. The
+  // write channels of stripes 0 and 2 take the even cycles and those of
+  // stripes 1 and 3 the odd ones, so that stripes 2p and 2p + 1 can share one
+  // write line.
   logic [REQUESTER_COUNT-1:0] slot_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -40,13 +50,7 @@ module lbp_bank_allocator
 
   always_comb begin
     for (int i = 0; i < REQUESTER_COUNT; i++) begin
-      if (i % CHANNEL_COUNT == 0) begin
-        slot_allowed[i] = 1'b1;
-      end else if (i % CHANNEL_COUNT <= 2) begin
-        slot_allowed[i] = !slot_odd;
-      end else begin
-        slot_allowed[i] = slot_odd;
-      end
+      slot_allowed[i] = slot_odd == slot_of(i);
     end
   end
 
@@ -104,11 +108,9 @@ module lbp_bank_allocator
     end
   end
 
-  // Read channels only in their own parity
+  // Every channel only in its own parity
   for (genvar i = 0; i < REQUESTER_COUNT; i++) begin : g_requester
-    if (i % CHANNEL_COUNT != 0) begin : g_read
-      assert property (@(posedge clk) disable iff (!rst_n) granted[i] |-> slot_odd == (i % CHANNEL_COUNT >= 3));
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) granted[i] |-> slot_odd == slot_of(i));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

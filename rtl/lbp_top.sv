@@ -391,6 +391,7 @@ module lbp_top
       assign acc_half[CHANNEL_COUNT*s+c] = acc_addr[s][c*ADDRESS_BITS + ADDRESS_BITS - 1];
     end
   end
+  logic                                       slot_odd;
 
   lbp_bank_allocator u_allocator (
     .clk           (clk),
@@ -400,6 +401,7 @@ module lbp_top
     .access_half   (acc_half),
     .access_grant  (acc_grant),
     .bank_grant    (bank_grant),
+    .slot_odd      (slot_odd),
     .claim_valid   (claim_valid),
     .claim_mask    (claim_mask),
     .claim_grant   (claim_grant),
@@ -415,10 +417,24 @@ module lbp_top
   logic [BANK_COUNT-1:0][ADDRESS_BITS-1:0] bank_address;
   logic [BANK_COUNT-1:0][WORD_WIDTH-1:0]   bank_data;
 
+  // Stripes 2p and 2p + 1 write in opposite parities and share write line p,
+  // so every bank sees two write words instead of four. Both stripes of a
+  // pair feed the crossbar from the same line.
+  localparam int WRITE_LINES = STRIPE_COUNT / 2;
+
+  logic [WRITE_LINES-1:0][WORD_WIDTH-1:0]  write_line;
+  logic [STRIPE_COUNT-1:0][WORD_WIDTH-1:0] write_word;
+
+  for (genvar p = 0; p < WRITE_LINES; p++) begin : g_write
+    assign write_line[p]     = slot_odd ? wr_data[2*p+1] : wr_data[2*p];
+    assign write_word[2*p]   = write_line[p];
+    assign write_word[2*p+1] = write_line[p];
+  end
+
   lbp_write_crossbar u_write_crossbar (
     .bank_grant     (bank_grant),
     .access_address (acc_addr),
-    .write_data     (wr_data),
+    .write_data     (write_word),
     .bank_valid     (bank_valid),
     .bank_write     (bank_write),
     .bank_address   (bank_address),
