@@ -391,6 +391,7 @@ module lbp_top
       assign acc_half[CHANNEL_COUNT*s+c] = acc_addr[s][c*ADDRESS_BITS + ADDRESS_BITS - 1];
     end
   end
+
   logic                                       slot_odd;
 
   lbp_bank_allocator u_allocator (
