@@ -66,7 +66,8 @@ module lbp_read_crossbar
   logic [LINE_COUNT-1:0]                captured;
   logic [LINE_COUNT-1:0][BANK_BITS-1:0] accessing_bank;
   logic [LINE_COUNT-1:0][BANK_BITS-1:0] reading_bank;
-  logic [LINE_COUNT-1:0][BANK_BITS-1:0] captured_bank;
+  logic [LINE_COUNT-1:0][BANK_COUNT-1:0] reading_select;
+  logic [LINE_COUNT-1:0][BANK_COUNT-1:0] captured_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,10 +81,22 @@ module lbp_read_crossbar
     end
   end
 
+  // The bank number is decoded a cycle ahead, so that the select's enables
+  // come straight from registers. Their nets reach every bit of the line,
+  // and a decoder in front of them left the path 0.19 ns short at the slow
+  // corner.
+  always_comb begin
+    for (int l = 0; l < LINE_COUNT; l++) begin
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        reading_select[l][b] = reading_bank[l] == BANK_BITS'(b);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    accessing_bank <= granted_bank;
-    reading_bank   <= accessing_bank;
-    captured_bank  <= reading_bank;
+    accessing_bank  <= granted_bank;
+    reading_bank    <= accessing_bank;
+    captured_select <= reading_select;
   end
 
   always_comb begin
@@ -121,7 +134,7 @@ module lbp_read_crossbar
     always_comb begin
       selected = '0;
       for (int b = 0; b < BANK_COUNT; b++) begin
-        if (captured_bank[l] == BANK_BITS'(b)) begin
+        if (captured_select[l][b]) begin
           selected = selected | bank_read_data[b];
         end
       end
@@ -140,7 +153,7 @@ module lbp_read_crossbar
 
     assign line_data[l] = data_held;
 
-    assert property (@(posedge clk) disable iff (!rst_n) captured[l] |-> captured_bank[l] < BANK_BITS'(BANK_COUNT));
+    assert property (@(posedge clk) disable iff (!rst_n) captured[l] |-> $onehot(captured_select[l]));
   end
 
   // ==========================================================================
