@@ -323,8 +323,9 @@ order is free, it does not change any output value.
 ==============================================  ===================================================
 Requests                                        Outcome
 ==============================================  ===================================================
-accesses of several stripes to one bank in one  one access per cycle, round robin over the 20
-cycle                                           requesters of that bank; order free
+accesses of several stripes to one bank in one  one access per cycle, round robin among the
+cycle                                           requesters of that cycle's slot parity; order
+                                                free
 a read of a word and the pending write of it    the read waits until the write is granted and
                                                 returns the written word
 a write to a slot and reads of the line that    reads of the old line are granted first, since a

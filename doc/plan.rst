@@ -34,8 +34,8 @@ Unit                       Level      Function
 ``lbp_reset_sync``         top        reset synchronizer, bypassed in test mode
 ``lbp_packet_decoder``     top        beat classification and packet parsing
 ``lbp_bank_allocator``     top        half-bank ownership and per-bank arbitration
-``lbp_write_crossbar``     top        4-to-1 write select at each bank
-``lbp_read_crossbar``      top        20-to-1 read select into 16 read lines
+``lbp_write_crossbar``     top        write select at each bank from two shared write lines
+``lbp_read_crossbar``      top        20-to-1 read select into 8 shared read lines
 ``lbp_bank``               top        SRAM wrapper with input and capture registers
 ``lbp_clock_gate``         both       clock gate wrapper with scan test enable
 ``stripe_config``          partition  staging, shadow and active configuration
@@ -93,13 +93,43 @@ and channels 1 to 4 read window rows 1 to 4. A request is held in the
 partition's request register until the allocator grants it. The grant is a
 registered pulse, and the request register takes the next request in the
 cycle after it, so the allocator ignores a channel for one cycle after each
-grant. Each bank has a round-robin arbiter over its 20 requesters. The access
-then passes the bank input register, the SRAM, the capture register at the
-SRAM outputs and the read crossbar register before it reaches the row buffer.
+grant. The access then passes the bank input register, the SRAM, the capture
+register at the SRAM outputs and the read crossbar register before it
+reaches the row buffer.
+
+The crossbar's lines are shared in time. A one-bit slot parity starts even
+at reset and toggles every cycle, and each requester may be granted only in
+its own parity, as the table below gives. Each bank has two round-robin
+arbiters, one for each parity, over the requesters of that parity.
+
+===========  ==============  ==============  ==============
+Stripe       Rows 1 and 2    Rows 3 and 4    Write
+===========  ==============  ==============  ==============
+0 and 2      even cycles     odd cycles      odd cycles
+1 and 3      odd cycles      even cycles     even cycles
+===========  ==============  ==============  ==============
+
+Read line A carries rows 1 and 3 and line B rows 2 and 4. The path from grant
+to the read line register has a fixed length, so the two rows of a line never
+return in the same cycle. Each line register drives both of its rows'
+``rd_data`` pins, and ``rd_valid`` stays one bit per row, so a row buffer
+takes only the words of its own row. Stripes 0 and 1 share write line 0, and
+stripes 2 and 3 write line 1. A write line carries the word of the stripe
+whose parity the cycle has, selected at the top.
+
+A channel is ignored for the cycle after its grant anyway, so the parity
+leaves a channel its rate of one grant in two cycles, twice what a row or the
+write stream needs at full rate. The limit is at the bank: each parity of a
+bank carries at most one access in two cycles. Row 1 reads each word of the
+line written before it soon after its write, so the write shares its parity
+with rows 3 and 4 rather than with row 1. Two streams of one parity on one
+bank (two stripes on its halves, or a stripe's own slots) then fill that
+parity's cycles exactly, and a third would slow them.
 
 Each row buffer holds at least five words and requests a word as soon as an
 entry frees, because the loop from freeing an entry to the word's return is
-about 11 cycles with arbitration, against 4 cycles per word at full rate. A
+about 11 cycles with arbitration and the parity, against 17 cycles of
+buffered pixels at full rate. A
 word is requested only after its write has been granted, since a bank
 performs its accesses in grant order.
 

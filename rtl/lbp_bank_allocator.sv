@@ -27,17 +27,19 @@ module lbp_bank_allocator
 
   function automatic logic slot_of(input int requester);
     if (requester % CHANNEL_COUNT == 0) begin
-      return logic'((requester / CHANNEL_COUNT) % 2);
+      return logic'((requester / CHANNEL_COUNT + 1) % 2);
     end
-    return requester % CHANNEL_COUNT >= 3;
+    return logic'(requester % CHANNEL_COUNT >= 3) ^ logic'((requester / CHANNEL_COUNT) % 2);
   endfunction
 
-  // Read channels 1 and 2 are granted only in even cycles and channels 3 and 4
-  // only in odd ones. Grant to read-line register is a fixed pipeline, so the
-  // two channels that share a read line never return in the same cycle. The
-  // write channels of stripes 0 and 2 take the even cycles and those of
-  // stripes 1 and 3 the odd ones, so that stripes 2p and 2p + 1 can share one
-  // write line.
+  // Rows 1 and 2 of a stripe take one parity and rows 3 and 4 the other, and
+  // grant to read-line register is a fixed pipeline, so the two rows that
+  // share a read line never return in the same cycle. Stripes 0 and 2 read
+  // rows 1 and 2 in even cycles, stripes 1 and 3 in odd ones. A stripe writes
+  // in the parity of its rows 3 and 4, so stripes 2p and 2p + 1 can share one
+  // write line. Row 1 follows the write of the line before closely, and in
+  // one parity with it a stripe whose adjacent slots share a bank fell behind
+  // its rate.
   logic [REQUESTER_COUNT-1:0] slot_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin

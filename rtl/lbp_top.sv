@@ -427,7 +427,7 @@ module lbp_top
   logic [STRIPE_COUNT-1:0][WORD_WIDTH-1:0] write_word;
 
   for (genvar p = 0; p < WRITE_LINES; p++) begin : g_write
-    assign write_line[p]     = slot_odd ? wr_data[2*p+1] : wr_data[2*p];
+    assign write_line[p]     = slot_odd ? wr_data[2*p] : wr_data[2*p+1];
     assign write_word[2*p]   = write_line[p];
     assign write_word[2*p+1] = write_line[p];
   end
