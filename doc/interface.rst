@@ -373,7 +373,9 @@ leaves those values in use and sets ``config_error``.
 
 Every register is a scan flip-flop. The top has eight chains. Chain ``c`` runs
 from ``scan_in[c]`` through the top's own registers and then through chain
-``c`` of ``u_stripe0`` to ``u_stripe3`` to ``scan_out[c]``. ``scan_en`` high
+``c`` of ``u_stripe0`` to ``u_stripe3`` to ``scan_out[c]``. The top's part
+ends on its register ``scan_entry[c]``, which drives chain ``c`` of
+``u_stripe0``. In operation that register samples ``scan_in[c]``. ``scan_en`` high
 selects shift and enables every clock gate. ``test_mode`` high bypasses the
 reset synchronizer so that ``rst_n`` controls the reset directly. In
 operation both are low. Until the chains are stitched, ``scan_out`` is driven

@@ -241,9 +241,18 @@ module lbp_top
   // ==========================================================================
 
   // The chains pass through the partitions, and the top's own segment is
-  // inserted ahead of them when the chains are stitched. The stripe index
-  // selects the partition's reset bank map, since all four are one block.
-  assign scan_chain[0] = scan_in;
+  // inserted ahead of them when the chains are stitched. Each chain enters
+  // u_stripe0 from a flip-flop of its own, which the stitching puts last in
+  // the top's segment, so that no partition input is rewired after
+  // synthesis. The stripe index selects the partition's reset bank map,
+  // since all four are one block.
+  logic [7:0] scan_entry;
+
+  always_ff @(posedge clk) begin
+    scan_entry <= scan_in;
+  end
+
+  assign scan_chain[0] = scan_entry;
   assign scan_out      = scan_chain[STRIPE_COUNT];
 
   stripe_pipeline u_stripe0 (

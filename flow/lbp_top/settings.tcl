@@ -65,15 +65,17 @@ set bank_band_step      3
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Chain c runs from scan_in[c] through the top's flops into u_stripe0's
-# scan_in[c]. The chains are cut from bands side by side along x.
-set scan_enable_port    scan_en
-set scan_chain_count    8
-set scan_head_format    {scan_in[%d]}
-set scan_tail_format    {u_stripe0/scan_in[%d]}
-set scan_band_axis      x
-set scan_no_tail        {u_reset_sync.first_stage*}
-set scan_tail_buffer    sg13g2_buf_1
+# Chain c runs from scan_in[c] through the top's flops and ends on the
+# flop scan_entry[c], which drives u_stripe0's scan_in[c] as the RTL does.
+# The chains are cut from bands side by side along x.
+set scan_enable_port      scan_en
+set scan_chain_count      8
+set scan_head_format      {scan_in[%d]}
+set scan_tail_format      {u_stripe0/scan_in[%d]}
+set scan_last_flop_format {scan_entry[%d]*}
+set scan_band_axis        x
+set scan_no_tail          {u_reset_sync.first_stage*}
+set scan_tail_buffer      sg13g2_buf_1
 
 # ----------------------------------------------------------------------------
 # Placement

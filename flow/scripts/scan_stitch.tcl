@@ -2,8 +2,8 @@
 # scan_stitch.tcl  Scan chains stitched by placed location
 # ============================================================================
 # Level variables: scan_chain_count, scan_head_format, scan_tail_format,
-# scan_band_axis, scan_no_tail, scan_tail_buffer. Sets scan_chains, a list of
-# the chains' flop names.
+# scan_band_axis, scan_no_tail, scan_tail_buffer, and optionally
+# scan_last_flop_format. Sets scan_chains, a list of the chains' flop names.
 
 set stitch_block [ord::get_db_block]
 
@@ -91,10 +91,33 @@ proc stitch_pass {flops along across east} {
 # ----------------------------------------------------------------------------
 # Scan flops and their places
 # ----------------------------------------------------------------------------
+# A level may name a flop that ends each chain wherever it stands. Its
+# output keeps the net that synthesis gave it, so the chain needs no tail
+# wiring.
+if {![info exists scan_last_flop_format]} {
+    set scan_last_flop_format ""
+}
+set last_flops {}
+if {$scan_last_flop_format ne ""} {
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set pattern [string map {[ \\[ ] \\]} [format $scan_last_flop_format $chain]]
+        set found {}
+        foreach inst [$stitch_block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "scan_stitch.tcl: [llength $found] flops match [format $scan_last_flop_format $chain]"
+        }
+        lappend last_flops [lindex $found 0]
+    }
+}
+
 set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 set flops {}
 foreach inst [$stitch_block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || $inst in $last_flops} {
         continue
     }
     if {![$inst isPlaced]} {
@@ -139,6 +162,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set tail [lindex $order $index]
     set order [lreplace $order $index $index]
     lappend order $tail
+    if {$scan_last_flop_format ne ""} {
+        lappend order [lindex $last_flops $chain]
+    }
     lappend scan_chains $order
 }
 
@@ -150,45 +176,47 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set order [lindex $scan_chains $chain]
 
     # Tail: the last flop drives the chain's end through a buffer of its own
-    set terminal [stitch_terminal [format $scan_tail_format $chain]]
-    set old_net [$terminal getNet]
-    if {[string match *dbBTerm* $terminal]} {
-        if {$old_net eq "NULL"} {
-            set tail_net [odb::dbNet_create $stitch_block [$terminal getName]]
-            $terminal connect $tail_net
-        } else {
-            # The port keeps its net. Its present driver, a tie cell or the
-            # port buffer behind one, is taken out.
-            set tail_net $old_net
-            foreach iterm [$tail_net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                    if {![regexp {^sg13g2_(buf|tiehi|tielo)} [[$driver getMaster] getName]]} {
-                        error "scan_stitch.tcl: [$terminal getName] is driven by [$driver getName], not by a tie cell or its buffer"
-                    }
-                    $iterm disconnect
-                    foreach input [$driver getITerms] {
-                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                            set input_net [$input getNet]
-                            $input disconnect
-                            stitch_remove_dead $input_net
+    if {$scan_last_flop_format eq ""} {
+        set terminal [stitch_terminal [format $scan_tail_format $chain]]
+        set old_net [$terminal getNet]
+        if {[string match *dbBTerm* $terminal]} {
+            if {$old_net eq "NULL"} {
+                set tail_net [odb::dbNet_create $stitch_block [$terminal getName]]
+                $terminal connect $tail_net
+            } else {
+                # The port keeps its net. Its present driver, a tie cell or the
+                # port buffer behind one, is taken out.
+                set tail_net $old_net
+                foreach iterm [$tail_net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                        if {![regexp {^sg13g2_(buf|tiehi|tielo)} [[$driver getMaster] getName]]} {
+                            error "scan_stitch.tcl: [$terminal getName] is driven by [$driver getName], not by a tie cell or its buffer"
                         }
+                        $iterm disconnect
+                        foreach input [$driver getITerms] {
+                            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                                set input_net [$input getNet]
+                                $input disconnect
+                                stitch_remove_dead $input_net
+                            }
+                        }
+                        odb::dbInst_destroy $driver
                     }
-                    odb::dbInst_destroy $driver
                 }
             }
+        } else {
+            $terminal disconnect
+            stitch_remove_dead $old_net
+            set tail_net [odb::dbNet_create $stitch_block scan_tail_$chain]
+            $terminal connect $tail_net
         }
-    } else {
-        $terminal disconnect
-        stitch_remove_dead $old_net
-        set tail_net [odb::dbNet_create $stitch_block scan_tail_$chain]
-        $terminal connect $tail_net
+        set last_flop [lindex $order end]
+        set buffer [odb::dbInst_create $stitch_block $buffer_master scan_tail_buffer_$chain]
+        $buffer setLocation {*}[$last_flop getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm X] connect $tail_net
     }
-    set last_flop [lindex $order end]
-    set buffer [odb::dbInst_create $stitch_block $buffer_master scan_tail_buffer_$chain]
-    $buffer setLocation {*}[$last_flop getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $tail_net
 
     # Head and links
     set head [stitch_terminal [format $scan_head_format $chain]]
@@ -206,15 +234,17 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             $q connect $from
         }
     }
-    [$buffer findITerm A] connect $from
+    if {$scan_last_flop_format eq ""} {
+        [$buffer findITerm A] connect $from
+    }
 }
 
 # ----------------------------------------------------------------------------
 # Check and chain list
 # ----------------------------------------------------------------------------
 set open 0
-foreach entry $flops {
-    if {[[[lindex $entry 0] findITerm SCD] getNet] eq "NULL"} {
+foreach inst [concat [lmap entry $flops { lindex $entry 0 }] $last_flops] {
+    if {[[$inst findITerm SCD] getNet] eq "NULL"} {
         incr open
     }
 }
@@ -232,4 +262,4 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
 }
 close $report
-puts "scan_stitch: $total flops in $scan_chain_count chains of [join [lmap order $scan_chains { llength $order }] {, }]"
+puts "scan_stitch: [expr {$total + [llength $last_flops]}] flops in $scan_chain_count chains of [join [lmap order $scan_chains { llength $order }] {, }]"
