@@ -131,10 +131,11 @@ marked *open* does not exist yet or has not passed.
 2. Changes after the review
 ===========================
 
-Three later findings are kept in the table below. DR-12 records a change of
-the plan's fix for DR-5 and its own review. DR-13 is a weakness that the same
+Later findings are kept in the table below. DR-12 records a change of the
+plan's fix for DR-5 and its own review. DR-13 is a weakness that the same
 review found by simulation, and DR-14 a fault of the routing budget that the
-first global route of the top found.
+first global route of the top found. DR-21 and DR-22 come from the review of
+DR-14's fix, which changed the crossbar.
 
 .. list-table::
    :header-rows: 1
@@ -175,14 +176,37 @@ first global route of the top found.
        selects of all four partitions, and the fanout limit of 8 splits each
        net into a tree that crosses a cut more than once.
      - high
-     - The spine was widened to 600 um, which cuts the overflow at the
-       router's layer shares from 154,044 to 3,343 and leaves the top at
-       53.6% of its free area. Two fixes are proposed, each needing its own
-       review and routing run: the read selects gathered at the middle of
-       the spine, so that each word crosses a cut once, or a first select in
-       each tier.
-     - Run records 003 and 004 (ten placement constraints on the read
-       selects, none better). *Open*: the top does not route yet.
+     - The spine was widened to 600 um. The crossbar's lines are shared in
+       time by a slot parity (plan, section 3.3): two read lines per stripe
+       instead of four, and one write line for each pair of stripes. The top
+       falls from 39,218 to 28,409 cells at synthesis, and its global route
+       to 286 tracks over the adjusted capacity with no gcell short of real
+       tracks.
+     - Run records 003, 004 and 005. The top routes with 0 violations.
+   * - DR-21
+     - The shared lines were reviewed as a change of the architecture. A
+       stripe writing in the parity of its rows 1 and 2, with its write slot
+       and row 1's slot on the halves of one bank, filled that parity of the
+       bank, since row 1 follows the write closely. It ran at 0.939 pixels
+       per cycle with a latency of 15 cycles (K = 3, W = 32), and two
+       stripes sharing banks by halves fell to 3.385 pixels per cycle in
+       aggregate.
+     - high
+     - A stripe writes in the parity of its rows 3 and 4, and stripes 1 and
+       3 take the row parities the other way round. The same cases then run
+       at 0.997 pixels per cycle per stripe with latency 12, and the
+       workload at 3.987.
+     - Bench runs ``test=workload`` and ``test=latency``. *Open*: the
+       bench has no case with a stripe's write slot and row 1's slot on
+       one bank.
+   * - DR-22
+     - With a single round-robin state per bank, a grant in an odd cycle
+       could move the priority past a requester of the even cycles every
+       time, which could starve it.
+     - medium
+     - Each bank has one round-robin arbiter for each parity.
+     - Bench runs ``test=overlap`` and ``test=random``, which end only when
+       every frame has completed.
 
 3. Second review of the plan
 ============================
