@@ -94,7 +94,7 @@ cts-stripe: place-stripe
 route-stripe: cts-stripe
 	flow/stage.sh $(STRIPE_BUILD)/route/route.stamp \
 	    $(STRIPE_BUILD)/cts/stripe_pipeline.odb $(STRIPE_SHARED) \
-	    flow/scripts/route.tcl flow/scripts/reports.tcl $(STRIPE_HOOKS) -- \
+	    flow/scripts/route.tcl flow/scripts/trunk_access.tcl flow/scripts/reports.tcl $(STRIPE_HOOKS) -- \
 	    $(STRIPE_ENV) $(STRIPE_CORNERS) DB_IN=$(STRIPE_BUILD)/cts/stripe_pipeline.odb \
 	    OUT_DIR=$(STRIPE_BUILD)/route \
 	    $(PNR) flow/scripts/route.tcl

@@ -2,9 +2,9 @@
 # route.tcl  Global and detailed routing, antennas, fill and extraction
 # ============================================================================
 # Environment: as load.tcl with DB_IN, CORNERS, OUT_DIR, and LAYOUT_HOOKS (a
-# file with the proc hold_net_layers); optional RCX_RULES (default the
-# platform's rcx_patterns.rules), and LEVEL_HOOKS (a file with the proc
-# level_before_global_route)
+# file with the procs hold_net_layers and route_nets_first); optional
+# RCX_RULES (default the platform's rcx_patterns.rules), and LEVEL_HOOKS (a
+# file with the proc level_before_global_route)
 
 set ::clock_tree_built 1
 set script_dir [file dirname [file normalize [info script]]]
@@ -116,56 +116,101 @@ check_placement
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route \
+set route_options [list \
     -bottom_routing_layer Metal2 \
     -top_routing_layer    $::rules_top_signal_layer \
     -output_drc           [file join $out_dir route_drc.rpt] \
-    -verbose              1
+    -verbose              1]
+detailed_route {*}$route_options
+
+# ----------------------------------------------------------------------------
+# Clock trunk pin access
+# ----------------------------------------------------------------------------
+# A trunk keeps to the trunk layers apart from stubs into its pins: one piece
+# below Metal4 for each pin, rising through a Via3, with at most the stub
+# length of wire in all. Where the trunk rule's spacing to other wires leaves
+# no Metal4 track over a pin, the router jogs on Metal3 to the next free track
+# and the piece can exceed the stub. Each such net is then routed again
+# first, after the wires within one spacing and one pitch of its pin are
+# taken up, so that it takes the track over the pin and the others route
+# round it.
+source [file join $script_dir trunk_access.tcl]
+set trunk_layers [split $cts_trunk_layers -]
+set trunk_floor_layer [$tech findLayer [lindex $trunk_layers 0]]
+set trunk_floor [$trunk_floor_layer getRoutingLevel]
+set trunk_stub  [expr {round($route_trunk_stub * $scale)}]
+set trunk_clearance [expr {round([dict get $::rules_trunk_spacing [lindex $trunk_layers 0]] * $scale) \
+    + [$trunk_floor_layer getPitch]}]
+set trunk_nets [lmap name $trunk_names { $block findNet $name }]
+
+set trunk_rounds 3
+for {set round 1} {$round <= $trunk_rounds} {incr round} {
+    set bad_pieces [trunk_bad_pieces $trunk_nets $trunk_floor $trunk_stub]
+    if {[llength $bad_pieces] == 0} {
+        break
+    }
+    set first_nets {}
+    set areas {}
+    foreach piece $bad_pieces {
+        lassign $piece net length pins rises box pin_box
+        puts [format "route: %s has %.2f um below %s at (%.2f %.2f), %d pins, %s" \
+            [$net getName] [expr {$length / double($scale)}] [lindex $trunk_layers 0] \
+            [expr {[lindex $box 0] / double($scale)}] [expr {[lindex $box 1] / double($scale)}] \
+            $pins [expr {$rises ? "rises" : "does not rise"}]]
+        lappend first_nets $net
+        lappend areas [grow_box $pin_box $trunk_clearance]
+    }
+    set reroute [lsort -unique [concat $first_nets [nets_in_boxes $block $areas 2 $trunk_floor]]]
+    puts "route: trunk access round $round, [llength $first_nets] trunk nets first, [llength $reroute] nets routed again"
+
+    global_route -start_incremental
+    foreach net $reroute {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route_nets_first $route_options [lsort -unique [lmap net $first_nets { $net getName }]]
+}
+
 check_antennas -report_file [file join $out_dir antenna.rpt]
 global_connect
 
 # ----------------------------------------------------------------------------
 # Clock trunks
 # ----------------------------------------------------------------------------
-# Wire of every trunk net by layer. A trunk keeps to the trunk layers apart
-# from the short stubs that reach its buffers' pins.
+# Wire of every trunk net on the trunk layers and below them, and its pieces
+# below them
 set trunk_report [open [file join $out_dir trunk_layers.rpt] w]
-puts $trunk_report [format "%-40s %-12s %10s %10s %10s" net rule upper_um lower_um longest_lower_um]
-set trunk_layers [split $cts_trunk_layers -]
-set trunk_upper [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
-set trunk_lower_worst 0.0
-set trunk_shapes [odb::new_dbWireShapeItr]
-set trunk_shape  [odb::new_dbShape]
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne $::rules_trunk_rule} {
-        continue
-    }
-    set upper 0.0
-    set lower 0.0
-    set longest 0.0
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWireShapeItr_begin $trunk_shapes $wire
-        while {[odb::dbWireShapeItr_next $trunk_shapes $trunk_shape]} {
-            set shape $trunk_shape
-            if {[$shape isVia]} {
-                continue
-            }
-            set length [expr {max([$shape getDX], [$shape getDY]) / double($scale)}]
-            if {[[$shape getTechLayer] getRoutingLevel] >= $trunk_upper} {
-                set upper [expr {$upper + $length}]
-            } else {
-                set lower [expr {$lower + $length}]
-                set longest [expr {max($longest, $length)}]
-            }
+puts $trunk_report [format "%-40s %-12s %10s %10s %7s %12s" net rule upper_um lower_um pieces longest_um]
+set trunk_longest 0
+set trunk_bad {}
+foreach net $trunk_nets {
+    set upper 0
+    foreach shape [net_wire_shapes $net] {
+        lassign $shape via low high box
+        lassign $box xlo ylo xhi yhi
+        if {!$via && $low >= $trunk_floor} {
+            incr upper [expr {max($xhi - $xlo, $yhi - $ylo)}]
         }
     }
-    set trunk_lower_worst [expr {max($trunk_lower_worst, $longest)}]
-    puts $trunk_report [format "%-40s %-12s %10.2f %10.2f %10.2f" [$net getName] [$rule getName] $upper $lower $longest]
+    set lower 0
+    set longest 0
+    set pieces [trunk_pieces $net $trunk_floor]
+    foreach piece $pieces {
+        lassign $piece length pins rises
+        incr lower $length
+        set longest [expr {max($longest, $length)}]
+        if {$pins != 1 || !$rises || $length > $trunk_stub} {
+            lappend trunk_bad [$net getName]
+        }
+    }
+    set trunk_longest [expr {max($trunk_longest, $longest)}]
+    puts $trunk_report [format "%-40s %-12s %10.2f %10.2f %7d %12.2f" [$net getName] \
+        [[$net getNonDefaultRule] getName] [expr {$upper / double($scale)}] \
+        [expr {$lower / double($scale)}] [llength $pieces] [expr {$longest / double($scale)}]]
 }
 close $trunk_report
-puts "route: longest trunk wire below [lindex $trunk_layers 0] is $trunk_lower_worst um"
+puts [format "route: longest trunk piece below %s is %.2f um, %d pieces are no pin access stub" \
+    [lindex $trunk_layers 0] [expr {$trunk_longest / double($scale)}] [llength $trunk_bad]]
 
 # ----------------------------------------------------------------------------
 # Results
@@ -176,8 +221,8 @@ write_def     [file join $out_dir $design.def]
 write_verilog [file join $out_dir $design.v]
 
 # A longer piece of trunk below the trunk layers is routing, not pin access
-if {$trunk_lower_worst > $route_trunk_stub} {
-    error "route.tcl: a trunk net has $trunk_lower_worst um of wire below [lindex $trunk_layers 0], see trunk_layers.rpt"
+if {[llength $trunk_bad] > 0} {
+    error "route.tcl: trunk nets [lsort -unique $trunk_bad] have pieces below [lindex $trunk_layers 0] that are no pin access stub, see trunk_layers.rpt"
 }
 
 # ----------------------------------------------------------------------------
