@@ -21,3 +21,9 @@ proc hold_net_layers {layers nets} {
 proc pin_latency_options {} {
     return [list -latency_as_skew]
 }
+
+# Detailed route of the nets that have no wire, with the named nets routed
+# first and giving way last
+proc route_nets_first {options nets} {
+    detailed_route {*}$options -first_nets $nets
+}
