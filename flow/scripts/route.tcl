@@ -59,6 +59,52 @@ if {$reserved == 0} {
 puts "route: $reserved reserved Metal5 track obstructions"
 
 # ----------------------------------------------------------------------------
+# Trunk pins clear of the Metal4 straps
+# ----------------------------------------------------------------------------
+# A trunk pin under a Metal4 supply strap has no Metal4 track over it, so its
+# stub must jog round the strap on Metal3, and with another trunk beside the
+# strap the jog exceeds the stub. Each cell with such a pin is moved sideways
+# by whole sites until a trunk wire over the pin keeps the trunk spacing to
+# every strap. The moved cells are held firm while the others are legalized
+# round them, since the legalizer otherwise returns them to their old sites.
+source [file join $script_dir trunk_access.tcl]
+set trunk_layers [split $cts_trunk_layers -]
+set trunk_floor_layer [$tech findLayer [lindex $trunk_layers 0]]
+set trunk_floor [$trunk_floor_layer getRoutingLevel]
+set trunk_stub  [expr {round($route_trunk_stub * $scale)}]
+set trunk_clearance [expr {round([dict get $::rules_trunk_spacing [lindex $trunk_layers 0]] * $scale) \
+    + [$trunk_floor_layer getPitch]}]
+set trunk_nets [lmap name $trunk_names { $block findNet $name }]
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set strap_clearance [expr {round([dict get $::rules_trunk_spacing [lindex $trunk_layers 0]] * $scale) \
+    + [$trunk_floor_layer getWidth] / 2}]
+set strap_columns [strap_columns $block $trunk_floor_layer $strap_clearance]
+set moved {}
+for {set round 1} {$round <= 3} {incr round} {
+    set under [trunk_pins_under $trunk_nets $strap_columns $site_width]
+    if {[dict size $under] == 0} {
+        break
+    }
+    dict for {inst shift} $under {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $shift}] $y
+        $inst setPlacementStatus FIRM
+        dict set moved $inst 1
+    }
+    rules_pad_pin_dense_cells
+    detailed_placement
+}
+foreach inst [dict keys $moved] {
+    $inst setPlacementStatus PLACED
+}
+set moved [dict size $moved]
+check_placement
+set under [trunk_pins_under $trunk_nets $strap_columns $site_width]
+puts "route: [llength $strap_columns] [lindex $trunk_layers 0] straps, $moved trunk cells moved, [dict size $under] trunk pins left under a strap"
+
+# ----------------------------------------------------------------------------
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------
 if {[flow_env LEVEL_HOOKS none] ne "none"} {
@@ -134,15 +180,6 @@ detailed_route {*}$route_options
 # first, after the wires within one spacing and one pitch of its pin are
 # taken up, so that it takes the track over the pin and the others route
 # round it.
-source [file join $script_dir trunk_access.tcl]
-set trunk_layers [split $cts_trunk_layers -]
-set trunk_floor_layer [$tech findLayer [lindex $trunk_layers 0]]
-set trunk_floor [$trunk_floor_layer getRoutingLevel]
-set trunk_stub  [expr {round($route_trunk_stub * $scale)}]
-set trunk_clearance [expr {round([dict get $::rules_trunk_spacing [lindex $trunk_layers 0]] * $scale) \
-    + [$trunk_floor_layer getPitch]}]
-set trunk_nets [lmap name $trunk_names { $block findNet $name }]
-
 set trunk_rounds 3
 for {set round 1} {$round <= $trunk_rounds} {incr round} {
     set bad_pieces [trunk_bad_pieces $trunk_nets $trunk_floor $trunk_stub]

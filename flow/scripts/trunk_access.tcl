@@ -200,3 +200,70 @@ proc nets_in_boxes {block boxes low high} {
     }
     return $found
 }
+
+# ----------------------------------------------------------------------------
+# Trunk pins beside supply straps
+# ----------------------------------------------------------------------------
+# Columns {xlo xhi} of the supply shapes on a layer, grown by a clearance
+proc strap_columns {block layer clearance} {
+    set columns {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $layer} {
+                    lappend columns [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                }
+            }
+        }
+    }
+    lsort -unique $columns
+}
+
+# Whether every span {xlo xhi} lies clear of every column
+proc spans_clear {spans columns} {
+    foreach span $spans {
+        lassign $span xlo xhi
+        foreach column $columns {
+            lassign $column left right
+            if {$xhi > $left && $xlo < $right} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Instances with a pin on a trunk net under a column, as {instance shift}:
+# the shortest shift in whole sites, up to twenty, that takes all of the
+# instance's trunk pins clear
+proc trunk_pins_under {nets columns site} {
+    set spans {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            dict lappend spans [$iterm getInst] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set found {}
+    dict for {inst pins} $spans {
+        if {[spans_clear $pins $columns]} {
+            continue
+        }
+        for {set sites 1} {$sites <= 20} {incr sites} {
+            foreach shift [list [expr {-$sites * $site}] [expr {$sites * $site}]] {
+                set moved [lmap pin $pins { lmap x $pin { expr {$x + $shift} } }]
+                if {[spans_clear $moved $columns]} {
+                    dict set found $inst $shift
+                    break
+                }
+            }
+            if {[dict exists $found $inst]} {
+                break
+            }
+        }
+    }
+    return $found
+}
