@@ -38,3 +38,5 @@ check-floorplan-bad:
 	    STRIPE_LEF=$(STRIPE_VIEW_LEF) RULES_TCL=$(BUILD)/rules/rules.tcl \
 	    PENDING=$(FLOORPLAN_PENDING) FLOORPLAN_CHECK="$(FLOORPLAN_CHECK)" \
 	    tests/floorplan_check_bad.sh $(STRIPE_PLACED_DEF) $(TOP_PLACED_DEF)
+
+-include flow/checks/flat_timing.mk
