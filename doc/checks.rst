@@ -267,9 +267,19 @@ clock tree stage gives the trunk rule.
 A piece of a trunk net below Metal4 is a set of wires, patches and vias up
 to Via3 that touch one another. It is a pin access stub when it touches
 exactly one pin of the net, rises through a Via3 to Metal4 and holds at most
-2.5 um of wire, counted along the centre lines. That is the length that the
-route stage allows to its longest single wire below Metal4, whereas this
-check adds up the whole piece. Every wire of any other piece is a violation.
+2.5 um of wire, counted along the centre lines. Every wire of any other piece
+is a violation.
+
+The route stage keeps every piece a stub in two steps and measures the
+pieces in the same way from the router's own wires. Before global route it
+moves each clock tree cell whose pin on a trunk net lies within 0.52 um of a
+Metal4 supply strap (the trunk spacing of 0.42 um and half the Metal4 width)
+sideways by whole sites, so that a Metal4 track over the pin keeps clear of
+the strap. After detailed route, where a piece is still no stub, it takes up
+that net and every net with wire on Metal2 to Metal4 within 0.90 um of the
+pin (the trunk spacing and one Metal4 pitch), routes the trunk net first and
+the others after it, and repeats this up to three times. The stage stops with
+an error if a piece is still no stub.
 
 The trunk spacing is the edge-to-edge distance from each trunk shape on
 Metal4 and Metal5 to the wires, patches, via pads, supply shapes, block pins
@@ -354,20 +364,22 @@ is computed in its own way and is not compared.
 7.3 Results
 -----------
 
-The partition's figures below come from ``make compliance-stripe`` and
-``make targets-stripe`` on the routed DEF
-``build/stripe_pipeline/final/stripe_pipeline.def``, which is the DEF that
-the last sign-off run of the partition read. The top is only placed, so its
-checks were run on ``build/lbp_top/place/lbp_top.def`` (SHA-256 beginning
-``f6f918e5``) through ``TOP_ROUTED_DEF``.
+The partition's compliance figures below come from ``make
+compliance-stripe`` on the routed DEF
+``build/stripe_pipeline/final/stripe_pipeline.def`` of the route stage with
+both trunk steps. Its target figures come from ``make targets-stripe`` on the
+DEF before those steps, which is the DEF that the last sign-off run of the
+partition read. The top is only placed, so its checks were run on
+``build/lbp_top/place/lbp_top.def`` (SHA-256 beginning ``f6f918e5``) through
+``TOP_ROUTED_DEF``.
 
 ==============================  =====================================  =====================  ======
 Item                            Partition                              Top (placed)           Result
 ==============================  =====================================  =====================  ======
-reserved_tracks                 0/9,961                                not_routed             PASS, top OPEN (listed)
+reserved_tracks                 0/10,096                               not_routed             PASS, top OPEN (listed)
 strap_spacing                   0/171, smallest margin 0.000 um        0/7,139                PASS
-trunk_layers                    3/1,786                                not_routed             OPEN (listed)
-trunk_spacing                   0/1,954, closest 0.55 um               not_routed             PASS, top OPEN (listed)
+trunk_layers                    0/1,767, longest stub 2.28 um          not_routed             PASS, top OPEN (listed)
+trunk_spacing                   0/1,968, closest 0.55 um               not_routed             PASS, top OPEN (listed)
 padding                         0/7,198, smallest gap 0.48 um          0/20,968               PASS
 instances                       24,172 of 26,000 (0.93)                70,170 of 28,000       PASS, top OPEN (listed)
                                                                        (2.51)
@@ -387,14 +399,44 @@ design, since a 1.00 um strap centred between reserved tracks lies exactly
 are 16.6 % on Metal1 (a cell's 0.26 um supply pin), 4.6 % on Via1 to Via3,
 11.5 % on Metal4 and 26.0 % on Via4.
 
-The partition's three trunk wires below Metal4 are one piece of
-``clknet_leaf_8_clk`` at (1180.34, 436.28) um. It holds 2.69 um of Metal3
-between the clock pin of ``u_output.g_entry[5].u_gate.u_gate`` and its Via3,
-and 1.08 um of that Metal3 carries the trunk rule, so it is routing rather
-than pin access. The route stage passed it because its longest single wire
-is shorter than 2.5 um. Sixteen pin access shapes of seven trunk nets lie
-0.31 to 0.36 um from other nets on Metal4. They are short pieces of Metal4, up to 0.62 um long, just above a
-Via3, where the router tapers to the default rule.
+Before the trunk steps, three trunk wires below Metal4 formed one piece of
+``clknet_leaf_8_clk`` at (1180.34, 436.28) um, with 2.69 um of Metal2 and
+Metal3 between the clock pin of ``u_output.g_entry[5].u_gate.u_gate`` and its
+Via3. The Metal4 trunks of ``clknet_0__00018_`` and ``clknet_0__00015_`` ran
+1.44 um apart on either side of that pin, so the trunk rule's spacing left no
+Metal4 track over it, and the router jogged on Metal3 to the next free track.
+The route stage passed the piece because it then judged only the longest
+single wire (1.49 um).
+
+With the reroute step alone, the same piece was found after detailed route
+and routed again with six neighbours, and the pin rose straight to Metal4.
+The longest stubs were then 2.34 um and two of 2.28 um, each at a pin under a
+Metal4 strap, where no Metal4 track reaches the pin. With the placement step
+as well, 62 clock tree cells were moved, no piece needed the reroute, and the
+longest stub is 2.28 um, at a pin clear of the straps. The route stage's reports before the steps and
+with both are given below. The figures before are those of the first
+detailed route of the reroute step's own run, whose wires equal the earlier
+run's (the same 188,060 vias and the same piece).
+
+==================================  ================  ================
+Figure                              Before            After
+==================================  ================  ================
+trunk pieces that are no stub       1 (2.69 um)       0
+longest trunk stub                  2.69 um           2.28 um
+worst setup slack, slow / fast      0.377 / 1.057 ns  0.403 / 1.052 ns
+worst hold slack, slow / fast       0.196 / 0.094 ns  0.224 / 0.103 ns
+total negative slack                0                 0
+router DRC violations               0                 0
+total wire length                   978,814 um        978,859 um
+vias                                188,060           188,138
+design area                         426,792 um2       426,751 um2
+==================================  ================  ================
+
+Setup at the fast corner lost 5 ps and the wire grew by 45 um (0.005%).
+Setup at the slow corner, which binds, gained 26 ps. Ten pin access
+shapes of five trunk nets lie 0.31 to 0.36 um from other nets on Metal4,
+against sixteen of seven nets before. They are short pieces of Metal4, up to
+0.62 um long, just above a Via3, where the router tapers to the default rule.
 
 At the top, the instance count is 2.5 times the estimate and above the
 ceiling of 56,000, as section 5.1 of the plan already records for the
@@ -413,7 +455,7 @@ unedited copy either passed the item or counted fewer violations. The target
 cases share one run at the slow corner of ``func``, with three edits that
 each touch only their own item. Pending rows are ignored in these runs. The
 cases are given below, and all of them passed in the run of the partition
-described in 7.3.
+before the trunk steps of 7.1.
 
 ========================  ==============================================  =================================
 Case                      Edit                                            Item expected to fail
@@ -434,7 +476,10 @@ current_over_limit        the largest supply current made ten times       target
 The trunk case raised the count from three to four, since the unedited
 partition already fails the item. The edited copies gave 1/9,961 on the
 reserved tracks, 2/7,198 on padding, 1/171 on the straps, 0.182 ns against
-0.05 ns and 255.9 % of the limit.
+0.05 ns and 255.9 % of the limit. On the DEF with both trunk steps the five
+compliance cases passed again, and the trunk case went from a pass to 1/1,768.
+The three target cases were not run on that DEF, since they need a sign-off
+run of it.
 
 7.5 Limits of the checks
 ------------------------
@@ -453,3 +498,161 @@ Liberty's, about 2.5 ns, far above the tree's slews. Sign-off's own limit on
 the clock pin slew of registers at the typical corner is not repeated here.
 The top's items share the code of the partition's and have no case of their
 own.
+
+8. Flat timing
+==============
+
+The top is timed with each of ``u_stripe0`` to ``u_stripe3`` expanded to the
+partition's routed netlist, so that paths across a partition boundary see
+the partition's own cells, wires and clock tree instead of its timing view.
+Each mode and corner is timed in an OpenSTA session of its own, with one
+thread. A session reads that corner's standard-cell and SRAM Liberty, the
+top's netlist and the partition's netlist, links ``lbp_top``, and reads the
+partition's SPEF once for each instance (``read_spef -path u_stripeN``) and
+then the top's SPEF. It reads ``constraints/lbp_top.sdc`` with
+``SIGNOFF_MODE`` set to the mode and ``clock_tree_built`` set to 1, so the
+clock is propagated and the SDC's derates of 5% early and late apply to every
+cell and net, as at sign-off. The top's SPEF is read once more after the SDC,
+because the ports' ``set_load`` is timed only after that. The make targets
+below are kept in ``flow/checks/flat_timing.mk``.
+
+===================  ====================================  ===============================================
+Make target          Top netlist and parasitics            Report
+===================  ====================================  ===============================================
+flat-timing          ``build/lbp_top/final/lbp_top.v``     ``build/lbp_top/checks/flat_timing.txt``
+                     and ``lbp_top.spef`` there
+flat-timing-placed   ``build/lbp_top/place/lbp_top.v``,    ``build/lbp_top/checks/flat_timing_placed.txt``
+                     no parasitics
+flat-timing-bad      see 8.3                               log only
+===================  ====================================  ===============================================
+
+Both targets read the partition's ``build/stripe_pipeline/final/`` netlist
+and SPEF, and the variables ``FLAT_TOP_SPEF_slow``, ``FLAT_TOP_SPEF_fast``,
+``FLAT_STRIPE_SPEF_slow`` and ``FLAT_STRIPE_SPEF_fast`` select a SPEF for one
+corner. Eight sessions run, four at a time: the flat timing of each mode and
+corner, and the same top with the partition's timing view of that corner
+(``build/stripe_pipeline/views/``) for comparison. Each session leaves its
+figures, its worst paths and the worst paths through a partition pin in
+``flat_timing/`` beside the report. A summary then judges the items below.
+The report has the form of section 1, and the log gives each session's
+annotation counts, worst paths and the comparison.
+
+8.1 Items
+---------
+
+The items are given below, with ``<mode>`` being ``func`` or ``shift`` and
+``<corner>`` being ``slow`` or ``fast``.
+
+============================================  ===================================================  ==================================
+Key                                           Target                                               Source
+============================================  ===================================================  ==================================
+flat_timing_annotation_<mode>_<corner>        every driver inside each partition annotated by      specification, flat timing
+                                              its SPEF, and every top driver by the top's
+flat_timing_setup_<mode>_<corner>             worst setup slack at least 0 ns                      specification, targets
+flat_timing_hold_<mode>_<corner>              worst hold slack at least 0 ns                       specification, targets
+flat_timing_views_<mode>_<corner>             reported: flat against view-based timing             report only
+flat_timing_parasitics                        routed top, with an extracted SPEF at both levels    report only, fails on an estimate
+============================================  ===================================================  ==================================
+
+A driver is a pin that drives a net, as OpenSTA's parasitic annotation
+report counts them. The annotation figure is the count of drivers left
+without parasitics over the count annotated. Each instance's SPEF must also
+annotate at least one driver, and the figure counts the drivers that its read
+added. Before the top's SPEF is read, the nets across a partition boundary
+are only partly annotated. These are counted in the log and judged only when
+the top has a SPEF.
+
+The slacks are OpenSTA's worst setup and hold slack over every path group,
+with recovery and removal of the asynchronous resets included. A path crosses
+a partition boundary when it passes through a pin of a partition instance. The
+comparison gives the worst setup slack, the worst hold slack and the worst
+crossing path of each side in the flat and view-based sessions, and their
+difference. The item's figure is the setup difference. A session that did not
+run, stopped on a missing or unreadable input, or left no complete result
+fails its items with the figure ``not_run``, ``error`` or ``incomplete``.
+
+The figures are sign-off figures only when the top's netlist is the routed
+one and a SPEF is read at both levels. ``flat_timing_parasitics`` fails
+otherwise, and the log says ``ESTIMATE``. The partition's SPEF is the flow's
+own extraction (``rcx_patterns.rules``), whereas sign-off extracts each
+corner with its own RC, so a sign-off figure needs the corner SPEFs through
+the variables above.
+
+8.2 Results on the placed top
+-----------------------------
+
+The top is not routed, so ``make flat-timing-placed THREADS=4`` was run on
+the top's placed netlist (SHA-256 beginning ``897f4e49``) without parasitics
+for the top, the top's clock net having no tree yet. Its figures are
+estimates and no sign-off figures. The partition is the routed netlist and
+SPEF of 7.3. All eight sessions ran, in 16 minutes and about 3.2 GB each.
+Each partition SPEF annotated 24,420 or 24,421 drivers, and no driver inside
+a partition was left without parasitics. Of the top's drivers, 70,269 have
+none, and 1,696 boundary drivers are partly annotated. The figures are given
+below.
+
+============  ===========  =========  ==============  ==============  ===================
+Mode, corner  Setup (ns)   Hold (ns)  Crossing setup  Crossing hold   Setup, flat - views
+============  ===========  =========  ==============  ==============  ===================
+func, slow    -5.639       -21.990    -3.424          -3.102          +0.125
+func, fast    0.972        -9.110     1.399           -1.582          -0.622
+shift, slow   5.157        -21.990    6.569           -3.129          -0.429
+shift, fast   8.906        -9.110     9.333           -1.582          -0.022
+============  ===========  =========  ==============  ==============  ===================
+
+The misses come from the top's untreed clock net, which reaches the top's
+registers about 11.7 ns after the port at the slow corner, with a slew of
+16 ns, while the partitions' registers sit behind their own trees. The worst
+hold paths end at bank pins (``u_bank12``, ``u_bank1``). The worst crossing
+paths at the slow corner of ``func`` run from the write queue of
+``u_stripe0`` to the write data register of ``u_bank8`` (setup) and from
+``u_decoder0`` to the input queue of ``u_stripe0`` (hold). Without a tree at
+the top these say nothing about the boundary budgets. At the fast corner the
+worst setup path runs from the input ``in3_sync[0]`` to ``u_decoder3``, wholly
+inside the top, and is 0.62 ns worse flat than with the views. The likely
+cause is that the SDC's port delays count from the mean clock arrival at the
+registers, which in flat timing includes the partitions' registers. This was
+not traced further. The report failed ``flat_timing_parasitics`` and five
+slack items, none of which is listed in ``signoff/pending``.
+
+8.3 Bad inputs
+--------------
+
+``tests/flat_timing_bad.sh`` (``make flat-timing-bad``) shows that the check
+fails on bad inputs. It runs three sessions of ``func`` at the slow corner on
+the placed top and the routed partition: the unedited inputs, a partition
+SPEF edited by a sed script, and an absent partition netlist. It then runs
+the summary on copies of one session result of a routed top that meets every
+item, written for the test (``routed.result``), in both modes and corners,
+with one edit per case. A case passes when its item passed on the unedited
+copy, fails on the edited one and the summary exits with 1. The cases, in
+``tests/cases/flat_timing_bad/``, are given below.
+
+================  =================================================  ================================
+Case              Edit                                               Item expected to fail
+================  =================================================  ================================
+spef_renamed      every name in the partition SPEF's name map        flat_timing_annotation_func_slow
+                  prefixed, so that it names no net
+missing_netlist   partition netlist absent                           flat_timing_setup_func_slow
+mode_not_run      the result of ``shift`` at the fast corner         flat_timing_setup_shift_fast
+                  removed
+negative_setup    worst setup slack of ``func`` at the slow corner   flat_timing_setup_func_slow
+                  set to -0.050 ns
+top_unannotated   twelve top drivers without parasitics              flat_timing_annotation_func_slow
+top_spef_absent   top read without a SPEF                            flat_timing_parasitics
+================  =================================================  ================================
+
+A last case lists the setup miss of ``negative_setup`` in a pending file of
+its own and expects the item to print as ``OPEN`` and the summary to exit
+with 0. All seven cases passed, in 10 minutes, on the partition as routed
+with the reroute step alone (before the placement step of 7.1). The renamed
+SPEF left all 96,688 partition drivers of that netlist without parasitics.
+
+8.4 Limits of the check
+-----------------------
+
+The check has not yet run on a routed top, so the reading of the top's SPEF
+together with the partitions' at the boundary nets is untried. The annotation
+count shows whether it works. The partition's SPEF is read for every corner
+unless corner files are given. Pulse width and the electrical limits are not
+judged here, and sign-off's port skew and clock checks are not repeated. The comparison is reported and has no limit.
