@@ -79,10 +79,10 @@ set trunk_nets [lmap name $trunk_names { $block findNet $name }]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set strap_clearance [expr {round([dict get $::rules_trunk_spacing [lindex $trunk_layers 0]] * $scale) \
     + [$trunk_floor_layer getWidth] / 2}]
-set strap_columns [strap_columns $block $trunk_floor_layer $strap_clearance]
+set straps [strap_boxes $block $trunk_floor_layer $strap_clearance]
 set moved {}
 for {set round 1} {$round <= 3} {incr round} {
-    set under [trunk_pins_under $trunk_nets $strap_columns $site_width]
+    set under [trunk_pins_under $trunk_nets $straps $site_width]
     if {[dict size $under] == 0} {
         break
     }
@@ -101,8 +101,8 @@ foreach inst [dict keys $moved] {
 }
 set moved [dict size $moved]
 check_placement
-set under [trunk_pins_under $trunk_nets $strap_columns $site_width]
-puts "route: [llength $strap_columns] [lindex $trunk_layers 0] straps, $moved trunk cells moved, [dict size $under] trunk pins left under a strap"
+set under [trunk_pins_under $trunk_nets $straps $site_width]
+puts "route: [llength $straps] [lindex $trunk_layers 0] straps, $moved trunk cells moved, [dict size $under] trunk pins left under a strap"
 
 # ----------------------------------------------------------------------------
 # Global route and repair on its wires

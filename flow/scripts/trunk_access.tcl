@@ -204,9 +204,9 @@ proc nets_in_boxes {block boxes low high} {
 # ----------------------------------------------------------------------------
 # Trunk pins beside supply straps
 # ----------------------------------------------------------------------------
-# Columns {xlo xhi} of the supply shapes on a layer, grown by a clearance
-proc strap_columns {block layer clearance} {
-    set columns {}
+# Boxes of the supply shapes on a layer, grown by a clearance
+proc strap_boxes {block layer clearance} {
+    set boxes {}
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
             continue
@@ -214,21 +214,21 @@ proc strap_columns {block layer clearance} {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia] && [$box getTechLayer] eq $layer} {
-                    lappend columns [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                    lappend boxes [grow_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $clearance]
                 }
             }
         }
     }
-    lsort -unique $columns
+    lsort -unique $boxes
 }
 
-# Whether every span {xlo xhi} lies clear of every column
-proc spans_clear {spans columns} {
-    foreach span $spans {
-        lassign $span xlo xhi
-        foreach column $columns {
-            lassign $column left right
-            if {$xhi > $left && $xlo < $right} {
+# Whether every pin box lies clear of every strap box
+proc pins_clear {pins straps} {
+    foreach pin $pins {
+        foreach strap $straps {
+            lassign $pin xlo ylo xhi yhi
+            lassign $strap left bottom right top
+            if {$xhi > $left && $xlo < $right && $yhi > $bottom && $ylo < $top} {
                 return 0
             }
         }
@@ -236,26 +236,29 @@ proc spans_clear {spans columns} {
     return 1
 }
 
-# Instances with a pin on a trunk net under a column, as {instance shift}:
-# the shortest shift in whole sites, up to twenty, that takes all of the
-# instance's trunk pins clear
-proc trunk_pins_under {nets columns site} {
-    set spans {}
+# Instances with a pin on a trunk net under a strap, as {instance shift}:
+# the shortest shift in x in whole sites, up to twenty, that takes all of
+# the instance's trunk pins clear
+proc trunk_pins_under {nets straps site} {
+    set boxes {}
     foreach net $nets {
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
-            dict lappend spans [$iterm getInst] [list [$box xMin] [$box xMax]]
+            dict lappend boxes [$iterm getInst] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     set found {}
-    dict for {inst pins} $spans {
-        if {[spans_clear $pins $columns]} {
+    dict for {inst pins} $boxes {
+        if {[pins_clear $pins $straps]} {
             continue
         }
         for {set sites 1} {$sites <= 20} {incr sites} {
             foreach shift [list [expr {-$sites * $site}] [expr {$sites * $site}]] {
-                set moved [lmap pin $pins { lmap x $pin { expr {$x + $shift} } }]
-                if {[spans_clear $moved $columns]} {
+                set moved [lmap pin $pins {
+                    lassign $pin xlo ylo xhi yhi
+                    list [expr {$xlo + $shift}] $ylo [expr {$xhi + $shift}] $yhi
+                }]
+                if {[pins_clear $moved $straps]} {
                     dict set found $inst $shift
                     break
                 }
