@@ -478,8 +478,10 @@ partition already fails the item. The edited copies gave 1/9,961 on the
 reserved tracks, 2/7,198 on padding, 1/171 on the straps, 0.182 ns against
 0.05 ns and 255.9 % of the limit. On the DEF with both trunk steps the five
 compliance cases passed again, and the trunk case went from a pass to 1/1,768.
-The three target cases were not run on that DEF, since they need a sign-off
-run of it.
+Of the target cases, cells_limit (24,184 instances) and clock_slew_limit
+(0.174 ns, with parasitics extracted by the flow's rules) passed as well.
+current_over_limit failed there, since the build held no sign-off drop
+solution of that DEF and the unedited item already failed with ``missing``.
 
 7.5 Limits of the checks
 ------------------------
@@ -644,9 +646,8 @@ top_spef_absent   top read without a SPEF                            flat_timing
 
 A last case lists the setup miss of ``negative_setup`` in a pending file of
 its own and expects the item to print as ``OPEN`` and the summary to exit
-with 0. All seven cases passed, in 10 minutes, on the partition as routed
-with the reroute step alone (before the placement step of 7.1). The renamed
-SPEF left all 96,688 partition drivers of that netlist without parasitics.
+with 0. All seven cases passed, in 12 minutes, on the partition of 8.2, and
+the renamed SPEF left all 96,736 partition drivers without parasitics.
 
 8.4 Limits of the check
 -----------------------
