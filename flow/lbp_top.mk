@@ -141,7 +141,8 @@ cts-top: place-top $(TOP_STRIPE_FAST)
 route-top: cts-top
 	flow/stage.sh $(TOP_BUILD)/route/route.stamp \
 	    $(TOP_BUILD)/cts/lbp_top.odb $(TOP_LAYOUT_COMMON) \
-	    flow/scripts/route.tcl flow/scripts/reports.tcl flow/lbp_top/route_hooks.tcl -- \
+	    flow/scripts/route.tcl flow/scripts/trunk_access.tcl flow/scripts/reports.tcl \
+	    flow/lbp_top/route_hooks.tcl -- \
 	    $(TOP_LAYOUT_ENV) LEVEL_HOOKS=flow/lbp_top/route_hooks.tcl \
 	    DB_IN=$(TOP_BUILD)/cts/lbp_top.odb OUT_DIR=$(TOP_BUILD)/route \
 	    $(PNR) flow/scripts/route.tcl

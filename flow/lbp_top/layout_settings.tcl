@@ -35,6 +35,17 @@ set route_diode         sg13g2_antennanp
 # Longest trunk wire below Metal4 that counts as the way into a pin (um)
 set route_trunk_stub    2.5
 set route_fillers       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-# A global route over the adjusted capacity ends the stage before the
-# detailed route
-set route_overflow_stop 1
+# The top's spine and pin channels carry the crossbar north to south, so
+# the router keeps back less of Metal2 and Metal4 than in the partition.
+# With these shares the global route ends a few dozen tracks over the
+# adjusted capacity in the spine's middle, with no gcell edge short of real
+# tracks, and the detailed route finishes clean (run record 005). The stage
+# therefore goes on to the detailed route, whose violations fail it.
+#                        layer    share
+set route_adjustments {
+                         Metal2   0.35
+                         Metal3   0.30
+                         Metal4   0.10
+                         Metal5   0.15
+}
+set route_overflow_stop 0

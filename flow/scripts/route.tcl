@@ -211,6 +211,17 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
 check_antennas -report_file [file join $out_dir antenna.rpt]
 global_connect
 
+# The router's own rule check of the last pass
+set drc_count 0
+set drc_report [open [file join $out_dir route_drc.rpt]]
+foreach line [split [read $drc_report] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr drc_count
+    }
+}
+close $drc_report
+puts "route: $drc_count router rule violations"
+
 # ----------------------------------------------------------------------------
 # Clock trunks
 # ----------------------------------------------------------------------------
@@ -256,6 +267,10 @@ puts [format "route: longest trunk piece below %s is %.2f um, %d pieces are no p
 write_db      [file join $out_dir $design.odb]
 write_def     [file join $out_dir $design.def]
 write_verilog [file join $out_dir $design.v]
+
+if {$drc_count > 0} {
+    error "route.tcl: the detailed route left $drc_count rule violations, see route_drc.rpt"
+}
 
 # A longer piece of trunk below the trunk layers is routing, not pin access
 if {[llength $trunk_bad] > 0} {
