@@ -103,7 +103,8 @@ if {$scan_last_flop_format ne ""} {
         set pattern [string map {[ \\[ ] \\]} [format $scan_last_flop_format $chain]]
         set found {}
         foreach inst [$stitch_block getInsts] {
-            if {[string match $pattern [string map {\\\[ \[ \\\] \]} [$inst getName]]]} {
+            if {[[$inst getMaster] findMTerm SCD] ne "NULL" &&
+                [string match $pattern [string map {\\\[ \[ \\\] \]} [$inst getName]]]} {
                 lappend found $inst
             }
         }
