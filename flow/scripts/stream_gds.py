@@ -76,5 +76,8 @@ if missing:
 # ----------------------------------------------------------------------------
 layout.cleanup()
 os.makedirs(os.path.dirname(os.path.abspath(env("GDS_OUT"))), exist_ok=True)
-layout.write(env("GDS_OUT"))
+# No time stamps, so that the same layout always streams to the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(env("GDS_OUT"), save_options)
 print(f"stream_gds.py: {top.name} with {len(masters)} masters from {env('DEF_IN')} to {env('GDS_OUT')}")

@@ -247,13 +247,34 @@ proc trunk_pins_under {nets straps site} {
             dict lappend boxes [$iterm getInst] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    # Only standard cells move, and only along their own row. Macros and
+    # hardened blocks on a trunk net stay where the floorplan put them.
+    set row_spans {}
+    foreach row [[[lindex $nets 0] getBlock] getRows] {
+        set row_box [$row getBBox]
+        dict lappend row_spans [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+    }
     set found {}
     dict for {inst pins} $boxes {
-        if {[pins_clear $pins $straps]} {
+        if {[[$inst getMaster] isBlock] || [pins_clear $pins $straps]} {
             continue
+        }
+        set cell_box [$inst getBBox]
+        set spans {}
+        if {[dict exists $row_spans [$cell_box yMin]]} {
+            set spans [dict get $row_spans [$cell_box yMin]]
         }
         for {set sites 1} {$sites <= 20} {incr sites} {
             foreach shift [list [expr {-$sites * $site}] [expr {$sites * $site}]] {
+                set inside 0
+                foreach span $spans {
+                    if {[$cell_box xMin] + $shift >= [lindex $span 0] && [$cell_box xMax] + $shift <= [lindex $span 1]} {
+                        set inside 1
+                    }
+                }
+                if {!$inside} {
+                    continue
+                }
                 set moved [lmap pin $pins {
                     lassign $pin xlo ylo xhi yhi
                     list [expr {$xlo + $shift}] $ylo [expr {$xhi + $shift}] $yhi
