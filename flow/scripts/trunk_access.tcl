@@ -98,8 +98,13 @@ proc trunk_pieces {net floor} {
     # Pins of the net below the floor
     set pins {}
     foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend pins [list 1 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $floor} {
+                lappend pins [list [$layer getRoutingLevel] \
+                    [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+            }
+        }
     }
     foreach bterm [$net getBTerms] {
         foreach pin [$bterm getBPins] {
