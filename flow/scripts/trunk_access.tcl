@@ -96,12 +96,13 @@ proc trunk_pieces {net floor} {
     }
 
     # Pins of the net below the floor
+    # Each entry is {pin level box}; a pin may have several shapes
     set pins {}
     foreach iterm [$net getITerms] {
         foreach geometry [$iterm getGeometries] {
             lassign $geometry layer rect
             if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $floor} {
-                lappend pins [list [$layer getRoutingLevel] \
+                lappend pins [list $iterm [$layer getRoutingLevel] \
                     [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
             }
         }
@@ -111,7 +112,7 @@ proc trunk_pieces {net floor} {
             foreach box [$pin getBoxes] {
                 set level [[$box getTechLayer] getRoutingLevel]
                 if {$level < $floor} {
-                    lappend pins [list $level [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                    lappend pins [list $bterm $level [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
                 }
             }
         }
@@ -142,13 +143,11 @@ proc trunk_pieces {net floor} {
                 set piece_box [list [expr {min($pxlo, $xlo)}] [expr {min($pylo, $ylo)}] \
                     [expr {max($pxhi, $xhi)}] [expr {max($pyhi, $yhi)}]]
             }
-            set index 0
             foreach pin $pins {
-                lassign $pin level pin_box
+                lassign $pin owner level pin_box
                 if {$low <= $level && $level <= $high && [boxes_touch $box $pin_box]} {
-                    dict set touched $index $pin_box
+                    dict set touched $owner $pin_box
                 }
-                incr index
             }
         }
         set pin_box [expr {[dict size $touched] > 0 ? [lindex [dict values $touched] 0] : $piece_box}]
