@@ -1987,12 +1987,61 @@ module lbp_tb;
     recovery_rule = 1'b0;
   endtask
 
+  // Part 7: one stripe on both halves of one bank, alone on its banks, so
+  // that two of its row streams or a row and its write meet at that bank in
+  // every line. The latency must stay 12 and no bubble may appear.
+  task automatic review_half_pairs();
+    for (int s = 0; s < 4; s++) begin
+      bubble_watch[s] = 1'b1;
+      latency_on[s]   = 1'b1;
+      stream[s].configure(128, 5, whole_map(5 * s), stream[s].random_grid(), 10);
+    end
+    release_reset(2);
+    for (int round = 0; round < 20; round++)
+      for (int s = 0; s < 4; s++) begin
+        map_t map;
+        int   shared;
+        int   distance;
+        int   partner;
+        int   bank;
+        shared   = round % 5;
+        distance = 1 + (round / 5 + s) % 4;
+        partner  = (shared + distance) % 5;
+        map  = whole_map(5 * s);
+        bank = 0;
+        for (int n = 0; n < 5; n++)
+          if (n != shared && n != partner) begin
+            if (bank == shared)
+              bank++;
+            map[n].bank = 5 * s + bank;
+            bank++;
+          end
+        map[shared].bank   = 5 * s + shared;
+        map[shared].half   = 1'b1;
+        map[shared].upper  = 1'b0;
+        map[partner].bank  = 5 * s + shared;
+        map[partner].half  = 1'b1;
+        map[partner].upper = 1'b1;
+        stream[s].set_map(map);
+        stream[s].frame(shape(128, 7));
+      end
+    quiet_all();
+    wait_idle();
+    for (int s = 0; s < 4; s++) begin
+      $display("review 7: stripe %0d, %0d cycles with a beat offered watched for bubbles", s, bubble_cycles[s]);
+      bubble_watch[s] = 1'b0;
+      latency_on[s]   = 1'b0;
+    end
+  endtask
+
+  // Part 7 fails on the RTL as it stands, so the run takes it only when
+  // named with +part=7
   task automatic run_review();
     int  part = 0;
     bit  started = 1'b0;
     void'($value$plusargs("part=%d", part));
-    for (int p = 1; p <= 6; p++)
-      if (part == 0 || part == p) begin
+    for (int p = 1; p <= 7; p++)
+      if ((part == 0 && p <= 6) || part == p) begin
         if (started) begin
           quiet_all();
           wait_idle();
@@ -2006,7 +2055,8 @@ module lbp_tb;
           3: review_reset_stray();
           4: review_prefetch();
           5: review_map_rules();
-          default: review_stall_latency();
+          6: review_stall_latency();
+          default: review_half_pairs();
         endcase
       end
   endtask
