@@ -80,7 +80,7 @@ CHECK FAIL cycle 5347: stripe 2: in_ready low with a beat offered on private ban
 latency: 29760 windows, min 12, max 14 cycles
 ```
 
-With every failure printed (a copy of the bench with no print limit), the 86 fall in eight frames of 7 lines, four on stripe 0 and four on stripe 2, each with the two half slots in slots 3 and 4 or 4 and 0. In line 4 or 5 of those frames the write and row 1 both use that bank. Stripes 1 and 3, whose writes take the odd cycles, pass in every frame, and so do the other slot pairs, whose write and row 1 would meet only in lines that these frames do not reach. Since the write line is shared in slot parity, both take the even cycles, which they then fill, so any further access at the line boundary leaves a row word late. That diagnosis rests on the failing cases and the table below and was not traced in waveforms. The part was run on the RTL of three revisions with the same bench.
+With every failure printed (a copy of the bench with no print limit), the 86 fall in eight frames of 7 lines, four on stripe 0 and four on stripe 2, each with the two half slots in slots 3 and 4 or 4 and 0. In line 4 or 5 of those frames the write and row 1 both use that bank. Stripes 1 and 3, whose writes take the odd cycles, pass in every frame, and so do the other slot pairs of stripes 0 and 2. Taller frames, in which more lines put the write and row 1 on one bank, were not run. Since the write line is shared in slot parity, both take the even cycles, which they then fill, so any further access at the line boundary leaves a row word late. That diagnosis rests on the failing cases and the table below and was not traced in waveforms. The part was run on the RTL of three revisions with the same bench.
 
 | RTL | write grants | read grants | part 7 |
 |---|---|---|---|
