@@ -60,6 +60,13 @@ add_pdn_connect -grid core_grid -layers {Metal1 Metal4}
 add_pdn_connect -grid core_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
+# The port strip east of the partitions lies under a TopMetal1 strap of VDD
+# only, so its ground rails get a Metal4 bar of their own along the strip,
+# which reaches the Metal5 ground straps of the north and south margins.
+set strip_bar_x [expr {$port_strip_west + $site_width + $strap_bar_width / 2.0}]
+add_pdn_stripe -grid core_grid -layer Metal4 -width $strap_bar_width -nets $supply_ground \
+    -pitch [expr {4 * $strap_bar_width}] -offset [expr {$strip_bar_x - $core_x}] -number_of_straps 1
+
 # ----------------------------------------------------------------------------
 # Bank grids
 # ----------------------------------------------------------------------------
