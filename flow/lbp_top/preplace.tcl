@@ -1,5 +1,5 @@
 # ============================================================================
-# preplace.tcl  Capture registers, port nets and ties before placement
+# preplace.tcl  Capture registers, port buffers and ties before placement
 # ============================================================================
 # Environment: as flow/scripts/load.tcl with DB_IN, and OUT_DIR
 
@@ -83,20 +83,133 @@ close $report
 puts "preplace: $moved capture registers fixed beside their banks' A_DOUT pins"
 
 # ----------------------------------------------------------------------------
-# East ports
+# Port buffers
 # ----------------------------------------------------------------------------
-# Each east port is wired straight to the partition pin level with it, and
-# the partition buffers its own side. A port buffer would have to stand west
-# of the partition stack and double the wire across it, so these nets are
-# kept as they are.
-set kept 0
-foreach bterm [$block getBTerms] {
-    if {[regexp {^out\d+_} [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 1
-        incr kept
+# Every east port and rst_n gets a buffer of the top, fixed in the row level
+# with its port before global placement. An east buffer lies in the rows
+# between the partition stack and the die edge, which floorplan.tcl adds
+# after the row cut. Both nets of each buffer are kept untouched, so that no
+# later repair moves it away from its port or adds to its nets.
+proc free_slot {row width target_x occupied} {
+    set box    [$row getBBox]
+    set site   [[$row getSite] getWidth]
+    set best   ""
+    set best_distance 0
+    for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $site} {
+        set clear 1
+        foreach span $occupied {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set clear 0
+                break
+            }
+        }
+        set distance [expr {abs($x + $width / 2 - $target_x)}]
+        if {$clear && ($best eq "" || $distance < $best_distance)} {
+            set best $x
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc occupied_spans {row} {
+    set row_box [$row getBBox]
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > [$row_box xMin] && [$box xMin] < [$row_box xMax] &&
+                [$box yMax] > [$row_box yMin] && [$box yMin] < [$row_box yMax]} {
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+    }
+    return $spans
+}
+
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set buffer_width [$port_buffer_master getWidth]
+set east_limit   0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $stripe_master} {
+        set east_limit [expr {max($east_limit, [[$inst getBBox] xMax])}]
     }
 }
-puts "preplace: $kept east port nets kept without buffers"
+set buffered 0
+set report [open [file join $out_dir port_buffers.rpt] w]
+puts $report [format "%-18s %-6s %10s %10s %8s" port side x y distance]
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    set port_name [$bterm getName]
+    if {![regexp {^out\d+_} $port_name] && $port_name ne "rst_n"} {
+        continue
+    }
+    set port_net [$bterm getNet]
+    set base     [regsub -all {[][]} $port_name _]
+    set buffer   [odb::dbInst_create $block $port_buffer_master port_buffer_$base]
+    set inner    [odb::dbNet_create $block port_inner_$base]
+
+    # The port keeps its net, and the logic moves to the inner one.
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $port_net
+    }
+
+    # Rows by distance from the port, and in each the free place nearest it.
+    # East buffers take only the rows east of the stack.
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    set east [expr {$port_x > $east_limit}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$east != ([$box xMin] >= $east_limit)} {
+            continue
+        }
+        set row_distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+        lappend rows [list $row_distance $row]
+    }
+    set best ""
+    foreach entry [lsort -integer -index 0 $rows] {
+        lassign $entry row_distance row
+        if {$best ne "" && $row_distance >= [lindex $best 0]} {
+            break
+        }
+        set x [free_slot $row $buffer_width $port_x [occupied_spans $row]]
+        if {$x ne ""} {
+            set distance [expr {$row_distance + abs($x + $buffer_width / 2 - $port_x)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $row $x]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "preplace.tcl: no free row for the buffer of $port_name"
+    }
+    lassign $best distance row x
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+
+    foreach net [list $port_net $inner] {
+        $net setDoNotTouch 1
+    }
+    $buffer setDoNotTouch 1
+    set box [$buffer getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $port_x) + abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+    puts $report [format "%-18s %-6s %10.2f %10.2f %8.2f" $port_name [expr {$east ? "east" : "north"}] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns $distance]]
+    incr buffered
+}
+close $report
+global_connect
+puts "preplace: $buffered port buffers fixed beside their ports"
 
 # ----------------------------------------------------------------------------
 # Tie cells

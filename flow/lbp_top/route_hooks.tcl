@@ -9,8 +9,9 @@
 # of it can break the antenna rule in the merged GDS while the router's own
 # check passes. Each partition input therefore gets a diode beside its pin,
 # and each gate input that a partition output drives gets one beside the
-# gate, before the global route. The east port nets, kept untouched since
-# placement, run 15 um from a partition pin to the die edge and get none.
+# gate, before the global route. The east port nets and the nets from their
+# buffers to the partition pins, kept untouched since placement, span at most
+# the 15 um strip to the die edge and get none.
 proc level_before_global_route {} {
     global stripe_master stripe_halo route_diode
     set block  [ord::get_db_block]
