@@ -86,12 +86,36 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[dict size $under] == 0} {
         break
     }
+    # Cells held in place must not overlap, so a move that would land on a
+    # fixed cell or on a cell already moved waits for the next round.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [dict exists $moved $inst]} {
+            if {![[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
     dict for {inst shift} $under {
+        set box [$inst getBBox]
+        set target [list [expr {[$box xMin] + $shift + 1}] [expr {[$box yMin] + 1}] \
+            [expr {[$box xMax] + $shift - 1}] [expr {[$box yMax] - 1}]]
+        set free 1
+        foreach other $held {
+            if {[boxes_touch $target $other]} {
+                set free 0
+            }
+        }
+        if {!$free} {
+            continue
+        }
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + $shift}] $y
         $inst setPlacementStatus FIRM
         dict set moved $inst 1
+        lappend held [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
     }
     rules_pad_pin_dense_cells
     detailed_placement
