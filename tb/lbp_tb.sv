@@ -1992,8 +1992,9 @@ module lbp_tb;
   // every line. The latency must stay 12 and no bubble may appear.
   task automatic review_half_pairs();
     for (int s = 0; s < 4; s++) begin
-      bubble_watch[s] = 1'b1;
-      latency_on[s]   = 1'b1;
+      bubble_watch[s]  = 1'b1;
+      bubble_cycles[s] = 0;
+      latency_on[s]    = 1'b1;
       stream[s].configure(128, 5, whole_map(5 * s), stream[s].random_grid(), 10);
     end
     release_reset(2);
@@ -2034,14 +2035,12 @@ module lbp_tb;
     end
   endtask
 
-  // Part 7 fails on the RTL as it stands, so the run takes it only when
-  // named with +part=7
   task automatic run_review();
     int  part = 0;
     bit  started = 1'b0;
     void'($value$plusargs("part=%d", part));
     for (int p = 1; p <= 7; p++)
-      if ((part == 0 && p <= 6) || part == p) begin
+      if (part == 0 || part == p) begin
         if (started) begin
           quiet_all();
           wait_idle();
