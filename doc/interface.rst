@@ -266,7 +266,8 @@ is accepted at ``in<s>`` to the cycle in which its result is first valid at
 ``out<s>``. It is exactly 12 cycles, for every stripe, kernel size, width
 and bank map, whenever ``out<s>_ready`` has been high, the stripe's banks
 have served no other stripe and no stall has occurred since the input queue
-last drained.
+last drained. Two half slots of one stripe on the two halves of one bank
+count as banks that serve no other stripe.
 
 ``in<s>_ready`` is high only while the stripe's input queue is empty and no
 beat waits inside the pipeline. After any stall the source is held until the
