@@ -210,7 +210,7 @@ after placement with scan flip-flops and repair buffers.
 Level                  Estimate     Synthesis      Flip-flops  Placed
 =====================  ===========  =============  ==========  ================
 ``stripe_pipeline``    26,000       20,987         3,668       23,394
-``lbp_top`` own cells  28,000       39,218         5,046       71,332
+``lbp_top`` own cells  28,000       28,537         4,671       54,113
 =====================  ===========  =============  ==========  ================
 
 ``KERNEL_MAX`` stays at 5. At 3 the partition synthesizes to 9,744 cells
@@ -219,11 +219,12 @@ cells at 5. The partition holds more flip-flops than estimated (3,662 against
 2,900) because of the five-word row buffers (1,144) and the staging, shadow
 and active configuration (741).
 
-The top is 39% over its estimate. The read crossbar, 768 selects of 20 to 1,
-takes 15,500 cells and the write crossbar 7,700, against the plan's
-allowance of about 20,000 for both. Placement then adds about 32,000 buffers
-on the long nets between the banks, the spine and the partitions. The
-estimate of 28,000 is therefore replaced by 39,000 cells from synthesis.
+The top's first synthesis gave 39,218 cells, 39% over its estimate, because
+the read crossbar's 768 selects of 20 to 1 took 15,500 cells and the write
+crossbar 7,700, and placement added about 32,000 buffers on their long nets.
+With the lines shared in slot parity (section 3.3) the top synthesizes to
+28,537 cells and places at 54,113, and the read crossbar alone falls from
+17,294 cells to about 8,000 (run record 005).
 
 5.2 Partition outline
 ---------------------
@@ -279,14 +280,18 @@ free area of the top     1.939 mm2
 The spine was first drawn at 300 um as planned. Its global route overflowed
 by far, because every captured bank word crosses the spine's cuts on its way
 to the read selects of all four partitions (design review finding DR-14).
-At 600 um the top places at 53.6% of its free area, against the target of
-62%, which stands as a listed miss.
+At 600 um the top placed at 53.6% of its free area. The shared crossbar
+lines (section 3.3) then removed a quarter of the top's cells, and the top
+now places at 42.6%, against the target of 62%, which stands as a listed
+miss. A narrower spine was not tried on the new crossbar.
 
 The west input pins sit in the two tier gaps on Metal3, stripes 0 and 1 in
 the northern gap and 2 and 3 in the southern one, so that their wires follow
 the gap corridors east. Each east output pin is placed at the height of its
-partition's own pin. The control pins are on Metal4 on the north edge above
-the spine.
+partition's own pin, and a fixed buffer stands beside each east port in a
+strip of rows between the partition stack and the die edge. That strip gets
+its ground from a Metal4 bar along it. The control pins are on Metal4 on the
+north edge above the spine.
 
 6.2 Partition
 -------------
