@@ -2,8 +2,25 @@
 # equiv.mk  Equivalence of each level's last netlist with its RTL
 # ============================================================================
 
-.PHONY: equiv-stripe
+EQUIV_TOP_NETLIST ?= $(BUILD)/lbp_top/final/lbp_top.v
+EQUIV_WORK        ?= $(BUILD)/equiv/lbp_top
+
+.PHONY: equiv equiv-stripe equiv-top equiv-top-bad
+
+equiv: equiv-stripe equiv-top
 
 equiv-stripe:
 	tools/equiv.sh stripe_pipeline $(BUILD)/stripe_pipeline/final/stripe_pipeline.v \
-	    $(BUILD)/stripe_pipeline/synth/stages $(BUILD)/equiv/stripe_pipeline $(LIB_SLOW) $(STRIPE_FILES)
+	    $(BUILD)/stripe_pipeline/synth/stages $(BUILD)/equiv/stripe_pipeline "$(LIB_SLOW)" $(STRIPE_FILES)
+
+# The banks are compared at their pins and the partitions, proved on their
+# own, are black boxes. The top's scan_out comes from u_stripe3 in both
+# designs, so it stays in the proof.
+equiv-top:
+	EQUIV_BOXES=stripe_pipeline EQUIV_REMOVE_PORTS= \
+	tools/equiv.sh lbp_top $(EQUIV_TOP_NETLIST) \
+	    $(BUILD)/lbp_top/synth/stages $(EQUIV_WORK) "$(LIB_SLOW) $(SRAM_SLOW)" $(TOP_FILES)
+
+# One gate of a copy of the top netlist changed, which the proof must reject
+equiv-top-bad:
+	env BUILD=$(BUILD) NETLIST=$(EQUIV_TOP_NETLIST) tests/equiv_top_bad.sh
