@@ -94,7 +94,7 @@ module reset_x_tb;
   endfunction
 `else
   // ==========================================================================
-  // Top-level RTL
+  // Top level, RTL or netlist
   // ==========================================================================
   localparam int CONTROLS = 12;
 
@@ -102,7 +102,11 @@ module reset_x_tb;
   wire [3:0] out_valid;
   wire [3:0] config_error;
 
+`ifdef RESET_LEVEL_TOP_NETLIST
+  initial level = "lbp_top netlist";
+`else
   initial level = "lbp_top RTL";
+`endif
 
   lbp_top dut (
     .clk          (clk),

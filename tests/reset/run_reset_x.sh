@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_reset_x.sh  Four-state reset simulation of RTL or partition netlist
+# run_reset_x.sh  Four-state reset simulation of RTL or netlists
 # ============================================================================
-# usage: tests/reset/run_reset_x.sh rtl|netlist [WORK_DIR]
+# usage: tests/reset/run_reset_x.sh rtl|netlist|top-netlist [WORK_DIR]
+# rtl is the top's RTL, netlist the partition's netlist alone, and
+# top-netlist the top's netlist with the partition's in its four instances.
 # RTL_ROOT holds the RTL files that designs/lbp_top.json names (default: the
-# checkout). STRIPE_NETLIST overrides the partition's final netlist. SIM,
-# SIM_TOP and SIM_GATES come from tools/sim.mk.
+# checkout). STRIPE_NETLIST and TOP_NETLIST override the final netlists.
+# SIM, SIM_TOP and SIM_GATES come from tools/sim.mk.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,6 +18,7 @@ work=${2:-$build/reset_x/$kind}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 rtl_root=${RTL_ROOT:-$root}
 stripe_netlist=${STRIPE_NETLIST:-$build/stripe_pipeline/final/stripe_pipeline.v}
+top_netlist=${TOP_NETLIST:-$build/lbp_top/final/lbp_top.v}
 sim=${SIM:-}
 sim_top=${SIM_TOP:-}
 sim_gates=${SIM_GATES:-}
@@ -28,8 +31,8 @@ fail() {
 }
 
 case $kind in
-    rtl|netlist) ;;
-    *) fail "kind must be rtl or netlist, not '$kind'" ;;
+    rtl|netlist|top-netlist) ;;
+    *) fail "kind must be rtl, netlist or top-netlist, not '$kind'" ;;
 esac
 [ -n "$sim" ] || fail "SIM is not set (tools/sim.mk)"
 command -v "${sim%% *}" >/dev/null || fail "simulator ${sim%% *} not found"
@@ -46,8 +49,11 @@ if [ "$kind" = rtl ]; then
         inputs+=("$rtl_root/$file")
     done
     inputs+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v")
-else
+elif [ "$kind" = netlist ]; then
     inputs+=("$stripe_netlist")
+else
+    inputs+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+             "$top_netlist" "$stripe_netlist")
 fi
 for file in "${inputs[@]}"; do
     [ -s "$file" ] || fail "missing or empty input $file"
@@ -58,6 +64,7 @@ mkdir -p "$work"
 {
     echo "+define+FUNCTIONAL"
     [ "$kind" = netlist ] && echo "+define+RESET_LEVEL_NETLIST"
+    [ "$kind" = top-netlist ] && echo "+define+RESET_LEVEL_TOP_NETLIST"
     printf '%s\n' "${inputs[@]}"
 } >"$work/files.f"
 

@@ -20,7 +20,7 @@ time_limit=${SCAN_TIME_LIMIT:-3600}
 
 stripe_netlist=${STRIPE_NETLIST:-$build/stripe_pipeline/final/stripe_pipeline.v}
 stripe_chains=${STRIPE_CHAINS:-$build/stripe_pipeline/place/scan_chains.txt}
-top_netlist=${TOP_NETLIST:-$build/lbp_top/place/lbp_top.v}
+top_netlist=${TOP_NETLIST:-$build/lbp_top/final/lbp_top.v}
 top_chains=${TOP_CHAINS:-$build/lbp_top/place/scan_chains.txt}
 
 fail() {

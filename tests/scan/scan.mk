@@ -2,11 +2,12 @@
 # scan.mk  Scan shift simulation of both levels
 # ============================================================================
 
-# The partition is simulated from its routed netlist, and the top from its
-# placed netlist with that partition netlist in each of its four instances.
+# Both levels are simulated from their routed netlists, the top with the
+# partition netlist in each of its four instances. The chain lists are those
+# of the placement, where the chains are stitched.
 SCAN_STRIPE_NETLIST ?= $(BUILD)/stripe_pipeline/final/stripe_pipeline.v
 SCAN_STRIPE_CHAINS  ?= $(BUILD)/stripe_pipeline/place/scan_chains.txt
-SCAN_TOP_NETLIST    ?= $(BUILD)/lbp_top/place/lbp_top.v
+SCAN_TOP_NETLIST    ?= $(BUILD)/lbp_top/final/lbp_top.v
 SCAN_TOP_CHAINS     ?= $(BUILD)/lbp_top/place/scan_chains.txt
 
 SCAN_ENV = env BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) \

@@ -9,6 +9,13 @@
 #               flop (expected: a length one short)
 #   swapped     the chain list, with two neighbouring flops of CHAIN
 #               exchanged (expected: wrong flop readings, right length)
+# The unedited top netlist must pass too. Then the same two edits are made
+# at the end of the top's segment of CHAIN, on its entry flop scan_entry:
+#   top_entry_moved     its scan input taken from two places before
+#   top_entry_swapped   the entry flop and the one before it exchanged in the
+#                       top's chain list
+# TOP_NETLIST and TOP_CHAINS select the top's files. Without a top netlist
+# the top cases fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -18,6 +25,8 @@ chain=${1:-3}
 position=${2:-200}
 netlist=${STRIPE_NETLIST:-$build/stripe_pipeline/final/stripe_pipeline.v}
 chains=${STRIPE_CHAINS:-$build/stripe_pipeline/place/scan_chains.txt}
+top_netlist=${TOP_NETLIST:-$build/lbp_top/final/lbp_top.v}
+top_chains=${TOP_CHAINS:-$build/lbp_top/place/scan_chains.txt}
 work=$build/scan_shift/bad
 run=$root/tests/scan/run_scan_shift.sh
 passed=0
@@ -73,7 +82,9 @@ fi
 # ---------------------------------------------------------------------------
 # Scan input moved
 # ---------------------------------------------------------------------------
-FLOP="\\$flop " SOURCE="\\$source " awk '
+# move_scd NETLIST FLOP SOURCE: the netlist with FLOP shifting from SOURCE
+move_scd() {
+    FLOP="\\$2 " SOURCE="\\$3 " awk '
     BEGIN { flop = ENVIRON["FLOP"]; source = ENVIRON["SOURCE"] }
     FNR == NR {
         if (index($0, source) && $0 ~ /^ *sg13g2_/) inside = 1
@@ -87,7 +98,19 @@ FLOP="\\$flop " SOURCE="\\$source " awk '
         inside = 0
     }
     { print }
-' "$netlist" "$netlist" >"$work/stripe_pipeline.v"
+' "$1" "$1"
+}
+
+# swap_list LIST CHAIN POSITION: the list with POSITION and the next exchanged
+swap_list() {
+    awk -v c="$2" -v p="$3" '
+        $1 == c && $2 == p { first = $3; next }
+        $1 == c && $2 == p + 1 { print c, p, $3; print c, p + 1, first; next }
+        { print }
+    ' "$1"
+}
+
+move_scd "$netlist" "$flop" "$source" >"$work/stripe_pipeline.v"
 changed=$(diff "$netlist" "$work/stripe_pipeline.v" | grep -c '^>')
 echo "scan_shift_bad: chain $chain position $position ($flop) now shifts from position $((position - 2)) ($source)"
 diff "$netlist" "$work/stripe_pipeline.v" | sed 's/^/scan_shift_bad:   /'
@@ -110,11 +133,7 @@ fi
 # ---------------------------------------------------------------------------
 # Two flops exchanged in the chain list
 # ---------------------------------------------------------------------------
-awk -v c="$chain" -v p="$position" -v first="$flop" -v second="$neighbour" '
-    $1 == c && $2 == p { print c, p, second; next }
-    $1 == c && $2 == p + 1 { print c, p + 1, first; next }
-    { print }
-' "$chains" >"$work/scan_chains.txt"
+swap_list "$chains" "$chain" "$position" >"$work/scan_chains.txt"
 changed=$(diff "$chains" "$work/scan_chains.txt" | grep -c '^>')
 echo "scan_shift_bad: chain $chain positions $position and $((position + 1)) exchanged in the chain list"
 
@@ -134,6 +153,77 @@ elif ! grep -q "scan_shift: chain $chain: data arrives" "$work/swapped.log" &&
     record swapped PASS
 else
     record swapped "FAIL: the length of chain $chain changed as well"
+fi
+
+# ---------------------------------------------------------------------------
+# Top: the entry flop at the end of the top's segment
+# ---------------------------------------------------------------------------
+for file in "$top_netlist" "$top_chains"; do
+    if [ ! -s "$file" ]; then
+        record top_inputs "FAIL: missing $file"
+        finish
+    fi
+done
+TOP_NETLIST=$top_netlist TOP_CHAINS=$top_chains STRIPE_NETLIST=$netlist STRIPE_CHAINS=$chains \
+    "$run" lbp_top "$work/top_good" >"$work/top_good.log" 2>&1
+if ! grep -q '^scan_shift: PASS: lbp_top$' "$work/top_good.log"; then
+    tail -n 20 "$work/top_good.log"
+    record top_unedited "FAIL: the unedited top netlist does not pass"
+    finish
+fi
+echo "scan_shift_bad: the unedited top netlist passes"
+
+top_length=$(awk -v c="$chain" '$1 == c' "$top_chains" | wc -l)
+total=$((top_length + 4 * length))
+entry=$(awk -v c="$chain" -v p="$((top_length - 1))" '$1 == c && $2 == p { print $3 }' "$top_chains")
+entry_source=$(awk -v c="$chain" -v p="$((top_length - 3))" '$1 == c && $2 == p { print $3 }' "$top_chains")
+if [ "${entry%%\$*}" != "scan_entry[$chain]" ] || [ -z "$entry_source" ]; then
+    record top_edits "FAIL: the top's segment of chain $chain does not end on scan_entry[$chain] ($entry)"
+    finish
+fi
+
+# Scan input of the entry flop moved
+move_scd "$top_netlist" "$entry" "$entry_source" >"$work/lbp_top.v"
+changed=$(diff "$top_netlist" "$work/lbp_top.v" | grep -c '^>')
+echo "scan_shift_bad: top chain $chain entry flop ($entry) now shifts from ($entry_source)"
+diff "$top_netlist" "$work/lbp_top.v" | sed 's/^/scan_shift_bad:   /'
+
+TOP_NETLIST=$work/lbp_top.v TOP_CHAINS=$top_chains STRIPE_NETLIST=$netlist STRIPE_CHAINS=$chains \
+    "$run" lbp_top "$work/top_entry_moved" >"$work/top_entry_moved.log" 2>&1
+status=$?
+grep -E 'scan_shift: chain [0-7]: |scan_shift: +[0-7] ' "$work/top_entry_moved.log"
+expected="chain $chain: data arrives at scan_out\[$chain\] after $((total - 1)) shifts, expected $total"
+if [ "$changed" -ne 1 ]; then
+    record top_entry_moved "FAIL: the edit changed $changed lines, not 1"
+elif [ $status -eq 0 ]; then
+    record top_entry_moved "FAIL: the broken chain passed"
+elif ! grep -q "$expected" "$work/top_entry_moved.log"; then
+    record top_entry_moved "FAIL: exit $status without the message '$expected'"
+else
+    record top_entry_moved PASS
+fi
+
+# Entry flop and the one before it exchanged in the top's chain list
+swap_list "$top_chains" "$chain" "$((top_length - 2))" >"$work/top_scan_chains.txt"
+changed=$(diff "$top_chains" "$work/top_scan_chains.txt" | grep -c '^>')
+echo "scan_shift_bad: top chain $chain positions $((top_length - 2)) and $((top_length - 1)) exchanged in the chain list"
+
+TOP_NETLIST=$top_netlist TOP_CHAINS=$work/top_scan_chains.txt STRIPE_NETLIST=$netlist STRIPE_CHAINS=$chains \
+    "$run" lbp_top "$work/top_entry_swapped" >"$work/top_entry_swapped.log" 2>&1
+status=$?
+grep -E 'scan_shift: chain [0-7]: |scan_shift: +[0-7] ' "$work/top_entry_swapped.log"
+expected="chain $chain: [0-9]+ of [0-9]+ flop readings wrong"
+if [ "$changed" -ne 2 ]; then
+    record top_entry_swapped "FAIL: the edit changed $changed lines, not 2"
+elif [ $status -eq 0 ]; then
+    record top_entry_swapped "FAIL: the exchanged chain list passed"
+elif ! grep -q -E "$expected" "$work/top_entry_swapped.log"; then
+    record top_entry_swapped "FAIL: exit $status without the message '$expected'"
+elif ! grep -q "scan_shift: chain $chain: data arrives" "$work/top_entry_swapped.log" &&
+     grep -q -E "^scan_shift: +$chain +$total +$total " "$work/top_entry_swapped.log"; then
+    record top_entry_swapped PASS
+else
+    record top_entry_swapped "FAIL: the length of chain $chain changed as well"
 fi
 
 finish

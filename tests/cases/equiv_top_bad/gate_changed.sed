@@ -1,0 +1,2 @@
+# First two-input NAND of the netlist turned into a NOR
+0,/^ sg13g2_nand2_1 /s/^ sg13g2_nand2_1 / sg13g2_nor2_1 /
