@@ -5,14 +5,17 @@
 # usage: tests/reset/reset_x_bad.sh
 # Two copies lose the reset of the sticky config_error register: the RTL of
 # stripe_config, and the partition's final netlist with that flop's reset pin
-# tied high. The unedited inputs must pass and each copy must fail on
-# config_error.
+# tied high. A third, the top's final netlist, loses the reset of the credit
+# counter of u_decoder0, whose three flops get their reset pins tied high.
+# The unedited inputs must pass and each copy must fail on config_error, or
+# on in0_ready for the top.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build}
 case $build in /*) ;; *) build=$root/$build ;; esac
 netlist=${STRIPE_NETLIST:-$build/stripe_pipeline/final/stripe_pipeline.v}
+top_netlist=${TOP_NETLIST:-$build/lbp_top/final/lbp_top.v}
 work=$build/reset_x/bad
 passed=0
 failed=0
@@ -89,6 +92,41 @@ if [ -s "$netlist" ]; then
     fi
 else
     record netlist "FAIL: missing $netlist"
+fi
+
+# ---------------------------------------------------------------------------
+# Top netlist with the reset pins of a credit counter tied high
+# ---------------------------------------------------------------------------
+if [ -s "$top_netlist" ]; then
+    awk '
+        index($0, "\\u_decoder0.credits[") && $0 ~ /^ *sg13g2_/ { inside = 1 }
+        inside && /\.RESET_B\(/ { sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)"); inside = 0 }
+        { print }
+    ' "$top_netlist" >"$work/lbp_top.v"
+    changed=$(diff "$top_netlist" "$work/lbp_top.v" | grep -c '^>')
+    diff "$top_netlist" "$work/lbp_top.v" | sed 's/^/reset_x_bad:   /'
+
+    TOP_NETLIST=$top_netlist \
+        "$root/tests/reset/run_reset_x.sh" top-netlist "$work/top_good" >"$work/top_good.log" 2>&1
+    good=$?
+    TOP_NETLIST=$work/lbp_top.v \
+        "$root/tests/reset/run_reset_x.sh" top-netlist "$work/top_edited" >"$work/top_edited.log" 2>&1
+    status=$?
+    grep -E 'reset_x: (edge|before|first|[0-9]+ samples)' "$work/top_edited.log" | head -n 6
+
+    if [ "$changed" -ne 3 ]; then
+        record top_netlist "FAIL: the edit changed $changed lines, not 3"
+    elif [ $good -ne 0 ]; then
+        record top_netlist "FAIL: the unedited top netlist does not pass"
+    elif [ $status -eq 0 ]; then
+        record top_netlist "FAIL: the top netlist without the reset passed"
+    elif ! grep -q -E 'reset_x: edge [0-9]+ after release: in0_ready is x' "$work/top_edited.log"; then
+        record top_netlist "FAIL: exit $status without in0_ready unknown"
+    else
+        record top_netlist PASS
+    fi
+else
+    record top_netlist "FAIL: missing $top_netlist"
 fi
 
 echo "reset_x_bad: $passed passed, $failed failed"
