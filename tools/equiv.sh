@@ -55,12 +55,11 @@ REMOVE="$remove_ports" TOP="$top" perl -0777 -pe '
     if (/^module \Q$top\E\s*\((.*?)\);/ms) {
         my ($start, $end, $list) = ($-[1], $+[1], $1);
         for my $port (@ports) {
-            $list =~ s/(^|,)\s*\Q$port\E\s*(?=,|$)/$1/s or die "equiv: $port is not a port of $top\n";
+            $list =~ s/,\s*\Q$port\E(?=\s*(,|$))//s or $list =~ s/^\s*\Q$port\E\s*(,|$)//s
+                or die "equiv: $port is not a port of $top\n";
             s/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?\Q$port\E\s*;)/$1wire$2/m
                 or die "equiv: $port is not an output of $top\n";
         }
-        $list =~ s/^,//;
-        $list =~ s/,\s*$//;
         substr($_, $start, $end - $start) = $list;
     } else {
         die "equiv: no module $top in the netlist\n";
