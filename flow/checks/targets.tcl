@@ -409,8 +409,13 @@ proc add_bucketed {name key_prefix rect entry} {
     }
 }
 
+# Cut layer, metal layers and cut centres (relative to the origin) of a via,
+# kept per via master
 proc via_of {via} {
-    set cuts 0
+    if {[dict exists $::via_masters $via]} {
+        return [dict get $::via_masters $via]
+    }
+    set centres {}
     set cut_layer ""
     set metals {}
     foreach box [$via getBoxes] {
@@ -419,16 +424,19 @@ proc via_of {via} {
             continue
         }
         if {[$layer getType] eq "CUT"} {
-            incr cuts
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
             set cut_layer [$layer getName]
         } else {
             dict set metals [$layer getRoutingLevel] [$layer getName]
         }
     }
-    list $cuts $cut_layer [lmap level [lsort -integer [dict keys $metals]] { dict get $metals $level }]
+    set result [list $centres $cut_layer [lmap level [lsort -integer [dict keys $metals]] { dict get $metals $level }]]
+    dict set ::via_masters $via $result
+    return $result
 }
 
 # Supply shapes and vias of one net
+set via_masters {}
 proc supply_geometry {net} {
     set ::supply_wires {}
     set ::supply_vias {}
@@ -440,9 +448,16 @@ proc supply_geometry {net} {
                 if {$via eq "NULL"} {
                     set via [$box getBlockVia]
                 }
-                lassign [via_of $via] cuts cut_layer metals
+                lassign [via_of $via] centres cut_layer metals
                 lassign [$box getViaXY] x y
-                add_bucketed ::supply_vias [join $metals -] [list $x $y $x $y] [list $x $y $cuts $cut_layer]
+                set xs [lmap {cx cy} $centres { expr {$x + $cx} }]
+                set ys [lmap {cx cy} $centres { expr {$y + $cy} }]
+                if {[llength $xs] == 0} {
+                    continue
+                }
+                set extent [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                                 [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+                add_bucketed ::supply_vias [join $metals -] $extent [list $x $y $via $cut_layer]
                 incr vias
             } else {
                 set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -529,8 +544,10 @@ proc wire_width {layer x0 y0 x1 y1} {
 }
 
 # {cuts cut_layer} of the via between the nodes. The solver places each
-# layer's nodes on its own grid, so the via lies within the box of its two
-# nodes, give or take the tolerance. Of several, the one with fewest cuts.
+# layer's nodes on its own grid and splits a long via array (at the top, up to
+# 119 um over a bank) into several resistors, so only the cuts whose centres
+# lie within the box of the two nodes, grown by the tolerance, are counted for
+# one resistor. Of several vias, the one with fewest such cuts.
 set via_tolerance 500
 proc via_between {pair x0 y0 x1 y1} {
     set xlo [expr {min($x0, $x1) - $::via_tolerance}]
@@ -538,18 +555,28 @@ proc via_between {pair x0 y0 x1 y1} {
     set ylo [expr {min($y0, $y1) - $::via_tolerance}]
     set yhi [expr {max($y0, $y1) + $::via_tolerance}]
     set found ""
+    set seen {}
     for {set bx [expr {$xlo / $::bucket}]} {$bx <= $xhi / $::bucket} {incr bx} {
         for {set by [expr {$ylo / $::bucket}]} {$by <= $yhi / $::bucket} {incr by} {
             set key $pair,$bx,$by
             if {![dict exists $::supply_vias $key]} {
                 continue
             }
-            foreach via [dict get $::supply_vias $key] {
-                lassign $via x y cuts cut_layer
-                if {$x < $xlo || $x > $xhi || $y < $ylo || $y > $yhi} {
+            foreach entry [dict get $::supply_vias $key] {
+                if {[dict exists $seen $entry]} {
                     continue
                 }
-                if {$found eq "" || $cuts < [lindex $found 0]} {
+                dict set seen $entry 1
+                lassign $entry x y via cut_layer
+                set cuts 0
+                foreach {cx cy} [lindex [dict get $::via_masters $via] 0] {
+                    set cx [expr {$x + $cx}]
+                    set cy [expr {$y + $cy}]
+                    if {$cx >= $xlo && $cx <= $xhi && $cy >= $ylo && $cy <= $yhi} {
+                        incr cuts
+                    }
+                }
+                if {$cuts > 0 && ($found eq "" || $cuts < [lindex $found 0])} {
                     set found [list $cuts $cut_layer]
                 }
             }
