@@ -1,10 +1,10 @@
 .. ============================================================================
-.. verification_scripts.rst  Scan shift and reset simulations of both levels
+.. verification_scripts.rst  Scan, reset and top equivalence checks
 .. ============================================================================
 
-=====================================================================
-muskrat-lbp line-buffer pool: scan shift and four-state reset checks
-=====================================================================
+=======================================================================================
+muskrat-lbp line-buffer pool: scan shift, four-state reset and top equivalence checks
+=======================================================================================
 
 1. Design
 =========
@@ -12,7 +12,7 @@ muskrat-lbp line-buffer pool: scan shift and four-state reset checks
 Two short simulations of the project's own cover what sign-off does not
 simulate. The scan shift simulation pushes patterns through all eight chains
 of each level's netlist. The reset simulation runs the top-level RTL and the
-partition's final netlist in four states from an unknown start and checks
+final netlists of both levels in four states from an unknown start and checks
 that no control output is unknown once reset has been released. Both run in
 the simulator whose command ``tools/sim.mk`` sets, with the kit's cell models
 and its UDP file, the kit's SRAM model with ``FUNCTIONAL`` defined, and no
@@ -25,12 +25,14 @@ scan-shift-stripe  ``tests/scan/run_scan_shift.sh``  ``build/scan_shift/stripe_p
 scan-shift-top     ``tests/scan/run_scan_shift.sh``  ``build/scan_shift/lbp_top/sim.log``
 scan-shift-bad     ``tests/scan/scan_shift_bad.sh``  ``build/scan_shift/bad/*.log``
 reset-x-rtl        ``tests/reset/run_reset_x.sh``    ``build/reset_x/rtl/sim.log``
-reset-x-netlist    ``tests/reset/run_reset_x.sh``    ``build/reset_x/netlist/sim.log``
+reset-x-netlist    ``tests/reset/run_reset_x.sh``    ``build/reset_x/netlist/sim.log`` and
+                                                     ``build/reset_x/top-netlist/sim.log``
 reset-x-bad        ``tests/reset/reset_x_bad.sh``    ``build/reset_x/bad/*.log``
 =================  ================================  ==============================================
 
 The targets do not build their inputs. ``make final-stripe`` writes the
-partition netlist and ``make place-top`` the top netlist and chain list. Each
+partition netlist, ``make place-top`` the top's chain list and ``make
+final-top`` the top's routed netlist. Each
 script ends with a line of the form ``N passed, N failed`` and exits with 1
 on any failure. A missing or empty input, a chain list line that does not
 parse, a simulator exit other than 0, a missing pass line in the log or a
@@ -45,14 +47,18 @@ run past the time limit (3,600 s for scan, 600 s for reset) is a failure.
 The inputs of each level are given below. At the top, chain ``c`` runs
 through the top's own segment and then through chain ``c`` of ``u_stripe0``
 to ``u_stripe3``, so its length is the top segment plus four times the
-partition chain. The top is simulated with the partition's final netlist in
-each of its four instances.
+partition chain. The top's segment of chain ``c`` ends on its register
+``scan_entry[c]``, which drives ``u_stripe0`` ``scan_in[c]`` (interface
+specification, section 7), and the chain list names that register last in
+the segment. The top is simulated with the partition's final netlist in each
+of its four instances. The chain list comes from placement, where the chains
+are stitched, and the routed netlist keeps its instance names.
 
 ===============  =================================================  ===============================================
 Level            Netlist                                            Chain list
 ===============  =================================================  ===============================================
 stripe_pipeline  ``build/stripe_pipeline/final/stripe_pipeline.v``  ``build/stripe_pipeline/place/scan_chains.txt``
-lbp_top          ``build/lbp_top/place/lbp_top.v`` and the          ``build/lbp_top/place/scan_chains.txt`` and the
+lbp_top          ``build/lbp_top/final/lbp_top.v`` and the          ``build/lbp_top/place/scan_chains.txt`` and the
                  partition netlist                                  partition list
 ===============  =================================================  ===============================================
 
@@ -107,52 +113,60 @@ all eight chains pass and the fourth condition holds.
 2.4 Results
 -----------
 
-The figures below come from the last run of ``make scan-shift-stripe
-scan-shift-top`` on the partition's routed netlist (3,668 scan flip-flops)
-and the top's placed netlist (5,046 scan flip-flops of its own, 19,718 with
-the four partitions). Every chain passed on both levels.
+The figures below come from ``make scan-shift-stripe scan-shift-top`` on the
+partition's routed netlist (3,668 scan flip-flops) and the top's routed
+netlist from the final stage (4,671 scan flip-flops of its own, 19,343 with
+the four partitions), with the chain lists of their placements. Every chain
+passed on both levels.
 
 =====  =========  =======  ========  ===========  =====  =======  ========
 Chain  Partition  Samples  Readings  Top segment  Top    Samples  Readings
 =====  =========  =======  ========  ===========  =====  =======  ========
-0      458        1,839    1,832     630          2,462  9,875    9,848
-1      459        1,838    1,836     631          2,467  9,870    9,868
-2      458        1,839    1,832     631          2,463  9,874    9,852
-3      459        1,838    1,836     631          2,467  9,870    9,868
-4      458        1,839    1,832     630          2,462  9,875    9,848
-5      459        1,838    1,836     631          2,467  9,870    9,868
-6      458        1,839    1,832     631          2,463  9,874    9,852
-7      459        1,838    1,836     631          2,467  9,870    9,868
+0      458        1,839    1,832     583          2,415  9,687    9,660
+1      459        1,838    1,836     584          2,420  9,682    9,680
+2      458        1,839    1,832     584          2,416  9,686    9,664
+3      459        1,838    1,836     584          2,420  9,682    9,680
+4      458        1,839    1,832     584          2,416  9,686    9,664
+5      459        1,838    1,836     584          2,420  9,682    9,680
+6      458        1,839    1,832     584          2,416  9,686    9,664
+7      459        1,838    1,836     584          2,420  9,682    9,680
 =====  =========  =======  ========  ===========  =====  =======  ========
 
-The lengths are in flops. Samples counts the ``scan_out`` samples checked
-and readings the flop readings checked. None was wrong, and every measured
+The lengths are in flops, and each top segment includes its
+``scan_entry[c]``. Samples counts the ``scan_out`` samples checked and
+readings the flop readings checked. None was wrong, and every measured
 length equalled the list's. The run lengths are given below.
 
 ===============  ============  ==========================
-Level            Shift cycles  Simulation time, 3 threads
+Level            Shift cycles  Simulation time, 2 threads
 ===============  ============  ==========================
-stripe_pipeline  2,297         1.2 s
-lbp_top          12,337        10.9 s
+stripe_pipeline  2,297         1.1 s
+lbp_top          12,102        16.1 s
 ===============  ============  ==========================
 
 2.5 Bad inputs
 --------------
 
 ``tests/scan/scan_shift_bad.sh`` first runs the unedited partition netlist,
-which must pass, and then two edited copies in ``build/scan_shift/bad``,
-each of which must fail in the way given below. Both failed as expected in
-the last run.
+which must pass, and then two edited copies in ``build/scan_shift/bad``.
+It then runs the unedited top netlist, which must pass, and two copies that
+break the end of the top's segment of chain 3 at its entry register. Each
+copy must fail in the way given below, and all four did in the last run.
 
-==========  =============================================  ==================================================
-Case        Edit                                           Result
-==========  =============================================  ==================================================
-moved_scd   netlist copy: ``SCD`` of chain 3 position 200  chain 3 arrives after 458 shifts against 459,
-            taken from position 198 instead of 199         704 of 1,838 output bits and 403 of 1,836 flop
-                                                           readings wrong, the other chains pass
-swapped     chain list copy: chain 3 positions 200 and     2 of 1,836 flop readings wrong, length and output
-            201 exchanged                                  bits right
-==========  =============================================  ==================================================
+=================  ===============================================  ==================================================
+Case               Edit                                             Result
+=================  ===============================================  ==================================================
+moved_scd          partition netlist copy: ``SCD`` of chain 3       chain 3 arrives after 458 shifts against 459,
+                   position 200 taken from position 198 instead     704 of 1,838 output bits and 403 of 1,836 flop
+                   of 199                                           readings wrong, the other chains pass
+swapped            partition chain list copy: chain 3 positions     2 of 1,836 flop readings wrong, length and output
+                   200 and 201 exchanged                            bits right
+top_entry_moved    top netlist copy: ``SCD`` of ``scan_entry[3]``   chain 3 arrives after 2,419 shifts against
+                   taken from top position 581 instead of 582       2,420, 3,652 of 9,682 output bits and 2,769 of
+                                                                    9,680 flop readings wrong
+top_entry_swapped  top chain list copy: ``scan_entry[3]`` and       4 of 9,680 flop readings wrong, length and output
+                   top position 582 exchanged                       bits right
+=================  ===============================================  ==================================================
 
 3. Reset simulation
 ===================
@@ -184,7 +198,9 @@ exactly two rising edges.
 
 The control outputs of each run are given below. The RTL run uses the file
 list of the top's design description (``designs/lbp_top.json``). The netlist
-run drives the partition's ``rst_n`` directly.
+run drives the partition's ``rst_n`` directly. The top-netlist run takes the
+top's routed netlist with the partition's final netlist in its four
+instances, and its outputs are those of the RTL run.
 
 =======  ==================================================  ===============================================
 Run      Design                                              Control outputs
@@ -195,6 +211,8 @@ netlist  ``build/stripe_pipeline/final/stripe_pipeline.v``   ``beat_credit``, ``
                                                              ``acc_valid[4:0]``, ``claim_valid``,
                                                              ``release_valid``, ``out_valid``,
                                                              ``config_error`` (11 bits)
+top-     ``build/lbp_top/final/lbp_top.v`` and the           as rtl (12 bits)
+netlist  partition netlist
 =======  ==================================================  ===============================================
 
 3.3 Pass criterion
@@ -209,48 +227,94 @@ shows that the run started from an unknown state.
 3.4 Results
 -----------
 
-The last run of ``make reset-x-rtl reset-x-netlist`` gave the figures below.
-Both runs passed.
+The last run of ``make reset-x-rtl reset-x-netlist`` on the routed netlists
+of both levels gave the figures below. All three runs passed.
 
-=======  ====================  =======================  =======  =======  =====
-Run      Unknown before reset  Unknown at end of reset  Samples  Unknown  Time
-=======  ====================  =======================  =======  =======  =====
-rtl      12 of 12              0 of 12                  600      0        0.2 s
-netlist  11 of 11              0 of 11                  550      0        0.2 s
-=======  ====================  =======================  =======  =======  =====
+===========  ====================  =======================  =======  =======  =====
+Run          Unknown before reset  Unknown at end of reset  Samples  Unknown  Time
+===========  ====================  =======================  =======  =======  =====
+rtl          12 of 12              0 of 12                  600      0        1.2 s
+netlist      11 of 11              0 of 11                  550      0        0.3 s
+top-netlist  12 of 12              0 of 12                  600      0        1.3 s
+===========  ====================  =======================  =======  =======  =====
 
-In both runs every control output was known from the first rising edge after
+In every run each control output was known from the first rising edge after
 the release.
 
 3.5 Bad inputs
 --------------
 
 ``tests/reset/reset_x_bad.sh`` runs each unedited input, which must pass,
-and then a copy without the reset of the sticky ``config_error`` register,
-which must fail with ``config_error`` unknown at the second edge. Both
-copies failed as expected in the last run.
+and then a copy without the reset of one register, which must fail. The
+partition's copies lose the reset of the sticky ``config_error`` register
+and must fail with ``config_error`` unknown at the second edge. The top's
+copy loses the reset of the three flip-flops of the credit counter of
+``u_decoder0`` and must fail with ``in0_ready`` unknown. One of those flops
+alone is not enough, because the counter's other bits decide the credit
+check. All three copies failed as expected in the last run.
 
-=======  ==============================================  =============================================
-Case     Edit                                            Result
-=======  ==============================================  =============================================
-rtl      RTL copy in ``build/reset_x/bad/rtl_copy``:     ``config_error[0]`` to ``[3]`` unknown at
-         the reset assignment of ``config_error`` in     every edge, 200 of 600 samples unknown
-         ``stripe_config`` deleted
-netlist  netlist copy: ``RESET_B`` of                    ``config_error`` unknown at every edge,
-         ``u_config.config_error`` tied to 1              50 of 550 samples unknown
-=======  ==============================================  =============================================
+===========  ==============================================  =============================================
+Case         Edit                                            Result
+===========  ==============================================  =============================================
+rtl          RTL copy in ``build/reset_x/bad/rtl_copy``:     ``config_error[0]`` to ``[3]`` unknown at
+             the reset assignment of ``config_error`` in     every edge, 200 of 600 samples unknown
+             ``stripe_config`` deleted
+netlist      partition netlist copy: ``RESET_B`` of          ``config_error`` unknown at every edge,
+             ``u_config.config_error`` tied to 1              50 of 550 samples unknown
+top_netlist  top netlist copy: ``RESET_B`` of                ``in0_ready`` unknown from the third edge on,
+             ``u_decoder0.credits[2:0]`` tied to 1            49 of 600 samples unknown
+===========  ==============================================  =============================================
 
-4. Limits
+4. Equivalence of the top
+=========================
+
+``make equiv-top`` proves the top's last netlist
+(``build/lbp_top/final/lbp_top.v``, the route stage's netlist that the final
+stage copies) equal to the top's RTL, with the equivalence tool and options
+of ``tools/equiv.sh``. The reference is written from the file list of the
+top's design description. The 20 banks are compared at their pins, through
+the SRAM's Liberty, and ``u_stripe0`` to ``u_stripe3`` are black boxes in
+both designs, because the partition is proved on its own by ``make
+equiv-stripe``. ``scan_en`` and ``test_mode`` are held low, so the proof
+covers the functional mode. ``scan_out`` stays in the proof, since it comes
+from ``u_stripe3`` in both designs, and ``scan_in[c]`` reaches ``u_stripe0``
+through ``scan_entry[c]`` in both. The synthesis stages of the top serve as
+hints. Registers need not pair one to one, and the netlist must act, from
+every start, as the RTL does from some start.
+
+The make target fails unless the proof ends equivalent. A difference, a
+proof that does not finish within its budget (3,600 s by default, set by
+``EQUIV_BUDGET_S``), a refused input or a tool that does not run each end
+the script with exit 1 and a line naming the outcome. The work folder is
+``build/equiv/lbp_top``.
+
+``tests/equiv_top_bad.sh`` (``make equiv-top-bad``) proves the unedited
+netlist, which must pass, and then two bad inputs, which must fail with the
+outcome given below. Their recipes are in ``tests/cases/equiv_top_bad/``.
+
+============  ==============================================  ==========================
+Case          Input                                           Expected outcome
+============  ==============================================  ==========================
+gate_changed  netlist copy with its first ``sg13g2_nand2_1``  not equivalent
+              turned into a ``sg13g2_nor2_1``
+no_answer     unedited netlist with a proof budget of 1 s     no answer within the
+                                                              budget
+============  ==============================================  ==========================
+
+@@EQUIV_RESULTS@@
+
+5. Limits
 =========
 
 Both simulations run without delays, so they show neither shift timing nor
-hold, and the scan run checks no capture cycle. The top is simulated from its
-placed netlist, because it has not yet been routed. Only the partition
-netlist is run in the bad-input cases of the scan simulation.
+hold, and the scan run checks no capture cycle.
 
 The reset simulation covers one start (every state unknown), the minimum
 reset length, idle inputs and 50 cycles. It does not cover a random start,
 a reset in mid-traffic or inputs that are unknown after the release. The RTL
-can hide an unknown where a condition reads one, so the netlist run matters
-for the partition. The top's own netlist is not run through the reset
-simulation.
+can hide an unknown where a condition reads one, so the netlist runs matter.
+
+The top's equivalence proof covers the functional mode alone. It does not
+look inside the partitions, whose proof is separate, nor at the banks'
+contents, and it holds no timing. The scan path through the top's segment is
+shown only by the scan shift simulation.
