@@ -16,7 +16,8 @@ final netlists of both levels in four states from an unknown start and checks
 that no control output is unknown once reset has been released. Both run in
 the simulator whose command ``tools/sim.mk`` sets, with the kit's cell models
 and its UDP file, the kit's SRAM model with ``FUNCTIONAL`` defined, and no
-path delays or timing checks. They are started by the make targets below.
+path delays or timing checks. The top's netlist is also proved equal to its
+RTL (section 4). The checks are started by the make targets below.
 
 =================  ================================  ==============================================
 Make target        Script                            Log
@@ -28,13 +29,15 @@ reset-x-rtl        ``tests/reset/run_reset_x.sh``    ``build/reset_x/rtl/sim.log
 reset-x-netlist    ``tests/reset/run_reset_x.sh``    ``build/reset_x/netlist/sim.log`` and
                                                      ``build/reset_x/top-netlist/sim.log``
 reset-x-bad        ``tests/reset/reset_x_bad.sh``    ``build/reset_x/bad/*.log``
+equiv-top          ``tools/equiv.sh``                ``build/equiv/lbp_top/run.log``
+equiv-top-bad      ``tests/equiv_top_bad.sh``        ``build/equiv/bad/*.log``
 =================  ================================  ==============================================
 
 The targets do not build their inputs. ``make final-stripe`` writes the
 partition netlist, ``make place-top`` the top's chain list and ``make
-final-top`` the top's routed netlist. Each
-script ends with a line of the form ``N passed, N failed`` and exits with 1
-on any failure. A missing or empty input, a chain list line that does not
+final-top`` the top's routed netlist. Each simulation and bad-input script
+ends with a line of the form ``N passed, N failed``, and every script exits
+with 1 on any failure. A missing or empty input, a chain list line that does not
 parse, a simulator exit other than 0, a missing pass line in the log or a
 run past the time limit (3,600 s for scan, 600 s for reset) is a failure.
 
@@ -202,18 +205,18 @@ run drives the partition's ``rst_n`` directly. The top-netlist run takes the
 top's routed netlist with the partition's final netlist in its four
 instances, and its outputs are those of the RTL run.
 
-=======  ==================================================  ===============================================
-Run      Design                                              Control outputs
-=======  ==================================================  ===============================================
-rtl      ``lbp_top`` RTL                                     ``in<s>_ready``, ``out<s>_valid``,
-                                                             ``config_error[3:0]`` (12 bits)
-netlist  ``build/stripe_pipeline/final/stripe_pipeline.v``   ``beat_credit``, ``beat_backlog``,
-                                                             ``acc_valid[4:0]``, ``claim_valid``,
-                                                             ``release_valid``, ``out_valid``,
-                                                             ``config_error`` (11 bits)
-top-     ``build/lbp_top/final/lbp_top.v`` and the           as rtl (12 bits)
-netlist  partition netlist
-=======  ==================================================  ===============================================
+===========  ==================================================  ===============================================
+Run          Design                                              Control outputs
+===========  ==================================================  ===============================================
+rtl          ``lbp_top`` RTL                                     ``in<s>_ready``, ``out<s>_valid``,
+                                                                 ``config_error[3:0]`` (12 bits)
+netlist      ``build/stripe_pipeline/final/stripe_pipeline.v``   ``beat_credit``, ``beat_backlog``,
+                                                                 ``acc_valid[4:0]``, ``claim_valid``,
+                                                                 ``release_valid``, ``out_valid``,
+                                                                 ``config_error`` (11 bits)
+top-netlist  ``build/lbp_top/final/lbp_top.v`` and the           as rtl (12 bits)
+             partition netlist
+===========  ==================================================  ===============================================
 
 3.3 Pass criterion
 ------------------
@@ -301,7 +304,14 @@ no_answer     unedited netlist with a proof budget of 1 s     no answer within t
                                                               budget
 ============  ==============================================  ==========================
 
-@@EQUIV_RESULTS@@
+The last run of ``make equiv-top`` on the route stage's netlist
+(``build/lbp_top/final/lbp_top.v``, 171,952 instances with the fill) ended
+equivalent in 20 s of wall time on 4 threads. It compared 24 black boxes at
+their pins (20 banks, 4 partitions), left out the 121,219 fill cells, which
+have no pins, and set aside the 2,038 antenna diodes, which only load a net.
+In the bad-input run the unedited netlist passed again, gate_changed was
+found not equivalent and no_answer ended without an answer, so the script
+failed both, as it should (1 min 36 s for the three proofs).
 
 5. Limits
 =========
