@@ -196,6 +196,14 @@ if {[info exists ::env(CLOCK_OUT)]} {
     set liberty [liberty_limits $libs]
 
     lassign [clock_network [expr {[info exists ::env(CLOCK_PORT)] ? $::env(CLOCK_PORT) : "clk"}]] nets tree_masters
+
+    # Only the timer's register clock pins give the insertion delay. The
+    # router's antenna diodes also load clock nets, beside the partitions' clock
+    # pins at the top, and would otherwise count as registers.
+    set register_clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_clock_pins [get_full_name $pin] 1
+    }
     set port_nets {}
     set pins 0
     set over 0
@@ -236,7 +244,7 @@ if {[info exists ::env(CLOCK_OUT)]} {
             }
 
             # Register and bank clock pins give the insertion delay
-            if {[get_property $pin direction] eq "input" && $cell ni $tree_masters
+            if {[dict exists $register_clock_pins [get_full_name $pin]] && $cell ni $tree_masters
                 && $cell ne "stripe_pipeline"} {
                 lappend clock_pins $pin
             }
