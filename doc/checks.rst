@@ -329,9 +329,13 @@ layer's DCCURRENTDENSITY AVERAGE (mA per um) times the width of the widest
 supply shape that holds both nodes, measured across the segment. Where no
 shape holds both, as from a rail to a cell's supply pin, the narrower of the
 widest shapes that hold each node is taken. A resistor between two layers is
-a via. Its limit is the cut layer's value times the cuts of the supply via
-whose origin lies in the box of the two nodes, grown by 0.5 um, and of
-several such vias the one with the fewest cuts. The kit gives its via limits
+a via. Its limit is the cut layer's value times the cuts of one supply via
+whose centres lie in the box of the two nodes, grown by 0.5 um, and of
+several such vias the one with the fewest such cuts. Only those cuts are
+counted because the solver splits a long via array into several resistors,
+one at each of its nodes. The top has Via4 arrays up to 119 um long over the
+banks, whose origin lies far from most of their nodes, so a via found by its
+origin alone was missed there. The kit gives its via limits
 per via (SG13G2 Process Specification, section 2.15), so the LEF's values
 for cut layers are read in mA per cut. The limits are 1 mA/um on Metal1,
 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1, 0.4 mA per cut of Via1
@@ -358,8 +362,11 @@ itself is not judged, since its slew comes from the SDC's driving cell.
 
 The insertion delay is the latest rising arrival at each register and bank
 clock pin in ``func`` mode, without the SDC's derates, and the figure gives
-its range. The skew is the width of that range. Sign-off's clock skew figure
-is computed in its own way and is not compared.
+its range. These pins are the timer's register clock pins, less the
+partitions' clock pins at the top. Any other load of a clock net, such as an
+antenna diode that the route stage adds, is judged for slew but gives no
+insertion delay. The skew is the width of that range. Sign-off's clock skew
+figure is computed in its own way and is not compared.
 
 7.3 Results
 -----------
@@ -369,29 +376,30 @@ compliance-stripe`` on the routed DEF
 ``build/stripe_pipeline/final/stripe_pipeline.def`` of the route stage with
 both trunk steps. Its target figures come from ``make targets-stripe`` on the
 DEF before those steps, which is the DEF that the last sign-off run of the
-partition read. The top is only placed, so its checks were run on
-``build/lbp_top/place/lbp_top.def`` (SHA-256 beginning ``f6f918e5``) through
-``TOP_ROUTED_DEF``.
+partition read. The top's figures come from ``make compliance-top
+targets-top`` on the first routed top, the final stage's
+``build/lbp_top/final/lbp_top.def`` (SHA-256 beginning ``2601637d``). No
+sign-off run has read that DEF, so its clock figures rest on parasitics
+extracted by the flow's rules.
 
-==============================  =====================================  =====================  ======
-Item                            Partition                              Top (placed)           Result
-==============================  =====================================  =====================  ======
-reserved_tracks                 0/10,096                               not_routed             PASS, top OPEN (listed)
-strap_spacing                   0/171, smallest margin 0.000 um        0/7,139                PASS
-trunk_layers                    0/1,767, longest stub 2.28 um          not_routed             PASS, top OPEN (listed)
-trunk_spacing                   0/1,968, closest 0.55 um               not_routed             PASS, top OPEN (listed)
-padding                         0/7,198, smallest gap 0.48 um          0/20,968               PASS
-instances                       24,172 of 26,000 (0.93)                70,170 of 28,000       PASS, top OPEN (listed)
-                                                                       (2.51)
-electromigration                26.0 % (Via4, 0.417 of 1.6 mA)         no_layout              PASS, top OPEN (listed)
-clock slew, slow                0.182 ns (limit 2.507 ns)              not_routed             PASS, top OPEN (listed)
-clock slew, typ                 0.119 ns                               not_routed             PASS, top OPEN (listed)
-clock slew, fast                0.092 ns                               not_routed             PASS, top OPEN (listed)
-clock skew, slow / typ / fast   0.107 / 0.064 / 0.054 ns               not_routed             reported
-insertion delay, slow           1.067 to 1.174 ns                      not_routed             reported
-insertion delay, typ            0.685 to 0.749 ns                      not_routed             reported
-insertion delay, fast           0.455 to 0.509 ns                      not_routed             reported
-==============================  =====================================  =====================  ======
+==============================  =====================================  ==========================  ======
+Item                            Partition                              Top (routed)                Result
+==============================  =====================================  ==========================  ======
+reserved_tracks                 0/10,096                               0/46,929                    PASS
+strap_spacing                   0/171, smallest margin 0.000 um        0/7,139, 0.000 um           PASS
+trunk_layers                    0/1,767, longest stub 2.28 um          0/2,754, 2.24 um            PASS
+trunk_spacing                   0/1,968, closest 0.55 um               0/2,795, 0.445 um           PASS
+padding                         0/7,198, smallest gap 0.48 um          0/14,541, 0.48 um           PASS
+instances                       24,172 of 26,000 (0.93)                50,709 of 28,000 (1.81)     PASS
+electromigration                26.0 % (Via4, 0.417 of 1.6 mA)         missing                     PASS, top OPEN (listed)
+clock slew, slow                0.182 ns (limit 2.507 ns)              0.094 ns (limit 0.595 ns)   PASS
+clock slew, typ                 0.119 ns                               0.061 ns (limit 0.476 ns)   PASS
+clock slew, fast                0.092 ns                               0.041 ns (limit 0.380 ns)   PASS
+clock skew, slow / typ / fast   0.107 / 0.064 / 0.054 ns               0.550 / 0.359 / 0.259 ns    reported
+insertion delay, slow           1.067 to 1.174 ns                      1.534 to 2.084 ns           reported
+insertion delay, typ            0.685 to 0.749 ns                      1.041 to 1.400 ns           reported
+insertion delay, fast           0.455 to 0.509 ns                      0.758 to 1.018 ns           reported
+==============================  =====================================  ==========================  ======
 
 The slews are the same in both modes. The straps' margin of zero is by
 design, since a 1.00 um strap centred between reserved tracks lies exactly
@@ -438,10 +446,56 @@ shapes of five trunk nets lie 0.31 to 0.36 um from other nets on Metal4,
 against sixteen of seven nets before. They are short pieces of Metal4, up to
 0.62 um long, just above a Via3, where the router tapers to the default rule.
 
-At the top, the instance count is 2.5 times the estimate and above the
-ceiling of 56,000, as section 5.1 of the plan already records for the
-placed cells. Every item that needs wires, a clock tree or a sign-off run
-with a layout fails until the top is routed.
+At the top, 243 trunk nets were found, every one with the trunk rule. The
+69 trunk shapes within 2.5 um of their own pins that lie closer than the
+rule, down to 0.280 um, are pin access and are not judged. The instance
+count includes 2,038 antenna diodes that the route stage adds, 2,004 of them
+at the partition edges. It is below the ceiling of 56,000, so the routed top
+no longer misses that item. The top's clock slew is judged at 6,809 pins,
+with the least margin at a bank's ``A_CLK``. The top's skew and insertion
+delay are taken at its 4,671 registers and 20 banks. The banks' clocks are
+meant to arrive about 0.4 ns early, so the skew includes that lead.
+The earliest of those pins at every corner is a bank's ``A_CLK``
+(``u_bank9``, 1.534 ns at the slow corner). Before the fix of section 7.2
+the route stage's antenna diodes beside the partitions' clock pins were
+counted as registers, which gave 0.944 to 2.084 ns and a skew of 1.140 ns at
+the slow corner. The partition's figures in the table predate that fix. A
+run of ``make targets-stripe`` after it, on the partition of the top's build
+(a later DEF than the table's), judged 4,982 clock-tree pins and passed every
+clock item, with a skew of 0.113 ns at the slow corner.
+
+The electromigration item needs a sign-off run of this DEF, and none has
+been made, so it fails with ``missing`` and stands as open. The item was
+tried instead on an earlier routed top, with the drop and current files of
+the sign-off run that read it (its ``ir`` folder). That run left no report of
+its inputs, so for this trial the DEF was marked as read by hand in a copy
+of the run's folder outside the repository. It then failed at its first via
+with "no VDD via from Metal4 to Metal5 between the nodes", because the top's
+Via4 arrays over the banks were found by their origin only (section 7.2).
+With the vias found by their cuts, all 636,760 resistors of ``VDD`` and
+``VSS`` were judged. The largest shares by layer are given below.
+
+==========  ==========  ======================================================
+Layer       Worst       Where
+==========  ==========  ======================================================
+Metal1      21.8 %      a 0.26 um cell supply pin
+Via1        10.9 %      2 cuts
+Via2, Via3  11.1 %      2 cuts
+Metal4      4.1 %       a 1.60 um strap
+Via4        8.0 %       6 cuts
+Metal5      110.7 %     2.213 mA in a 1.00 um partition supply pin, limit 2.0 mA
+TopVia1     15.5 %      2 cuts
+TopMetal1   0.0 %       no current along the straps
+==========  ==========  ======================================================
+
+Thirty-two Metal5 resistors were over the limit. The log lists the first
+20, all on the partitions' own 1.00 um Metal5 supply pins: 16 at the
+partitions' west edge (x = 1,657.54 um, 2.213 mA each) and 4 at x =
+2,272.32 um (2.048 mA). The other 12 were not listed. The top's solution
+feeds each partition through those pins, so the figure is the top's view of
+the partition's load, and it was not compared with the partition's own
+solution. It is a figure of an earlier layout and is not a result for the
+routed top above.
 
 7.4 Bad inputs
 --------------
