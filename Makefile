@@ -81,20 +81,26 @@ CI_OUT := $(BUILD)/ci
 ci: ci-function ci-layout ci-checks
 	@echo "ci: 3 passed, 0 failed"
 
-# Lock, design description, testbench and mutants of both levels
+# Lock, design description, testbench, mutants and, since the RTL freeze,
+# coverage of both levels
 ci-function:
-	$(SIGNOFF) run signoff/stripe_pipeline.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/stripe_function
-	$(SIGNOFF) run signoff/lbp_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/stripe_function
+	$(SIGNOFF) run signoff/lbp_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/top_function
 
-# The partition to GDS and the top as far as its flow goes, each held to the
-# sign-off command's checks of what it has reached
+# Both levels to GDS, each held to the sign-off command's early check on
+# its placed layout and to its layout and timing checks on the routed one,
+# then the equivalence of each level's last netlist with its RTL
+LAYOUT_CHECKS := placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks,sdc,constrained,exceptions,power,ir
+
 ci-layout: synth
 	$(MAKE) final-stripe views-stripe
 	$(SIGNOFF) run signoff/stripe_pipeline.toml --early $(BUILD)/stripe_pipeline/place/stripe_pipeline.def --out $(CI_OUT)/stripe_early
-	$(SIGNOFF) run signoff/stripe_pipeline.toml --only placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks,sdc,constrained,exceptions,power,ir -j 8 --out $(CI_OUT)/stripe_layout
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --only $(LAYOUT_CHECKS) -j 8 --out $(CI_OUT)/stripe_layout
 	$(MAKE) equiv-stripe
-	$(MAKE) place-top
+	$(MAKE) final-top
 	$(SIGNOFF) run signoff/lbp_top.toml --early $(BUILD)/lbp_top/place/lbp_top.def --out $(CI_OUT)/top_early
+	$(SIGNOFF) run signoff/lbp_top.toml --only $(LAYOUT_CHECKS) -j 8 --out $(CI_OUT)/top_layout
+	$(MAKE) equiv-top
 
 # The project's own checks
 ci-checks:
@@ -102,6 +108,7 @@ ci-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-stripe scan-shift-top reset-x-rtl reset-x-netlist
 	$(MAKE) compliance-stripe targets-stripe STRIPE_SIGNOFF_DIR=$(CI_OUT)/stripe_layout
+	$(MAKE) compliance-top targets-top TOP_SIGNOFF_DIR=$(CI_OUT)/top_layout
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tests/scan/scan.mk
@@ -118,9 +125,11 @@ SIGNOFF_STEPS := \
     "$(MAKE) equiv-stripe" \
     "$(MAKE) check-floorplan-stripe compliance-stripe targets-stripe" \
     "$(MAKE) scan-shift-stripe reset-x-rtl reset-x-netlist" \
-    "$(MAKE) place-top" \
+    "$(MAKE) final-top" \
+    "$(SIGNOFF) run signoff/lbp_top.toml" \
+    "$(MAKE) equiv-top" \
     "$(MAKE) check-floorplan-top compliance-top targets-top scan-shift-top" \
-    "$(SIGNOFF) run signoff/lbp_top.toml"
+    "$(MAKE) flat-timing"
 
 signoff:
 	@failed=0; \
