@@ -282,8 +282,9 @@ by far, because every captured bank word crosses the spine's cuts on its way
 to the read selects of all four partitions (design review finding DR-14).
 At 600 um the top placed at 53.6% of its free area. The shared crossbar
 lines (section 3.3) then removed a quarter of the top's cells, and the top
-now places at 42.6%, against the target of 62%, which stands as a listed
-miss. A narrower spine was not tried on the new crossbar.
+now fills 40.2% of its free area (floorplan check) against the target of
+62%, which stands as a listed miss. A narrower spine was not tried on the
+new crossbar.
 
 The west input pins sit in the two tier gaps on Metal3, stripes 0 and 1 in
 the northern gap and 2 and 3 in the southern one, so that their wires follow
