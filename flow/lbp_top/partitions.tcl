@@ -20,9 +20,12 @@ for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
 # The top's cells stay west of the stack. The channels and margins around the
 # partitions carry wires only, and the strip at their west edge keeps room
 # for the pin access. The strip between the stack and the east die edge is
-# left open for the east port buffers, two sites clear of the partitions.
+# left open for the east port buffers. Its wells must stand 3.2 um from the
+# partitions' edge wells, which the kit's rules count as another net (NBL.c,
+# PWell between nBuLay regions), so the strip starts eight sites clear of
+# the partitions.
 set stripe_keepout_west [expr {$stripe_west - $stripe_halo}]
-set port_strip_west     [expr {$stripe_west + $stripe_width + 2 * $site_width}]
+set port_strip_west     [expr {$stripe_west + $stripe_width + 8 * $site_width}]
 create_blockage -region [list $stripe_keepout_west 0 $port_strip_west $die_height]
 
 # Rows end at the keep-out, so that no rail is left there without a strap.
