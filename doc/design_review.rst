@@ -196,9 +196,9 @@ DR-14's fix, which changed the crossbar.
        3 take the row parities the other way round. The same cases then run
        at 0.997 pixels per cycle per stripe with latency 12, and the
        workload at 3.987.
-     - Bench runs ``test=workload`` and ``test=latency``. *Open*: the
-       bench has no case with a stripe's write slot and row 1's slot on
-       one bank.
+     - Bench run ``test=review``, part 7 (each stripe alone with two of its
+       slots on the halves of one bank, at every bank and slot distance;
+       latency 12 and no bubble), and ``test=workload``.
    * - DR-22
      - With a single round-robin state per bank, a grant in an odd cycle
        could move the priority past a requester of the even cycles every
