@@ -2,9 +2,9 @@
 .. 005_top_shared_lines.rst  Crossbar lines shared in slot parity
 .. ============================================================================
 
-==============================================
+=================================================
 Run 005: top level, crossbar lines shared in time
-==============================================
+=================================================
 
 Finding DR-14 traced the top's overflow to the crossbar's long wires. Each of
 the 960 captured bank words fanned out to sixteen read selects, and the four
@@ -26,21 +26,23 @@ The figures below come from synthesis and from the placement stage's global
 route on floorplan B, with four placement seeds for the final design, since
 one seed moves the overflow by up to half (run record 004).
 
-=========================  ===============  ==================  ===================
-Figure                     Before (run 003)  Read lines shared   Read and write lines
-=========================  ===============  ==================  ===================
-synthesized cells          39,218           30,636              28,409
-flip-flops                 5,046            4,623               4,543
-placed cells               70,170           56,090 to 58,659    52,263 to 54,429
-overflow at 60%            35,228 to 51,202  12,385 to 30,507    13,959 to 16,123
-overflow at stage shares   3,343 to 11,080  5,762 to 7,047      647 to 6,447
-cut at y = 1,069 um        3,559            3,115               3,102 to 3,351
-utilization of free area   53.6%            46.2%               41.3%
-pixels per cycle           3.987            3.987               3.945
-=========================  ===============  ==================  ===================
+=========================  =================  ==================  ====================
+Figure                     Before (run 003)   Read lines shared   Read and write lines
+=========================  =================  ==================  ====================
+synthesized cells          39,218             30,636              28,409
+flip-flops                 5,046              4,623               4,543
+placed cells               70,170             56,090 to 58,659    52,263 to 54,429
+overflow at 60%            35,228 to 51,202   12,385 to 30,507    13,959 to 16,123
+overflow at stage shares   3,343 to 11,080    5,762 to 7,047      647 to 6,447
+cut at y = 1,069 um        3,559              3,115               3,102 to 3,351
+utilization of free area   53.6%              46.2%               41.3%
+pixels per cycle           3.987              3.987               3.945
+=========================  =================  ==================  ====================
 
 The read crossbar alone fell from 17,294 cells and 1,072 registers to 8,055
-and 568. The bench passes every run, with the latency at 12 cycles. The
+and 568. The review of the change (design review DR-21) then moved each
+stripe's write into the parity of its rows 3 and 4, after which the
+workload is back at 3.987 pixels per cycle. The bench passes every run, with the latency at 12 cycles. The
 remaining overflow at the stage's shares is vertical, mostly on Metal2, in
 the middle tier's east pin channel and the spine's west edge at the same
 height, where the north tier's words run south.

@@ -27,13 +27,23 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
 7     lbp_top          global route, C         -0.433    -          -         94,637    -      -            ``003``
 8     lbp_top          global route, D         +0.337    0          -         46,931    -      -            ``003``
 9     lbp_top          ten select tries on B   -2.645    -650.4     -         45,310    -      -            ``004``
+10    lbp_top          global route, shared    +0.393    0          -         13,959    -      -            ``005``
+                       lines, seed 1
+11    lbp_top          routed, old crossbar    -         -          -         -         0      -            ``006``
+12    lbp_top          sign-off, shared lines  -0.186    -0.723     +0.025    286       0      688,370      ``006``
+13    stripe_pipeline  sign-off, PASS          +0.596    0          +0.111    0         0      426,751      ``002``
+14    lbp_top          sign-off, PASS          +0.501    0          +0.060    53        0      713,496      ``006``
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
-Runs 1 and 5 to 8 time ideal clocks, and their hold is at the slow corner.
-The top's overflow is at the plan's 60% budget, WNS after setup repair at
-placement, and area is the top's own cells. Run 9 gives the worst WNS and TNS
-and the best overflow of its ten tries, none better than run 6. Runs 3 and 4 are the figures of the sign-off
-command; run 4 follows the constraint fix of run 3.
+Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
+corner. The top's overflow is at the plan's 60% budget up to run 10, and at
+the route stage's own layer shares from run 12 on, where no gcell edge was
+short of real tracks. WNS is after setup repair at placement up to run 10.
+Area is the top's own cells. Run 9 gives the worst WNS and TNS and the best
+overflow of its ten tries, none better than run 6. Runs 3, 4 and 12 to 14
+are the figures of the sign-off command; run 4 follows the constraint fix of
+run 3, and run 14 the fixes of run 12 (record 006). Run 13 is the partition
+rebuilt with the route stage's trunk access steps, on the frozen RTL.
 
 2. Sign-off figures
 ===================
@@ -41,3 +51,12 @@ command; run 4 follows the constraint fix of run 3.
 ``signoff.csv`` holds the main figures of the last passing sign-off run of
 each level, written by the sign-off command's record option. The excerpts
 folder holds the verdict lines of those runs.
+
+3. RTL freeze
+=============
+
+The RTL is frozen at commit ``ccf88fc``, the last commit that changes
+``rtl/``, after the changes that the top's first routes and sign-off runs
+called for (records 005 and 006). Runs 13 and 14 are on that RTL. From then
+on an RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
