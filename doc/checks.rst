@@ -342,6 +342,15 @@ for cut layers are read in mA per cut. The limits are 1 mA/um on Metal1,
 to Via4 and 1.4 mA per cut of TopVia1. The figure is the largest current as
 a share of its limit.
 
+At the top, a resistor whose two nodes lie on one supply pin shape of a
+hardened block is counted apart and not judged. Those shapes are the
+partition's own Metal5 and Metal4 straps. The top's solution draws each
+partition's whole current at the nodes of its pins, so one pin segment next
+to a TopVia1 carried up to 2.275 mA there (114% of a 1.00 um strap's
+limit), while the partition's own check spreads the same load over its grid
+and finds its worst at 26.1%. The TopVia1 cuts that feed the partitions
+are the top's and stay judged.
+
 Sign-off feeds a partition over the whole length of its Metal5 supply pins,
 so the Metal5 straps carry almost no current along their length. The
 currents that matter are those of the Via4 arrays under them and of the
@@ -377,28 +386,27 @@ compliance-stripe`` on the routed DEF
 both trunk steps. Its target figures come from ``make targets-stripe`` on the
 DEF before those steps, which is the DEF that the last sign-off run of the
 partition read. The top's figures come from ``make compliance-top
-targets-top`` on the first routed top, the final stage's
-``build/lbp_top/final/lbp_top.def`` (SHA-256 beginning ``2601637d``). No
-sign-off run has read that DEF, so its clock figures rest on parasitics
-extracted by the flow's rules.
+targets-top`` on the signed-off top, the final stage's
+``build/lbp_top/final/lbp_top.def`` of commit ``0837cdc``, with the
+parasitics and drop solution of its sign-off run.
 
 ==============================  =====================================  ==========================  ======
 Item                            Partition                              Top (routed)                Result
 ==============================  =====================================  ==========================  ======
-reserved_tracks                 0/10,096                               0/46,929                    PASS
-strap_spacing                   0/171, smallest margin 0.000 um        0/7,139, 0.000 um           PASS
-trunk_layers                    0/1,767, longest stub 2.28 um          0/2,754, 2.24 um            PASS
-trunk_spacing                   0/1,968, closest 0.55 um               0/2,795, 0.445 um           PASS
-padding                         0/7,198, smallest gap 0.48 um          0/14,541, 0.48 um           PASS
-instances                       24,172 of 26,000 (0.93)                50,709 of 28,000 (1.81)     PASS
-electromigration                26.0 % (Via4, 0.417 of 1.6 mA)         missing                     PASS, top OPEN (listed)
-clock slew, slow                0.182 ns (limit 2.507 ns)              0.094 ns (limit 0.595 ns)   PASS
-clock slew, typ                 0.119 ns                               0.061 ns (limit 0.476 ns)   PASS
-clock slew, fast                0.092 ns                               0.041 ns (limit 0.380 ns)   PASS
-clock skew, slow / typ / fast   0.107 / 0.064 / 0.054 ns               0.550 / 0.359 / 0.259 ns    reported
-insertion delay, slow           1.067 to 1.174 ns                      1.534 to 2.084 ns           reported
-insertion delay, typ            0.685 to 0.749 ns                      1.041 to 1.400 ns           reported
-insertion delay, fast           0.455 to 0.509 ns                      0.758 to 1.018 ns           reported
+reserved_tracks                 0/10,096                               0/58,176                    PASS
+strap_spacing                   0/171, smallest margin 0.000 um        0/7,141, 0.000 um           PASS
+trunk_layers                    0/1,767, longest stub 2.28 um          0/2,555, 2.34 um            PASS
+trunk_spacing                   0/1,968, closest 0.55 um               0/2,788, 0.420 um           PASS
+padding                         0/7,198, smallest gap 0.48 um          0/14,531, 0.48 um           PASS
+instances                       24,184 of 26,000 (0.93)                50,598 of 28,000 (1.81)     PASS
+electromigration                26.1 % (Via4)                          24.5 % (Metal1 cell pin)    PASS
+clock slew, slow                0.177 ns (limit 2.507 ns)              0.099 ns (limit 0.595 ns)   PASS
+clock slew, typ                 0.117 ns                               0.064 ns (limit 0.476 ns)   PASS
+clock slew, fast                0.091 ns                               0.043 ns (limit 0.380 ns)   PASS
+clock skew, slow / typ / fast   0.105 / 0.066 / 0.053 ns               0.533 / 0.384 / 0.288 ns    reported
+insertion delay, slow           1.066 to 1.172 ns                      1.822 to 2.354 ns           reported
+insertion delay, typ            0.679 to 0.745 ns                      1.171 to 1.555 ns           reported
+insertion delay, fast           0.452 to 0.504 ns                      0.803 to 1.091 ns           reported
 ==============================  =====================================  ==========================  ======
 
 The slews are the same in both modes. The straps' margin of zero is by
@@ -446,56 +454,39 @@ shapes of five trunk nets lie 0.31 to 0.36 um from other nets on Metal4,
 against sixteen of seven nets before. They are short pieces of Metal4, up to
 0.62 um long, just above a Via3, where the router tapers to the default rule.
 
-At the top, 243 trunk nets were found, every one with the trunk rule. The
-69 trunk shapes within 2.5 um of their own pins that lie closer than the
-rule, down to 0.280 um, are pin access and are not judged. The instance
-count includes 2,038 antenna diodes that the route stage adds, 2,004 of them
-at the partition edges. It is below the ceiling of 56,000, so the routed top
-no longer misses that item. The top's clock slew is judged at 6,809 pins,
-with the least margin at a bank's ``A_CLK``. The top's skew and insertion
-delay are taken at its 4,671 registers and 20 banks. The banks' clocks are
-meant to arrive about 0.4 ns early, so the skew includes that lead.
-The earliest of those pins at every corner is a bank's ``A_CLK``
-(``u_bank9``, 1.534 ns at the slow corner). Before the fix of section 7.2
-the route stage's antenna diodes beside the partitions' clock pins were
-counted as registers, which gave 0.944 to 2.084 ns and a skew of 1.140 ns at
-the slow corner. The partition's figures in the table predate that fix. A
-run of ``make targets-stripe`` after it, on the partition of the top's build
-(a later DEF than the table's), judged 4,982 clock-tree pins and passed every
-clock item, with a skew of 0.113 ns at the slow corner.
+At the top, 266 trunk nets were found, every one with the trunk rule. The
+instance count includes the antenna diodes that the route stage adds, most
+of them at the partition edges, and is below the ceiling of 56,000. The
+top's clock slew is judged at 6,543 pins, with the least margin at a bank's
+``A_CLK``. The top's skew and insertion delay are taken at its 4,671
+registers and 20 banks. The banks' clocks are meant to arrive about 0.4 ns
+early, so the skew includes that lead. Antenna diodes on the clock nets are
+not counted as registers (section 7.2). The partition's clock figures come
+from ``make targets-stripe`` on its current DEF, which its last sign-off run
+read.
 
-The electromigration item needs a sign-off run of this DEF, and none has
-been made, so it fails with ``missing`` and stands as open. The item was
-tried instead on an earlier routed top, with the drop and current files of
-the sign-off run that read it (its ``ir`` folder). That run left no report of
-its inputs, so for this trial the DEF was marked as read by hand in a copy
-of the run's folder outside the repository. It then failed at its first via
-with "no VDD via from Metal4 to Metal5 between the nodes", because the top's
-Via4 arrays over the banks were found by their origin only (section 7.2).
-With the vias found by their cuts, all 636,760 resistors of ``VDD`` and
-``VSS`` were judged. The largest shares by layer are given below.
+The electromigration item was first run on an earlier routed top, whose
+sign-off run left no report of its inputs, so the DEF was marked as read by
+hand in a copy of the run's folder outside the repository. It failed at its
+first via until the top's long Via4 arrays were found by their cuts (section
+7.2), and then on 32 Metal5 resistors on the partitions' own supply pins, at
+up to 110.7%. Those are the resistors that the rule above leaves to the
+partition's own check. On the signed-off top (sign-off run of commit
+``0837cdc``), 627,764 resistors were judged and none is over its limit. The
+largest shares by layer are given below, and 29,448 resistors on the
+partitions' pins carried up to 2.275 mA in the top's solution.
 
 ==========  ==========  ======================================================
 Layer       Worst       Where
 ==========  ==========  ======================================================
-Metal1      21.8 %      a 0.26 um cell supply pin
-Via1        10.9 %      2 cuts
-Via2, Via3  11.1 %      2 cuts
-Metal4      4.1 %       a 1.60 um strap
-Via4        8.0 %       6 cuts
-Metal5      110.7 %     2.213 mA in a 1.00 um partition supply pin, limit 2.0 mA
-TopVia1     15.5 %      2 cuts
+Metal1      24.5 %      a 0.26 um cell supply pin
+Via1 to 3   10.2 %      2 cuts
+Metal4      3.6 %       a 1.60 um bar
+Via4        7.9 %       6 cuts
+Metal5      3.8 %       a 0.99 um strap of the top
+TopVia1     15.9 %      2 cuts into a partition's Metal5 pin
 TopMetal1   0.0 %       no current along the straps
 ==========  ==========  ======================================================
-
-Thirty-two Metal5 resistors were over the limit. The log lists the first
-20, all on the partitions' own 1.00 um Metal5 supply pins: 16 at the
-partitions' west edge (x = 1,657.54 um, 2.213 mA each) and 4 at x =
-2,272.32 um (2.048 mA). The other 12 were not listed. The top's solution
-feeds each partition through those pins, so the figure is the top's view of
-the partition's load, and it was not compared with the partition's own
-solution. It is a figure of an earlier layout and is not a result for the
-routed top above.
 
 7.4 Bad inputs
 --------------

@@ -210,7 +210,7 @@ after placement with scan flip-flops and repair buffers.
 Level                  Estimate     Synthesis      Flip-flops  Placed
 =====================  ===========  =============  ==========  ================
 ``stripe_pipeline``    26,000       20,987         3,668       23,394
-``lbp_top`` own cells  28,000       28,537         4,671       54,113
+``lbp_top`` own cells  28,000       28,513         4,671       54,113
 =====================  ===========  =============  ==========  ================
 
 ``KERNEL_MAX`` stays at 5. At 3 the partition synthesizes to 9,744 cells
@@ -223,7 +223,7 @@ The top's first synthesis gave 39,218 cells, 39% over its estimate, because
 the read crossbar's 768 selects of 20 to 1 took 15,500 cells and the write
 crossbar 7,700, and placement added about 32,000 buffers on their long nets.
 With the lines shared in slot parity (section 3.3) the top synthesizes to
-28,537 cells and places at 54,113, and the read crossbar alone falls from
+28,513 cells and places at 54,113, and the read crossbar alone falls from
 17,294 cells to about 8,000 (run record 005).
 
 5.2 Partition outline

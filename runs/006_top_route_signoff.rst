@@ -76,8 +76,12 @@ same GDS and RTL. Its main lines are given below.
    SIGNOFF PASS lbp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The run took 45 minutes on 12 jobs, most of it in drc. The routed top has
-50,156 cells without fill, 2,038 of them antenna diodes at the partitions'
-edges, and its clock tree reaches the registers in 1.58 to 2.11 ns at the
+50,598 cells without fill, antenna diodes at the partitions' edges among
+them, and its clock tree reaches the registers in 1.82 to 2.35 ns at the
 slow corner, with the SRAM clocks 0.4 ns ahead of their banks' registers.
+The project's own checks on this layout pass: compliance 0 violations,
+electromigration 24.5% at worst, clock slew 0.099 ns at worst, flat timing
++0.403 ns setup and +0.034 ns hold, with the boundary nets' partial
+annotation listed.
 Not run here: a second placement seed, and a narrower spine, which the
 shared lines may now allow.

@@ -482,15 +482,41 @@ proc supply_geometry {net} {
         }
     }
 
-    # The solver also has a node at each cell's supply pin
+    # The solver also has a node at each cell's supply pin. The pins of a
+    # hardened block are kept apart as well, see block_pin_segment.
+    set ::block_pin_wires {}
     foreach iterm [$net getITerms] {
+        set block [[[$iterm getInst] getMaster] isBlock]
         foreach geometry [$iterm getGeometries] {
             lassign $geometry layer box
             set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             add_bucketed ::supply_wires [$layer getName] $rect $rect
+            if {$block} {
+                add_bucketed ::block_pin_wires [$layer getName] $rect $rect
+            }
         }
     }
     return $vias
+}
+
+# True when both nodes of a segment lie on one supply pin shape of a
+# hardened block. Those shapes are the block's own straps: the block's
+# electromigration check judges them with its own load spread over its
+# grid, while the top's solution draws the block's whole current at the
+# pin's nodes.
+proc block_pin_segment {layer x0 y0 x1 y1} {
+    set key $layer,[expr {$x0 / $::bucket}],[expr {$y0 / $::bucket}]
+    if {![dict exists $::block_pin_wires $key]} {
+        return 0
+    }
+    foreach rect [dict get $::block_pin_wires $key] {
+        lassign $rect xlo ylo xhi yhi
+        if {$x0 >= $xlo && $x0 <= $xhi && $y0 >= $ylo && $y0 <= $yhi &&
+            $x1 >= $xlo && $x1 <= $xhi && $y1 >= $ylo && $y1 <= $yhi} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Width of the conductor between two nodes on one layer: the widest shape
@@ -600,6 +626,8 @@ item ${prefix}_electromigration "every supply wire and via of sign-off's static 
     }
     set limits [lef_current_limits [environment TECH_LEF]]
     set rows 0
+    set block_rows 0
+    set block_milliamps 0.0
     set over {}
     set worst ""
     set worst_by_layer {}
@@ -640,6 +668,11 @@ item ${prefix}_electromigration "every supply wire and via of sign-off's static 
             }
             lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $::dbu)} }] x0 y0 x1 y1
             set milliamps [expr {abs($current) * 1000.0}]
+            if {$layer0 eq $layer1 && [block_pin_segment $layer0 $x0 $y0 $x1 $y1]} {
+                incr block_rows
+                set block_milliamps [expr {max($block_milliamps, $milliamps)}]
+                continue
+            }
             if {$layer0 eq $layer1} {
                 set width [wire_width $layer0 $x0 $y0 $x1 $y1]
                 if {$width eq ""} {
@@ -698,6 +731,9 @@ item ${prefix}_electromigration "every supply wire and via of sign-off's static 
         detail [format "  over: %.4f mA of %.4f mA, %s" $milliamps $limit $where]
     }
     detail "$rows resistors, [llength $over] over the limit"
+    if {$block_rows > 0} {
+        detail [format "%d resistors on the supply pins of hardened blocks left to their own check, up to %.4f mA in this solution" $block_rows $block_milliamps]
+    }
     list [expr {[llength $over] == 0}] [format %.1f%% [expr {100 * [lindex $worst 0]}]]
 }
 

@@ -8,49 +8,52 @@ filter each stripe with a 3x3 or 5x5 kernel at one pixel per cycle. The top
 level `lbp_top` holds the packet decoders, the bank allocator, the crossbars
 and the banks.
 
-![Routed stripe pipeline partition](doc/images/stripe_pipeline_route.png)
+![Routed top level](doc/images/lbp_top_route.png)
 
-**Status: not signed off.** The partition `stripe_pipeline` gives SIGNOFF
-PASS. The top `lbp_top` is placed but does not route yet, so it has no GDS
-and no sign-off run (see *Open items*).
+**Status: signed off.** Both levels give SIGNOFF PASS: the partition
+`stripe_pipeline` and the top `lbp_top` with the four partitions in place.
+The project's own scripts pass, with the misses that `signoff/pending` lists
+(see *Open items*).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, on the
-sources of commit `4897be7` unless the row says otherwise. Sign-off figures
-are those of the sign-off command; the others are the project's own scripts
-and the flow's reports, recorded in `runs/`.
+sources of commit `0837cdc`, whose RTL is that of the freeze at `ccf88fc`.
+Sign-off figures are those of the sign-off command; the others are the
+project's own scripts and the flow's reports, recorded in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| main clock, slow corner, 5% OCV | 6.666 ns, setup slack >= 0 | partition +0.549 ns; top +0.221 ns placed, ideal clocks | partition sign-off; run 003 |
-| hold, fast corner | slack >= 0 | partition +0.106 ns; top not measured | partition sign-off |
+| main clock, slow corner, 5% OCV | 6.666 ns, setup slack >= 0 | partition +0.596 ns; top +0.501 ns | sign-off of each level |
+| hold, fast corner | slack >= 0 | partition +0.111 ns; top +0.060 ns | sign-off of each level |
+| flat timing across the levels | slack >= 0 in both modes at both corners | setup +0.403 ns (func, slow), hold +0.034 ns (fast); boundary nets partly annotated (listed) | flat timing check |
 | sustained throughput | >= 3.8 pixels per cycle | 3.987 | bench `test=workload` |
-| latency without contention | <= 14 cycles | 12, constant | bench `test=latency` |
+| latency without contention | <= 14 cycles | 12, constant | bench `test=latency`, `test=review` |
 | partition utilization | 68% | 68.98% with fill excluded | partition sign-off |
-| top utilization of its free area | 62% | 53.6% placed (miss, listed) | run 003 |
-| outline | about 1.3:1 | 1.36:1, 2,902.56 x 2,131.92 um | run 003 |
+| top utilization of its free area | 62% | 40.2% (miss, listed) | floorplan check |
+| outline | about 1.3:1 | 1.36:1, 2,902.56 x 2,131.92 um | floorplan check |
 | channels between partitions | <= 30 um | 15.12 um | floorplan check |
-| area | about 0.7 mm2 per partition, about 5.3 mm2 in all | 0.632 mm2 per partition, 6.19 mm2 die | partition sign-off; run 003 |
-| static IR drop | 1% per level (2% per rail in all) | partition 0.34%; top 0.17% estimated at placement | partition sign-off; run 003 |
-| electromigration | kit's DC limits | partition: worst 26% of its limit (Via4) | target checks |
-| instances | about 26,000 and 28,000 | partition 24,172; top 70,170 (listed) | target checks |
-| reserved Metal5 tracks, Metal5 straps | no block wire on them; 0.24 um spacing | partition 0 of 9,961 and 0 of 171 | compliance report |
-| clock trunks | Metal4 and Metal5, double spacing | partition: spacing met, 3 pin pieces of 2.69 um below Metal4 (listed) | compliance report |
-| padding | one site beside every pin-dense cell | partition 0 of 7,198 | compliance report |
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top not run | `runs/excerpts/` |
+| area | about 0.7 mm2 per partition, about 5.3 mm2 in all | 0.632 mm2 per partition, 6.19 mm2 die | sign-off of each level |
+| static IR drop | 1% per level (2% per rail in all) | partition 0.34%; top 0.22% (2.66 mV) | sign-off of each level |
+| electromigration | kit's DC limits | partition worst 26.1% of its limit (Via4); top worst 24.5% (Metal1), with the partitions' pins left to their own check | target checks |
+| instances | about 26,000 and 28,000, at most 56,000 at the top | partition 24,184; top 50,598 routed (28,513 at synthesis) | target checks |
+| reserved Metal5 tracks, Metal5 straps | no block wire on them; 0.24 um spacing | 0 violations at both levels (top 0 of 58,176 and 0 of 7,141) | compliance report |
+| clock trunks | Metal4 and Metal5, double spacing | 0 violations at both levels (top 0 of 2,555 wires, 0 of 2,788 shapes) | compliance report |
+| padding | one site beside every pin-dense cell | 0 violations at both levels (top 0 of 14,531) | compliance report |
+| clock slew | within each pin's limit | worst 0.177 ns (partition), 0.099 ns (top), slow corner | target checks |
+| sign-off | SIGNOFF PASS at both levels | partition PASS; top PASS, 30 checks | `runs/excerpts/` |
 
 ## Documents
 
 | document | content |
 |---|---|
 | `doc/interface.rst` | ports, stream and packet formats, commit rules, shared banks, reset |
-| `doc/plan.rst` | units, pipeline, partition interface, clocking, sizes, floorplan and power grid |
+| `doc/plan.rst` | units, pipeline, crossbar slot parity, partition interface, clocking, sizes, floorplan and power grid |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/constraints.rst` | clocks, modes, port budgets and exceptions |
 | `doc/protocol_models.rst` | the half-bank ownership and bank pipeline models |
-| `doc/checks.rst` | the project's floorplan, compliance and target checks |
-| `doc/verification_scripts.rst` | the scan shift and four-state reset simulations |
+| `doc/checks.rst` | the project's floorplan, compliance, target and flat timing checks |
+| `doc/verification_scripts.rst` | scan shift, four-state reset and equivalence scripts |
 | `tb/runs.md` | the testbench runs and what each checks |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/README.rst` | the tools of each step and their versions |
@@ -64,42 +67,56 @@ repository. `build/` may be a link to a folder elsewhere.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench and mutants at both levels; the partition to GDS with the sign-off command's layout and timing checks and the equivalence proof; the top to placement; early sign-off of both placed levels; the project's own checks |
+| `make ci` | the test command: lock, design, testbench, mutants and coverage at both levels; both levels to GDS with the sign-off command's early check on the placed layout and its layout and timing checks on the routed one; equivalence of both levels; the project's own checks |
 | `make synth` | synthesis of both levels |
 | `make final-stripe views-stripe` | the partition from RTL to GDS and its views for the top |
-| `make place-top` | the top from RTL to placement |
+| `make final-top` | the top from RTL to GDS |
+| `make flat-timing` | flat timing of the routed top with the partitions expanded |
 | `make model` | the protocol models (outside CI) |
 | `make signoff` | every level from a clean checkout, the sign-off command at both levels and the project's own scripts |
 
+## RTL freeze
+
+The RTL is frozen at commit `ccf88fc`, the last commit that changes `rtl/`
+and the RTL that both levels' sign-off runs read. From then on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit message. Coverage runs in CI from the freeze on.
+
 ## Closed
 
-- Specification, plan and design review table; protocol models with the
-  three faults they found fixed in the specification and the RTL.
+- Specification, plan and design review table, with the second review's six
+  cases (DR-15 to DR-20) each covered by a part of the bench run
+  `test=review`; protocol models with the three faults they found fixed.
 - RTL of both levels at full size, `KERNEL_MAX` = 5; reference model and a
-  twelve-run testbench that passes, with mutants and coverage over their bars.
-- The partition through placement, clock tree, routing, GDS and SIGNOFF PASS;
-  its netlist proved equal to the RTL; scan shift, four-state reset,
-  compliance and target checks on it.
-- The top through floorplan, placement and global route on four floorplans.
+  twelve-run testbench that passes, with mutants and coverage over their
+  bars.
+- The crossbar's lines shared in time by a slot parity (DR-14, reviewed as
+  DR-21 and DR-22), which took the top from 39,218 to 28,513 cells at
+  synthesis and let it route.
+- Both levels through placement, scan stitching, clock tree with Metal4 and
+  Metal5 trunks, routing with 0 router violations, GDS and views; SIGNOFF
+  PASS at both levels; equivalence of both levels' last netlists with the
+  RTL; scan shift, four-state reset, compliance, target and flat timing
+  checks on both routed levels. RTL freeze declared.
+- A full `.ci/run` on a fresh clone with an empty HOME passed in 44 minutes
+  (commit `b0e0094`, the layout before the port strip's last spacing fix).
 
 ## Open items
 
 Each open item stands in `signoff/pending` with its figure where a check
 measures it.
 
-- The top does not route. The captured bank words cross the spine three
-  times more often than the routing budget counted (finding DR-14); a 600 um
-  spine still overflows 3,343 at global route, and ten placement constraints
-  on the read selects did not help (`runs/004_top_read_select_placement.rst`).
-  The fix needs a change of the read crossbar. The clock tree, routing, GDS,
-  sign-off and flat timing of the top, and the top's compliance and target
-  checks, wait for it.
-- The top's utilization, 53.6% of its free area against 62%, is a listed
-  miss after four floorplans.
-- The top has 70,170 placed cells against the estimate of 28,000; synthesis
-  gives 39,218, and placement adds repeaters on the crossbar's nets.
-- Three clock trunk pieces of the partition have 2.69 um of Metal3 at a
-  clock gate's pin, over the 2.5 um allowance of the compliance report.
-- Four mutant survivors at the top and two in the partition change nothing
-  that the ports can show (`tb/runs.md`).
-- RTL freeze is not declared, since DR-14 may change the read crossbar.
+- The flat timing check reads the flow's one extraction of each level at
+  both corners, not the sign-off command's files per corner, which it can
+  take but did not for these figures.
+- The top's utilization, 40.2% of its free area against 62%, is a listed
+  miss. The 600 um spine was sized for the first crossbar, and a narrower
+  spine was not tried on the shared lines.
+- Flat timing reads the nets that cross a partition pin as partly
+  annotated, because the timer does not join the two levels' parasitic
+  networks at the pin (listed for each mode and corner). The sign-off
+  command times those nets with the partition's views.
+- Six mutant survivors (`tb/runs.md`): four change only an order that the
+  specification leaves free or a register that every legal reset clears,
+  and two are caught only by the assertion `owner_of_granted_half`, not at
+  the ports.
