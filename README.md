@@ -98,8 +98,8 @@ commit message. Coverage runs in CI from the freeze on.
   PASS at both levels; equivalence of both levels' last netlists with the
   RTL; scan shift, four-state reset, compliance, target and flat timing
   checks on both routed levels. RTL freeze declared.
-- A full `.ci/run` on a fresh clone with an empty HOME passed in 44 minutes
-  (commit `b0e0094`, the layout before the port strip's last spacing fix).
+- A full `.ci/run` on a fresh clone with an empty HOME passed in 41 minutes
+  on commit `a5bc962`, whose layout and figures are those of `0837cdc`.
 
 ## Open items
 
@@ -116,6 +116,9 @@ measures it.
   annotated, because the timer does not join the two levels' parasitic
   networks at the pin (listed for each mode and corner). The sign-off
   command times those nets with the partition's views.
+- `make signoff` was not run in one invocation from a clean checkout. Each
+  of its steps ran on these sources, and the top's layout is the same at 4
+  and 8 threads.
 - Six mutant survivors (`tb/runs.md`): four change only an order that the
   specification leaves free or a register that every legal reset clears,
   and two are caught only by the assertion `owner_of_granted_half`, not at
