@@ -55,3 +55,9 @@ min    = 3.8
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 14
+
+# Outline at the 62% utilization of the top's free area: banks with their
+# halos, four partitions, channels and margins, and the top's cells at 62%
+[[goal]]
+figure = "die_area_um2"
+max    = 5500000

@@ -27,3 +27,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 20.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at the 68% utilization of the partition's core
+[[goal]]
+figure = "die_area_um2"
+max    = 645000
