@@ -33,6 +33,9 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
 12    lbp_top          sign-off, shared lines  -0.186    -0.723     +0.025    286       0      688,370      ``006``
 13    stripe_pipeline  sign-off, PASS          +0.596    0          +0.111    0         0      426,751      ``002``
 14    lbp_top          sign-off, PASS          +0.501    0          +0.060    53        0      713,496      ``006``
+15    lbp_top          global route, area A    -0.834    -8.432     -         104,357   -      836,132      ``007``
+16    lbp_top          global route, area B    -1.057    -20.770    -         118,127   -      842,981      ``007``
+17    lbp_top          global route, area C    -2.222    -253.138   -         103,591   -      848,130      ``007``
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow

@@ -106,6 +106,13 @@ commit message. Coverage runs in CI from the freeze on.
 Each open item stands in `signoff/pending` with its figure where a check
 measures it.
 
+- The specification's die-area goal for the top, at most 5,500,000 um2, is
+  a listed miss at 6,188,026 um2. Three floorplans at the goal (run record
+  007) overflowed global route about ten times as much as the signed-off
+  one, so the top's sign-off now reads SIGNOFF OPEN on that row. The
+  partition's outline of 632,195 um2 is within its goal of 645,000 um2.
+  Neither level has had a whole sign-off run since the goals were added.
+
 - The flat timing check reads the flow's one extraction of each level at
   both corners, not the sign-off command's files per corner, which it can
   take but did not for these figures.
