@@ -10,10 +10,12 @@ and the banks.
 
 ![Routed top level](doc/images/lbp_top_route.png)
 
-**Status: signed off.** Both levels give SIGNOFF PASS: the partition
-`stripe_pipeline` and the top `lbp_top` with the four partitions in place.
-The project's own scripts pass, with the misses that `signoff/pending` lists
-(see *Open items*).
+**Status: not signed off on the outline goals.** Both levels gave SIGNOFF
+PASS on the sources of commit `0837cdc`, before the specification's
+die-area goals were added to the limits. The top misses its goal of
+5,500,000 um2 (listed, see *Open items*), so its sign-off reads SIGNOFF OPEN
+at best; neither level has had a whole sign-off run since. The project's own
+scripts pass, with the misses that `signoff/pending` lists.
 
 ## Targets and results
 
