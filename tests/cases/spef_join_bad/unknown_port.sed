@@ -1,4 +1,4 @@
 # ============================================================================
-# top_spef_absent.sed  Top read without parasitics
+# unknown_port.sed  Top net that reaches a port the partition lacks
 # ============================================================================
-s|^top_spef .*|top_spef none|
+s/\*6:a\b/*6:b/g
