@@ -3,17 +3,23 @@
 # flat_timing_bad.sh  Flat timing must fail on bad inputs
 # ============================================================================
 # usage: tests/flat_timing_bad.sh
-# Two sessions run in sta on the placed top and the routed partition, one of
-# them with a partition SPEF that names no net. The summary's judgement is
-# then shown on edited copies of a session result of a routed top.
+# Sessions run in sta on the routed top and partition at the slow corner of
+# func, with the joined SPEF and with bad ones. The summary's judgement is
+# then shown on edited copies of a session result.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/flat_timing_bad
 build=${BUILD:-$root/build}
+inputs=${FLAT_BUILD:-$build}
+top_signoff=${TOP_SIGNOFF_DIR:-$build/signoff/lbp_top}
+stripe_signoff=${STRIPE_SIGNOFF_DIR:-$build/signoff/stripe_pipeline}
 sta=${FLAT_STA:-sta -no_init -no_splash -exit}
+python=${FLAT_PYTHON:-python3}
+threads=${THREADS:-2}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=RM_IHPSG13_1P_256x48_c2_bm_bist
+instances="u_stripe0 u_stripe1 u_stripe2 u_stripe3"
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -62,13 +68,22 @@ summary() {
 # ----------------------------------------------------------------------------
 # Sessions in sta, at the slow corner of func
 # ----------------------------------------------------------------------------
-export TOP_NETLIST=${TOP_NETLIST:-$build/lbp_top/place/lbp_top.v}
-export TOP_STAGE=placed TOP_SPEF_slow=none
-export STRIPE_NETLIST=${STRIPE_NETLIST:-$build/stripe_pipeline/final/stripe_pipeline.v}
+top_spef=$top_signoff/parasitics/slow_1p08V_125C.spef
+stripe_spef=$stripe_signoff/parasitics/slow_1p08V_125C.spef
+export TOP_NETLIST=$inputs/lbp_top/final/lbp_top.v
+export STRIPE_NETLIST=$inputs/stripe_pipeline/final/stripe_pipeline.v
+export TOP_SPEF_slow=$top_spef STRIPE_SPEF_slow=$stripe_spef
 export LIBS_slow="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib"
 export SDC=$root/constraints/lbp_top.sdc
-export INSTANCES="u_stripe0 u_stripe1 u_stripe2 u_stripe3"
-spef=${STRIPE_SPEF:-$build/stripe_pipeline/final/stripe_pipeline.spef}
+export INSTANCES=$instances
+
+"$python" "$root/flow/checks/spef_join.py" --top-spef "$top_spef" --top-netlist "$TOP_NETLIST" \
+    --partition-spef "$stripe_spef" --partition-netlist "$STRIPE_NETLIST" \
+    $(printf -- '--instance %s ' $instances) --out "$work/joined.spef" | sed 's/^/  /'
+sed -f "$cases/spef_renamed.sed" "$work/joined.spef" > "$work/renamed.spef"
+if cmp -s "$work/joined.spef" "$work/renamed.spef"; then
+    verdict FAIL "spef_renamed: the edit changed nothing"
+fi
 
 session() {
     local out=$1
@@ -78,23 +93,34 @@ session() {
         $sta -threads 1 "$root/flow/checks/flat_timing.tcl" > "$out/flat_func_slow.log" 2>&1
 }
 
-sed -f "$cases/spef_renamed.sed" "$spef" > "$work/renamed.spef"
-if cmp -s "$spef" "$work/renamed.spef"; then
-    verdict FAIL "spef_renamed: the edit changed nothing"
-fi
-
-session "$work/base" STRIPE_SPEF_slow="$spef" &
-session "$work/spef_renamed" STRIPE_SPEF_slow="$work/renamed.spef" &
-session "$work/missing_netlist" STRIPE_SPEF_slow="$spef" STRIPE_NETLIST="$work/absent.v" &
+# Cases: name, then the settings that differ from the base session
+session_list=(
+    "base             FLAT_SPEF_slow=$work/joined.spef"
+    "spef_renamed     FLAT_SPEF_slow=$work/renamed.spef"
+    "top_only         FLAT_SPEF_slow=$top_spef"
+    "missing_netlist  FLAT_SPEF_slow=$work/joined.spef STRIPE_NETLIST=$work/absent.v"
+)
+for entry in "${session_list[@]}"; do
+    read -r name settings <<< "$entry"
+    while [ "$(jobs -r | wc -l)" -ge "$threads" ]; do
+        wait -n
+    done
+    session "$work/$name" $settings &
+done
 wait
 
-for name in base spef_renamed missing_netlist; do
+for entry in "${session_list[@]}"; do
+    read -r name settings <<< "$entry"
     summary "$work/$name" "$work/$name.txt" func slow
     echo $? > "$work/$name.status"
 done
 echo "flat_timing_bad: unedited sessions"
 grep -E '^(PASS|FAIL) ' "$work/base.txt"
-judge spef_renamed flat_timing_annotation_func_slow "$work/base.txt" "$work/spef_renamed.txt" "$(cat "$work/spef_renamed.status")"
+grep -h '^  ' "$work/base.txt.log" | head -4
+for name in spef_renamed top_only; do
+    judge "$name" flat_timing_annotation_func_slow "$work/base.txt" "$work/$name.txt" "$(cat "$work/$name.status")"
+    grep -h 'read_spef\|unannotated drivers' "$work/$name.txt.log" | head -2
+done
 after=$(line_of "$work/missing_netlist.txt" flat_timing_setup_func_slow)
 if [ "$(cat "$work/missing_netlist.status")" -ne 0 ] && [ "$after" = "FAIL flat_timing_setup_func_slow error worst setup slack at least 0 ns" ]; then
     verdict PASS "missing_netlist: flat_timing_setup_func_slow failed with error"
@@ -103,14 +129,14 @@ else
 fi
 
 # ----------------------------------------------------------------------------
-# Summary, on results of a routed top in both modes and corners
+# Summary, on results of every mode and corner
 # ----------------------------------------------------------------------------
 results() {
     mkdir -p "$1"
     for analysis in flat views; do
         for mode in func shift; do
             for corner in slow fast; do
-                cp "$cases/routed.result" "$1/${analysis}_${mode}_${corner}.result"
+                sed "s/CORNER/$corner/g" "$cases/routed.result" > "$1/${analysis}_${mode}_${corner}.result"
             done
         done
     done
@@ -127,10 +153,11 @@ fi
 
 # Cases: name, edit of flat_func_slow (or a session removed), item expected to fail
 case_list=(
-    "mode_not_run     remove:flat_shift_fast   flat_timing_setup_shift_fast"
-    "negative_setup   negative_setup.sed       flat_timing_setup_func_slow"
-    "top_unannotated  top_unannotated.sed      flat_timing_annotation_func_slow"
-    "top_spef_absent  top_spef_absent.sed      flat_timing_parasitics"
+    "mode_not_run      remove:flat_shift_fast   flat_timing_setup_shift_fast"
+    "negative_setup    negative_setup.sed       flat_timing_setup_func_slow"
+    "top_unannotated   top_unannotated.sed      flat_timing_annotation_func_slow"
+    "boundary_partial  boundary_partial.sed     flat_timing_annotation_func_slow"
+    "corner_shared     corner_shared.sed        flat_timing_parasitics"
 )
 for entry in "${case_list[@]}"; do
     read -r name edit item <<< "$entry"
@@ -139,8 +166,8 @@ for entry in "${case_list[@]}"; do
         remove:*)
             rm "$work/$name/${edit#remove:}.result" ;;
         *)
-            sed -f "$cases/$edit" "$cases/routed.result" > "$work/$name/flat_func_slow.result"
-            if cmp -s "$cases/routed.result" "$work/$name/flat_func_slow.result"; then
+            sed -i -f "$cases/$edit" "$work/$name/flat_func_slow.result"
+            if cmp -s "$work/routed/flat_func_slow.result" "$work/$name/flat_func_slow.result"; then
                 verdict FAIL "$name: the edit changed nothing"
                 continue
             fi
@@ -152,7 +179,7 @@ done
 
 # A miss that signoff/pending lists prints as OPEN and does not fail
 results "$work/listed"
-sed -f "$cases/negative_setup.sed" "$cases/routed.result" > "$work/listed/flat_func_slow.result"
+sed -i -f "$cases/negative_setup.sed" "$work/listed/flat_func_slow.result"
 summary "$work/listed" "$work/listed.txt" "func shift" "slow fast" "$cases/negative_setup.pending"
 status=$?
 after=$(line_of "$work/listed.txt" flat_timing_setup_func_slow)

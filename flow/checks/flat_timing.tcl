@@ -2,9 +2,9 @@
 # flat_timing.tcl  Flat timing of the top with its partitions expanded
 # ============================================================================
 # Environment of a session (sta): ROLE=session, ANALYSIS (flat or views),
-# MODE, CORNER, OUT_DIR, TOP_NETLIST, TOP_SPEF_<corner> (a file, or none),
-# TOP_STAGE (routed or placed), STRIPE_NETLIST, STRIPE_SPEF_<corner>,
-# STRIPE_VIEW_<corner>, LIBS_<corner>, SDC, INSTANCES.
+# MODE, CORNER, OUT_DIR, TOP_NETLIST, STRIPE_NETLIST, FLAT_SPEF_<corner>,
+# TOP_SPEF_<corner>, STRIPE_SPEF_<corner>, STRIPE_VIEW_<corner>,
+# LIBS_<corner>, SDC, INSTANCES.
 # Environment of the summary (tclsh): ROLE=summary, MODES, CORNERS, OUT_DIR,
 # REPORT, PENDING.
 
@@ -79,6 +79,21 @@ proc unannotated_drivers {} {
     list $unannotated $partial
 }
 
+# read_spef with its warnings made errors, since a warning means a net or
+# pin of the SPEF that the design lacks. The redirection runs its body in a
+# frame of its own and returns an error message as its result, so the
+# command is built as a list and only a result of 1 passes.
+proc read_parasitics {path} {
+    set status [with_output_to_variable text [list read_spef $path]]
+    set messages [regexp -all -line -inline {^(?:Warning|Error).*$} $text]
+    if {[llength $messages] > 0} {
+        error "read_spef $path: [llength $messages] warnings or errors, the first: [lindex $messages 0]"
+    }
+    if {$status ne "1"} {
+        error "read_spef $path failed: $status"
+    }
+}
+
 proc count_under {drivers prefix} {
     set count 0
     foreach driver $drivers {
@@ -112,16 +127,15 @@ proc worst_path {side through} {
 
 proc session_body {analysis mode corner stem} {
     set instances [environment INSTANCES]
-    set top_stage [environment TOP_STAGE]
-    set top_spef  [environment TOP_SPEF_$corner]
     if {$analysis ni {flat views}} {
         error "ANALYSIS must be flat or views, not '$analysis'"
     }
-    if {$top_stage ni {routed placed}} {
-        error "TOP_STAGE must be routed or placed, not '$top_stage'"
-    }
-    dict set ::result top_stage $top_stage
-    dict set ::result top_spef  $top_spef
+    set top_spef    [environment TOP_SPEF_$corner]
+    set stripe_spef [environment STRIPE_SPEF_$corner]
+    set spef [expr {$analysis eq "flat" ? [environment FLAT_SPEF_$corner] : $top_spef}]
+    dict set ::result spef        $spef
+    dict set ::result top_spef    $top_spef
+    dict set ::result stripe_spef $stripe_spef
 
     # ------------------------------------------------------------------------
     # Libraries and netlists
@@ -153,29 +167,11 @@ proc session_body {analysis mode corner stem} {
     # ------------------------------------------------------------------------
     # Parasitics
     # ------------------------------------------------------------------------
-    # A partition's SPEF must annotate every driver inside its instance. The
-    # drivers on the boundary stay partly annotated until the top's SPEF is
-    # read.
-    lassign [unannotated_drivers] unannotated partial
-    set before [llength $unannotated]
-    dict set ::result drivers $before
-    if {$analysis eq "flat"} {
-        set stripe_spef [readable STRIPE_SPEF_$corner [environment STRIPE_SPEF_$corner]]
-        dict set ::result stripe_spef $stripe_spef
-        foreach instance $instances {
-            if {![read_spef -path $instance $stripe_spef]} {
-                error "read_spef -path $instance $stripe_spef failed"
-            }
-            lassign [unannotated_drivers] unannotated partial
-            dict set ::result annotated_$instance [expr {$before - [llength $unannotated]}]
-            set before [llength $unannotated]
-        }
-    }
-    if {$top_spef ne "none"} {
-        if {![read_spef [readable TOP_SPEF_$corner $top_spef]]} {
-            error "read_spef $top_spef failed"
-        }
-    }
+    # In flat timing the SPEF is the join of both levels, in which every net
+    # across a partition pin is one network under the top's net name.
+    set drivers [lindex [unannotated_drivers] 0]
+    dict set ::result drivers [llength $drivers]
+    read_parasitics [readable SPEF $spef]
 
     # ------------------------------------------------------------------------
     # Constraints, with the clock propagated as at sign-off
@@ -183,16 +179,17 @@ proc session_body {analysis mode corner stem} {
     set ::clock_tree_built 1
     set ::SIGNOFF_MODE $mode
     read_sdc [readable SDC [environment SDC]]
-    # The SDC's set_load on the ports is timed only after the top's SPEF is
-    # read again.
-    if {$top_spef ne "none"} {
-        read_spef $top_spef
-    }
+    # The SDC's set_load on the ports is timed only after the SPEF is read
+    # again.
+    read_parasitics $spef
 
+    # Annotation, inside each instance and at the top
     lassign [unannotated_drivers] unannotated partial
     set inside_unannotated 0
     set inside_partial 0
     foreach instance $instances {
+        set missing [expr {[count_under $unannotated $instance] + [count_under $partial $instance]}]
+        dict set ::result annotated_$instance [expr {[count_under $drivers $instance] - $missing}]
         incr inside_unannotated [count_under $unannotated $instance]
         incr inside_partial     [count_under $partial $instance]
     }
@@ -201,7 +198,7 @@ proc session_body {analysis mode corner stem} {
     dict set ::result unannotated_top    [expr {[llength $unannotated] - $inside_unannotated}]
     dict set ::result partial_top        [expr {[llength $partial] - $inside_partial}]
     set listing [open $stem.unannotated w]
-    puts $listing [join [lrange $unannotated 0 199] \n]
+    puts $listing [join [lrange [concat $unannotated $partial] 0 199] \n]
     close $listing
 
     # ------------------------------------------------------------------------
@@ -267,8 +264,7 @@ proc summary {} {
     set out_dir [environment OUT_DIR]
     file mkdir [file dirname $::report]
 
-    set stages {}
-    set top_spefs {}
+    set sources {}
     foreach mode [environment MODES] {
         foreach corner [environment CORNERS] {
             set flat  [read_result [file join $out_dir flat_${mode}_${corner}.result]]
@@ -276,36 +272,33 @@ proc summary {} {
             set tag ${mode}_${corner}
             detail "$mode, $corner corner"
             set state [session_state $flat]
-            if {[dict exists $flat top_stage]} {
-                dict lappend stages [dict get $flat top_stage] $tag
-                dict lappend top_spefs [dict get $flat top_spef] $tag
+            if {[dict exists $flat top_spef]} {
+                dict lappend sources top:[dict get $flat top_spef] $corner
+                dict lappend sources stripe:[dict get $flat stripe_spef] $corner
             }
 
             # Annotation
-            item flat_timing_annotation_$tag "every driver inside each partition annotated by its SPEF, and every top driver by the top's" {
+            item flat_timing_annotation_$tag "every driver of the flat design fully annotated by the joined SPEF" {
                 if {$state ne ""} {
                     return [list 0 $state]
                 }
-                set annotated 0
                 set empty {}
                 dict for {key value} $flat {
                     if {[string match annotated_* $key]} {
-                        incr annotated $value
                         if {$value == 0} {
                             lappend empty [string range $key 10 end]
                         }
                     }
                 }
-                set missing [dict get $flat unannotated_inside]
-                if {[dict get $flat top_spef] ne "none"} {
-                    incr missing [expr {[dict get $flat unannotated_top] + [dict get $flat partial_top] + [dict get $flat partial_inside]}]
-                }
-                detail "  [join [lmap instance [lsort [dict keys $flat annotated_*]] { string cat [string range $instance 10 end] " " [dict get $flat $instance] }] {, }] drivers annotated from [dict get $flat stripe_spef]"
-                detail "  unannotated drivers: [dict get $flat unannotated_inside] inside the partitions, [dict get $flat unannotated_top] at the top; partly annotated: [dict get $flat partial_inside] inside, [dict get $flat partial_top] at the top"
+                set missing [expr {[dict get $flat unannotated_inside] + [dict get $flat partial_inside] \
+                    + [dict get $flat unannotated_top] + [dict get $flat partial_top]}]
+                detail "  [dict get $flat spef], joined from [dict get $flat top_spef] and [dict get $flat stripe_spef]"
+                detail "  [join [lmap instance [lsort [dict keys $flat annotated_*]] { string cat [string range $instance 10 end] " " [dict get $flat $instance] }] {, }] drivers fully annotated"
+                detail "  unannotated drivers: [dict get $flat unannotated_inside] inside the partitions, [dict get $flat unannotated_top] at the top; partly annotated: [dict get $flat partial_inside] inside, [dict get $flat partial_top] at the top, of [dict get $flat drivers]"
                 if {[llength $empty] > 0} {
                     detail "  no driver annotated in [join $empty {, }]"
                 }
-                list [expr {$missing == 0 && [llength $empty] == 0 && $annotated > 0}] $missing/[expr {$annotated + $missing}]
+                list [expr {$missing == 0 && [llength $empty] == 0}] $missing/[dict get $flat drivers]
             }
 
             # Slack
@@ -352,28 +345,26 @@ proc summary {} {
         }
     }
 
-    # Grade of the figures
-    item flat_timing_parasitics "the routed top and extracted SPEFs at both levels, so that the figures are sign-off figures" {
-        if {[dict size $stages] == 0} {
+    # Each corner's own extraction at both levels
+    item flat_timing_parasitics "each corner timed with its own extraction of both levels" {
+        set timed {}
+        set shared {}
+        dict for {source corners} $sources {
+            set corners [lsort -unique $corners]
+            detail "[string map {: " parasitics: "} $source] at [join $corners {, }]"
+            lappend timed {*}$corners
+            if {[llength $corners] > 1} {
+                lappend shared $source
+            }
+        }
+        if {[llength [lsort -unique $timed]] != [llength [environment CORNERS]]} {
             return [list 0 not_run]
         }
-        set figure ""
-        dict for {stage tags} $stages {
-            if {$stage ne "routed"} {
-                set figure top_$stage
-            }
+        if {[llength $shared] > 0} {
+            detail "one SPEF read at several corners: [join $shared {, }]"
+            return [list 0 shared]
         }
-        dict for {spef tags} $top_spefs {
-            detail "top parasitics in [join $tags {, }]: [expr {$spef eq "none" ? "none, so top nets carry pin capacitance only" : $spef}]"
-            if {$spef eq "none"} {
-                set figure [expr {$figure eq "" ? "top_no_spef" : "$figure,no_spef"}]
-            }
-        }
-        if {$figure ne ""} {
-            detail "ESTIMATE: the top is not routed and extracted, so these figures are no sign-off figures"
-            return [list 0 $figure]
-        }
-        list 1 extracted
+        list 1 per_corner
     }
     finish
 }
