@@ -554,37 +554,112 @@ partition's routed netlist, so that paths across a partition boundary see
 the partition's own cells, wires and clock tree instead of its timing view.
 Each mode and corner is timed in an OpenSTA session of its own, with one
 thread. A session reads that corner's standard-cell and SRAM Liberty, the
-top's netlist and the partition's netlist, links ``lbp_top``, and reads the
-partition's SPEF once for each instance (``read_spef -path u_stripeN``) and
-then the top's SPEF. It reads ``constraints/lbp_top.sdc`` with
-``SIGNOFF_MODE`` set to the mode and ``clock_tree_built`` set to 1, so the
-clock is propagated and the SDC's derates of 5% early and late apply to every
-cell and net, as at sign-off. The top's SPEF is read once more after the SDC,
-because the ports' ``set_load`` is timed only after that. The make targets
-below are kept in ``flow/checks/flat_timing.mk``.
+top's netlist and the partition's netlist, links ``lbp_top``, and reads one
+SPEF of the flat design, joined from both levels' extraction of that corner
+(8.1). It then reads ``constraints/lbp_top.sdc`` with ``SIGNOFF_MODE`` set to
+the mode and ``clock_tree_built`` set to 1, so the clock is propagated and the
+SDC's derates of 5% early and late apply to every cell and net, as at
+sign-off. The SPEF is read once more after the SDC, because the ports'
+``set_load`` is timed only after that. A warning or error from ``read_spef``,
+such as a net or pin that the design lacks, stops the session. The make
+targets below are kept in ``flow/checks/flat_timing.mk``.
 
-===================  ====================================  ===============================================
-Make target          Top netlist and parasitics            Report
-===================  ====================================  ===============================================
-flat-timing          ``build/lbp_top/final/lbp_top.v``     ``build/lbp_top/checks/flat_timing.txt``
-                     and ``lbp_top.spef`` there
-flat-timing-placed   ``build/lbp_top/place/lbp_top.v``,    ``build/lbp_top/checks/flat_timing_placed.txt``
-                     no parasitics
-flat-timing-bad      see 8.3                               log only
-===================  ====================================  ===============================================
+===============  ====================================================  ===========================================
+Make target      Inputs                                                Report
+===============  ====================================================  ===========================================
+flat-timing      routed netlists and partition views of                ``build/lbp_top/checks/flat_timing.txt``
+                 ``FLAT_BUILD``, corner SPEFs of both sign-off runs
+flat-timing-bad  see 8.4                                               log only
+spef-join-bad    see 8.4                                               log only
+===============  ====================================================  ===========================================
 
-Both targets read the partition's ``build/stripe_pipeline/final/`` netlist
-and SPEF, and the variables ``FLAT_TOP_SPEF_slow``, ``FLAT_TOP_SPEF_fast``,
-``FLAT_STRIPE_SPEF_slow`` and ``FLAT_STRIPE_SPEF_fast`` select a SPEF for one
-corner. Eight sessions run, four at a time: the flat timing of each mode and
-corner, and the same top with the partition's timing view of that corner
-(``build/stripe_pipeline/views/``) for comparison. Each session leaves its
-figures, its worst paths and the worst paths through a partition pin in
-``flat_timing/`` beside the report. A summary then judges the items below.
-The report has the form of section 1, and the log gives each session's
-annotation counts, worst paths and the comparison.
+The inputs are set by the make variables below. The defaults are the folders
+that the flow and ``make signoff`` leave behind, and the sign-off folders are
+the same variables that the target checks of section 7 read.
 
-8.1 Items
+======================  ===================================  =================================================
+Variable                Default                              Read from it
+======================  ===================================  =================================================
+``FLAT_BUILD``          ``build``                            ``lbp_top/final/lbp_top.v``,
+                                                             ``stripe_pipeline/final/stripe_pipeline.v``,
+                                                             ``stripe_pipeline/views/stripe_pipeline_<corner>.lib``
+``TOP_SIGNOFF_DIR``     ``build/signoff/lbp_top``            ``parasitics/<corner file>.spef``
+``STRIPE_SIGNOFF_DIR``  ``build/signoff/stripe_pipeline``    ``parasitics/<corner file>.spef``
+======================  ===================================  =================================================
+
+Each corner reads the sign-off command's extraction of that corner, as given
+below. The typical corner's file is not read.
+
+=======  =====================  =============================
+Corner   Standard-cell Liberty  Corner file
+=======  =====================  =============================
+slow     1.08 V, 125 C          ``slow_1p08V_125C.spef``
+fast     1.32 V, -40 C          ``fast_1p32V_m40C.spef``
+=======  =====================  =============================
+
+The target stops before any session when a netlist, a view or one of the four
+corner files is missing, and when a join fails. Otherwise the two joins run
+side by side, then eight sessions, ``THREADS`` at a time: the flat timing of
+each mode and corner, and the same top with the partition's timing view of
+that corner for comparison. The view-based session reads the top's corner
+SPEF alone. Each session leaves its figures, its worst paths and the worst
+paths through a partition pin in ``flat_timing/`` beside the report, together
+with the joined SPEF of each corner and the join's log. A summary then judges
+the items of 8.2. The report has the form of section 1, and the log gives
+each session's annotation counts, worst paths and the comparison.
+
+8.1 Parasitics join
+-------------------
+
+OpenSTA keeps one parasitic network per net of the flat design, under the
+highest hierarchical net of it, which for a net across a partition pin is the
+top's net. ``flow/checks/spef_join.py`` writes that network from both levels:
+
+- The top's nets keep their names and name map. The name map entries of
+  each partition instance are added with the instance's path in front
+  (``u_stripe0/...``) and their numbers raised by one power of ten above the
+  largest in either file for each instance.
+- A top net that reaches a partition pin takes in the partition's net at that
+  port. The top's pin node and the partition's port node become one internal
+  node of the top's net, the partition's nodes are numbered after the top's,
+  and every coupling capacitance to one of them, in any net, is renamed to
+  match. The total capacitance is the sum of both parts.
+- Capacitances of the partition are scaled to the top's ``*C_UNIT``. Time and
+  resistance units must be equal.
+- A partition port without a net in the partition's SPEF is accepted only
+  where the partition's netlist leaves the port unused. The top's wire then
+  ends in an internal node. In this design that is ``test_mode``, at four
+  pins.
+
+The join reads both netlists, and every net and every connected instance of
+each SPEF must be in its level's netlist. It exits with 1, writes no file and
+names the file and line on each of the faults below.
+
+==================================================  =======================================================
+Fault                                               Example of the message
+==================================================  =======================================================
+a top net reaches a partition pin whose port has    ``net to_part reaches u_part0:a``, where the partition
+no partition net, and the netlist uses the port     SPEF has no net
+a partition port net that no top net reaches        ``no top net reaches u_part0:y``
+a line of no known form, a net without ``*END``     ``unparsed line: 2 *4:A 0.001 extra``
+a name map number, node, net, instance or port      ``*15 is not in the name map``,
+that does not resolve                               ``*12:1 is a node of no net``
+a partition net that reaches two ports              ``net *2 reaches 2 ports``
+an instance of the partition that is not joined     ``mini_part instance u_part1 is not joined``
+another divider, delimiter or bus delimiter than    ``*DIVIDER is ...``
+``/``, ``:`` and ``[]``, or another time or
+resistance unit
+==================================================  =======================================================
+
+The previous form of this check read the partition's SPEF once per instance
+with ``read_spef -path`` and then the top's SPEF, twice. Read in that order,
+the timer leaves the partition's part of each boundary net apart from the
+top's, and 1,306 drivers were only partly annotated. Read with the top's SPEF
+first, the timer joins the parts at the hierarchical pin itself. The test of
+8.4 shows both orders on a small design, and the join does not depend on
+either.
+
+8.2 Items
 ---------
 
 The items are given below, with ``<mode>`` being ``func`` or ``shift`` and
@@ -593,21 +668,20 @@ The items are given below, with ``<mode>`` being ``func`` or ``shift`` and
 ============================================  ===================================================  ==================================
 Key                                           Target                                               Source
 ============================================  ===================================================  ==================================
-flat_timing_annotation_<mode>_<corner>        every driver inside each partition annotated by      specification, flat timing
-                                              its SPEF, and every top driver by the top's
+flat_timing_annotation_<mode>_<corner>        every driver of the flat design fully annotated      specification, flat timing
+                                              by the joined SPEF
 flat_timing_setup_<mode>_<corner>             worst setup slack at least 0 ns                      specification, targets
 flat_timing_hold_<mode>_<corner>              worst hold slack at least 0 ns                       specification, targets
 flat_timing_views_<mode>_<corner>             reported: flat against view-based timing             report only
-flat_timing_parasitics                        routed top, with an extracted SPEF at both levels    report only, fails on an estimate
+flat_timing_parasitics                        each corner timed with its own extraction of both    specification, sign-off corners
+                                              levels
 ============================================  ===================================================  ==================================
 
 A driver is a pin that drives a net, as OpenSTA's parasitic annotation
 report counts them. The annotation figure is the count of drivers left
-without parasitics over the count annotated. Each instance's SPEF must also
-annotate at least one driver, and the figure counts the drivers that its read
-added. Before the top's SPEF is read, the nets across a partition boundary
-are only partly annotated. These are counted in the log and judged only when
-the top has a SPEF.
+without parasitics or only partly annotated, over the count of drivers in
+the design. Each partition instance must also have at least one driver fully
+annotated, and the log gives that count for each instance.
 
 The slacks are OpenSTA's worst setup and hold slack over every path group,
 with recovery and removal of the asynchronous resets included. A path crosses
@@ -617,88 +691,151 @@ crossing path of each side in the flat and view-based sessions, and their
 difference. The item's figure is the setup difference. A session that did not
 run, stopped on a missing or unreadable input, or left no complete result
 fails its items with the figure ``not_run``, ``error`` or ``incomplete``.
+``flat_timing_parasitics`` fails with ``shared`` when one SPEF of either level
+was read at more than one corner.
 
-The figures are sign-off figures only when the top's netlist is the routed
-one and a SPEF is read at both levels. ``flat_timing_parasitics`` fails
-otherwise, and the log says ``ESTIMATE``. The partition's SPEF is the flow's
-own extraction (``rcx_patterns.rules``), whereas sign-off extracts each
-corner with its own RC, so a sign-off figure needs the corner SPEFs through
-the variables above.
+8.3 Results
+-----------
 
-8.2 Results on the placed top
------------------------------
+The check was run on a routed build of the current sources and on both
+levels' sign-off run folders of that build, with
 
-The top is not routed, so ``make flat-timing-placed THREADS=4`` was run on
-the top's placed netlist (SHA-256 beginning ``897f4e49``) without parasitics
-for the top, the top's clock net having no tree yet. Its figures are
-estimates and no sign-off figures. The partition is the routed netlist and
-SPEF of 7.3. All eight sessions ran, in 16 minutes and about 3.2 GB each.
-Each partition SPEF annotated 24,420 or 24,421 drivers, and no driver inside
-a partition was left without parasitics. Of the top's drivers, 70,269 have
-none, and 1,696 boundary drivers are partly annotated. The figures are given
-below.
+``make flat-timing THREADS=2 FLAT_BUILD=<build> TOP_SIGNOFF_DIR=<build>/signoff/lbp_top STRIPE_SIGNOFF_DIR=<build>/signoff/stripe_pipeline``
 
-============  ===========  =========  ==============  ==============  ===================
-Mode, corner  Setup (ns)   Hold (ns)  Crossing setup  Crossing hold   Setup, flat - views
-============  ===========  =========  ==============  ==============  ===================
-func, slow    -5.639       -21.990    -3.424          -3.102          +0.125
-func, fast    0.972        -9.110     1.399           -1.582          -0.622
-shift, slow   5.157        -21.990    6.569           -3.129          -0.429
-shift, fast   8.906        -9.110     9.333           -1.582          -0.022
-============  ===========  =========  ==============  ==============  ===================
+where ``<build>`` is that build's folder. Its netlists have SHA-256 sums
+beginning ``ea4cce20`` (top) and ``2530a410`` (partition), and the top's slow
+corner SPEF one beginning ``94ba3c37``. All 17 items passed, in 15
+minutes and at most 1.8 GB in one process. Each join took about 70 s and
+wrote a SPEF of 146,347 nets (176 MB), of which 1,306 top nets were joined
+with 1,696 partition nets and four ``test_mode`` pins had no load inside. In
+every mode and corner, all 146,347 drivers were fully annotated, 24,184 of
+them inside each instance. The figures are given below.
 
-The misses come from the top's untreed clock net, which reaches the top's
-registers about 11.7 ns after the port at the slow corner, with a slew of
-16 ns, while the partitions' registers sit behind their own trees. The worst
-hold paths end at bank pins (``u_bank12``, ``u_bank1``). The worst crossing
-paths at the slow corner of ``func`` run from the write queue of
-``u_stripe0`` to the write data register of ``u_bank8`` (setup) and from
-``u_decoder0`` to the input queue of ``u_stripe0`` (hold). Without a tree at
-the top these say nothing about the boundary budgets. At the fast corner the
-worst setup path runs from the input ``in3_sync[0]`` to ``u_decoder3``, wholly
-inside the top, and is 0.62 ns worse flat than with the views. The likely
-cause is that the SDC's port delays count from the mean clock arrival at the
-registers, which in flat timing includes the partitions' registers. This was
-not traced further. The report failed ``flat_timing_parasitics`` and five
-slack items, none of which is listed in ``signoff/pending``.
+============  ==========  =========  ==============  ==============  ===================
+Mode, corner  Setup (ns)  Hold (ns)  Crossing setup  Crossing hold   Setup, flat - views
+============  ==========  =========  ==============  ==============  ===================
+func, slow    0.346       0.107      0.396           0.539           -0.096
+func, fast    2.408       0.042      2.408           0.170           -0.069
+shift, slow   7.944       0.107      8.056           0.539           -0.109
+shift, fast   9.742       0.042      9.742           0.170           -0.069
+============  ==========  =========  ==============  ==============  ===================
 
-8.3 Bad inputs
+The worst setup path at the slow corner of ``func`` runs inside
+``u_stripe0``, from ``u_window.window[4][0][5]`` to
+``u_multiply.product[20][19]``. The worst crossing setup path runs from the
+write queue of ``u_stripe0`` (``wr_data[34]``) to the write data register of
+``u_bank14``. The worst hold path at the fast corner runs from the write data
+register of ``u_bank1`` to its SRAM's ``A_DIN[34]``, inside the top, and is
+the same with the views. At the slow corner it runs from ``scan_in[4]`` to
+the top's scan entry register.
+
+The previous form of the check had read the flow's single extraction of each
+level at both corners, in the order of 8.1, on the same routed build. Its
+report in that build's checks folder gives the figures below against those of
+this run.
+
+============  =====================  =====================  ===================================
+Mode, corner  Setup (ns), before     Hold (ns), before      Drivers not fully annotated,
+              and after              and after              before and after
+============  =====================  =====================  ===================================
+func, slow    0.403, 0.346           0.078, 0.107           1,306 of 98,598, 0 of 146,347
+func, fast    2.366, 2.408           0.034, 0.042           1,306 of 98,598, 0 of 146,347
+shift, slow   8.074, 7.944           0.078, 0.107           1,306 of 98,598, 0 of 146,347
+shift, fast   9.700, 9.742           0.034, 0.042           1,306 of 98,598, 0 of 146,347
+============  =====================  =====================  ===================================
+
+The previous count left out the top's drivers. The change in slack comes
+mostly from the corner files, whose capacitance is 1.12 times the typical at
+the slow corner and 0.88 times at the fast corner, against the flow's single
+extraction.
+
+As a cross-check, one session outside the make targets read the top's slow
+corner SPEF first and then the partition's four times with ``-path``, and
+timed ``func`` without reading the SPEF again after the SDC. It also
+annotated every driver, and gave the same worst setup (0.346 ns) and hold
+(0.107 ns) slack as the same session on the joined SPEF. Its worst path
+through ``u_stripe0/acc_valid`` to ``u_bank10`` arrived 2.5 ps earlier, with
+0.4 fF less load on the partition's output buffer, which points to a pin
+node capacitance dropped at the hierarchical pin. This was not traced further.
+
+8.4 Bad inputs
 --------------
 
-``tests/flat_timing_bad.sh`` (``make flat-timing-bad``) shows that the check
-fails on bad inputs. It runs three sessions of ``func`` at the slow corner on
-the placed top and the routed partition: the unedited inputs, a partition
-SPEF edited by a sed script, and an absent partition netlist. It then runs
-the summary on copies of one session result of a routed top that meets every
-item, written for the test (``routed.result``), in both modes and corners,
-with one edit per case. A case passes when its item passed on the unedited
-copy, fails on the edited one and the summary exits with 1. The cases, in
-``tests/cases/flat_timing_bad/``, are given below.
+``tests/flat_timing_bad.sh`` (``make flat-timing-bad``, with the make
+variables of the check) shows that the check fails on bad inputs. It joins
+the slow corner's SPEFs and runs four sessions of ``func`` at the slow corner
+on the routed top and partition: the joined SPEF, the joined SPEF edited by a
+sed script, the top's SPEF alone, and an absent partition netlist. It then
+runs the summary on copies of one session result of a routed top that meets
+every item, written for the test (``routed.result``), in both modes and
+corners, with one edit per case. A case passes when its item passed on the
+unedited copy, fails on the edited one and the summary exits with 1. The
+cases, in ``tests/cases/flat_timing_bad/``, are given below.
 
 ================  =================================================  ================================
 Case              Edit                                               Item expected to fail
 ================  =================================================  ================================
-spef_renamed      every name in the partition SPEF's name map        flat_timing_annotation_func_slow
+spef_renamed      every name in the joined SPEF's name map           flat_timing_annotation_func_slow
                   prefixed, so that it names no net
+top_only          the top's SPEF read instead of the joined one      flat_timing_annotation_func_slow
 missing_netlist   partition netlist absent                           flat_timing_setup_func_slow
 mode_not_run      the result of ``shift`` at the fast corner         flat_timing_setup_shift_fast
                   removed
 negative_setup    worst setup slack of ``func`` at the slow corner   flat_timing_setup_func_slow
                   set to -0.050 ns
 top_unannotated   twelve top drivers without parasitics              flat_timing_annotation_func_slow
-top_spef_absent   top read without a SPEF                            flat_timing_parasitics
+boundary_partial  the 1,306 partly annotated drivers of the          flat_timing_annotation_func_slow
+                  previous form of the check
+corner_shared     the slow corner timed with the fast corner's top   flat_timing_parasitics
+                  SPEF
 ================  =================================================  ================================
 
 A last case lists the setup miss of ``negative_setup`` in a pending file of
 its own and expects the item to print as ``OPEN`` and the summary to exit
-with 0. All seven cases passed, in 12 minutes, on the partition of 8.2, and
-the renamed SPEF left all 96,736 partition drivers without parasitics.
+with 0.
 
-8.4 Limits of the check
+``tests/spef_join_bad.sh`` (``make spef-join-bad``) runs the join on a small
+design written for the test, ``mini_top`` with two instances of
+``mini_part`` in series and a tied input that the partition leaves unused,
+in ``tests/cases/spef_join_bad/``. On the good inputs it expects eight nets
+and no pin of a partition cell left, and times the result in OpenSTA: every
+driver must be annotated, with the same load and arrival at the output as
+the timer gives when it reads the top's SPEF first and each copy's after it,
+and reading the top's SPEF last must leave drivers partly annotated. A copy
+of the partition's SPEF with ``*C_UNIT 2 PF`` must come out doubled. Each bad
+input below must make the join exit with 1, name the fault and write no
+file.
+
+=================  ===============  ==================================================
+Case               Input edited     Edit
+=================  ===============  ==================================================
+part_net_missing   partition SPEF   net of port ``a`` removed
+top_net_missing    top SPEF         net from ``u_part0`` to ``u_part1`` removed
+unparsed_line      partition SPEF   a word after a capacitance value
+no_end             top SPEF         last ``*END`` removed
+unmapped_name      partition SPEF   a pin of instance ``*15``, which is not mapped
+dangling_node      top SPEF         a coupling to node ``*12:1`` of no net
+unknown_instance   top netlist      load buffer renamed
+unknown_net        partition        inner net ``n1`` renamed
+                   netlist
+unknown_port       top SPEF         a top net at port ``b``, which the partition lacks
+feedthrough        partition SPEF   the output net also reaching port ``spare``
+instance_left_out  instances        only ``u_part0`` given
+=================  ===============  ==================================================
+
+Both tests were run with the make variables of 8.3 and ``THREADS=2``. All
+nine cases of ``make flat-timing-bad`` passed, in 5 minutes. The renamed SPEF
+stopped the session on ``read_spef``'s warnings, and the top's SPEF alone
+left 95,984 partition drivers without parasitics and 1,306 partly annotated
+(752 inside the partitions, 554 at the top), the count of the previous form
+of the check. All 16 checks of ``make spef-join-bad`` passed, in 5 seconds.
+
+8.5 Limits of the check
 -----------------------
 
-The check has not yet run on a routed top, so the reading of the top's SPEF
-together with the partitions' at the boundary nets is untried. The annotation
-count shows whether it works. The partition's SPEF is read for every corner
-unless corner files are given. Pulse width and the electrical limits are not
-judged here, and sign-off's port skew and clock checks are not repeated. The comparison is reported and has no limit.
+The join does not take a partition net that reaches two ports, and fails on
+one. It checks names against the netlists, so a sign-off folder of another
+layout with the same names would not be noticed. The typical corner is not
+timed. Pulse width and the electrical limits are not judged here, and
+sign-off's port skew and clock checks are not repeated. The comparison with
+the views is reported and has no limit.
