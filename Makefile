@@ -105,6 +105,7 @@ ci-layout: synth
 # The project's own checks
 ci-checks:
 	PNR="$(PNR)" tests/rules_bad_input.sh
+	$(MAKE) spef-join-bad
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-stripe scan-shift-top reset-x-rtl reset-x-netlist
 	$(MAKE) compliance-stripe targets-stripe STRIPE_SIGNOFF_DIR=$(CI_OUT)/stripe_layout
