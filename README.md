@@ -28,7 +28,7 @@ project's own scripts and the flow's reports, recorded in `runs/`.
 |---|---|---|---|
 | main clock, slow corner, 5% OCV | 6.666 ns, setup slack >= 0 | partition +0.596 ns; top +0.501 ns | sign-off of each level |
 | hold, fast corner | slack >= 0 | partition +0.111 ns; top +0.060 ns | sign-off of each level |
-| flat timing across the levels | slack >= 0 in both modes at both corners | setup +0.403 ns (func, slow), hold +0.034 ns (fast); boundary nets partly annotated (listed) | flat timing check |
+| flat timing across the levels | slack >= 0 in both modes at both corners | setup +0.346 ns (func, slow), hold +0.042 ns (fast); every driver fully annotated, each corner's own extraction | flat timing check on the layout of `0837cdc` |
 | sustained throughput | >= 3.8 pixels per cycle | 3.987 | bench `test=workload` |
 | latency without contention | <= 14 cycles | 12, constant | bench `test=latency`, `test=review` |
 | partition utilization | 68% | 68.98% with fill excluded | partition sign-off |
@@ -115,16 +115,9 @@ measures it.
   partition's outline of 632,195 um2 is within its goal of 645,000 um2.
   Neither level has had a whole sign-off run since the goals were added.
 
-- The flat timing check reads the flow's one extraction of each level at
-  both corners, not the sign-off command's files per corner, which it can
-  take but did not for these figures.
 - The top's utilization, 40.2% of its free area against 62%, is a listed
   miss. The 600 um spine was sized for the first crossbar, and a narrower
   spine was not tried on the shared lines.
-- Flat timing reads the nets that cross a partition pin as partly
-  annotated, because the timer does not join the two levels' parasitic
-  networks at the pin (listed for each mode and corner). The sign-off
-  command times those nets with the partition's views.
 - `make signoff` was not run in one invocation from a clean checkout. Each
   of its steps ran on these sources, and the top's layout is the same at 4
   and 8 threads.
