@@ -97,8 +97,11 @@ marked *open* does not exist yet or has not passed.
      - high
      - Budgets recomputed with the real 0.0708 mm2 banks. Die, spine and
        channels set from the first synthesis per region.
-     - Floorplan check at each placement and run record 003 (four
-       floorplans). The top's 62% is a listed miss at 53.6%.
+     - Floorplan check at each placement and run records 003 (four
+       floorplans) and 007 (three floorplans at the die-area goal, each
+       overflowing global route). *Open*: the top's 62% is a listed miss at
+       40.15%, and its die of 6,188,026 um2 misses the goal of 5,500,000
+       um2.
    * - DR-9
      - Turned banks put 105 supply bands under Metal5. A strap on every band
        takes 315 of a tier's 1,065 free tracks and the crossing lines need
@@ -108,7 +111,10 @@ marked *open* does not exist yet or has not passed.
        rest of the east-west traffic.
      - First global route of the top (run record 003): Metal5 over a tier
        carries 527 to 819 wires against 577 tracks at 60%, and 349 to 408
-       with the 600 um spine. *Open* until the top routes.
+       with the 600 um spine. The signed-off placement's global route
+       carries 282 to 411 (49 to 71% of the budget), and the top routed
+       with no router violation and passed sign-off (run record 006).
+       Closed.
    * - DR-10
      - A 220 um spine would be 78 to 88% dense with 917 tracks against about
        1,000 crossing wires.
@@ -116,7 +122,10 @@ marked *open* does not exist yet or has not passed.
      - A spine of about 300 um at moderate density, and the three pin
        channels as further corridors.
      - First global route of the top (run record 003): the 300 um spine
-       overflowed, see DR-14. *Open*.
+       overflowed, see DR-14. The fix did not hold. The top routed and
+       passed sign-off with a 600 um spine (run record 006), and spines of
+       310 to 360 um overflowed again at the die-area goal (run record
+       007). Closed at 600 um, at the cost of the die area of DR-8.
    * - DR-11
      - Only one rail in four can take a straight via stack to TopMetal1, a
        Metal5 trunk at double spacing fits only the middle track of a gap,
@@ -124,9 +133,10 @@ marked *open* does not exist yet or has not passed.
      - medium
      - A short Metal4 bar joins the rails under each TopMetal1 strap, trunks
        on middle tracks, partitions a whole number of rows on the grid.
-     - The partition's sign-off grid, routing and drc checks pass, and its
-       compliance report finds no wire on a reserved track. The top's
-       routing and compliance report are *open*.
+     - The sign-off grid, routing and drc checks pass at both levels, and
+       each level's compliance report finds no wire on a reserved track and
+       no trunk below Metal4 or at single spacing (top: 0 of 58,176 wires
+       and 0 of 2,555 trunk wires, run record 006). Closed.
 
 2. Changes after the review
 ===========================
