@@ -11,3 +11,9 @@ SIGNOFF    := signoff
 
 # Version lines for tools/README.rst
 TOOL_VERSIONS := gatesyn --version; laypnr -version; poppy --version; eqcheck --version; verilator --version; openroad -version; klayout -v
+
+# Version of each step's tool, by step, for the release manifest
+TOOL_STEP_VERSIONS := tools/versions.sh
+
+# Names that a handed-off text view must not keep in its first line
+TOOL_NAMES := gatesyn laypnr poppy eqcheck
