@@ -115,22 +115,24 @@ ci-checks:
 -include tests/scan/scan.mk
 -include tests/reset/reset.mk
 -include flow/checks/compliance.mk
+-include flow/release.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off of every level from a clean build, then the project's own scripts.
 # Every step runs, and the target fails if any step failed.
 # ---------------------------------------------------------------------------
 SIGNOFF_STEPS := \
-    "$(MAKE) final-stripe views-stripe" \
+    "$(MAKE) final-stripe views-stripe release-views-stripe" \
     "$(SIGNOFF) run signoff/stripe_pipeline.toml" \
     "$(MAKE) equiv-stripe" \
     "$(MAKE) check-floorplan-stripe compliance-stripe targets-stripe" \
     "$(MAKE) scan-shift-stripe reset-x-rtl reset-x-netlist" \
-    "$(MAKE) final-top" \
+    "$(MAKE) final-top release-views-top" \
     "$(SIGNOFF) run signoff/lbp_top.toml" \
     "$(MAKE) equiv-top" \
     "$(MAKE) check-floorplan-top compliance-top targets-top scan-shift-top" \
-    "$(MAKE) flat-timing"
+    "$(MAKE) flat-timing" \
+    "$(MAKE) release"
 
 signoff:
 	@failed=0; \

@@ -172,3 +172,39 @@ final-top: route-top $(TOP_STRIPE_GDS)
 	    $(TOP_FINAL)/lbp_top.def flow/scripts/draw.tcl -- \
 	    $(TOP_DRAW) DEF_IN=$(TOP_FINAL)/lbp_top.def IMAGE=$(TOP_FINAL)/lbp_top_route.png \
 	    $(PNR_DRAW) flow/scripts/draw.tcl
+
+# ----------------------------------------------------------------------------
+# Views of the routed top for the chip: abstract with the reserved Metal5
+# tracks open, and Liberty at each corner from the routed parasitics, a
+# session a corner, each with the banks' and the partition's view of that
+# corner
+# ----------------------------------------------------------------------------
+# The routed top may be read from another build folder (the release does).
+TOP_ROUTED_DIR  ?= $(TOP_BUILD)/route
+TOP_STRIPE_TYP  := $(BUILD)/stripe_pipeline/views/stripe_pipeline_typ.lib
+TOP_ROUTED_VIEWS = $(TOP_ENV) SDC_FOR_VIEWS=1 DB_IN=$(TOP_ROUTED_DIR)/lbp_top.odb \
+    SPEF=$(TOP_ROUTED_DIR)/lbp_top.spef
+TOP_VIEW_INPUTS  = $(TOP_ROUTED_DIR)/lbp_top.odb $(TOP_ROUTED_DIR)/lbp_top.spef \
+    $(TOP_COMMON) flow/scripts/views.tcl
+
+.PHONY: views-top write-views-top
+
+views-top: route-top
+	$(MAKE) write-views-top
+
+write-views-top:
+	flow/stage.sh $(TOP_BUILD)/views/lef.stamp $(TOP_VIEW_INPUTS) -- \
+	    $(TOP_ROUTED_VIEWS) VIEW_OPEN_RESERVED_TRACKS=1 VIEW_LEF=$(TOP_BUILD)/views/lbp_top.lef \
+	    $(PNR) flow/scripts/views.tcl
+	flow/stage.sh $(TOP_BUILD)/views/slow.stamp $(TOP_VIEW_INPUTS) $(TOP_STRIPE_LIB) -- \
+	    $(TOP_ROUTED_VIEWS) LIBS="$(LIB_SLOW) $(SRAM_SLOW) $(TOP_STRIPE_LIB)" \
+	    VIEW_LIB=$(TOP_BUILD)/views/lbp_top_slow.lib \
+	    $(PNR) flow/scripts/views.tcl
+	flow/stage.sh $(TOP_BUILD)/views/typ.stamp $(TOP_VIEW_INPUTS) $(TOP_STRIPE_TYP) -- \
+	    $(TOP_ROUTED_VIEWS) LIBS="$(LIB_TYP) $(SRAM_TYP) $(TOP_STRIPE_TYP)" \
+	    VIEW_LIB=$(TOP_BUILD)/views/lbp_top_typ.lib \
+	    $(PNR) flow/scripts/views.tcl
+	flow/stage.sh $(TOP_BUILD)/views/fast.stamp $(TOP_VIEW_INPUTS) $(TOP_STRIPE_FAST) -- \
+	    $(TOP_ROUTED_VIEWS) LIBS="$(LIB_FAST) $(SRAM_FAST) $(TOP_STRIPE_FAST)" \
+	    VIEW_LIB=$(TOP_BUILD)/views/lbp_top_fast.lib \
+	    $(PNR) flow/scripts/views.tcl

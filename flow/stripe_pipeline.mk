@@ -126,12 +126,19 @@ final-stripe: route-stripe
 # Views of the routed level: abstract, and Liberty at each corner from the
 # routed parasitics, a session a corner. They replace those of abstract-stripe.
 # ----------------------------------------------------------------------------
-STRIPE_ROUTED_VIEWS = $(STRIPE_ENV) SDC_FOR_VIEWS=1 DB_IN=$(STRIPE_BUILD)/route/stripe_pipeline.odb \
-    SPEF=$(STRIPE_BUILD)/route/stripe_pipeline.spef
-STRIPE_VIEW_INPUTS  = $(STRIPE_BUILD)/route/stripe_pipeline.odb $(STRIPE_BUILD)/route/stripe_pipeline.spef \
+# The routed level may be read from another build folder (the release does).
+STRIPE_ROUTED_DIR  ?= $(STRIPE_BUILD)/route
+STRIPE_ROUTED_VIEWS = $(STRIPE_ENV) SDC_FOR_VIEWS=1 DB_IN=$(STRIPE_ROUTED_DIR)/stripe_pipeline.odb \
+    SPEF=$(STRIPE_ROUTED_DIR)/stripe_pipeline.spef
+STRIPE_VIEW_INPUTS  = $(STRIPE_ROUTED_DIR)/stripe_pipeline.odb $(STRIPE_ROUTED_DIR)/stripe_pipeline.spef \
     $(STRIPE_SHARED) flow/scripts/views.tcl
 
+.PHONY: write-views-stripe
+
 views-stripe: route-stripe
+	$(MAKE) write-views-stripe
+
+write-views-stripe:
 	flow/stage.sh $(STRIPE_BUILD)/views/lef.stamp $(STRIPE_VIEW_INPUTS) -- \
 	    $(STRIPE_ROUTED_VIEWS) VIEW_LEF=$(STRIPE_BUILD)/views/stripe_pipeline.lef \
 	    $(PNR) flow/scripts/views.tcl

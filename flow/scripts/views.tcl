@@ -24,6 +24,62 @@ if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Reserved Metal5 tracks left open in the abstract
+# ----------------------------------------------------------------------------
+# The chip routes its buses on every fourth Metal5 track over the block, so
+# the abstract that goes to the chip closes Metal5 only between those tracks.
+# Each closed strip ends at the minimum spacing from a minimum-width wire on
+# the track and carries that width as its design rule width, since the level
+# keeps its own Metal5 at least the LEF spacing from every reserved track.
+if {[info exists ::env(VIEW_OPEN_RESERVED_TRACKS)] && $::env(VIEW_OPEN_RESERVED_TRACKS) eq "1"} {
+    set tech   [ord::get_db_tech]
+    set scale  [$tech getDbUnitsPerMicron]
+    set layer  [$tech findLayer $::rules_metal5_layer]
+    set die    [[ord::get_db_block] getDieArea]
+    set width  [expr {round($::rules_reserved_width * $scale)}]
+    set period [expr {round($::rules_reserved_period * $scale)}]
+    set offset [expr {round($::rules_metal5_offset * $scale)}]
+    set keep   [expr {$width / 2 + [$layer findV55Spacing $width 0]}]
+    if {$::rules_metal5_direction eq "HORIZONTAL"} {
+        lassign [list [$die yMin] [$die yMax] [$die xMin] [$die xMax]] low high start end
+    } else {
+        lassign [list [$die xMin] [$die xMax] [$die yMin] [$die yMax]] low high start end
+    }
+    proc lef_microns {value} {
+        string trimright [string trimright [format %.3f [expr {double($value) / $::scale}]] 0] .
+    }
+
+    set strips {}
+    set index [expr {int(floor(double($low - $offset) / $period))}]
+    for {set track [expr {$offset + $index * $period}]} {$track < $high} {incr track $period} {
+        set bottom [expr {max($low, $track + $keep)}]
+        set top    [expr {min($high, $track + $period - $keep)}]
+        if {$top <= $bottom} {
+            continue
+        }
+        if {$::rules_metal5_direction eq "HORIZONTAL"} {
+            set box [list $start $bottom $end $top]
+        } else {
+            set box [list $bottom $start $top $end]
+        }
+        lappend strips "     RECT  [join [lmap value $box { lef_microns $value }] { }] ;"
+    }
+
+    set file [open $::env(VIEW_LEF)]
+    set text [read $file]
+    close $file
+    set closed "    LAYER $::rules_metal5_layer ;\n     RECT  [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { lef_microns $value }] { }] ;\n"
+    set open "    LAYER $::rules_metal5_layer DESIGNRULEWIDTH [lef_microns $width] ;\n[join $strips \n]\n"
+    if {[string first $closed $text] < 0} {
+        error "views.tcl: no $::rules_metal5_layer obstruction over the whole die in $::env(VIEW_LEF)"
+    }
+    set file [open $::env(VIEW_LEF) w]
+    puts -nonewline $file [string map [list $closed $open] $text]
+    close $file
+    puts "views: $::rules_metal5_layer closed in [llength $strips] strips between reserved tracks"
+}
+
+# ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
 if {[info exists ::env(VIEW_LIB)] && $::env(VIEW_LIB) ne ""} {

@@ -1,0 +1,106 @@
+# ============================================================================
+# release.mk  Hand-off set of each level and its datasheet tables
+# ============================================================================
+
+# The signed-off build and its sign-off runs. Both may lie in another build
+# folder, which is only read: everything written goes to $(BUILD).
+RELEASE_FROM    ?= $(BUILD)
+RELEASE_SIGNOFF ?= $(RELEASE_FROM)/signoff
+RELEASE_OUT     := $(BUILD)/release
+RELEASE_MODES   := func shift
+
+# Corner names of the views and of the sign-off run's parasitics
+RELEASE_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+RELEASE_ENV = env RELEASE_OUT=$(RELEASE_OUT) CORNERS="$(RELEASE_CORNERS)" MODES="$(RELEASE_MODES)" \
+    TOOL_NAMES="$(TOOL_NAMES)" VERSIONS_COMMAND="$(TOOL_STEP_VERSIONS)"
+
+.PHONY: release release-views release-views-stripe release-views-top release-checks release-collect
+
+# ----------------------------------------------------------------------------
+# Whole release: views, netlists and constraints, the checks whose figures
+# the datasheet gives, then the hand-off folders, manifests and tables
+# ----------------------------------------------------------------------------
+release: rules
+	$(MAKE) release-views
+	$(MAKE) release-checks
+	$(MAKE) release-collect
+
+# ----------------------------------------------------------------------------
+# Views, netlists and mode constraints from each routed database
+# ----------------------------------------------------------------------------
+release-views: release-views-stripe release-views-top
+
+# Netlists with and without supplies and physical cells:
+# $(call handoff_netlists,LEVEL,ROUTED_DIR)
+handoff_netlists = flow/stage.sh $(BUILD)/$(1)/handoff/netlists.stamp $(2)/$(1).odb flow/scripts/handoff.tcl -- \
+    env THREADS=$(THREADS) DB_IN=$(2)/$(1).odb \
+    VIEW_VERILOG=$(BUILD)/$(1)/handoff/$(1).v VIEW_PG_VERILOG=$(BUILD)/$(1)/handoff/$(1).pg.v \
+    $(PNR) flow/scripts/handoff.tcl
+
+# One mode's constraints, read on the routed parasitics at the slow corner:
+# $(call handoff_sdc,LEVEL,ROUTED_DIR,LIBS,MODE)
+handoff_sdc = flow/stage.sh $(BUILD)/$(1)/handoff/$(4).stamp $(2)/$(1).odb $(2)/$(1).spef \
+    constraints/$(1).sdc $(3) flow/scripts/handoff.tcl -- \
+    env THREADS=$(THREADS) DB_IN=$(2)/$(1).odb SPEF=$(2)/$(1).spef LIBS="$(3)" \
+    SDC=constraints/$(1).sdc SIGNOFF_MODE=$(4) VIEW_SDC=$(BUILD)/$(1)/handoff/$(1)_$(4).sdc \
+    $(PNR) flow/scripts/handoff.tcl
+
+RELEASE_STRIPE_ROUTED := $(RELEASE_FROM)/stripe_pipeline/route
+RELEASE_TOP_ROUTED    := $(RELEASE_FROM)/lbp_top/route
+RELEASE_TOP_LIBS       = $(LIB_SLOW) $(SRAM_SLOW) $(TOP_STRIPE_LIB)
+
+release-views-stripe:
+	$(MAKE) write-views-stripe STRIPE_ROUTED_DIR=$(RELEASE_STRIPE_ROUTED)
+	$(call handoff_netlists,stripe_pipeline,$(RELEASE_STRIPE_ROUTED))
+	$(call handoff_sdc,stripe_pipeline,$(RELEASE_STRIPE_ROUTED),$(LIB_SLOW),func)
+	$(call handoff_sdc,stripe_pipeline,$(RELEASE_STRIPE_ROUTED),$(LIB_SLOW),shift)
+	$(RELEASE_ENV) PHASE=views LEVEL=stripe_pipeline VIEWS=$(BUILD)/stripe_pipeline/views \
+	    HANDOFF=$(BUILD)/stripe_pipeline/handoff tclsh flow/release/collect.tcl
+
+release-views-top: release-views-stripe
+	$(MAKE) write-views-top TOP_ROUTED_DIR=$(RELEASE_TOP_ROUTED)
+	$(call handoff_netlists,lbp_top,$(RELEASE_TOP_ROUTED))
+	$(call handoff_sdc,lbp_top,$(RELEASE_TOP_ROUTED),$(RELEASE_TOP_LIBS),func)
+	$(call handoff_sdc,lbp_top,$(RELEASE_TOP_ROUTED),$(RELEASE_TOP_LIBS),shift)
+	$(RELEASE_ENV) PHASE=views LEVEL=lbp_top VIEWS=$(BUILD)/lbp_top/views \
+	    HANDOFF=$(BUILD)/lbp_top/handoff tclsh flow/release/collect.tcl
+
+# ----------------------------------------------------------------------------
+# Compliance reports of the routed databases, scan chains of the placed
+# ones, and the targets that give the clock and electromigration figures
+# ----------------------------------------------------------------------------
+release-checks:
+	$(MAKE) compliance-stripe compliance-top \
+	    STRIPE_ROUTED_DEF=$(RELEASE_FROM)/stripe_pipeline/final/stripe_pipeline.def \
+	    TOP_ROUTED_DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def
+	$(MAKE) check-floorplan-stripe check-floorplan-top \
+	    STRIPE_PLACED_DEF=$(RELEASE_FROM)/stripe_pipeline/place/stripe_pipeline.def \
+	    TOP_PLACED_DEF=$(RELEASE_FROM)/lbp_top/place/lbp_top.def
+	$(MAKE) targets-stripe targets-top \
+	    STRIPE_ROUTED_DEF=$(RELEASE_FROM)/stripe_pipeline/final/stripe_pipeline.def \
+	    TOP_ROUTED_DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def \
+	    STRIPE_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/stripe_pipeline TOP_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/lbp_top
+
+# ----------------------------------------------------------------------------
+# Hand-off folders, manifests, committed copies and datasheet tables
+# ----------------------------------------------------------------------------
+# Each level's sign-off run must have read this build's DEF, GDS and
+# netlist, and the top's run the partition's views and GDS handed off here.
+release-collect:
+	$(RELEASE_ENV) LEVEL=stripe_pipeline ROUTED=$(RELEASE_FROM)/stripe_pipeline \
+	    SIGNOFF_RUN=$(RELEASE_SIGNOFF)/stripe_pipeline VIEWS=$(BUILD)/stripe_pipeline/views \
+	    HANDOFF=$(BUILD)/stripe_pipeline/handoff CHECKS=$(BUILD)/stripe_pipeline/checks \
+	    RUN_INPUTS="" \
+	    tclsh flow/release/collect.tcl
+	$(RELEASE_ENV) LEVEL=lbp_top ROUTED=$(RELEASE_FROM)/lbp_top \
+	    SIGNOFF_RUN=$(RELEASE_SIGNOFF)/lbp_top VIEWS=$(BUILD)/lbp_top/views \
+	    HANDOFF=$(BUILD)/lbp_top/handoff CHECKS=$(BUILD)/lbp_top/checks \
+	    RUN_INPUTS="build/stripe_pipeline/final/stripe_pipeline.gds=$(RELEASE_FROM)/stripe_pipeline/final/stripe_pipeline.gds \
+	    $(foreach view,stripe_pipeline.lef stripe_pipeline_slow.lib stripe_pipeline_typ.lib stripe_pipeline_fast.lib,build/stripe_pipeline/views/$(view)=$(BUILD)/stripe_pipeline/views/$(view))" \
+	    tclsh flow/release/collect.tcl
+	env DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def OUT=doc/integration/pins.rst \
+	    tclsh flow/release/pin_map.tcl
+	env RELEASE_OUT=$(RELEASE_OUT) SIGNOFF=$(RELEASE_SIGNOFF) BUILD=$(BUILD) ROUTED=$(RELEASE_FROM) \
+	    RULES_TCL=$(BUILD)/rules/rules.tcl PENDING=signoff/pending OUT_DIR=doc/integration \
+	    tclsh flow/release/datasheet.tcl
