@@ -57,3 +57,19 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # the kit's via rule viaTop1Array.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views against those that release-views-stripe and
+# release-views-top write before each run
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "release/lbp_top/*.lef"
+built     = "build/release/lbp_top/*.lef"
+
+[[rebuilt]]
+committed = "release/lbp_top/*.lib"
+built     = "build/release/lbp_top/*.lib"
+
+[[rebuilt]]
+committed = "release/lbp_top/*.sdc"
+built     = "build/release/lbp_top/*.sdc"

@@ -67,3 +67,19 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "both levels carry the test ports; the partition's reset comes synchronized from the top, so only the top's lbp_reset_sync reads test_mode"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views against those that release-views-stripe and
+# release-views-top write before each run
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "release/stripe_pipeline/*.lef"
+built     = "build/release/stripe_pipeline/*.lef"
+
+[[rebuilt]]
+committed = "release/stripe_pipeline/*.lib"
+built     = "build/release/stripe_pipeline/*.lib"
+
+[[rebuilt]]
+committed = "release/stripe_pipeline/*.sdc"
+built     = "build/release/stripe_pipeline/*.sdc"
