@@ -102,5 +102,6 @@ release-collect:
 	env DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def OUT=doc/integration/pins.rst \
 	    tclsh flow/release/pin_map.tcl
 	env RELEASE_OUT=$(RELEASE_OUT) SIGNOFF=$(RELEASE_SIGNOFF) BUILD=$(BUILD) ROUTED=$(RELEASE_FROM) \
-	    RULES_TCL=$(BUILD)/rules/rules.tcl PENDING=signoff/pending OUT_DIR=doc/integration \
+	    DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def RULES_TCL=$(BUILD)/rules/rules.tcl \
+	    PENDING=signoff/pending OUT_DIR=doc/integration \
 	    tclsh flow/release/datasheet.tcl

@@ -3,7 +3,7 @@
 # datasheet.tcl  Figure tables of the integration datasheet
 # ============================================================================
 # Environment: RELEASE_OUT, SIGNOFF, BUILD, ROUTED (the signed-off build),
-# RULES_TCL, PENDING, OUT_DIR
+# DEF (the top's), RULES_TCL, PENDING, OUT_DIR
 
 package require json
 
@@ -117,16 +117,18 @@ foreach level $levels {
     set figures [dict get $report figures]
     lappend run_rows [list "``$level``" $def_hash "[dict get $report verdict], signoff [dict get $report version]" \
         [format %+.3f [dict get $figures setup_slack_ns]] [format %+.3f [dict get $figures hold_slack_ns]] \
-        [format %.1f [dict get $figures power_mw]]]
+        [format %.1f [dict get $figures power_mw]] \
+        [format %.0f [dict get $figures bench_latency_cycles]] [format %.3f [dict get $figures bench_pixels_per_cycle]]]
 }
 write_fragment runs.rst [list \
     "The figures of this datasheet come from the sign-off run of each level and from the" \
     "project's own checks, which ``make release`` runs on the same routed DEF. The runs are" \
     "given below by the SHA-256 of the DEF that they read, with the sign-off command's" \
-    "verdict, its worst setup slack (func, slow corner), its worst hold slack (fast corner) and" \
-    "its power on the workload run (typical corner)." \
+    "verdict, its worst setup slack (func, slow corner), its worst hold slack (fast corner)," \
+    "its power on the workload run (typical corner), and the testbench's largest latency and" \
+    "sustained rate on the RTL, which the run also measures." \
     "" \
-    [rst_table {Level {DEF SHA-256} Sign-off {Setup (ns)} {Hold (ns)} {Power (mW)}} $run_rows]]
+    [rst_table {Level {DEF SHA-256} Sign-off {Setup (ns)} {Hold (ns)} {Power (mW)} {Latency (cycles)} {Pixels per cycle}} $run_rows]]
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -244,7 +246,7 @@ write_fragment power.rst [list \
 # Reserved tracks and compliance
 # ----------------------------------------------------------------------------
 set rules [read_file [setting RULES_TCL]]
-foreach name {metal5_pitch metal5_offset reserved_every reserved_period reserved_width strap_width_max strap_centre_first} {
+foreach name {metal5_pitch metal5_offset reserved_every reserved_period reserved_width} {
     set rule($name) [find "^set ::rules_$name\\s+(\\S+)" $rules "rule $name"]
 }
 set compliance_rows {}
@@ -256,16 +258,46 @@ foreach level $levels {
         }
     }
 }
+# Die height in reserved periods, and the abstract's closed strips of Metal5
+set def_file [open [setting DEF]]
+set die ""
+while {[gets $def_file line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+        continue
+    }
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x1 y1 x2 y2]} {
+        set die [list $x1 $y1 $x2 $y2]
+        break
+    }
+}
+close $def_file
+if {$die eq ""} {
+    fail "no DIEAREA in [setting DEF]"
+}
+set height  [expr {double([lindex $die 3] - [lindex $die 1]) / $def_units}]
+set periods [expr {$height / $rule(reserved_period)}]
+set whole   [expr {abs($periods - round($periods)) < 1e-6}]
+set lef [read_file [file join $release_out lbp_top lbp_top.lef]]
+if {![regexp {LAYER Metal5 DESIGNRULEWIDTH ([0-9.]+) ;\n((?:\s+RECT[^\n]*\n)+)} $lef -> rule_width strips]} {
+    fail "the top's abstract has no Metal5 strips between reserved tracks"
+}
+set strip_count [regexp -all {RECT} $strips]
+regexp {RECT\s+\S+\s+(\S+)\s+\S+\s+(\S+)} $strips -> strip_low strip_high
+set mirror_text [expr {$whole
+    ? "The die is [format %.2f $height] um high, [expr {round($periods)}] periods, so the pattern is the same counted from its upper edge, and the block keeps it when mirrored about the x axis."
+    : "The die is [format %.2f $height] um high, which is no whole number of periods, so the block must not be mirrored about the x axis."}]
+
 write_fragment tracks.rst [list \
-    "The reserved tracks follow from the kit's technology LEF through the rule script. Metal5" \
-    "runs horizontally on a pitch of $rule(metal5_pitch) um from y = $rule(metal5_offset) um, and every" \
+    "Metal5 runs horizontally on a pitch of $rule(metal5_pitch) um, and every" \
     "[dict get {2 second 3 third 4 fourth 5 fifth 6 sixth} $rule(reserved_every)] track, at y = $rule(metal5_offset) + k x $rule(reserved_period) um from the block's lower edge, is" \
-    "the chip's. A wire on it is $rule(reserved_width) um wide. The block's own Metal5 power straps are at most" \
-    "$rule(strap_width_max) um wide and centred at y = $rule(strap_centre_first) + k x $rule(reserved_period) um, midway between" \
-    "reserved tracks." \
+    "the chip's, for a wire of $rule(reserved_width) um. $mirror_text" \
     "" \
-    "The compliance report of each level (``release/<level>/compliance.txt``) gave the counts" \
-    "below, on the routed DEF of the runs above." \
+    "The top's abstract closes Metal5 in $strip_count strips between the reserved tracks, the first from" \
+    "y = $strip_low to $strip_high um, each with a design rule width of $rule_width um. A minimum-width wire on" \
+    "a reserved track then meets the LEF's minimum spacing to every strip. The block's own" \
+    "Metal5 lies inside the strips, as the compliance report of each level" \
+    "(``release/<level>/compliance.txt``) showed with the counts below, on the routed DEF of" \
+    "the sign-off runs." \
     "" \
     [rst_table {Level Item {Objects checked} Violations Result} $compliance_rows]]
 
