@@ -55,6 +55,8 @@ project's own scripts and the flow's reports, recorded in `runs/`.
 | `doc/constraints.rst` | clocks, modes, port budgets and exceptions |
 | `doc/protocol_models.rst` | the half-bank ownership and bank pipeline models |
 | `doc/checks.rst` | the project's floorplan, compliance, target and flat timing checks |
+| `doc/rules.rst` | the product rule script: kit files read, rules written, use against the kit |
+| `doc/integration.rst` | datasheet for chip integration: hand-off set, pins, budgets, clock, power, reserved tracks, scan, reset |
 | `doc/verification_scripts.rst` | scan shift, four-state reset and equivalence scripts |
 | `tb/runs.md` | the testbench runs and what each checks |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -74,6 +76,7 @@ repository. `build/` may be a link to a folder elsewhere.
 | `make final-stripe views-stripe` | the partition from RTL to GDS and its views for the top |
 | `make final-top` | the top from RTL to GDS |
 | `make flat-timing` | flat timing of the routed top with the partitions expanded |
+| `make release` | each level's hand-off set in `build/release/`, its manifest, views and compliance report in `release/`, and the tables of `doc/integration.rst` |
 | `make model` | the protocol models (outside CI) |
 | `make signoff` | every level from a clean checkout, the sign-off command at both levels and the project's own scripts |
 
