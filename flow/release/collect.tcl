@@ -178,7 +178,7 @@ foreach item {reserved_tracks strap_spacing trunk_layers trunk_spacing padding} 
 set commit "not a git checkout"
 if {![catch {exec git rev-parse HEAD} head]} {
     set commit $head
-    set status [exec git status --porcelain --untracked-files=no -- . :!release :!doc/integration]
+    set status [exec git status --porcelain --untracked-files=no -- . :!release :!doc]
     if {$status ne ""} {
         append commit " with uncommitted changes"
     }
