@@ -36,6 +36,7 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
 15    lbp_top          global route, area A    -0.834    -8.432     -         104,357   -      836,132      ``007``
 16    lbp_top          global route, area B    -1.057    -20.770    -         118,127   -      842,981      ``007``
 17    lbp_top          global route, area C    -2.222    -253.138   -         103,591   -      848,130      ``007``
+18    both levels      rebuilt at two threads  -         -          -         -         -      -            ``008``
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -46,7 +47,10 @@ Area is the top's own cells. Run 9 gives the worst WNS and TNS and the best
 overflow of its ten tries, none better than run 6. Runs 3, 4 and 12 to 14
 are the figures of the sign-off command; run 4 follows the constraint fix of
 run 3, and run 14 the fixes of run 12 (record 006). Run 13 is the partition
-rebuilt with the route stage's trunk access steps, on the frozen RTL.
+rebuilt with the route stage's trunk access steps, on the frozen RTL. Run 18
+rebuilt both levels at two threads. Every database, DEF, netlist, SPEF and
+view equals that of runs 13 and 14, so their figures stand, and no sign-off
+run was made on it.
 
 2. Sign-off figures
 ===================
