@@ -40,3 +40,4 @@ check-floorplan-bad:
 	    tests/floorplan_check_bad.sh $(STRIPE_PLACED_DEF) $(TOP_PLACED_DEF)
 
 -include flow/checks/flat_timing.mk
+-include flow/checks/buffers.mk
