@@ -150,6 +150,58 @@ proc liberty_limits {files} {
 }
 
 # ----------------------------------------------------------------------------
+# Tree latency of a hardened level's clock pin, from its timing view
+# ----------------------------------------------------------------------------
+# The view gives the latency from the pin to the level's registers as a
+# max_clock_tree_path table over the slew at the pin. Returns {index values}
+# of its rising edge.
+proc view_tree_latency {file pin_name} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set templates {}
+    foreach {match name index} [regexp -all -inline \
+            {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+        dict set templates $name [split $index ,]
+    }
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} {
+        error "no pin $pin_name in $file"
+    }
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} \
+            [string range $text $start end] match template values]} {
+        error "no max_clock_tree_path on $pin_name in $file"
+    }
+    if {![dict exists $templates $template]} {
+        error "no template $template in $file"
+    }
+    set index  [dict get $templates $template]
+    set values [split $values ,]
+    if {[llength $index] != [llength $values] || [llength $index] < 2} {
+        error "table $template of $pin_name in $file has [llength $index] indices and [llength $values] values"
+    }
+    list $index $values
+}
+
+# Linear in the slew, and straight on past the table's ends
+proc table_value {table slew} {
+    lassign $table index values
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc spread {values} {
+    set values [lsort -real $values]
+    list [llength $values] [lindex $values 0] \
+        [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [lindex $values end]
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree of one mode and corner
 # ----------------------------------------------------------------------------
 if {[info exists ::env(CLOCK_OUT)]} {
@@ -209,6 +261,7 @@ if {[info exists ::env(CLOCK_OUT)]} {
     set over 0
     set worst ""
     set clock_pins {}
+    set partition_pins {}
     set latencies {}
     foreach name $nets {
         set net [get_nets -quiet $name]
@@ -248,6 +301,9 @@ if {[info exists ::env(CLOCK_OUT)]} {
                 && $cell ne "stripe_pipeline"} {
                 lappend clock_pins $pin
             }
+            if {$cell eq "stripe_pipeline" && $pin_name eq "clk"} {
+                lappend partition_pins $pin
+            }
         }
     }
     if {[llength $clock_pins] == 0} {
@@ -260,6 +316,62 @@ if {[info exists ::env(CLOCK_OUT)]} {
     foreach pin $clock_pins {
         lappend latencies [get_property $pin arrival_max_rise]
     }
+    # Sink groups of the top: the spine's registers (every top register
+    # outside a bank), each bank's registers and its SRAM clock pin, and each
+    # partition's clock pin, whose registers follow by its view's latency
+    set groups {}
+    set bank_registers {}
+    set bank_macros {}
+    set top [expr {[environment LEVEL] eq "lbp_top"}]
+    foreach pin [expr {$top ? $clock_pins : {}}] {
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+            dict lappend groups "SRAM clock pins" $arrival
+            dict set bank_macros [lindex [split $cell_name .] 0] $arrival
+        } elseif {[regexp {^(u_bank\d+)\.} $cell_name match bank]} {
+            dict lappend groups "bank registers" $arrival
+            dict lappend bank_registers $bank $arrival
+        } else {
+            dict lappend groups "spine registers" $arrival
+        }
+    }
+    set leads {}
+    dict for {bank arrival} $bank_macros {
+        if {![dict exists $bank_registers $bank]} {
+            error "no register of $bank on the clock network"
+        }
+        lassign [spread [dict get $bank_registers $bank]] count low mean high
+        lappend leads [list $bank [expr {$mean - $arrival}]]
+    }
+    set partitions {}
+    if {$top && [llength $partition_pins] > 0} {
+        set view ""
+        foreach lib $libs {
+            if {[string match stripe_pipeline_*.lib [file tail $lib]]} {
+                set view $lib
+            }
+        }
+        if {$view eq ""} {
+            error "no timing view of stripe_pipeline among LIBS_$corner"
+        }
+        set table [view_tree_latency $view clk]
+        foreach pin $partition_pins {
+            set arrival [get_property $pin arrival_max_rise]
+            set slew    [get_property $pin slew_max_rise]
+            set own     [table_value $table $slew]
+            dict lappend groups "partition clock pins" $arrival
+            dict lappend groups "partition registers" [expr {$arrival + $own}]
+            lappend partitions [list [get_full_name [get_cells -of_objects $pin]] $arrival $slew $own]
+        }
+    }
+    set group_figures {}
+    foreach name {"spine registers" "bank registers" "SRAM clock pins" "partition clock pins" "partition registers"} {
+        if {[dict exists $groups $name]} {
+            lappend group_figures $name [spread [dict get $groups $name]]
+        }
+    }
+
     set latencies [lsort -real $latencies]
     set sum 0.0
     foreach value $latencies {
@@ -268,7 +380,8 @@ if {[info exists ::env(CLOCK_OUT)]} {
     set result [open $out w]
     puts $result [list pins $pins over $over worst $worst parasitics $parasitics \
         registers [llength $latencies] latency_min [lindex $latencies 0] \
-        latency_max [lindex $latencies end] latency_mean [expr {$sum / [llength $latencies]}]]
+        latency_max [lindex $latencies end] latency_mean [expr {$sum / [llength $latencies]}] \
+        groups $group_figures leads $leads partitions $partitions]
     close $result
     exit 0
 }
@@ -810,6 +923,44 @@ foreach corner $corners {
     record ${prefix}_clock_skew_$corner 1 [format %.4fns [expr {$high - $low}]] "reported, latest minus earliest arrival at the register clock pins, $mode mode"
     record ${prefix}_insertion_delay_$corner 1 [format %.4f..%.4fns $low $high] "reported, clock port to the register clock pins, $mode mode"
 }
+# Sink groups of the top at each corner, in the first mode
+foreach corner [expr {$level eq "lbp_top" ? $corners : {}}] {
+    set key ${prefix}_clock_groups_$corner
+    set target "reported, insertion delay of the spine and bank registers, the SRAM clock pins and the partitions' registers, $mode mode"
+    if {[dict exists $clock_errors $mode,$corner]} {
+        record $key 0 [dict get $clock_errors $mode,$corner] $target
+        continue
+    }
+    set result [dict get $clock_results $mode,$corner]
+    set figures [dict get $result groups]
+    foreach name {"spine registers" "bank registers" "SRAM clock pins" "partition clock pins" "partition registers"} {
+        if {![dict exists $figures $name]} {
+            detail "$mode at $corner: no $name on the clock network"
+            record $key 0 error $target
+            continue 2
+        }
+    }
+    dict for {name figure} $figures {
+        lassign $figure count low mean high
+        detail [format "%s at %s: %-21s %5d  %.4f to %.4f ns, mean %.4f, skew %.4f" \
+            $mode $corner $name $count $low $high $mean [expr {$high - $low}]]
+    }
+    set leads [lmap row [dict get $result leads] { lindex $row 1 }]
+    lassign [spread $leads] count low mean high
+    detail [format "%s at %s: SRAM clock ahead of its bank's registers by %.4f to %.4f ns, mean %.4f" \
+        $mode $corner $low $high $mean]
+    foreach row [dict get $result partitions] {
+        lassign $row instance arrival slew own
+        detail [format "%s at %s: %s clock pin %.4f ns at %.4f ns slew, view latency %.4f, registers %.4f ns" \
+            $mode $corner $instance $arrival $slew $own [expr {$arrival + $own}]]
+    }
+    set figure [join [lmap {name short} {"spine registers" spine "bank registers" bank "SRAM clock pins" sram "partition registers" partition} {
+        lassign [dict get $figures $name] count low mean high
+        format %s=%.3f..%.3f $short $low $high
+    }] ,]
+    record $key 1 ${figure}ns $target
+}
+
 if {[llength $modes] == 0 || [llength $corners] == 0} {
     record ${prefix}_clock_slew 0 error "MODES and CORNERS set"
 }
