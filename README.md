@@ -10,12 +10,13 @@ and the banks.
 
 ![Routed top level](doc/images/lbp_top_route.png)
 
-**Status: not signed off on the outline goals.** Both levels gave SIGNOFF
-PASS on the sources of commit `0837cdc`, before the specification's
-die-area goals were added to the limits. The top misses its goal of
-5,500,000 um2 (listed, see *Open items*), so its sign-off reads SIGNOFF OPEN
-at best; neither level has had a whole sign-off run since. The project's own
-scripts pass, with the misses that `signoff/pending` lists.
+**Status: not signed off on the outline goals.** With the specification's
+die-area goals in the limits, the partition gives SIGNOFF PASS (29 checks)
+and the top gives SIGNOFF OPEN (31 checks passed), whose one open item is its
+die area of 6,188,026 um2 against 5,500,000 um2 (listed, see *Open items*).
+Both runs were whole sign-off runs without `--record` on the layout of commit
+`0837cdc`, the top's on the sources of `dda38ed`. The project's own scripts
+pass, with the misses that `signoff/pending` lists.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ project's own scripts and the flow's reports, recorded in `runs/`.
 | clock trunks | Metal4 and Metal5, double spacing | 0 violations at both levels (top 0 of 2,555 wires, 0 of 2,788 shapes) | compliance report |
 | padding | one site beside every pin-dense cell | 0 violations at both levels (top 0 of 14,531) | compliance report |
 | clock slew | within each pin's limit | worst 0.177 ns (partition), 0.099 ns (top), slow corner | target checks |
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top PASS, 30 checks | `runs/excerpts/` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top OPEN on its die-area goal, 31 checks passed | `runs/excerpts/` |
 
 ## Documents
 
@@ -116,7 +117,6 @@ measures it.
   007) overflowed global route about ten times as much as the signed-off
   one, so the top's sign-off now reads SIGNOFF OPEN on that row. The
   partition's outline of 632,195 um2 is within its goal of 645,000 um2.
-  Neither level has had a whole sign-off run since the goals were added.
 
 - The top's utilization, 40.2% of its free area against 62%, is a listed
   miss. The 600 um spine was sized for the first crossbar, and a narrower
