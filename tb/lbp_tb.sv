@@ -2035,11 +2035,61 @@ module lbp_tb;
     end
   endtask
 
+  // Part 8: a frame cut 4 to 7 pixels into line 5, so that its last write
+  // is word 0 of slot 0, while stripe 2 waits for its half banks and writes
+  // that word first. Stripe 1 reads the other halves of the same banks with
+  // rows 1 and 2, which take the cut frame's write parity.
+  task automatic review_late_write();
+    int lengths[$];
+    int cut_frame;
+    int waiting_frame;
+
+    stream[0].configure(64, 5, half_map(0, 1'b0), gauss_grid(), 8);
+    stream[1].configure(128, 5, half_map(0, 1'b1), stream[1].random_grid(), 10);
+    stream[2].configure(64, 5, half_map(0, 1'b0), edge_grid(), 4);
+    release_reset(2);
+
+    for (int round = 0; round < 24; round++) begin
+      int cut;
+      cut = 4 + round % 4;
+      while (stream[1].items.size() < 1500) begin
+        stream[1].gap(bench_random.range(0, 7));
+        stream[1].frame(shape(128, 8));
+      end
+
+      // Stripe 0 moves to banks 10 to 14 for the frame that cuts
+      stream[0].gap((round / 4) % 3);
+      lengths = '{64, 64};
+      stream[0].lines_frame(lengths, 1'b0, 1'b0);
+      cut_frame = stream[0].planner.frame_count;
+      stream[0].set_map(half_map(10, 1'b0));
+      stream[0].stray_lines(3, 64, 1'b0);
+      stream[0].beat(stream[0].random_pixel(), 4'b0100);
+      repeat (cut - 1)
+        stream[0].beat(stream[0].random_pixel(), 4'b0000);
+      // One or two frames there, so that the cut frame takes both tags
+      repeat (1 + round % 2)
+        stream[0].frame(shape(64, 5));
+      stream[0].set_map(half_map(0, 1'b0));
+
+      // Stripe 2 claims during that frame and writes word 0 of slot 0 first
+      stream[2].gap(120 + 7 * (round % 5));
+      stream[2].frame(shape(64, 6));
+      waiting_frame = stream[2].planner.frame_count;
+
+      wait_stripes(0, 0);
+      wait_stripes(2, 2);
+      check_served_after("review 8", 0, cut_frame, 2, waiting_frame);
+    end
+    quiet_all();
+    wait_idle();
+  endtask
+
   task automatic run_review();
     int  part = 0;
     bit  started = 1'b0;
     void'($value$plusargs("part=%d", part));
-    for (int p = 1; p <= 7; p++)
+    for (int p = 1; p <= 8; p++)
       if (part == 0 || part == p) begin
         if (started) begin
           quiet_all();
@@ -2055,7 +2105,8 @@ module lbp_tb;
           4: review_prefetch();
           5: review_map_rules();
           6: review_stall_latency();
-          default: review_half_pairs();
+          7: review_half_pairs();
+          default: review_late_write();
         endcase
       end
   endtask
