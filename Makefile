@@ -114,6 +114,7 @@ ci-checks:
 -include tools/sim.mk
 -include tests/scan/scan.mk
 -include tests/reset/reset.mk
+-include tests/formal/formal.mk
 -include flow/checks/compliance.mk
 -include flow/release.mk
 

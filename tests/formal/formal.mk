@@ -1,0 +1,15 @@
+# ============================================================================
+# formal.mk  Proofs of the mutants that no port can show
+# ============================================================================
+
+FORMAL_ENV = env BUILD=$(BUILD)
+
+.PHONY: formal-mutants formal-mutants-bad
+
+# Partition mutants 18 and 100, top mutants 5 and 11
+formal-mutants:
+	$(FORMAL_ENV) tests/formal/prove_mutants.sh
+
+# Each proof on RTL edited so that the mutant's change reaches a port
+formal-mutants-bad:
+	$(FORMAL_ENV) tests/formal/prove_mutants_bad.sh
