@@ -29,9 +29,9 @@ The cycles and times are those of the sign-off bench check on the RTL of commit 
 | `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 9,996 | 0.8 s |
 | `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 19,150 | 1.6 s |
 | `+test=random +seed=2` | the same with another seed | 24,642 | 2.3 s |
-| `+test=review` | the six cases of the plan's second review and one stripe's own slots on one bank (section below) | 85,575 | 7.8 s |
+| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank and a cut frame's last write (section below) | 107,239 | 9.1 s |
 
-In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs add up to 23.5 seconds and the longest, the review run, takes 7.8 seconds. Both are within the 40 seconds of the design description. The bench check passes with 15 of 15 items in 78 seconds, build included.
+In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. The review row above is from that run. The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds.
 
 ## Random frames
 
@@ -49,7 +49,7 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 
 ## Review run
 
-`+test=review` holds the six cases of the plan's second review and a seventh part on one stripe's own slots sharing a bank, run in order with a reset between them. `+part=N` runs part N alone. All seven parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone.
+`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank and an eighth on the last write of a cut frame, run in order with a reset between them. `+part=N` runs part N alone. All eight parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone, and the last two rows are from the bench of commit a49964e.
 
 | part | checks | cycles | time |
 |---|---|---|---|
@@ -60,7 +60,8 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 | `+part=5` | Width 512 and kernel 3 with slots 0 and 1 both on bank 0 half 0 (C5, failing at two frame starts), every bank number from 20 to 31 in turn (C3), a kernel change from 3 to 5 with slot 3 or 4 on the storage of slots 0 to 2 in three ways (C5), and a whole and a half slot on one bank. Each failing commit must set `config_error` within 8 cycles and leave the previous set in use, with every output right | 6,110 | 0.6 s |
 | `+part=6` | Width 1,024 and kernel 5 on private banks, outputs ready except stalls of 24 to 64 cycles in mid-line and of 40 cycles ten pixels before a line end, sources always valid. Every window whose newest pixel is accepted from the first cycle with `in<s>_ready` high after a stall must have latency 12, in the same line as the stall too (about 2,400 to 2,850 windows per stripe) | 12,523 | 1.1 s |
 | `+part=7` | Each stripe alone on its own five banks at width 128 and kernel 5, with two of its slots on the two halves of one bank and the other three on whole banks. Twenty frames per stripe take that bank through all five banks of the group and the slot distance through 1 to 4, so that every pair of channels of one stripe meets at one bank in some line, with writes and rows of both slot parities. Sources always valid, outputs ready, a new map before every frame. Every latency must be 12 and `in<s>_ready` must never be low while a beat is offered (18,077 cycles watched per stripe) | 18,164 | 2.1 s |
-| all parts | as above | 85,575 | 7.9 s |
+| `+part=8` | Stripe 0 at width 64 and kernel 5 on the lower halves of banks 0 to 4 cuts a frame 4 to 7 pixels into line 5 by the next frame start, so that its last write is word 0 of slot 0, and moves to banks 10 to 14 for one or two frames. Stripe 2 claims the same half banks during the cut frame, and its first write is that same word. Stripe 1 reads the upper halves throughout. In 24 rounds every pixel must be right and stripe 2 must follow the cut frame (section "Mutant survivors") | 21,708 | 2.6 s |
+| all parts | as above | 107,239 | 9.1 s |
 
 ### Ownership assertion
 
@@ -93,18 +94,83 @@ Frames taller than 7 lines, in which more lines put two streams of one parity on
 
 ## Mutant survivors
 
-The sign-off mutant check (`signoff run signoff/lbp_top.toml --only bench,mutants -j 3`) catches 27 of 30 mutants over all modules (one more proved equivalent and one set aside) and 17 of 20 in control logic, with the same six survivors before and after part 7 was added, since the twelve sign-off runs did not change (bench check 15 of 15 items, mutant check 877 s at three jobs). These figures and the reasons below were taken on the RTL of commit 0967e57, and the mutant check has not been run since the write parities changed. Mutants run on the RTL as read by synthesis, without the RTL's assertions, so only the ports can catch them. The six survivors are listed below with the reason why no port test catches each.
+Mutants run on the RTL as read by synthesis, without the RTL's assertions, so only the ports can catch them. The sign-off mutant check was run on the RTL of commit ccf88fc at both levels, one level at a time with three jobs, first with the bench of commit 8baf6d7 and then with review part 8 added (a49964e):
 
-| mutant | change | reason |
+```
+signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants_before
+signoff run signoff/stripe_pipeline.toml --only bench,mutants -j 3 --out build/stripe_mutants_before
+signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants_after
+signoff run signoff/stripe_pipeline.toml --only bench,mutants -j 3 --out build/stripe_mutants_after
+```
+
+The draw follows the RTL's text, so both runs of a level drew the same mutants. Both levels pass their bars. The table below gives the check's counts, its survivors and the wall time of each command.
+
+| level | bench | all modules | control logic | survivors | mutant check | wall time |
+|---|---|---|---|---|---|---|
+| top | before part 8 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 17 of 20 | 5, 11, 14, 94, 99, 106 | 894 s | 14 min 56 s |
+| top | with part 8 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 17 of 20 | 5, 11, 14, 94, 99, 106 | 911 s | 15 min 14 s |
+| partition | before part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 328 s | 5 min 30 s |
+| partition | with part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 380 s | 6 min 24 s |
+
+The check's own lines for the survivors, from the run before part 8, are given below. The partition's mutant 18 names `row_active[3]`, but the mutated compare in the check's netlist is `kernel > 1`, so the check counts the unpacked array from its other end and the mutant is `row_active[0]`, row 1.
+
+```
+note: survivor 5 (all): rtl/stripe_config.sv:333: 'shadow_kernel == 3'd5' stuck at 1, in the logic of u_stripe0.u_config.remapped
+note: survivor 11 (all): rtl/lbp_read_crossbar.sv:72: u_read_crossbar.channel_accessing is never reset
+note: survivor 14 (all): rtl/lbp_round_robin.sv:43: u_allocator.g_bank[3].u_odd_arbiter.priority_mask[0] inverted (Yosys's $aldff, pin Q, bit 0 of 20)
+note: survivor 94 (control): rtl/lbp_round_robin.sv:47: '|request' inverted as the condition of 'priority_mask <= masked_any ? masked_below : request_below;', in the logic of u_allocator.g_bank[15].u_odd_arbiter.priority_mask
+note: survivor 99 (control): rtl/stripe_write_queue.sv:176: 'tag_pending[0] || (entry_valid[n] && !entry[n][ENTRY_WIDTH-1])' stuck at 0, in the logic of u_stripe0.u_window.u_write_queue.tag_pending
+note: survivor 106 (control): rtl/stripe_write_queue.sv:173: '!request_tag' inverted, in the logic of u_stripe0.u_window.u_write_queue.tag_pending
+note: survivor 18 (all): rtl/window_builder.sv:113: u_window.row_active[3] stuck at 1 in '!row_active[r]', in the logic of u_window.row_ready
+note: survivor 100 (control): rtl/window_builder.sv:188: u_window.next_output_column is never reset
+```
+
+The check's own proof, which starts from all zeros and not from a reset, did not prove any of them. Four of them are proved below to change no port. The other four change only what the interface specification leaves free, or a race that no input was found to decide, and stay open. The outcome of each is given in the table below.
+
+| level | mutant | effect | outcome |
+|---|---|---|---|
+| top | 5 | Tap of window row 3, column 2 takes C[1][2] at a 3x3 commit, where it should be 0 | proved, `tap` |
+| top | 11 | The first select register of the read crossbar keeps its value through a reset | proved under the reset rule, `reset_grant` |
+| top | 14 | Stripe 0's write is always first among the odd-cycle requesters of bank 3 | open, grant order only |
+| top | 94 | Bank 15's odd-cycle arbiter grants by fixed priority | open, grant order only |
+| top | 99 | Stripe 0 may release a tag-0 frame while its write in the request register or entry 0 waits | open, no input found |
+| top | 106 | As 99, for the request register alone | open, no input found |
+| partition | 18 | Row 1 counts as ready only when its word is present, whatever the kernel | proved, `row_ready` |
+| partition | 100 | `next_output_column` keeps its value through a reset | proved, `needs_output` |
+
+### Proofs
+
+`make formal-mutants` runs `tests/formal/prove_mutants.sh`, four SymbiYosys proofs with ABC's PDR engine. Each harness builds the value that one mutant changes beside the RTL, with the mutant's loads, and asserts that it equals the RTL's value wherever the design reads it, in every cycle. A mutant whose only change agrees in every reachable state changes no port. The partition proofs leave every input of `stripe_pipeline` free, with `scan_en` and `test_mode` low as in operation (interface specification, section 7), and start from a reset that covers two rising edges. The top proof leaves every stream input free and applies the reset rule of section 6: `rst_n` starts low and, each time it falls, stays low for at least two rising edges of `clk`. The clocks are modelled with `multiclock on`. The kit's latch clock gate is replaced by a register on the proof's global clock, which at a rising edge holds the enable of the low phase before it, as the latch does. The banks are cut free, so any read data is possible. The results of `make formal-mutants` on commit ce55919 are given below. The whole target took 3 min 17 s, and `make formal-mutants-bad` 2 min 59 s.
+
+| proof | mutant | asserted | result |
+|---|---|---|---|
+| `tap` | top 5 | whenever `window_valid` is high, the tap register equals the mutant's or `window[3][2]` is 0, since the product register loads only with `window_valid` | pass, 111 s |
+| `row_ready` | partition 18 | `row_ready[0]` equals `row_present[0]`, because every committed kernel is 3 or 5 | pass, 6 s |
+| `needs_output` | partition 100 | `needs_output` equals the mutant's, whose flag has no reset, since `line_output` is set only by a load that also loads the flag | pass, 5 s |
+| `reset_grant` | top 11 | after the internal reset, `channel_accessing` equals a copy without reset, because no bank grant is given while the internal reset is low | pass, 70 s |
+
+`make formal-mutants-bad` runs each proof on a copy of the RTL edited by the sed script in `tests/cases/formal_bad`, which lets the mutant's change reach a register that the design reads. It uses a bounded search of 160 steps, because PDR found the counterexample of the `tap` case once in 2 minutes and once not within 12 minutes. Every case fails with a counterexample, as the table below gives.
+
+| proof | edit | counterexample |
 |---|---|---|
-| 5 | `shadow_kernel == 3'd5` stuck at 1 for one tap of `g_outer` in `u_stripe0.u_config.remapped` | For kernel 3 the tap loads a coefficient where it should load zero. Only a tap of window row 3 or 4 can survive, since the window builder holds those rows at zero for kernel 3 (`row_active`), so the product is zero for every input. A tap of rows 0 to 2 in columns 3 or 4 would meet live pixels and is caught by the random coefficient sets of the kernel-3 frames |
-| 11 | `u_read_crossbar.channel_accessing` never reset | The register loads `channel_granted` at every edge, and no grant is given while the internal reset is low. A reset of at least 2 cycles with the clock running (interface specification, section 6) therefore clears it at its first edge, and with `test_mode` low the synchronizer stretches even a shorter `rst_n` pulse over two edges. Only a reset with no clock edge, which the specification does not allow, could show it |
-| 14 | `priority_mask[0]` of `u_allocator.g_bank[3].u_odd_arbiter` inverted | On the RTL of 0967e57, requester 0 is the write of stripe 0, which is granted only in even cycles, so the odd arbiter never sees its request and bit 0 of the mask gates nothing. No input could show it there. Since commit 50a9959 that write is granted in odd cycles, so this reason no longer holds, and the mutant is open until the mutant check runs again |
-| 94 | priority of `u_allocator.g_bank[15].u_odd_arbiter` updated only when idle | The arbiter becomes a fixed-priority one. The interface specification, section 5.4, gives accesses of several stripes to one bank as "one access per cycle, round robin among the requesters of that cycle's slot parity; order free", and "Where the order is free, it does not change any output value". The order is therefore not checkable at the ports. Fixed priority could only show as starvation, which needs the requesters of one parity at one bank to ask for more than every cycle of that parity for a long time. A bank carries at most two slots, each used by one channel at a time at one word in four cycles, so the demand falls back as soon as a stripe stalls, and no legal map starves a requester. Part 7 meets two channels of one parity at one bank in some line of every frame and gave the same result with and without the mutant on the RTL of 0967e57 |
-| 99 | the term of entry 0 in `tag_pending[0]` stuck at 0 in `u_stripe0`'s write queue | A frame of tag 0 may be released while its write in the request register or entry 0 is still waiting for its bank. The write is then granted after the half bank has passed on. It changes a port only if the next owner writes the same word first, which needs the late write to lose its bank to that owner's first write. No such order was found |
-| 106 | `!request_tag` inverted in `tag_pending[0]` of `u_stripe0`'s write queue | As mutant 99, for the write in the request register alone |
+| `tap` | rows 3 and 4 of the window keep their row buffer's word at kernel 3 | step 53 |
+| `row_ready` | a commit takes kernels 1, 2, 3 and 5 | step 9 |
+| `needs_output` | the reset leaves `in_frame`, `next_in_width` and `line_output` set | step 0 |
+| `reset_grant` | a row request is valid during reset | step 7 |
 
-For mutants 99 and 106 the late grant was seen in copies of the RTL with the change made in every stripe's write queue and the assertions kept, run on with the assertion failures counted. With the change of mutant 99, `owner_of_granted_half` fails for requester 0 (stripe 0's write) twice in the `overlap` run and once in a trial part of 24 rounds, each a stripe-0 frame cut 1 to 8 pixels into a line, whose last write is word 0 of the slot that a waiting stripe 2 writes first, with stripe 1's reads on the other halves. With the change of mutant 106 it fails only for requester 10 (stripe 2's write) in the `overlap` run. Every output stays right in these runs. On the mutated RTL of the sign-off check, the trial part and a second one of 40 rounds with cuts of 1 to 4 pixels and shifted starts passed, the second in 30,919 cycles with mutant 99, mutant 106 and no mutant alike, so neither was kept. The assertion, which sign-off leaves out of mutant runs, remains the only check that catches these two.
+The proofs use a model in which every reset covers at least one rising edge, and they do not cover a reset pulse with no clock edge, which the specification does not allow. A proof covers the RTL, not a netlist, and the sign-off check still counts these four as survivors.
+
+### Late write of a released frame (mutants 99 and 106)
+
+With either mutant, a frame of stripe 0 with tag 0 can be released while its last write still waits for its bank. The half bank then passes to the stripe that waits for it, and the late write is granted after that, which the RTL's assertion `owner_of_granted_half` reports (section "Ownership assertion"). A port shows it only if the new owner writes the same word before the late write is granted, so that the late write overwrites it.
+
+Review part 8 is that case. Stripe 0 (kernel 5, width 64, lower halves of banks 0 to 4) cuts its frame 4 to 7 pixels into line 5, so its last write is word 0 of slot 0, and moves to banks 10 to 14. Stripe 2, on the same half banks, claims during that frame, so its first write after the release is that same word. Stripe 1 reads the upper halves of banks 0 to 4 with rows 1 and 2, which are granted in the same cycles as stripe 0's write. Every output of 24 rounds must be right and stripe 2 must follow stripe 0. The part passes on the RTL and with both mutants.
+
+A copy of the bench with a monitor of the design's grants, which is not committed, ran part 8 with 400 rounds on RTL copies with each mutant made in every stripe's write queue. Stripe 0's last write was granted before the release in every round, 8 cycles before stripe 2's first write in 169 rounds, 10 in 230 and 12 in 1, so not even the assertion fired. In the first round the release was decided in cycle 379 and stripe 2's first write was granted in cycle 385. The late write asks only in odd cycles and loses such a cycle only to a requester above the last one granted in round-robin order. At one bank in one parity those are the odd-cycle channels of the other half's owner, in this case rows 1 and 2 of stripe 1. With mutant 106 the late write is already asking when the release is decided, and it would have to lose three such cycles in a row to be granted after the new owner's write. With mutant 99 the write before it can also hold it in the queue, but in the probe no write of stripe 0 was still waiting at any release. No input was found that shows either mutant, and no proof that none exists was made, so both stay open.
+
+### Grant order (mutants 14 and 94)
+
+Both mutants change only which of the requesters of one parity at one bank is granted first. The interface specification, section 5.4, leaves that order free and states that it changes no output value, and section 5.2 fixes the latency only on banks that serve no other stripe, where part 7 checks it with two of a stripe's own channels meeting at one bank. A variant of part 7, not committed, with widths 32, 64, 256 and 512 and 12-line frames passed with mutant 14, with mutant 94 and without a mutant, with latency 12 in every window (17,920 to 325,120 windows). On shared banks the mutants change the timing at the ports, so no proof that they change no port is possible, and the specification allows that timing. Both stay open. Starvation, which the specification excludes, would need the requesters of one parity at one bank to ask in every cycle of that parity for a long time. A row stream asks that often only while it refills its five-word prefetch, but this reasoning was not proved.
 
 ## Protocol model cases
 
