@@ -106,6 +106,7 @@ ci-layout: synth
 ci-checks:
 	PNR="$(PNR)" tests/rules_bad_input.sh
 	$(MAKE) spef-join-bad
+	$(MAKE) formal-mutants formal-mutants-bad
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-stripe scan-shift-top reset-x-rtl reset-x-netlist
 	$(MAKE) compliance-stripe targets-stripe STRIPE_SIGNOFF_DIR=$(CI_OUT)/stripe_layout

@@ -78,6 +78,7 @@ repository. `build/` may be a link to a folder elsewhere.
 | `make final-top` | the top from RTL to GDS |
 | `make flat-timing` | flat timing of the routed top with the partitions expanded |
 | `make release` | each level's hand-off set in `build/release/`, its manifest, views and compliance report in `release/`, and the tables of `doc/integration.rst` |
+| `make formal-mutants` | proofs that four mutant survivors change no port, and `formal-mutants-bad`, the same proofs failing on edited RTL (both in CI) |
 | `make model` | the protocol models (outside CI) |
 | `make signoff` | every level from a clean checkout, the sign-off command at both levels and the project's own scripts |
 
