@@ -128,11 +128,11 @@ SIGNOFF_STEPS := \
     "$(SIGNOFF) run signoff/stripe_pipeline.toml" \
     "$(MAKE) equiv-stripe" \
     "$(MAKE) check-floorplan-stripe compliance-stripe targets-stripe" \
-    "$(MAKE) scan-shift-stripe reset-x-rtl reset-x-netlist" \
+    "$(MAKE) scan-shift-stripe reset-x-rtl reset-x-stripe-netlist" \
     "$(MAKE) final-top release-views-top" \
     "$(SIGNOFF) run signoff/lbp_top.toml" \
     "$(MAKE) equiv-top" \
-    "$(MAKE) check-floorplan-top compliance-top targets-top scan-shift-top" \
+    "$(MAKE) check-floorplan-top compliance-top targets-top scan-shift-top reset-x-top-netlist" \
     "$(MAKE) flat-timing" \
     "$(MAKE) release"
 
