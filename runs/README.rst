@@ -37,6 +37,8 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
 16    lbp_top          global route, area B    -1.057    -20.770    -         118,127   -      842,981      ``007``
 17    lbp_top          global route, area C    -2.222    -253.138   -         103,591   -      848,130      ``007``
 18    both levels      rebuilt at two threads  -         -          -         -         -      -            ``008``
+19    both levels      make signoff, clean     +0.501    0          +0.060    53        0      713,496      ``010``
+                       checkout
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -50,14 +52,19 @@ run 3, and run 14 the fixes of run 12 (record 006). Run 13 is the partition
 rebuilt with the route stage's trunk access steps, on the frozen RTL. Run 18
 rebuilt both levels at two threads. Every database, DEF, netlist, SPEF and
 view equals that of runs 13 and 14, so their figures stand, and no sign-off
-run was made on it.
+run was made on it. Run 19 is one ``make signoff`` from a clean checkout;
+its slack and area are the top's from the sign-off command, its DEFs equal
+those of runs 13 and 14, and the partition's figures are those of run 13.
 
 2. Sign-off figures
 ===================
 
 ``signoff.csv`` holds the main figures of the last passing sign-off run of
-each level, written by the sign-off command's record option. The excerpts
-folder holds the verdict lines of those runs.
+each level, written by the sign-off command's record option on the layout
+of runs 13 and 14. The excerpts folder holds the verdict lines of the whole
+sign-off runs of run 19 (``*_signoff.txt``) and of its release-bar runs
+(``*_release.txt``), each of which passed its record check against that
+file.
 
 3. RTL freeze
 =============

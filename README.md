@@ -8,32 +8,38 @@ filter each stripe with a 3x3 or 5x5 kernel at one pixel per cycle. The top
 level `lbp_top` holds the packet decoders, the bank allocator, the crossbars
 and the banks.
 
-![Routed top level](doc/images/lbp_top_route.png)
+![Routed top level, from the clean-checkout make signoff of run record 010](doc/images/lbp_top_route.png)
 
-**Status: not signed off on the outline goals.** With the specification's
-die-area goals in the limits, the partition gives SIGNOFF PASS (29 checks)
-and the top gives SIGNOFF OPEN (31 checks passed), whose one open item is its
-die area of 6,188,026 um2 against 5,500,000 um2 (listed, see *Open items*).
-Both runs were whole sign-off runs without `--record` on the layout of commit
-`0837cdc`, the top's on the sources of `dda38ed`. The project's own scripts
-pass, with the misses that `signoff/pending` lists.
+**Status: release 1.0, not signed off on the outline goals.** One `make
+signoff` from a clean checkout of commit `d52bb41` with an empty `build/`
+(run record 010, 1 h 42 min wall time) gave SIGNOFF PASS for the partition
+(29 checks) and SIGNOFF OPEN for the top (30 checks passed), whose one open
+item is its die area of 6,188,026 um2 against the specification's goal of
+5,500,000 um2 (listed, see *Open items*). The project's own scripts passed
+in the same run, with the misses that `signoff/pending` lists. With the
+sign-off command's release bars on the same build, the partition gives
+SIGNOFF PASS (30 checks, lock included) and the top SIGNOFF FAIL on that
+one goal, since the bars allow no open item (31 checks passed).
+The release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, on the
-sources of commit `0837cdc`, whose RTL is that of the freeze at `ccf88fc`.
-Sign-off figures are those of the sign-off command; the others are the
-project's own scripts and the flow's reports, recorded in `runs/`.
+The figures below come from the runs named in the last column, all made by
+the one `make signoff` of run record 010 on a clean checkout of commit
+`d52bb41`, whose RTL is that of the freeze at `ccf88fc` and whose layout
+equals that of commit `0837cdc` (same DEF checksums). Sign-off figures are
+those of the sign-off command; the others are the project's own scripts and
+the flow's reports, recorded in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | main clock, slow corner, 5% OCV | 6.666 ns, setup slack >= 0 | partition +0.596 ns; top +0.501 ns | sign-off of each level |
 | hold, fast corner | slack >= 0 | partition +0.111 ns; top +0.060 ns | sign-off of each level |
-| flat timing across the levels | slack >= 0 in both modes at both corners | setup +0.346 ns (func, slow), hold +0.042 ns (fast); every driver fully annotated, each corner's own extraction | flat timing check on the layout of `0837cdc` |
+| flat timing across the levels | slack >= 0 in both modes at both corners | setup +0.346 ns (func, slow), hold +0.042 ns (fast); every driver fully annotated, each corner's own extraction | flat timing check |
 | sustained throughput | >= 3.8 pixels per cycle | 3.987 | bench `test=workload` |
 | latency without contention | <= 14 cycles | 12, constant | bench `test=latency`, `test=review` |
 | partition utilization | 68% | 68.98% with fill excluded | partition sign-off |
-| top utilization of its free area | 62% | 40.2% (miss, listed) | floorplan check |
+| top utilization of its free area | 62% | 40.05% (miss, listed) | floorplan check |
 | outline | about 1.3:1 | 1.36:1, 2,902.56 x 2,131.92 um | floorplan check |
 | channels between partitions | <= 30 um | 15.12 um | floorplan check |
 | area | about 0.7 mm2 per partition, about 5.3 mm2 in all | 0.632 mm2 per partition, 6.19 mm2 die | sign-off of each level |
@@ -44,7 +50,9 @@ project's own scripts and the flow's reports, recorded in `runs/`.
 | clock trunks | Metal4 and Metal5, double spacing | 0 violations at both levels (top 0 of 2,555 wires, 0 of 2,788 shapes) | compliance report |
 | padding | one site beside every pin-dense cell | 0 violations at both levels (top 0 of 14,531) | compliance report |
 | clock slew | within each pin's limit | worst 0.177 ns (partition), 0.099 ns (top), slow corner | target checks |
-| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top OPEN on its die-area goal, 31 checks passed | `runs/excerpts/` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top OPEN on its die-area goal, 30 checks passed | `runs/excerpts/` |
+| release bars | nothing open | partition PASS, 30 checks; top FAIL on its die-area goal alone, 31 checks passed | `runs/excerpts/` |
+| `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 42 min 25 s | run record 010 |
 
 ## Documents
 
@@ -61,6 +69,7 @@ project's own scripts and the flow's reports, recorded in `runs/`.
 | `doc/verification_scripts.rst` | scan shift, four-state reset and equivalence scripts |
 | `tb/runs.md` | the testbench runs and what each checks |
 | `runs/` | table of runs and a record of each run that decided something |
+| `doc/release_notes.rst` | release 1.0: contents, sign-off state, what is closed and open |
 | `tools/README.rst` | the tools of each step and their versions |
 
 ## Use
@@ -101,12 +110,23 @@ commit message. Coverage runs in CI from the freeze on.
   DR-21 and DR-22), which took the top from 39,218 to 28,513 cells at
   synthesis and let it route.
 - Both levels through placement, scan stitching, clock tree with Metal4 and
-  Metal5 trunks, routing with 0 router violations, GDS and views; SIGNOFF
-  PASS at both levels; equivalence of both levels' last netlists with the
-  RTL; scan shift, four-state reset, compliance, target and flat timing
-  checks on both routed levels. RTL freeze declared.
-- A full `.ci/run` on a fresh clone with an empty HOME passed in 41 minutes
-  on commit `a5bc962`, whose layout and figures are those of `0837cdc`.
+  Metal5 trunks, routing with 0 router violations, GDS and views; the
+  partition SIGNOFF PASS and the top SIGNOFF OPEN on its die-area goal alone;
+  equivalence of both levels' last netlists with the RTL; scan shift,
+  four-state reset, compliance, target and flat timing checks on both routed
+  levels. RTL freeze declared.
+- Flat timing with the partitions' and the top's parasitics joined at each
+  partition pin and each corner's own extraction (no driver partly
+  annotated).
+- Hand-off set (`make release`): committed abstracts, Liberty at three
+  corners, SDC of both modes, compliance reports and manifests in
+  `release/`, compared with the rebuilt ones by the sign-off command; a
+  rebuild at two threads repeated every checksum (run record 008);
+  integration notes and the product rule script's description.
+- Four mutant survivors proved to change no port (`make formal-mutants`, in
+  CI with its bad-input runs).
+- One `make signoff` from a clean checkout of `d52bb41`: 0 steps failed, 1 h
+  42 min 25 s (run record 010).
 
 ## Open items
 
@@ -116,16 +136,18 @@ measures it.
 - The specification's die-area goal for the top, at most 5,500,000 um2, is
   a listed miss at 6,188,026 um2. Three floorplans at the goal (run record
   007) overflowed global route about ten times as much as the signed-off
-  one, so the top's sign-off now reads SIGNOFF OPEN on that row. The
+  one, so the top's sign-off reads SIGNOFF OPEN on that row. The
   partition's outline of 632,195 um2 is within its goal of 645,000 um2.
-
-- The top's utilization, 40.2% of its free area against 62%, is a listed
-  miss. The 600 um spine was sized for the first crossbar, and a narrower
-  spine was not tried on the shared lines.
-- `make signoff` was not run in one invocation from a clean checkout. Each
-  of its steps ran on these sources, and the top's layout is the same at 4
-  and 8 threads.
-- Six mutant survivors (`tb/runs.md`): four change only an order that the
-  specification leaves free or a register that every legal reset clears,
-  and two are caught only by the assertion `owner_of_granted_half`, not at
-  the ports.
+- The top's utilization, 40.05% of its free area against 62%, is a listed
+  miss for the same cause.
+- The layout adds 24,100 buffers, inverters, ties and diodes at the top (run
+  record 009). Fixes at their cause were tried on copies and not taken,
+  since the changed placements broke the route stage's trunk check.
+- The top's clock insertion at the slow corner runs from 1.822 to 2.354 ns,
+  0.40 ns of it the SRAM clock lead set on purpose; it was not narrowed.
+- Four mutant survivors at the top stay open (`tb/runs.md`): 14 and 94
+  change only the grant order that the interface leaves free, and 99 and
+  106 are caught only by the assertion `owner_of_granted_half`, since no
+  input was found in which the next owner writes the late word first.
+- `.ci/run` on a fresh clone with an empty HOME last passed on commit
+  `a5bc962` (41 minutes) and has not yet been run on the release commit.
