@@ -127,6 +127,8 @@ commit message. Coverage runs in CI from the freeze on.
   CI with its bad-input runs).
 - One `make signoff` from a clean checkout of `d52bb41`: 0 steps failed, 1 h
   42 min 25 s (run record 010).
+- `.ci/run` on a fresh clone of the release commit `d0cbf88` with an empty
+  HOME: `ci: 3 passed, 0 failed`, exit 0, in 53 minutes.
 
 ## Open items
 
@@ -149,5 +151,3 @@ measures it.
   change only the grant order that the interface leaves free, and 99 and
   106 are caught only by the assertion `owner_of_granted_half`, since no
   input was found in which the next owner writes the late word first.
-- `.ci/run` on a fresh clone with an empty HOME last passed on commit
-  `a5bc962` (41 minutes) and has not yet been run on the release commit.
