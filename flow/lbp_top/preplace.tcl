@@ -219,4 +219,78 @@ puts "preplace: $buffered port buffers fixed beside their ports"
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# ----------------------------------------------------------------------------
+# Shared ties at the banks
+# ----------------------------------------------------------------------------
+# Each bank ties 158 pins on its pin edge (A_BIST_DIN and A_BIST_BM low,
+# A_BM high), and the repair above gives each pin a tie of its own. Pins of
+# one polarity within tie_share_span along the edge share the tie of their
+# middle pin instead, up to the fanout limit. The shared tie and its net are
+# kept untouched, because the placement's repair otherwise gives every block
+# pin its own tie again.
+set tie_share_span  24.0
+set tie_share_loads 8
+set span   [ord::microns_to_dbu $tie_share_span]
+set shared 0
+set banks [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    set inst
+}]
+foreach bank $banks {
+    set tied {}
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set tie [$other getInst]
+            if {$tie ne $bank && [string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                lassign [$iterm getAvgXY] found x y
+                dict lappend tied [[$tie getMaster] getName] [list $x $y $tie $iterm]
+            }
+        }
+    }
+
+    # Distance along the pin edge, the longer extent of the pins
+    dict for {master pins} $tied {
+        set xs [lmap pin $pins { lindex $pin 0 }]
+        set ys [lmap pin $pins { lindex $pin 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+                        [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 1 : 0}]
+        set groups {}
+        set group {}
+        foreach pin [lsort -integer -index $axis $pins] {
+            if {[llength $group] > 0 && ([llength $group] == $tie_share_loads
+                    || [lindex $pin $axis] - [lindex $group 0 $axis] > $span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $pin
+        }
+        lappend groups $group
+        foreach group $groups {
+            set keeper [lindex $group [expr {[llength $group] / 2}] 2]
+            set keeper_net [[lindex $group [expr {[llength $group] / 2}] 3] getNet]
+            foreach pin $group {
+                lassign $pin x y tie iterm
+                if {$tie eq $keeper} {
+                    continue
+                }
+                set net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $keeper_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr shared
+            }
+            if {[llength $group] > 1} {
+                $keeper setDoNotTouch 1
+                $keeper_net setDoNotTouch 1
+            }
+        }
+    }
+}
+puts "preplace: $shared bank tie cells removed, their pins share a neighbour's"
+
 write_db [file join $out_dir preplace.odb]
