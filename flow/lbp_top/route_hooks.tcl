@@ -5,13 +5,14 @@
 # ----------------------------------------------------------------------------
 # Diodes at the partition edges
 # ----------------------------------------------------------------------------
-# The partition's abstract carries no antenna values, so a top net into or out
-# of it can break the antenna rule in the merged GDS while the router's own
-# check passes. Each partition input therefore gets a diode beside its pin,
-# and each gate input that a partition output drives gets one beside the
-# gate, before the global route. The east port nets and the nets from their
-# buffers to the partition pins, kept untouched since placement, span at most
-# the 15 um strip to the die edge and get none.
+# A partition pin without antenna values in the abstract can break the
+# antenna rule in the merged GDS while the router's own check passes. Such an
+# input gets a diode beside its pin, and each gate input that such an output
+# drives gets one beside the gate, before the global route. A pin with a gate
+# area (input) or a diffusion area (output) in the abstract is left to the
+# router's check and repair, which see those values. The east port nets and
+# the nets from their buffers to the partition pins, kept untouched since
+# placement, span at most the 15 um strip to the die edge and get none.
 proc level_before_global_route {} {
     global stripe_master stripe_halo route_diode
     set block  [ord::get_db_block]
@@ -39,6 +40,14 @@ proc level_before_global_route {} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+                continue
+            }
+            set mterm [$iterm getMTerm]
+            set model [$mterm getDefaultAntennaModel]
+            if {[$iterm isInputSignal] && $model ne "NULL" && [llength [$model getGateArea]] > 0} {
+                continue
+            }
+            if {[$iterm isOutputSignal] && [llength [$mterm getDiffArea]] > 0} {
                 continue
             }
             if {[$iterm isInputSignal]} {
