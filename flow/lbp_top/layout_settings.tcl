@@ -34,6 +34,9 @@ set cts_hold_margin     0.1
 set route_diode         sg13g2_antennanp
 # Longest trunk wire below Metal4 that counts as the way into a pin (um)
 set route_trunk_stub    2.5
+# Vias stacked over each trunk pin before the detailed route: the first
+# choices into Metal1, then into Metal3 and Metal4
+set route_trunk_stub_vias {Via1_XY Via1_YY Via2_YX Via3_XY}
 set route_fillers       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The top's spine and pin channels carry the crossbar north to south, so
 # the router keeps back less of Metal2 and Metal4 than in the partition.

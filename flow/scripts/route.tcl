@@ -184,6 +184,34 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------------
+# Trunk pin stacks
+# ----------------------------------------------------------------------------
+# A level that names route_trunk_stub_vias gets a stack of those vias over
+# each trunk pin before the detailed route, so that the trunk's Metal4 via
+# lands on the pin and not at the end of a jog from a passing trunk wire.
+set stub_vias {}
+if {[info exists route_trunk_stub_vias]} {
+    foreach name $route_trunk_stub_vias {
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+            error "route.tcl: no via $name"
+        }
+        lappend stub_vias $via
+    }
+    set stacked 0
+    set missed {}
+    foreach net $trunk_nets {
+        lassign [trunk_pin_stubs $net $straps $stub_vias] count pins
+        incr stacked $count
+        lappend missed {*}$pins
+    }
+    puts "route: via stacks on $stacked trunk pins, [llength $missed] trunk pins left to the router"
+    foreach pin $missed {
+        puts "route:   no stack on $pin"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 set route_options [list \
@@ -198,13 +226,14 @@ detailed_route {*}$route_options
 # ----------------------------------------------------------------------------
 # A trunk keeps to the trunk layers apart from stubs into its pins: one piece
 # below Metal4 for each pin, rising through a Via3, with at most the stub
-# length of wire in all. Where the trunk rule's spacing to other wires leaves
-# no Metal4 track over a pin, the router jogs on Metal3 to the next free track
-# and the piece can exceed the stub. Each such net is then routed again
-# first, after the wires within one spacing and one pitch of its pin are
-# taken up, so that it takes the track over the pin and the others route
-# round it.
+# length of wire in all. Without stacks, the router joins a pin from a trunk
+# wire that passes a few tracks away, or two pins that stand close, on
+# Metal3, and the piece can exceed the stub or hold two pins. Each such net
+# is then routed again first, on new stacks where the level has them, after
+# the wires within one spacing and one pitch of its pin are taken up, so
+# that it takes the track over the pin and the others route round it.
 set trunk_rounds 3
+set undiode_nets {}
 for {set round 1} {$round <= $trunk_rounds} {incr round} {
     set bad_pieces [trunk_bad_pieces $trunk_nets $trunk_floor $trunk_stub]
     if {[llength $bad_pieces] == 0} {
@@ -224,16 +253,47 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
     set reroute [lsort -unique [concat $first_nets [nets_in_boxes $block $areas 2 $trunk_floor]]]
     puts "route: trunk access round $round, [llength $first_nets] trunk nets first, [llength $reroute] nets routed again"
 
+    # The router's antenna cure puts its diodes beside a sink, where the
+    # diode's pin shares the sink's stub or lies under a strap with no room
+    # for a stack. With stacks such a diode is taken out, and its net is
+    # checked against the antenna rules once the rounds end.
     global_route -start_incremental
+    if {[llength $stub_vias] > 0} {
+        foreach piece $bad_pieces {
+            lassign $piece net length pins rises box pin_box
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set diode_box [$iterm getBBox]
+                if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [boxes_touch $box \
+                    [list [$diode_box xMin] [$diode_box yMin] [$diode_box xMax] [$diode_box yMax]]]} {
+                    puts "route: [$inst getName] taken off [$net getName]"
+                    dict set undiode_nets [$net getName] 1
+                    odb::dbInst_destroy $inst
+                }
+            }
+        }
+    }
     foreach net $reroute {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
+    if {[llength $stub_vias] > 0} {
+        filler_placement $route_fillers
+        global_connect
+        foreach net [lsort -unique $first_nets] {
+            trunk_pin_stubs $net $straps $stub_vias
+        }
+    }
     route_nets_first $route_options [lsort -unique [lmap net $first_nets { $net getName }]]
 }
 
 check_antennas -report_file [file join $out_dir antenna.rpt]
 global_connect
+foreach name [dict keys $undiode_nets] {
+    if {[check_antennas -net $name] > 0} {
+        error "route.tcl: trunk net $name breaks the antenna rules without its diode"
+    }
+}
 
 # The router's own rule check of the last pass
 set drc_count 0

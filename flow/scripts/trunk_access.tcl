@@ -172,6 +172,148 @@ proc trunk_bad_pieces {nets floor stub} {
 }
 
 # ----------------------------------------------------------------------------
+# Stacked vias into trunk pins
+# ----------------------------------------------------------------------------
+# Origin and step of a layer's tracks across the given direction (X or Y)
+proc track_pattern {block layer direction} {
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL" || [$grid getNumGridPatterns$direction] == 0} {
+        error "trunk_access.tcl: [$layer getName] has no $direction tracks"
+    }
+    lassign [$grid getGridPattern$direction 0] origin count step
+    list $origin $step
+}
+
+# Where a stack from a Metal1 pin to the floor level stands, as {x y1 y3
+# via1}: x on a track of the vertical layers where the pin allows, y1 where
+# the first via is enclosed by the pin and y3 on the nearest Metal3 track.
+# Via enclosures are read from the vias. A pin without such a place gives "".
+proc stub_site {iterm block straps vias} {
+    set tech [$block getTech]
+    lassign [track_pattern $block [$tech findRoutingLayer 4] X] x_origin x_step
+    lassign [track_pattern $block [$tech findRoutingLayer 3] Y] y_origin y_step
+    set grid [expr {max(1, [$tech getManufacturingGrid])}]
+    set best ""
+    foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] != 1} {
+            continue
+        }
+        set xlo [$rect xMin]
+        set ylo [$rect yMin]
+        set xhi [$rect xMax]
+        set yhi [$rect yMax]
+        set centre_x [expr {($xlo + $xhi) / 2}]
+        set centre_y [expr {($ylo + $yhi) / 2}]
+        foreach via1 [lrange $vias 0 end-2] {
+            set enclosure [via_enclosure $via1 1]
+            lassign $enclosure half_x half_y
+            set low_y  [expr {$ylo + $half_y}]
+            set high_y [expr {$yhi - $half_y}]
+            if {$low_y > $high_y} {
+                continue
+            }
+            set nearest_track [expr {$y_origin + round(double($centre_y - $y_origin) / $y_step) * $y_step}]
+            set y1 [expr {min(max($nearest_track, $low_y), $high_y)}]
+            set y3 [expr {$y_origin + round(double($y1 - $y_origin) / $y_step) * $y_step}]
+            # Every place on the manufacturing grid is tried, and one off
+            # the tracks costs more, since a pin such as a diode's can be
+            # too narrow for a via on a track.
+            set first_x [expr {(($xlo + $half_x + $grid - 1) / $grid) * $grid}]
+            for {set x $first_x} {$x <= $xhi - $half_x} {incr x $grid} {
+                set clear 1
+                foreach strap $straps {
+                    lassign $strap left bottom right top
+                    if {$x > $left && $x < $right && $y3 > $bottom && $y3 < $top} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    continue
+                }
+                set off_track [expr {abs($x - ($x_origin + round(double($x - $x_origin) / $x_step) * $x_step))}]
+                set cost [expr {100 * $off_track + abs($x - $centre_x) + abs($y1 - $centre_y) + abs($y3 - $y1)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $x $y1 $y3 $via1]
+                }
+            }
+        }
+    }
+    lrange $best 1 end
+}
+
+# Half width and half height of a via's shape on one routing level
+proc via_enclosure {via level} {
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} {
+            return [list [expr {([$box xMax] - [$box xMin]) / 2}] [expr {([$box yMax] - [$box yMin]) / 2}]]
+        }
+    }
+    error "trunk_access.tcl: via [$via getName] has no shape on level $level"
+}
+
+# The router takes a lower-layer jog from a passing trunk wire as the way
+# into a pin, so where the trunk's Metal4 via lands is left to its costs.
+# Each standard-cell pin of the net below the floor level therefore gets a
+# stack of vias straight up from the pin to the floor layer, clear of the
+# straps, and the router joins the stacks on the trunk layers. The net's old
+# wire is replaced. Returns the count of stacks and the pins that found no
+# place for one.
+proc trunk_pin_stubs {net straps vias} {
+    set block [$net getBlock]
+    set tech  [$block getTech]
+    set metal1 [$tech findRoutingLayer 1]
+    set stacks {}
+    set missed {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        set low 0
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == 1} {
+                set low 1
+            }
+        }
+        if {!$low} {
+            continue
+        }
+        set site [stub_site $iterm $block $straps $vias]
+        if {$site eq ""} {
+            lappend missed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        } else {
+            lappend stacks $site
+        }
+    }
+
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength $stacks] == 0} {
+        return [list 0 $missed]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach stack $stacks {
+        lassign $stack x y1 y3 via1
+        $encoder newPath $metal1 ROUTED
+        $encoder addPoint $x $y1
+        $encoder addTechVia $via1
+        if {$y3 != $y1} {
+            $encoder addPoint $x $y3
+        }
+        foreach via [lrange $vias end-1 end] {
+            $encoder addTechVia $via
+        }
+    }
+    $encoder end
+    list [llength $stacks] $missed
+}
+
+# ----------------------------------------------------------------------------
 # Nets near a place
 # ----------------------------------------------------------------------------
 # Signal and clock nets with a wire, patch or via on the levels from low to
