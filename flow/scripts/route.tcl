@@ -125,8 +125,19 @@ foreach inst [dict keys $moved] {
 }
 set moved [dict size $moved]
 check_placement
-set under [trunk_pins_under $trunk_nets $straps $site_width]
-puts "route: [llength $straps] [lindex $trunk_layers 0] straps, $moved trunk cells moved, [dict size $under] trunk pins left under a strap"
+# Cells whose pins no shift of up to twenty sites clears, such as wide
+# buffers with a long output pin, stay where they are, and count here too.
+set under 0
+foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {![[[$iterm getInst] getMaster] isBlock] && \
+            ![pins_clear [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] $straps]} {
+            incr under
+        }
+    }
+}
+puts "route: [llength $straps] [lindex $trunk_layers 0] straps, $moved trunk cells moved, $under trunk pins left under a strap"
 
 # ----------------------------------------------------------------------------
 # Global route and repair on its wires
