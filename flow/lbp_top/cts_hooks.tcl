@@ -20,5 +20,16 @@ proc level_before_tree {} {
     }
     set_clock_latency -clock clk [expr {-$bank_clock_lead}] $pins
     puts "cts: [llength $pins] bank clock pins to lead by $bank_clock_lead ns"
+
+    # Partition clock pins
+    global stripe_master stripe_clock_lag
+    set stripe_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $stripe_master} {
+            lappend stripe_pins [get_pins [$inst getName]/clk]
+        }
+    }
+    set_clock_latency -clock clk $stripe_clock_lag $stripe_pins
+    puts "cts: [llength $stripe_pins] partition clock pins to lag by $stripe_clock_lag ns"
     return [pin_latency_options]
 }

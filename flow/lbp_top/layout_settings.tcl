@@ -22,6 +22,12 @@ set cts_trunk_masters   {stripe_pipeline}
 set bank_clock_lead     0.4
 set bank_clock_pin      A_CLK
 
+# Without a lag the tree builder left the partitions' registers, reached
+# through the tree latency of the partition's view, about 0.09 ns ahead of
+# the top's at the slow corner. A lag of 0.05 ns on their clock pins brought
+# them within 0.02 ns of the top's mean.
+set stripe_clock_lag    0.05
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
