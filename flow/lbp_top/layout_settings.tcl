@@ -13,7 +13,7 @@ source [file join [file dirname [file normalize [info script]]] settings.tcl]
 # partition's clock pin is a sink whose own tree latency its timing view
 # gives, and the net into it is trunk.
 set cts_cluster_size    8
-set cts_max_skew        0.15
+set cts_max_skew        0.08
 set cts_trunk_layers    Metal4-Metal5
 set cts_trunk_masters   {stripe_pipeline}
 
