@@ -14,12 +14,17 @@ TOP_FLOORPLAN   := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
                    $(addprefix flow/lbp_top/,floorplan.tcl die.tcl banks.tcl partitions.tcl pins.tcl pdn.tcl)
 TOP_REPORT      := flow/lbp_top/report.tcl flow/lbp_top/regions.tcl
 
+# Repair strings the smallest buffer along the long crossbar wires, eight to
+# ten in a row between a partition or the spine and a bank, at 0.3 to 0.45 ns
+# each in the slow corner. The top's repairs therefore start from buf_2.
+TOP_DONT_USE := $(DONT_USE) sg13g2_buf_1
+
 # The partition is timed by its own view, so paths into it count in the
 # placement and its reports.
 TOP_ENV = env LEVEL_SETTINGS=flow/lbp_top/settings.tcl DESIGN=lbp_top \
     TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) LEFS="$(SRAM_LEF) $(TOP_STRIPE_LEF)" \
     LIBS="$(LIB_SLOW) $(SRAM_SLOW) $(TOP_STRIPE_LIB)" SDC=$(TOP_SDC) \
-    RULES_TCL=$(BUILD)/rules/rules.tcl DONT_USE="$(DONT_USE)" THREADS=$(THREADS) SIGNOFF_MODE=func
+    RULES_TCL=$(BUILD)/rules/rules.tcl DONT_USE="$(TOP_DONT_USE)" THREADS=$(THREADS) SIGNOFF_MODE=func
 
 TOP_DRAW = env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     LEFS="$(SRAM_LEF) $(TOP_STRIPE_LEF)"
