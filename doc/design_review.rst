@@ -100,8 +100,8 @@ marked *open* does not exist yet or has not passed.
      - Floorplan check at each placement and run records 003 (four
        floorplans) and 007 (three floorplans at the die-area goal, each
        overflowing global route). *Open*: the top's 62% is a listed miss at
-       40.15%, and its die of 6,188,026 um2 misses the goal of 5,500,000
-       um2.
+       40.16% (run record 011), and its die of 6,188,026 um2 misses the
+       goal of 5,500,000 um2.
    * - DR-9
      - Turned banks put 105 supply bands under Metal5. A strap on every band
        takes 315 of a tier's 1,065 free tracks and the crossing lines need
