@@ -39,6 +39,16 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
 18    both levels      rebuilt at two threads  -         -          -         -         -      -            ``008``
 19    both levels      make signoff, clean     +0.501    0          +0.060    53        0      713,496      ``010``
                        checkout
+20    lbp_top          sign-off subset, ties,  -0.219    -          +0.061    87        0      -            ``011``
+                       diodes, stacks, ports
+21    lbp_top          sign-off subset, and    -0.042    -          +0.065    64        0      -            ``011``
+                       the clock tree
+22    lbp_top          sign-off, and buf_2     +0.421    0          +0.066    69        0      675,441      ``011``
+                       at the least
+23    lbp_top          sign-off subset, and    +0.054    -          +0.037    327       0      -            ``011``
+                       no placer repeaters
+24    both levels      make signoff, clean     +0.421    0          +0.066    69        0      675,441      ``012``
+                       checkout
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -55,16 +65,22 @@ view equals that of runs 13 and 14, so their figures stand, and no sign-off
 run was made on it. Run 19 is one ``make signoff`` from a clean checkout;
 its slack and area are the top's from the sign-off command, its DEFs equal
 those of runs 13 and 14, and the partition's figures are those of run 13.
+Runs 20 to 23 rebuild the top from its floorplan with the changes of record
+011, each on top of the one before except run 23, which adds its change to
+run 22. Their slack is the sign-off command's, from the checks routing,
+antenna, slack, electrical and clocks alone, and run 22 is also a whole
+sign-off run. Run 24 is one ``make signoff`` from a clean checkout of the
+layout of run 22, with the partition of run 13.
 
 2. Sign-off figures
 ===================
 
-``signoff.csv`` holds the main figures of the last passing sign-off run of
-each level, written by the sign-off command's record option on the layout
-of runs 13 and 14. The excerpts folder holds the verdict lines of the whole
-sign-off runs of run 19 (``*_signoff.txt``) and of its release-bar runs
-(``*_release.txt``), each of which passed its record check against that
-file.
+``signoff.csv`` holds the main figures of the last sign-off run of each
+level, written by the sign-off command's record option: the partition's on
+the layout of run 13, the top's on that of run 22. The excerpts folder holds
+the verdict lines of the whole sign-off runs of run 24 (``*_signoff.txt``)
+and of its release-bar runs (``*_release.txt``), each of which passed its
+record check against that file.
 
 3. RTL freeze
 =============

@@ -8,51 +8,53 @@ filter each stripe with a 3x3 or 5x5 kernel at one pixel per cycle. The top
 level `lbp_top` holds the packet decoders, the bank allocator, the crossbars
 and the banks.
 
-![Routed top level, from the clean-checkout make signoff of run record 010](doc/images/lbp_top_route.png)
+![Routed top level, from the clean-checkout make signoff of run record 012](doc/images/lbp_top_route.png)
 
-**Status: release 1.0, not signed off on the outline goals.** One `make
-signoff` from a clean checkout of commit `d52bb41` with an empty `build/`
-(run record 010, 1 h 42 min wall time) gave SIGNOFF PASS for the partition
-(29 checks) and SIGNOFF OPEN for the top (30 checks passed), whose one open
+**Status: release 1.1, not signed off on the outline goals.** One `make
+signoff` from a clean checkout of commit `6d1597a` with an empty `build/`
+(run record 012, 1 h 47 min 24 s wall time) gave SIGNOFF PASS for the partition
+(30 checks) and SIGNOFF OPEN for the top (31 checks passed), whose one open
 item is its die area of 6,188,026 um2 against the specification's goal of
 5,500,000 um2 (listed, see *Open items*). The project's own scripts passed
 in the same run, with the misses that `signoff/pending` lists. With the
 sign-off command's release bars on the same build, the partition gives
-SIGNOFF PASS (30 checks, lock included) and the top SIGNOFF FAIL on that
-one goal, since the bars allow no open item (31 checks passed).
-The release notes are in `doc/release_notes.rst`.
+SIGNOFF PASS (30 checks) and the top SIGNOFF FAIL on that one goal
+(31 checks passed), since the bars allow no open item.
+Release 1.1 takes the top's added cells from 24,100 to 15,792 at their
+cause (run record 011). The release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, all made by
-the one `make signoff` of run record 010 on a clean checkout of commit
-`d52bb41`, whose RTL is that of the freeze at `ccf88fc` and whose layout
-equals that of commit `0837cdc` (same DEF checksums). Sign-off figures are
+the one `make signoff` of run record 012 on a clean checkout of commit
+`6d1597a`, whose RTL is that of the freeze at `ccf88fc`. The partition's
+layout equals that of commit `0837cdc` (same DEF checksum), and the top's
+is that of run record 011. Sign-off figures are
 those of the sign-off command; the others are the project's own scripts and
 the flow's reports, recorded in `runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| main clock, slow corner, 5% OCV | 6.666 ns, setup slack >= 0 | partition +0.596 ns; top +0.501 ns | sign-off of each level |
-| hold, fast corner | slack >= 0 | partition +0.111 ns; top +0.060 ns | sign-off of each level |
-| flat timing across the levels | slack >= 0 in both modes at both corners | setup +0.346 ns (func, slow), hold +0.042 ns (fast); every driver fully annotated, each corner's own extraction | flat timing check |
+| main clock, slow corner, 5% OCV | 6.666 ns, setup slack >= 0 | partition +0.596 ns; top +0.421 ns | sign-off of each level |
+| hold, fast corner | slack >= 0 | partition +0.111 ns; top +0.066 ns | sign-off of each level |
+| flat timing across the levels | slack >= 0 in both modes at both corners | setup +0.279 ns (func, slow), hold +0.044 ns (fast); every driver fully annotated, each corner's own extraction | flat timing check |
 | sustained throughput | >= 3.8 pixels per cycle | 3.987 | bench `test=workload` |
 | latency without contention | <= 14 cycles | 12, constant | bench `test=latency`, `test=review` |
 | partition utilization | 68% | 68.98% with fill excluded | partition sign-off |
-| top utilization of its free area | 62% | 40.05% (miss, listed) | floorplan check |
+| top utilization of its free area | 62% | 40.16% (miss, listed) | floorplan check |
 | outline | about 1.3:1 | 1.36:1, 2,902.56 x 2,131.92 um | floorplan check |
 | channels between partitions | <= 30 um | 15.12 um | floorplan check |
 | area | about 0.7 mm2 per partition, about 5.3 mm2 in all | 0.632 mm2 per partition, 6.19 mm2 die | sign-off of each level |
 | static IR drop | 1% per level (2% per rail in all) | partition 0.34%; top 0.22% (2.66 mV) | sign-off of each level |
-| electromigration | kit's DC limits | partition worst 26.1% of its limit (Via4); top worst 24.5% (Metal1), with the partitions' pins left to their own check | target checks |
-| instances | about 26,000 and 28,000, at most 56,000 at the top | partition 24,184; top 50,598 routed (28,513 at synthesis) | target checks |
-| reserved Metal5 tracks, Metal5 straps | no block wire on them; 0.24 um spacing | 0 violations at both levels (top 0 of 58,176 and 0 of 7,141) | compliance report |
-| clock trunks | Metal4 and Metal5, double spacing | 0 violations at both levels (top 0 of 2,555 wires, 0 of 2,788 shapes) | compliance report |
-| padding | one site beside every pin-dense cell | 0 violations at both levels (top 0 of 14,531) | compliance report |
-| clock slew | within each pin's limit | worst 0.177 ns (partition), 0.099 ns (top), slow corner | target checks |
-| sign-off | SIGNOFF PASS at both levels | partition PASS, 29 checks; top OPEN on its die-area goal, 30 checks passed | `runs/excerpts/` |
+| electromigration | kit's DC limits | partition worst 26.1% of its limit (Via4); top worst 17.5% (Metal1), with the partitions' pins left to their own check | target checks |
+| instances | about 26,000 and 28,000, at most 56,000 at the top | partition 24,184; top 42,048 routed (28,513 at synthesis), 15,792 of them added by the layout | target checks |
+| reserved Metal5 tracks, Metal5 straps | no block wire on them; 0.24 um spacing | 0 violations at both levels (top 0 of 57,992 and 0 of 7,141) | compliance report |
+| clock trunks | Metal4 and Metal5, double spacing | 0 violations at both levels (top 0 of 2,781 wires, 0 of 3,302 shapes) | compliance report |
+| padding | one site beside every pin-dense cell | 0 violations at both levels (top 0 of 14,619) | compliance report |
+| clock slew | within each pin's limit | worst 0.177 ns (partition), 0.103 ns (top), slow corner | target checks |
+| sign-off | SIGNOFF PASS at both levels | partition PASS, 30 checks; top OPEN on its die-area goal, 31 checks passed | `runs/excerpts/` |
 | release bars | nothing open | partition PASS, 30 checks; top FAIL on its die-area goal alone, 31 checks passed | `runs/excerpts/` |
-| `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 42 min 25 s | run record 010 |
+| `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 47 min 24 s | run record 012 |
 
 ## Documents
 
@@ -125,10 +127,21 @@ commit message. Coverage runs in CI from the freeze on.
   integration notes and the product rule script's description.
 - Four mutant survivors proved to change no port (`make formal-mutants`, in
   CI with its bad-input runs).
-- One `make signoff` from a clean checkout of `d52bb41`: 0 steps failed, 1 h
-  42 min 25 s (run record 010).
-- `.ci/run` on a fresh clone of the release commit `d0cbf88` with an empty
-  HOME: `ci: 3 passed, 0 failed`, exit 0, in 53 minutes.
+- The top's added cells fixed at their cause (run record 011): ties shared
+  along the bank pin edges, diodes only on partition pins without antenna
+  values, a via stack over each clock trunk pin, port buffers held after
+  placement and repairs that start from `sg13g2_buf_2`; 24,100 to 15,792
+  added cells, 50,598 to 42,048 routed instances.
+- The top's clock tree with a skew bound of 0.08 ns and a lag of 0.05 ns on
+  the partitions' clock pins: the registers of both levels spread over 0.134
+  ns at the slow corner (0.192 ns before), with the trunks on Metal4 and
+  Metal5 at double spacing.
+- One `make signoff` from a clean checkout of `6d1597a`: 0 steps failed, 1 h 47 min 24 s
+  (run record 012). Release 1.0 came from the same command on `d52bb41`
+  (run record 010).
+- `.ci/run` on a fresh clone of the release 1.0 commit `d0cbf88` with an
+  empty HOME: `ci: 3 passed, 0 failed`, exit 0, in 53 minutes. The run on
+  release 1.1 was still going when this commit was made.
 
 ## Open items
 
@@ -140,13 +153,16 @@ measures it.
   007) overflowed global route about ten times as much as the signed-off
   one, so the top's sign-off reads SIGNOFF OPEN on that row. The
   partition's outline of 632,195 um2 is within its goal of 645,000 um2.
-- The top's utilization, 40.05% of its free area against 62%, is a listed
+- The top's utilization, 40.16% of its free area against 62%, is a listed
   miss for the same cause.
-- The layout adds 24,100 buffers, inverters, ties and diodes at the top (run
-  record 009). Fixes at their cause were tried on copies and not taken,
-  since the changed placements broke the route stage's trunk check.
-- The top's clock insertion at the slow corner runs from 1.822 to 2.354 ns,
-  0.40 ns of it the SRAM clock lead set on purpose; it was not narrowed.
+- The layout still adds 15,792 buffers, inverters, ties and diodes at the
+  top (run record 011). Setup repair grew from 3,627 to 4,725 cells, and the
+  worst setup path runs through inverters of the least drive on a write
+  line's select tree; that cause was not fixed.
+- The top's clock insertion at the slow corner runs from 1.553 to 2.084 ns.
+  The SRAM clock lead of 0.40 ns is set on purpose, so the whole spread
+  stays at 0.53 ns; it was not narrowed on a new floorplan, since none met
+  the die-area goal.
 - Four mutant survivors at the top stay open (`tb/runs.md`): 14 and 94
   change only the grant order that the interface leaves free, and 99 and
   106 are caught only by the assertion `owner_of_granted_half`, since no

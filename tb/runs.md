@@ -112,7 +112,7 @@ The draw follows the RTL's text, so both runs of a level drew the same mutants. 
 | partition | before part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 328 s | 5 min 30 s |
 | partition | with part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 380 s | 6 min 24 s |
 
-The mutant check of the whole sign-off runs in `make signoff` on a clean checkout of commit d52bb41 (run record 010), with review part 8 in the bench, gave the same survivors at both levels, in 799 s at the top and 526 s in the partition.
+The mutant check of the whole sign-off runs in `make signoff` on a clean checkout of commit d52bb41 (run record 010), and again on commit 6d1597a (run record 012), with review part 8 in the bench, gave the same survivors at both levels, in 799 s at the top and 526 s in the partition the first time and 876 s and 570 s the second.
 
 The check's own lines for the survivors, from the run before part 8, are given below. The partition's mutant 18 names `row_active[3]`, but the mutated compare in the check's netlist is `kernel > 1`, so the check counts the unpacked array from its other end and the mutant is `row_active[0]`, row 1.
 
