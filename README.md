@@ -139,9 +139,9 @@ commit message. Coverage runs in CI from the freeze on.
 - One `make signoff` from a clean checkout of `6d1597a`: 0 steps failed, 1 h 47 min 24 s
   (run record 012). Release 1.0 came from the same command on `d52bb41`
   (run record 010).
-- `.ci/run` on a fresh clone of the release 1.0 commit `d0cbf88` with an
-  empty HOME: `ci: 3 passed, 0 failed`, exit 0, in 53 minutes. The run on
-  release 1.1 was still going when this commit was made.
+- `.ci/run` on a fresh clone of commit `0e7c673` (the sources of release
+  1.1, before its documents) with an empty HOME: `ci: 3 passed, 0 failed`,
+  exit 0, in 52 minutes.
 
 ## Open items
 
