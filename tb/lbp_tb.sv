@@ -20,6 +20,7 @@ module lbp_tb;
   localparam int PROGRESS_LIMIT   = 6000;
   localparam longint CYCLE_LIMIT  = 400000;
   localparam int FAIL_PRINT_LIMIT = 25;
+  localparam int TURN_SKEW        = 6;
 
   string  test_name = "workload";
   int     seed      = 1;
@@ -148,6 +149,7 @@ module lbp_tb;
   longint last_output_of [4][int];
   int     pixels_in      = 0;
   int     configs_in     = 0;
+  int     refused_cycles [4] = '{0, 0, 0, 0};
 
   // Review run: no-bubble watch, per-stripe latency, return after a stall,
   // and frames whose output the specification leaves open
@@ -374,6 +376,8 @@ module lbp_tb;
     else begin
       held[s] = offer;
       idle_cycles[s]++;
+      if (offer)
+        refused_cycles[s]++;
     end
   endfunction
 
@@ -2085,11 +2089,105 @@ module lbp_tb;
     wait_idle();
   endtask
 
+  // Part 9: stripes 0 and 2 send the same frames from the same cycle on
+  // mirrored maps, with one slot on the two halves of bank 3 or 15. In the
+  // line that writes that slot, the write and row 3 or 4 of both stripes ask
+  // the bank in the same odd cycles, twice what the parity carries. Round
+  // robin lets neither write lead the other by more than one grant, that is
+  // one word of four pixels and one slot of two cycles, so the two frames
+  // must begin and end their output within TURN_SKEW cycles of each other.
+  task automatic review_grant_turns();
+    int widths[3] = '{32, 64, 128};
+    int private_banks[2][4] = '{'{0, 1, 2, 4}, '{10, 11, 12, 13}};
+
+    for (int i = 0; i < 2; i++)
+      stream[2 * i].configure(32, 5, whole_map(10 * i), stream[2 * i].random_grid(), 10);
+    release_reset(2);
+
+    for (int round = 0; round < 12; round++) begin
+      int     target;
+      int     slot;
+      int     width;
+      int     lines;
+      int     frame_of [2];
+      longint started  [2];
+      int     refused  [2];
+      int     first_skew;
+      int     last_skew;
+
+      target = (round % 2 == 0) ? 3 : 15;
+      slot   = (round / 2) % 2;
+      width  = widths[(round / 4) % 3];
+      lines  = 5 + round % 3;
+
+      for (int i = 0; i < 2; i++) begin
+        map_t map;
+        int   bank;
+        bank = 0;
+        for (int n = 0; n < 5; n++) begin
+          map[n].half  = 1'b0;
+          map[n].upper = 1'b0;
+          if (n == slot) begin
+            map[n].bank  = target;
+            map[n].half  = 1'b1;
+            map[n].upper = 1'(i) ^ 1'(round / 4 == 1);
+          end
+          else begin
+            map[n].bank = private_banks[i][bank];
+            bank++;
+          end
+        end
+        stream[2 * i].set_width(width);
+        stream[2 * i].set_map(map);
+      end
+      wait_stripes(0, 3);
+
+      // Both frames are queued in one cycle, so both frame starts are offered together
+      for (int i = 0; i < 2; i++) begin
+        refused[i] = refused_cycles[2 * i];
+        stream[2 * i].frame(shape(width, lines));
+        frame_of[i] = stream[2 * i].planner.frame_count;
+        started[i]  = -1;
+      end
+      while (started[0] < 0 || started[1] < 0) begin
+        @(posedge clk);
+        for (int i = 0; i < 2; i++)
+          if (started[i] < 0 && model[2 * i].frame_count >= frame_of[i])
+            started[i] = cycle;
+      end
+      wait_stripes(0, 3);
+
+      for (int i = 0; i < 2; i++)
+        refused[i] = refused_cycles[2 * i] - refused[i];
+      if (started[0] != started[1]) begin
+        fail($sformatf("review 9 round %0d: frame starts accepted in cycles %0d and %0d", round, started[0], started[1]));
+        continue;
+      end
+      if (!last_output_of[0].exists(frame_of[0]) || !last_output_of[2].exists(frame_of[1])) begin
+        fail($sformatf("review 9 round %0d: frames without output", round));
+        continue;
+      end
+      first_skew = int'(first_output[2][frame_of[1]] - first_output[0][frame_of[0]]);
+      last_skew  = int'(last_output_of[2][frame_of[1]] - last_output_of[0][frame_of[0]]);
+      $display("review 9 round %0d: bank %0d slot %0d width %0d, beats refused %0d and %0d, output from %0d and %0d to %0d and %0d",
+               round, target, slot, width, refused[0], refused[1],
+               first_output[0][frame_of[0]] - started[0], first_output[2][frame_of[1]] - started[0],
+               last_output_of[0][frame_of[0]] - started[0], last_output_of[2][frame_of[1]] - started[0]);
+      if (refused[0] + refused[1] == 0)
+        fail($sformatf("review 9 round %0d: neither stripe was held at bank %0d", round, target));
+      if (first_skew > TURN_SKEW || first_skew < -TURN_SKEW || last_skew > TURN_SKEW || last_skew < -TURN_SKEW)
+        fail($sformatf("review 9 round %0d: stripe 2 output began %0d and ended %0d cycles after stripe 0 at bank %0d, more than %0d apart",
+                       round, first_skew, last_skew, target, TURN_SKEW));
+    end
+    quiet_all();
+    wait_idle();
+  endtask
+
   task automatic run_review();
     int  part = 0;
     bit  started = 1'b0;
     void'($value$plusargs("part=%d", part));
-    for (int p = 1; p <= 8; p++)
+    for (int p = 1; p <= 9; p++)
       if (part == 0 || part == p) begin
         if (started) begin
           quiet_all();
@@ -2106,7 +2204,8 @@ module lbp_tb;
           5: review_map_rules();
           6: review_stall_latency();
           7: review_half_pairs();
-          default: review_late_write();
+          8: review_late_write();
+          default: review_grant_turns();
         endcase
       end
   endtask
