@@ -29,9 +29,9 @@ The cycles and times are those of the sign-off bench check on the RTL of commit 
 | `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 9,996 | 0.8 s |
 | `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 19,150 | 1.6 s |
 | `+test=random +seed=2` | the same with another seed | 24,642 | 2.3 s |
-| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank and a cut frame's last write (section below) | 107,239 | 9.1 s |
+| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write and the grant turns of two stripes at one bank (section below) | 113,169 | 10.7 s |
 
-In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. The review row above is from that run. The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds.
+In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. The review row above is from that run, in which the machine's other work slowed every run (the workload run took 1.6 seconds against 1.5). The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds.
 
 ## Random frames
 
@@ -49,7 +49,7 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 
 ## Review run
 
-`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank and an eighth on the last write of a cut frame, run in order with a reset between them. `+part=N` runs part N alone. All eight parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone, and the last two rows are from the bench of commit a49964e.
+`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank, an eighth on the last write of a cut frame and a ninth on the grant turns of two stripes at one bank, run in order with a reset between them. `+part=N` runs part N alone. All nine parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone. Rows 7 and 8 are from the bench of commit a49964e, and row 9 and the last row from the bench of commit 7bfa2d2.
 
 | part | checks | cycles | time |
 |---|---|---|---|
@@ -61,13 +61,14 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 | `+part=6` | Width 1,024 and kernel 5 on private banks, outputs ready except stalls of 24 to 64 cycles in mid-line and of 40 cycles ten pixels before a line end, sources always valid. Every window whose newest pixel is accepted from the first cycle with `in<s>_ready` high after a stall must have latency 12, in the same line as the stall too (about 2,400 to 2,850 windows per stripe) | 12,523 | 1.1 s |
 | `+part=7` | Each stripe alone on its own five banks at width 128 and kernel 5, with two of its slots on the two halves of one bank and the other three on whole banks. Twenty frames per stripe take that bank through all five banks of the group and the slot distance through 1 to 4, so that every pair of channels of one stripe meets at one bank in some line, with writes and rows of both slot parities. Sources always valid, outputs ready, a new map before every frame. Every latency must be 12 and `in<s>_ready` must never be low while a beat is offered (18,077 cycles watched per stripe) | 18,164 | 2.1 s |
 | `+part=8` | Stripe 0 at width 64 and kernel 5 on the lower halves of banks 0 to 4 cuts a frame 4 to 7 pixels into line 5 by the next frame start, so that its last write is word 0 of slot 0, and moves to banks 10 to 14 for one or two frames. Stripe 2 claims the same half banks during the cut frame, and its first write is that same word. Stripe 1 reads the upper halves throughout. In 24 rounds every pixel must be right and stripe 2 must follow the cut frame (section "Mutant survivors") | 21,708 | 2.6 s |
-| all parts | as above | 107,239 | 9.1 s |
+| `+part=9` | Stripes 0 and 2 at kernel 5 send the same frames (widths 32, 64 and 128, 5 to 7 lines) from the same cycle on mirrored maps, with slot 0 or 1 on the two halves of bank 3 or 15 and the other slots on private whole banks. In line 0 or 1 the write and row 4 or row 3 of both stripes ask that bank in the same odd cycles. In each of 12 rounds both frame starts must be accepted in one cycle, at least one stripe must be held, and the two frames must begin and end their output within 6 cycles of each other (section "Grant order (mutants 14 and 94)") | 5,992 | 0.7 s |
+| all parts | as above | 113,169 | 10.7 s |
 
 ### Ownership assertion
 
 The bench sees only the ports, so the ownership of the half banks is checked by an RTL assertion of `lbp_bank_allocator`, `owner_of_granted_half`, which fires in every run. In every cycle it requires each access granted at a bank to stripe s to address a half bank that stripe s owns in that cycle. Address bit 7 names the half, so a whole slot, which owns both halves, meets the rule with either value. The rule was seen to fail on a bad input: with the assertion reading the other half of each bank, the `overlap` run stops at its first grant (bank 0, requester 0) with the assertion's error, and the sign-off bench check reports it. A netlist without the allocator's module does not carry the assertion.
 
-The review run's other new checks were seen to fail in a copy of the bench with forced values: `in2_ready` forced low for three cycles failed the bubble check, `in0_ready` taken from the input buffer alone (the decoder's flow control forced on) during the first stall of `+part=6` gave latency 14 after `in0_ready` rose and failed the rule, and an output pixel forced in the frame after the short line of `+part=2` failed the comparison.
+The review run's other new checks were seen to fail in a copy of the bench with forced values: `in2_ready` forced low for three cycles failed the bubble check, `in0_ready` taken from the input buffer alone (the decoder's flow control forced on) during the first stall of `+part=6` gave latency 14 after `in0_ready` rose and failed the rule, and an output pixel forced in the frame after the short line of `+part=2` failed the comparison. The guards of `+part=9` were seen to fail in such a copy as well. With stripe 2's slot one bank higher than stripe 0's, the rounds at bank 15 failed because neither stripe was held, those at bank 3 failed the skew because stripe 2 then waited for a half of stripe 0's bank 4, and with a gap of one cycle before each frame of stripe 2 every round failed because the frame starts were accepted in different cycles.
 
 ### Two slots of one stripe on one bank
 
@@ -94,21 +95,23 @@ Frames taller than 7 lines, in which more lines put two streams of one parity on
 
 ## Mutant survivors
 
-Mutants run on the RTL as read by synthesis, without the RTL's assertions, so only the ports can catch them. The sign-off mutant check was run on the RTL of commit ccf88fc at both levels, one level at a time with three jobs, first with the bench of commit 8baf6d7 and then with review part 8 added (a49964e):
+Mutants run on the RTL as read by synthesis, without the RTL's assertions, so only the ports can catch them. The sign-off mutant check was run on the RTL of commit ccf88fc at both levels, one level at a time with three jobs, first with the bench of commit 8baf6d7 and then with review part 8 added (a49964e). The top was run once more with review part 9 (7bfa2d2), with the last command below:
 
 ```
 signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants_before
 signoff run signoff/stripe_pipeline.toml --only bench,mutants -j 3 --out build/stripe_mutants_before
 signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants_after
 signoff run signoff/stripe_pipeline.toml --only bench,mutants -j 3 --out build/stripe_mutants_after
+signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants
 ```
 
-The draw follows the RTL's text, so both runs of a level drew the same mutants. Both levels pass their bars. The table below gives the check's counts, its survivors and the wall time of each command.
+The draw follows the RTL's text, so every run of a level drew the same mutants. Both levels pass their bars. The table below gives the check's counts, its survivors and the wall time of each command.
 
 | level | bench | all modules | control logic | survivors | mutant check | wall time |
 |---|---|---|---|---|---|---|
 | top | before part 8 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 17 of 20 | 5, 11, 14, 94, 99, 106 | 894 s | 14 min 56 s |
 | top | with part 8 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 17 of 20 | 5, 11, 14, 94, 99, 106 | 911 s | 15 min 14 s |
+| top | with part 9 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 18 of 20 | 5, 11, 14, 99, 106 | 863 s | 14 min 26 s |
 | partition | before part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 328 s | 5 min 30 s |
 | partition | with part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 380 s | 6 min 24 s |
 
@@ -127,14 +130,14 @@ note: survivor 18 (all): rtl/window_builder.sv:113: u_window.row_active[3] stuck
 note: survivor 100 (control): rtl/window_builder.sv:188: u_window.next_output_column is never reset
 ```
 
-The check's own proof, which starts from all zeros and not from a reset, did not prove any of them. Four of them are proved below to change no port. The other four change only what the interface specification leaves free, or a race that no input was found to decide, and stay open. The outcome of each is given in the table below.
+The check's own proof, which starts from all zeros and not from a reset, did not prove any of them. Four of them are proved below to change no port. Review part 9 catches mutant 94, and mutant 14 changes no grant after a reset (section "Grant order (mutants 14 and 94)"). Mutants 99 and 106 change a race that no input was found to decide, and stay open. The outcome of each is given in the table below.
 
 | level | mutant | effect | outcome |
 |---|---|---|---|
 | top | 5 | Tap of window row 3, column 2 takes C[1][2] at a 3x3 commit, where it should be 0 | proved, `tap` |
 | top | 11 | The first select register of the read crossbar keeps its value through a reset | proved under the reset rule, `reset_grant` |
-| top | 14 | Stripe 0's write is always first among the odd-cycle requesters of bank 3 | open, grant order only |
-| top | 94 | Bank 15's odd-cycle arbiter grants by fixed priority | open, grant order only |
+| top | 14 | Bit 0 of bank 3's odd-cycle mask register is read and held inverted, so it toggles in every cycle without a request | open, equal grants in every cycle after a reset by a proof outside `make formal-mutants` |
+| top | 94 | Bank 15's odd-cycle arbiter grants by fixed priority | caught by review part 9 |
 | top | 99 | Stripe 0 may release a tag-0 frame while its write in the request register or entry 0 waits | open, no input found |
 | top | 106 | As 99, for the request register alone | open, no input found |
 | partition | 18 | Row 1 counts as ready only when its word is present, whatever the kernel | proved, `row_ready` |
@@ -172,7 +175,24 @@ A copy of the bench with a monitor of the design's grants, which is not committe
 
 ### Grant order (mutants 14 and 94)
 
-Both mutants change only which of the requesters of one parity at one bank is granted first. The interface specification, section 5.4, leaves that order free and states that it changes no output value, and section 5.2 fixes the latency only on banks that serve no other stripe, where part 7 checks it with two of a stripe's own channels meeting at one bank. A variant of part 7, not committed, with widths 32, 64, 256 and 512 and 12-line frames passed with mutant 14, with mutant 94 and without a mutant, with latency 12 in every window (17,920 to 325,120 windows). On shared banks the mutants change the timing at the ports, so no proof that they change no port is possible, and the specification allows that timing. Both stay open. Starvation, which the specification excludes, would need the requesters of one parity at one bank to ask in every cycle of that parity for a long time. A row stream asks that often only while it refills its five-word prefetch, but this reasoning was not proved.
+Mutant 94 makes bank 15's odd-cycle arbiter grant by fixed priority, lowest requester first. Mutant 14 inverts the output of bit 0 of bank 3's odd-cycle mask register. The interface specification, section 5.2, fixes the latency only on banks that serve no other stripe, where part 7 checks it with two of a stripe's own channels meeting at one bank. A variant of part 7, not committed, with widths 32, 64, 256 and 512 and 12-line frames passed with both mutants and without a mutant, with latency 12 in every window (17,920 to 325,120 windows).
+
+A copy of the bench that records the valid and ready of every port in every cycle, not committed, ran the twelve runs and review parts 1 to 8 on the RTL and on RTL copies with each mutant. Every port trace equalled the RTL's, although the grants at bank 15 differed in up to 72 logged cycles of a run with mutant 94. Sweeps of one stripe alone with two half slots on bank 3 or 15 (every pair of slots, widths 32 to 256, kernels 3 and 5, 1 to 6 and 16 lines) gave equal traces too. On its own banks each channel of a stripe asks once in four cycles, after the pop that frees its entry, so two channels of one parity at one bank fill that parity exactly in either order.
+
+Pairs of stripes on the two halves of bank 15, each with one slot there (eight ordered pairs, slot 0, 1 or 2 against slot 0, 2 or 4, width 64, two 16-line frames), differed only for stripes 0 and 2 with the shared slot in slot 0 of both, where the requesters of one bank and parity ask for more than it carries. Stripes 0 and 2 take the same parities, so with the same frames from the same cycle and one slot of each on the two halves of bank 3 or 15, the write and the row that reads the line being written (row 4 for slot 0, row 3 for slot 1) of both stripes ask in the same odd cycles. That is four streams of one word in four cycles on one access in two cycles, so both stripes are held. Round robin grants the two writes in turn (section "Readings of the specification"), so one stripe's input can lead the other's by at most one word of 4 pixels and one slot of 2 cycles. Review part 9 requires the outputs of the two frames to begin and end within those 6 cycles. With mutant 94, stripe 0 takes every odd cycle it asks for at bank 15, so it is never held and stripe 2 falls 14 to 18 cycles behind.
+
+The table below gives part 9 alone (`+test=review +part=9`) on the RTL and on copies in which the odd arbiter of bank 3 or 15 alone is a copy of `lbp_round_robin` with a change. The skews are those of stripe 2's output after stripe 0's, in the rounds with the shared slot in slot 0 and in slot 1, and the refused beats are cycles with a beat offered and `in<s>_ready` low, in the rounds at the changed bank.
+
+| RTL | change of the arbiter copy | result | skew at bank 3 | skew at bank 15 | refused beats, stripes 0 and 2 |
+|---|---|---|---|---|---|
+| commit ccf88fc | none | pass, 5,992 cycles | 6 and 0 | 6 and 0 | 10 and 16 (slot 0), 12 and 12 (slot 1) |
+| mutant 94, bank 15 | `priority_mask` loaded only when no requester asks | fail, the 6 rounds at bank 15 | 6 and 0 | 18 and 14 | 0 and 18 (slot 0), 0 and 14 (slot 1) |
+| mutant 14, bank 3 | bit 0 of `priority_mask` inverted where it is read and where it is held | pass | 6 and 0 | 6 and 0 | 10 and 16 (slot 0), 12 and 12 (slot 1) |
+| bank 3 | bit 0 of `priority_mask` inverted for the search alone | fail, the 6 rounds at bank 3 | 18 and 14 | 6 and 0 | 0 and 18 (slot 0), 0 and 14 (slot 1) |
+
+The first failing check with mutant 94 reads `CHECK FAIL cycle 468: review 9 round 1: stripe 2 output began 18 and ended 18 cycles after stripe 0 at bank 15, more than 6 apart`. In the sign-off mutant check with part 9 (section "Mutant survivors") mutant 94 is caught by the review run. The bound rests on the reading of round robin given below, not on the cycles of the RTL. The RTL meets it exactly in the slot 0 rounds. By the same reasoning an arbiter that passes the turn in another order, which section 5.4 allows, meets it too, but no such arbiter was run. The fixed priority gives the pair a higher rate in back-to-back frames, because the stripes fall out of step and stop meeting. In twelve 5-line frames at width 32 the copy with fixed priority took 2,062 cycles against the RTL's 2,170, so the part is not a throughput check. Starvation was not tried. A channel asks more often than once in four cycles only while it catches up, after a refill of its prefetch or a claim wait, and this reasoning was not proved.
+
+Mutant 14 survives part 9 because it changes no grant. The check inverts the register's output, and the register's hold path reads that output too, so the stored bit inverts in every cycle without a request. The odd-cycle arbiter sees no request in any even cycle, and the register and `slot_odd` share their reset, so the stored bit always equals `slot_odd` and the bit read in every odd cycle is 0, as in the RTL. A copy with the inversion at the search alone gives stripe 0's write every odd cycle of bank 3 in which it asks, and part 9 fails it (last row of the table). A SymbiYosys proof, which is not part of `make formal-mutants`, took the RTL arbiter and a copy with the check's change, fed both one free request vector in odd cycles and none in even cycles, with `slot_odd` and both arbiters on one free reset, and asserted equal grants in every cycle after the first reset. ABC's PDR proved it in 1 second, and the same proof with the inversion at the search alone failed at step 4 (bounded search, `smtbmc` with Z3). The check's own proof, on the whole top, did not prove it, and the check still counts mutant 14 as a survivor.
 
 ## Protocol model cases
 
@@ -211,3 +231,4 @@ The bench checks the following readings where the specification leaves room.
 * With private banks, outputs ready and a source that is always valid, `in<s>_ready` is never low while a beat is offered, from the first accepted beat on, across frame starts, cut frames and packets between frames.
 * Two half slots of one stripe on the two halves of one bank are not a bank shared with another stripe, so the fixed latency and the no-bubble rule hold for such a map (review part 7). The plan's section 3.3 gives the limit behind this, one access per parity of a bank in two cycles, which two streams of one parity meet exactly. The interface specification, section 5.2, does not name such a map.
 * Accesses of several stripes to one bank are granted one per cycle, round robin among the requesters of that cycle's slot parity, in a free order (interface specification, section 5.4). The slot parity and the grant order are not visible at the ports, so the bench checks neither. It checks their effect: every output value, and, on banks that serve no other stripe, the fixed latency and the absence of bubbles, with a stripe's own two slots on one bank included (part 7). Starvation would show only as the watchdog's failure.
+* Round robin is read as a bound on turns. A requester that asks is granted before any other requester of its bank and parity is granted a second time, whatever the order. Two stripes that send the same frames from the same cycle on mirrored maps are then granted in turn where they meet, and neither stripe's input can lead the other's by more than one word and one slot of the parity, 6 cycles (review part 9).
