@@ -2183,20 +2183,92 @@ module lbp_tb;
     wait_idle();
   endtask
 
+  // Part 10: a frame that ends with its four words still queued. Stripe
+  // 0's one-line frame waits for stripe 2's half banks and is granted with a
+  // full write queue, and stripe 3's rows on the other half of bank 0 take
+  // every other odd cycle there, so the words drain at one per four cycles.
+  // The release must wait for them. The frame after next reuses the tag, so
+  // a word granted after its start would count as its own, and a word still
+  // queued would wait for its claim on stripe 3's half banks and then land
+  // in stripe 2's frame.
+  task automatic review_queued_write();
+    map_t shared_map;
+    map_t later_map;
+    map_t reader_map;
+
+    // Stripe 0 moves between banks 0 to 4 and banks 10 to 12, 15 and 16
+    shared_map = half_map(0, 1'b0);
+    later_map  = half_map(10, 1'b0);
+    later_map[3].bank = 15;
+    later_map[4].bank = 16;
+
+    // Stripe 3 reads the upper half of bank 0 in two lines of three
+    reader_map = half_map(15, 1'b0);
+    reader_map[0].bank  = 0;
+    reader_map[0].upper = 1'b1;
+    reader_map[1].bank  = 15;
+    reader_map[2].bank  = 16;
+
+    stream[0].configure(32, 3, later_map, gauss_grid(), 8);
+    stream[2].configure(64, 5, shared_map, edge_grid(), 4);
+    stream[3].configure(32, 3, reader_map, stream[3].random_grid(), 9);
+    release_reset(2);
+
+    // The first frame after a reset takes tag 1, so that each queued frame below takes tag 0
+    stream[0].beat(stream[0].random_pixel(), 4'b0111);
+    stream[0].set_kernel(5);
+    stream[0].set_map(shared_map);
+    wait_stripes(0, 0);
+
+    for (int round = 0; round < 16; round++) begin
+      stream[2].frame(shape(64, 5));
+      stream[2].frame(shape(64, 12));
+      stream[3].frame(shape(32, 20 + round % 12));
+
+      // Queued frame, claimed during stripe 2's first frame
+      stream[0].gap(100 + 3 * (round % 7));
+      stream[0].beat(stream[0].random_pixel(), 4'b0101);
+      stream[0].set_kernel(3);
+      stream[0].set_map(later_map);
+      repeat (14)
+        stream[0].beat(stream[0].random_pixel(), 4'b0000);
+      stream[0].beat(stream[0].random_pixel(), 4'b1010);
+
+      // Kernel 3 claims banks 10 to 12 alone, so the one-pixel frame is
+      // granted at once. The next frame also claims banks 15 and 16.
+      stream[0].beat(stream[0].random_pixel(), 4'b0111);
+      stream[0].set_kernel(5);
+      stream[0].frame(shape(32, 5));
+      stream[0].set_kernel(3);
+      stream[0].beat(stream[0].random_pixel(), 4'b0111);
+      stream[0].set_kernel(5);
+      stream[0].set_map(shared_map);
+
+      wait_stripes(0, 3);
+    end
+    quiet_all();
+    wait_idle();
+  endtask
+
   task automatic run_review();
-    int  part = 0;
-    bit  started = 1'b0;
+    int parts[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
+    int part     = 0;
+    bit started  = 1'b0;
     void'($value$plusargs("part=%d", part));
-    for (int p = 1; p <= 9; p++)
-      if (part == 0 || part == p) begin
+    if (part != 0 && !(part inside {parts})) begin
+      release_reset(2);
+      fail($sformatf("unknown review part %0d", part));
+    end
+    foreach (parts[i])
+      if (part == 0 || part == parts[i]) begin
         if (started) begin
           quiet_all();
           wait_idle();
           assert_reset(1'b0);
         end
         started = 1'b1;
-        $display("review part %0d from cycle %0d", p, cycle);
-        case (p)
+        $display("review part %0d from cycle %0d", parts[i], cycle);
+        case (parts[i])
           1: review_claim_wait();
           2: review_short_line();
           3: review_reset_stray();
@@ -2205,7 +2277,8 @@ module lbp_tb;
           6: review_stall_latency();
           7: review_half_pairs();
           8: review_late_write();
-          default: review_grant_turns();
+          9: review_grant_turns();
+          default: review_queued_write();
         endcase
       end
   endtask
