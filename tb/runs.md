@@ -29,9 +29,9 @@ The cycles and times are those of the sign-off bench check on the RTL of commit 
 | `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 9,996 | 0.8 s |
 | `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 19,150 | 1.6 s |
 | `+test=random +seed=2` | the same with another seed | 24,642 | 2.3 s |
-| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write and the grant turns of two stripes at one bank (section below) | 113,169 | 10.7 s |
+| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write, the grant turns of two stripes at one bank and a frame released with its writes queued (section below) | REVIEW_CYCLES | REVIEW_TIME |
 
-In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. The review row above is from that run, in which the machine's other work slowed every run (the workload run took 1.6 seconds against 1.5). The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds.
+In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. With review part 10 (commit d3f755d), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 25.8 seconds and the review run takes 10.1 seconds. BENCH_BOTH The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds.
 
 ## Random frames
 
@@ -49,7 +49,7 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 
 ## Review run
 
-`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank, an eighth on the last write of a cut frame and a ninth on the grant turns of two stripes at one bank, run in order with a reset between them. `+part=N` runs part N alone. All nine parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone. Rows 7 and 8 are from the bench of commit a49964e, and row 9 and the last row from the bench of commit 7bfa2d2.
+`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank, an eighth on the last write of a cut frame, a ninth on the grant turns of two stripes at one bank and a tenth on a frame released while its writes are queued, run in order with a reset between them. `+part=N` runs part N alone, and an unknown part fails the run. All ten parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone. Rows 7 and 8 are from the bench of commit a49964e, row 9 from that of commit 7bfa2d2, row 10 from that of commit d3f755d, and the last row from the bench with both parts (BOTH_COMMIT).
 
 | part | checks | cycles | time |
 |---|---|---|---|
@@ -62,7 +62,8 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 | `+part=7` | Each stripe alone on its own five banks at width 128 and kernel 5, with two of its slots on the two halves of one bank and the other three on whole banks. Twenty frames per stripe take that bank through all five banks of the group and the slot distance through 1 to 4, so that every pair of channels of one stripe meets at one bank in some line, with writes and rows of both slot parities. Sources always valid, outputs ready, a new map before every frame. Every latency must be 12 and `in<s>_ready` must never be low while a beat is offered (18,077 cycles watched per stripe) | 18,164 | 2.1 s |
 | `+part=8` | Stripe 0 at width 64 and kernel 5 on the lower halves of banks 0 to 4 cuts a frame 4 to 7 pixels into line 5 by the next frame start, so that its last write is word 0 of slot 0, and moves to banks 10 to 14 for one or two frames. Stripe 2 claims the same half banks during the cut frame, and its first write is that same word. Stripe 1 reads the upper halves throughout. In 24 rounds every pixel must be right and stripe 2 must follow the cut frame (section "Mutant survivors") | 21,708 | 2.6 s |
 | `+part=9` | Stripes 0 and 2 at kernel 5 send the same frames (widths 32, 64 and 128, 5 to 7 lines) from the same cycle on mirrored maps, with slot 0 or 1 on the two halves of bank 3 or 15 and the other slots on private whole banks. In line 0 or 1 the write and row 4 or row 3 of both stripes ask that bank in the same odd cycles. In each of 12 rounds both frame starts must be accepted in one cycle, at least one stripe must be held, and the two frames must begin and end their output within 6 cycles of each other (section "Grant order (mutants 14 and 94)") | 5,992 | 0.7 s |
-| all parts | as above | 113,169 | 10.7 s |
+| `+part=10` | Stripe 0 at width 32 sends a one-line frame of 16 pixels on the lower halves of banks 0 to 4 while stripe 2 (width 64, kernel 5) owns them, so its write queue is full when its claim is granted. Stripe 3 (width 32, kernel 3) reads the upper half of bank 0 in two lines of three, in the odd cycles of stripe 0's write. A one-pixel frame at kernel 3 on banks 10 to 12 follows at once, then a 5-line frame at kernel 5 that also claims stripe 3's half banks 15 and 16, and another one-pixel frame. Stripe 2's next frame of 12 lines waits for the one-line frame. In 16 rounds, with stripe 3's frames of 20 to 31 lines, every pixel must be right (section "Late write of a released frame") | 18,096 | 1.6 s |
+| all parts | as above | REVIEW_CYCLES | REVIEW_TIME |
 
 ### Ownership assertion
 
@@ -114,6 +115,9 @@ The draw follows the RTL's text, so every run of a level drew the same mutants. 
 | top | with part 9 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 18 of 20 | 5, 11, 14, 99, 106 | 863 s | 14 min 26 s |
 | partition | before part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 328 s | 5 min 30 s |
 | partition | with part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 380 s | 6 min 24 s |
+| top | with part 10 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 19 of 20 | 5, 11, 14, 94 | 772 s | 12 min 54 s |
+
+The top's last row is from `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` on the RTL of ccf88fc with the bench of commit d3f755d, which adds review part 10. Mutants 99 and 106 are caught by the review run, both in part 10, whose first round fails with the output of stripe 0's 5-line frame (358 and 320 failing checks). The partition was not run again, since part 10 changes only the top's bench.
 
 The mutant check of the whole sign-off runs in `make signoff` on a clean checkout of commit d52bb41 (run record 010), and again on commit 6d1597a (run record 012), with review part 8 in the bench, gave the same survivors at both levels, in 799 s at the top and 526 s in the partition the first time and 876 s and 570 s the second.
 
@@ -130,16 +134,16 @@ note: survivor 18 (all): rtl/window_builder.sv:113: u_window.row_active[3] stuck
 note: survivor 100 (control): rtl/window_builder.sv:188: u_window.next_output_column is never reset
 ```
 
-The check's own proof, which starts from all zeros and not from a reset, did not prove any of them. Four of them are proved below to change no port. Review part 9 catches mutant 94, and mutant 14 changes no grant after a reset (section "Grant order (mutants 14 and 94)"). Mutants 99 and 106 change a race that no input was found to decide, and stay open. The outcome of each is given in the table below.
+The check's own proof, which starts from all zeros and not from a reset, did not prove any of them. Five of them are proved below to change no port, mutant 14 among them (section "Grant order (mutants 14 and 94)"). Review part 9 catches mutant 94 and review part 10 catches mutants 99 and 106. The outcome of each is given in the table below.
 
 | level | mutant | effect | outcome |
 |---|---|---|---|
 | top | 5 | Tap of window row 3, column 2 takes C[1][2] at a 3x3 commit, where it should be 0 | proved, `tap` |
 | top | 11 | The first select register of the read crossbar keeps its value through a reset | proved under the reset rule, `reset_grant` |
-| top | 14 | Bit 0 of bank 3's odd-cycle mask register is read and held inverted, so it toggles in every cycle without a request | open, equal grants in every cycle after a reset by a proof outside `make formal-mutants` |
+| top | 14 | Bit 0 of bank 3's odd-cycle mask register is read and held inverted, so it toggles in every cycle without a request | proved under the reset rule, `odd_turn` |
 | top | 94 | Bank 15's odd-cycle arbiter grants by fixed priority | caught by review part 9 |
-| top | 99 | Stripe 0 may release a tag-0 frame while its write in the request register or entry 0 waits | open, no input found |
-| top | 106 | As 99, for the request register alone | open, no input found |
+| top | 99 | Stripe 0 may release a tag-0 frame while its write in the request register or entry 0 waits | caught, review part 10 |
+| top | 106 | As 99, for the request register alone | caught, review part 10 |
 | partition | 18 | Row 1 counts as ready only when its word is present, whatever the kernel | proved, `row_ready` |
 | partition | 100 | `next_output_column` keeps its value through a reset | proved, `needs_output` |
 
@@ -171,7 +175,19 @@ With either mutant, a frame of stripe 0 with tag 0 can be released while its las
 
 Review part 8 is that case. Stripe 0 (kernel 5, width 64, lower halves of banks 0 to 4) cuts its frame 4 to 7 pixels into line 5, so its last write is word 0 of slot 0, and moves to banks 10 to 14. Stripe 2, on the same half banks, claims during that frame, so its first write after the release is that same word. Stripe 1 reads the upper halves of banks 0 to 4 with rows 1 and 2, which are granted in the same cycles as stripe 0's write. Every output of 24 rounds must be right and stripe 2 must follow stripe 0. The part passes on the RTL and with both mutants.
 
-A copy of the bench with a monitor of the design's grants, which is not committed, ran part 8 with 400 rounds on RTL copies with each mutant made in every stripe's write queue. Stripe 0's last write was granted before the release in every round, 8 cycles before stripe 2's first write in 169 rounds, 10 in 230 and 12 in 1, so not even the assertion fired. In the first round the release was decided in cycle 379 and stripe 2's first write was granted in cycle 385. The late write asks only in odd cycles and loses such a cycle only to a requester above the last one granted in round-robin order. At one bank in one parity those are the odd-cycle channels of the other half's owner, in this case rows 1 and 2 of stripe 1. With mutant 106 the late write is already asking when the release is decided, and it would have to lose three such cycles in a row to be granted after the new owner's write. With mutant 99 the write before it can also hold it in the queue, but in the probe no write of stripe 0 was still waiting at any release. No input was found that shows either mutant, and no proof that none exists was made, so both stay open.
+A copy of the bench with a monitor of the design's grants, which is not committed, ran part 8 with 400 rounds on RTL copies with each mutant made in every stripe's write queue. Stripe 0's last write was granted before the release in every round, 8 cycles before stripe 2's first write in 169 rounds, 10 in 230 and 12 in 1, so not even the assertion fired. In the first round the release was decided in cycle 379 and stripe 2's first write was granted in cycle 385. The late write asks only in odd cycles and loses such a cycle only to a requester above the last one granted in round-robin order. At one bank in one parity those are the odd-cycle channels of the other half's owner, in this case rows 1 and 2 of stripe 1. With mutant 106 the late write is already asking when the release is decided, and it would have to lose three such cycles in a row to be granted after the new owner's write. With mutant 99 the write before it can also hold it in the queue, but in the probe no write of stripe 0 was still waiting at any release. Part 8 therefore shows neither mutant.
+
+Review part 10 releases a frame with all four of its words still owed, and it shows both mutants through the frame after next, which takes the same tag. Stripe 0's one-line frame of 16 pixels claims the lower halves of banks 0 to 4 while stripe 2 owns them, so three words wait in the queue and the last pixel waits at the input until the claim is granted. Stripe 3's rows 1 and 2 read the upper half of bank 0 in the same odd cycles, so the four writes are granted at one per four cycles. The frame end is followed at once by a one-pixel frame on free banks, which is granted within five cycles, and then by a 5-line frame that also claims stripe 3's half banks and waits for them. On the RTL, that frame may start only after the release, which waits for the last write. With the release too early, a write of the old frame that is granted after the new frame start counts as the new frame's own, so the new frame reads a word before it is written. A write that is still in an entry waits there for the new frame's claim, and then lands in the half bank that stripe 2 owns.
+
+The monitor copy of the bench ran part 10 on the RTL and on RTL copies with each mutant in stripe 0's write queue alone. The table below gives the first round in cycles after the one-line frame's grant. The release, the frame start and, except with mutant 99, the last grant came at the same cycles in all 16 rounds.
+
+| RTL | words owed at the release | release decided | next frame but one starts | last word granted | result |
+|---|---|---|---|---|---|
+| as committed | none | 18 | 19 | 16 | pass, 18,096 cycles |
+| mutant 99 | 3, in the entries | 3 | 8 | 330, 3 cycles after that frame's claim is granted | fail, 445 checks, stripe 0's 5-line frame in every round and stripe 2's 12-line frame in 11 |
+| mutant 106 | 1, in the request register | 14 | 15 | 16 | fail, 320 checks, stripe 0's 5-line frame in every round |
+
+With mutant 106 the last word lost the odd cycle 14 to stripe 3's row 2 and was granted in cycle 16, one cycle after the next frame but one started. Mutant 99 was made both as a constant 0 and with only the loop's first pass stuck, so that the request register and entry 0 are left out. Both fail, with 445 and 352 checks, and both mutants pass part 8. Seeds 1 to 6 of part 10 pass on the RTL and fail with both mutants.
 
 ### Grant order (mutants 14 and 94)
 
