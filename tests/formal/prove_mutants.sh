@@ -3,7 +3,7 @@
 # prove_mutants.sh  Proofs that surviving mutants change no port
 # ============================================================================
 # usage: tests/formal/prove_mutants.sh [PROOF...]
-# Proofs: tap row_ready needs_output (partition), reset_grant (top). RTL may
+# Proofs: tap row_ready needs_output (partition), reset_grant odd_turn (top). RTL may
 # point at a copy of rtl/ and WORK at the proofs' folder. MODE=bmc searches
 # for a counterexample of up to DEPTH steps instead of proving.
 set -u
@@ -17,7 +17,7 @@ budget=${BUDGET_S:-1200}
 mode=${MODE:-prove}
 depth=${DEPTH:-160}
 proofs=("$@")
-[ ${#proofs[@]} -eq 0 ] && proofs=(tap row_ready needs_output reset_grant)
+[ ${#proofs[@]} -eq 0 ] && proofs=(tap row_ready needs_output reset_grant odd_turn)
 passed=0
 failed=0
 
@@ -85,6 +85,7 @@ for proof in "${proofs[@]}"; do
         row_ready)    level=stripe define=CHECK_ROW_READY ;;
         needs_output) level=stripe define=CHECK_NEEDS_OUTPUT ;;
         reset_grant)  level=top define=CHECK_RESET_GRANT ;;
+        odd_turn)     level=top define=CHECK_ODD_TURN ;;
         *)            echo "formal: $proof: FAIL: no such proof"; failed=$((failed + 1)); continue ;;
     esac
     rm -rf "$work/$proof" "$work/$proof.sby"

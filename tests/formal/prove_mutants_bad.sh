@@ -15,7 +15,7 @@ build=${BUILD:-$root/build}
 case $build in /*) ;; *) build=$root/$build ;; esac
 work=$build/formal_bad
 proofs=("$@")
-[ ${#proofs[@]} -eq 0 ] && proofs=(tap row_ready needs_output reset_grant)
+[ ${#proofs[@]} -eq 0 ] && proofs=(tap row_ready needs_output reset_grant odd_turn)
 passed=0
 failed=0
 
@@ -26,6 +26,7 @@ for proof in "${proofs[@]}"; do
         tap | needs_output) edited=window_builder.sv ;;
         row_ready)          edited=stripe_config.sv ;;
         reset_grant)        edited=row_buffer.sv ;;
+        odd_turn)           edited=lbp_bank_allocator.sv ;;
         *) echo "formal_bad: $proof: FAIL: no such case"; failed=$((failed + 1)); continue ;;
     esac
 

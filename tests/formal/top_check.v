@@ -13,6 +13,7 @@ module top_check (
 
   wire sync_reset;
   wire accessing_mismatch;
+  wire turn_mismatch;
 
   top_mutant_harness harness (
     .clk                (clk),
@@ -22,7 +23,8 @@ module top_check (
     .in_sync            (in_sync),
     .out_ready          (out_ready),
     .sync_reset         (sync_reset),
-    .accessing_mismatch (accessing_mismatch)
+    .accessing_mismatch (accessing_mismatch),
+    .turn_mismatch      (turn_mismatch)
   );
 
   // Clock and reset rule
@@ -57,6 +59,9 @@ module top_check (
   always @* begin
 `ifdef CHECK_RESET_GRANT
     assert (!accessing_mismatch);
+`endif
+`ifdef CHECK_ODD_TURN
+    assert (!turn_mismatch);
 `endif
   end
 

@@ -2,9 +2,9 @@
 // top_proofs.sv  Top-level mutants set against the RTL they change
 // ============================================================================
 
-// The mismatch compares the read crossbar's first select register with a
-// copy that has the mutant's loads and no reset. The banks' read data is
-// cut free, so every word a bank returns is possible.
+// Each mismatch compares a register of the RTL with a copy that has one
+// mutant's change and loads. The banks' read data is cut free, so every
+// word a bank returns is possible.
 module top_mutant_harness (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,7 +13,8 @@ module top_mutant_harness (
   input  logic [15:0] in_sync,
   input  logic [3:0]  out_ready,
   output logic        sync_reset,
-  output logic        accessing_mismatch
+  output logic        accessing_mismatch,
+  output logic        turn_mismatch
 );
 
   // ==========================================================================
@@ -74,5 +75,33 @@ module top_mutant_harness (
 
   assign sync_reset         = !dut.sync_rst_n;
   assign accessing_mismatch = dut.sync_rst_n && mutant_accessing != dut.u_read_crossbar.channel_accessing;
+
+  // ==========================================================================
+  // Odd-cycle turn of bank 3 with bit 0 of its mask inverted
+  // ==========================================================================
+  // The mutant inverts the register's output, which the search and the
+  // register's own hold path both read. In a cycle with a request the copy
+  // loads the RTL's next mask, which is its own as long as the masks read
+  // agree, and that is what is asserted whenever a requester asks.
+  logic [19:0] mutant_mask;
+  logic [19:0] mutant_mask_read;
+  logic [19:0] odd_request;
+
+  assign odd_request      = dut.u_allocator.g_bank[3].u_odd_arbiter.request;
+  assign mutant_mask_read = mutant_mask ^ 20'd1;
+
+  always_ff @(posedge clk or negedge dut.sync_rst_n) begin
+    if (!dut.sync_rst_n) begin
+      mutant_mask <= '0;
+    end else if (|odd_request) begin
+      mutant_mask <= dut.u_allocator.g_bank[3].u_odd_arbiter.masked_any
+                   ? dut.u_allocator.g_bank[3].u_odd_arbiter.masked_below
+                   : dut.u_allocator.g_bank[3].u_odd_arbiter.request_below;
+    end else begin
+      mutant_mask <= mutant_mask_read;
+    end
+  end
+
+  assign turn_mismatch = |odd_request && mutant_mask_read != dut.u_allocator.g_bank[3].u_odd_arbiter.priority_mask;
 
 endmodule
