@@ -16,8 +16,11 @@ TOP_REPORT      := flow/lbp_top/report.tcl flow/lbp_top/regions.tcl
 
 # Repair strings the smallest buffer along the long crossbar wires, eight to
 # ten in a row between a partition or the spine and a bank, at 0.3 to 0.45 ns
-# each in the slow corner. The top's repairs therefore start from buf_2.
-TOP_DONT_USE := $(DONT_USE) sg13g2_buf_1
+# each in the slow corner. The top's repairs therefore start from buf_2. The
+# sizing after the tree also left inv_1 driving up to 180 fF on the write
+# lines' select trees, which setup repair then buffered again, so the top's
+# inverters start from inv_2.
+TOP_DONT_USE := $(DONT_USE) sg13g2_buf_1 sg13g2_inv_1
 
 # The partition is timed by its own view, so paths into it count in the
 # placement and its reports.

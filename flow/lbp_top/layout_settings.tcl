@@ -19,7 +19,13 @@ set cts_trunk_masters   {stripe_pipeline}
 
 # The SRAM clock leads the bank's input and capture registers, which widens
 # the read into the capture register and the hold window on A_DIN and A_ADDR.
-set bank_clock_lead     0.4
+# The SRAM samples those pins late: at the slow corner their setup is -0.96
+# ns and their hold up to 1.08 ns, at the fast one -0.31 and 0.42 ns. A lead
+# of 0.8 ns (0.37 ns at the fast corner) meets most of that hold without
+# delay cells, and keeps the registers' insertion where it was. At 1.1 ns
+# the tree builder could not bring the SRAM pins earlier than 1.36 ns and
+# put every register 0.5 ns later instead.
+set bank_clock_lead     0.8
 set bank_clock_pin      A_CLK
 
 # Without a lag the tree builder left the partitions' registers, reached
