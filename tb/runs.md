@@ -29,9 +29,9 @@ The cycles and times are those of the sign-off bench check on the RTL of commit 
 | `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 9,996 | 0.8 s |
 | `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 19,150 | 1.6 s |
 | `+test=random +seed=2` | the same with another seed | 24,642 | 2.3 s |
-| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write, the grant turns of two stripes at one bank and a frame released with its writes queued (section below) | REVIEW_CYCLES | REVIEW_TIME |
+| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write, the grant turns of two stripes at one bank and a frame released with its writes queued (section below) | 131,203 | 13.3 s |
 
-In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. With review part 10 (commit d3f755d), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 25.8 seconds and the review run takes 10.1 seconds. BENCH_BOTH The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds.
+In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. With review part 10 (commit d3f755d), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 25.8 seconds and the review run takes 10.1 seconds. With both parts (commit 222c34b), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 31.6 seconds and the review run takes 13.3 seconds, while a layout sign-off of the top shared the machine. The review rows of both tables are from that run. The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds.
 
 ## Random frames
 
@@ -49,7 +49,7 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 
 ## Review run
 
-`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank, an eighth on the last write of a cut frame, a ninth on the grant turns of two stripes at one bank and a tenth on a frame released while its writes are queued, run in order with a reset between them. `+part=N` runs part N alone, and an unknown part fails the run. All ten parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone. Rows 7 and 8 are from the bench of commit a49964e, row 9 from that of commit 7bfa2d2, row 10 from that of commit d3f755d, and the last row from the bench with both parts (BOTH_COMMIT).
+`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank, an eighth on the last write of a cut frame, a ninth on the grant turns of two stripes at one bank and a tenth on a frame released while its writes are queued, run in order with a reset between them. `+part=N` runs part N alone, and an unknown part fails the run. All ten parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone. Rows 7 and 8 are from the bench of commit a49964e, row 9 from that of commit 7bfa2d2, row 10 from that of commit d3f755d, and the last row from the bench with both parts (commit 222c34b).
 
 | part | checks | cycles | time |
 |---|---|---|---|
@@ -63,7 +63,7 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 | `+part=8` | Stripe 0 at width 64 and kernel 5 on the lower halves of banks 0 to 4 cuts a frame 4 to 7 pixels into line 5 by the next frame start, so that its last write is word 0 of slot 0, and moves to banks 10 to 14 for one or two frames. Stripe 2 claims the same half banks during the cut frame, and its first write is that same word. Stripe 1 reads the upper halves throughout. In 24 rounds every pixel must be right and stripe 2 must follow the cut frame (section "Mutant survivors") | 21,708 | 2.6 s |
 | `+part=9` | Stripes 0 and 2 at kernel 5 send the same frames (widths 32, 64 and 128, 5 to 7 lines) from the same cycle on mirrored maps, with slot 0 or 1 on the two halves of bank 3 or 15 and the other slots on private whole banks. In line 0 or 1 the write and row 4 or row 3 of both stripes ask that bank in the same odd cycles. In each of 12 rounds both frame starts must be accepted in one cycle, at least one stripe must be held, and the two frames must begin and end their output within 6 cycles of each other (section "Grant order (mutants 14 and 94)") | 5,992 | 0.7 s |
 | `+part=10` | Stripe 0 at width 32 sends a one-line frame of 16 pixels on the lower halves of banks 0 to 4 while stripe 2 (width 64, kernel 5) owns them, so its write queue is full when its claim is granted. Stripe 3 (width 32, kernel 3) reads the upper half of bank 0 in two lines of three, in the odd cycles of stripe 0's write. A one-pixel frame at kernel 3 on banks 10 to 12 follows at once, then a 5-line frame at kernel 5 that also claims stripe 3's half banks 15 and 16, and another one-pixel frame. Stripe 2's next frame of 12 lines waits for the one-line frame. In 16 rounds, with stripe 3's frames of 20 to 31 lines, every pixel must be right (section "Late write of a released frame") | 18,096 | 1.6 s |
-| all parts | as above | REVIEW_CYCLES | REVIEW_TIME |
+| all parts | as above | 131,203 | 13.3 s |
 
 ### Ownership assertion
 
@@ -96,7 +96,7 @@ Frames taller than 7 lines, in which more lines put two streams of one parity on
 
 ## Mutant survivors
 
-Mutants run on the RTL as read by synthesis, without the RTL's assertions, so only the ports can catch them. The sign-off mutant check was run on the RTL of commit ccf88fc at both levels, one level at a time with three jobs, first with the bench of commit 8baf6d7 and then with review part 8 added (a49964e). The top was run once more with review part 9 (7bfa2d2), with the last command below:
+Mutants run on the RTL as read by synthesis, without the RTL's assertions, so only the ports can catch them. The sign-off mutant check was run on the RTL of commit ccf88fc at both levels, one level at a time with three jobs, first with the bench of commit 8baf6d7 and then with review part 8 added (a49964e). The top was run once more with review part 9 (7bfa2d2), once with review part 10 (d3f755d), and both levels with parts 9 and 10 (222c34b), with the last command below and its partition form:
 
 ```
 signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants_before
@@ -116,8 +116,10 @@ The draw follows the RTL's text, so every run of a level drew the same mutants. 
 | partition | before part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 328 s | 5 min 30 s |
 | partition | with part 8 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 380 s | 6 min 24 s |
 | top | with part 10 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 19 of 20 | 5, 11, 14, 94 | 772 s | 12 min 54 s |
+| top | with parts 9 and 10 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 20 of 20 | 5, 11, 14 | 770 s | 12 min 51 s |
+| partition | with parts 9 and 10 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 378 s | 6 min 20 s |
 
-The top's last row is from `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` on the RTL of ccf88fc with the bench of commit d3f755d, which adds review part 10. Mutants 99 and 106 are caught by the review run, both in part 10, whose first round fails with the output of stripe 0's 5-line frame (358 and 320 failing checks). The partition was not run again, since part 10 changes only the top's bench.
+The row with part 10 is from `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` on the RTL of ccf88fc with the bench of commit d3f755d, which adds review part 10 alone. Mutants 99 and 106 are caught by the review run, both in part 10, whose first round fails with the output of stripe 0's 5-line frame (358 and 320 failing checks). The last two rows are from the same command at both levels (`--out build/stripe_mutants` for the partition) with the bench of commit 222c34b, which holds parts 9 and 10, run side by side. Mutants 94, 99 and 106 are caught by the review run, and the top's three survivors are the three that `tap`, `reset_grant` and `odd_turn` prove to change no port (section "Proofs"). The partition's figures did not move.
 
 The mutant check of the whole sign-off runs in `make signoff` on a clean checkout of commit d52bb41 (run record 010), and again on commit 6d1597a (run record 012), with review part 8 in the bench, gave the same survivors at both levels, in 799 s at the top and 526 s in the partition the first time and 876 s and 570 s the second.
 
@@ -149,7 +151,7 @@ The check's own proof, which starts from all zeros and not from a reset, did not
 
 ### Proofs
 
-`make formal-mutants` runs `tests/formal/prove_mutants.sh`, four SymbiYosys proofs with ABC's PDR engine. Each harness builds the value that one mutant changes beside the RTL, with the mutant's loads, and asserts that it equals the RTL's value wherever the design reads it, in every cycle. A mutant whose only change agrees in every reachable state changes no port. The partition proofs leave every input of `stripe_pipeline` free, with `scan_en` and `test_mode` low as in operation (interface specification, section 7), and start from a reset that covers two rising edges. The top proof leaves every stream input free and applies the reset rule of section 6: `rst_n` starts low and, each time it falls, stays low for at least two rising edges of `clk`. The clocks are modelled with `multiclock on`. The kit's latch clock gate is replaced by a register on the proof's global clock, which at a rising edge holds the enable of the low phase before it, as the latch does. The banks are cut free, so any read data is possible. The results of `make formal-mutants` on commit ce55919 are given below. The whole target took 3 min 17 s, and `make formal-mutants-bad` 2 min 59 s.
+`make formal-mutants` runs `tests/formal/prove_mutants.sh`, five SymbiYosys proofs with ABC's PDR engine. Each harness builds the value that one mutant changes beside the RTL, with the mutant's loads, and asserts that it equals the RTL's value wherever the design reads it, in every cycle. A mutant whose only change agrees in every reachable state changes no port. The partition proofs leave every input of `stripe_pipeline` free, with `scan_en` and `test_mode` low as in operation (interface specification, section 7), and start from a reset that covers two rising edges. The top proofs leave every stream input free and applies the reset rule of section 6: `rst_n` starts low and, each time it falls, stays low for at least two rising edges of `clk`. The clocks are modelled with `multiclock on`. The kit's latch clock gate is replaced by a register on the proof's global clock, which at a rising edge holds the enable of the low phase before it, as the latch does. The banks are cut free, so any read data is possible. The results of `make formal-mutants` on commit ce55919 are given below, with those of `tests/formal/prove_mutants.sh odd_turn` and `tests/formal/prove_mutants_bad.sh odd_turn` on the commit that adds that proof. The whole target took 3 min 17 s, and `make formal-mutants-bad` 2 min 59 s, before `odd_turn` was added.
 
 | proof | mutant | asserted | result |
 |---|---|---|---|
@@ -157,6 +159,7 @@ The check's own proof, which starts from all zeros and not from a reset, did not
 | `row_ready` | partition 18 | `row_ready[0]` equals `row_present[0]`, because every committed kernel is 3 or 5 | pass, 6 s |
 | `needs_output` | partition 100 | `needs_output` equals the mutant's, whose flag has no reset, since `line_output` is set only by a load that also loads the flag | pass, 5 s |
 | `reset_grant` | top 11 | after the internal reset, `channel_accessing` equals a copy without reset, because no bank grant is given while the internal reset is low | pass, 70 s |
+| `odd_turn` | top 14 | in every cycle in which a requester asks bank 3's odd-cycle arbiter, its mask equals the mutant's inverted output, because the arbiter is asked only in odd cycles and the mask register and `slot_odd` share the internal reset | pass, 91 s |
 
 `make formal-mutants-bad` runs each proof on a copy of the RTL edited by the sed script in `tests/cases/formal_bad`, which lets the mutant's change reach a register that the design reads. It uses a bounded search of 160 steps, because PDR found the counterexample of the `tap` case once in 2 minutes and once not within 12 minutes. Every case fails with a counterexample, as the table below gives.
 
@@ -166,8 +169,9 @@ The check's own proof, which starts from all zeros and not from a reset, did not
 | `row_ready` | a commit takes kernels 1, 2, 3 and 5 | step 9 |
 | `needs_output` | the reset leaves `in_frame`, `next_in_width` and `line_output` set | step 0 |
 | `reset_grant` | a row request is valid during reset | step 7 |
+| `odd_turn` | the slot parity register resets to the odd parity | step 31 |
 
-The proofs use a model in which every reset covers at least one rising edge, and they do not cover a reset pulse with no clock edge, which the specification does not allow. A proof covers the RTL, not a netlist, and the sign-off check still counts these four as survivors.
+The proofs use a model in which every reset covers at least one rising edge, and they do not cover a reset pulse with no clock edge, which the specification does not allow. A proof covers the RTL, not a netlist, and the sign-off check still counts these five as survivors.
 
 ### Late write of a released frame (mutants 99 and 106)
 
@@ -208,7 +212,7 @@ The table below gives part 9 alone (`+test=review +part=9`) on the RTL and on co
 
 The first failing check with mutant 94 reads `CHECK FAIL cycle 468: review 9 round 1: stripe 2 output began 18 and ended 18 cycles after stripe 0 at bank 15, more than 6 apart`. In the sign-off mutant check with part 9 (section "Mutant survivors") mutant 94 is caught by the review run. The bound rests on the reading of round robin given below, not on the cycles of the RTL. The RTL meets it exactly in the slot 0 rounds. By the same reasoning an arbiter that passes the turn in another order, which section 5.4 allows, meets it too, but no such arbiter was run. The fixed priority gives the pair a higher rate in back-to-back frames, because the stripes fall out of step and stop meeting. In twelve 5-line frames at width 32 the copy with fixed priority took 2,062 cycles against the RTL's 2,170, so the part is not a throughput check. Starvation was not tried. A channel asks more often than once in four cycles only while it catches up, after a refill of its prefetch or a claim wait, and this reasoning was not proved.
 
-Mutant 14 survives part 9 because it changes no grant. The check inverts the register's output, and the register's hold path reads that output too, so the stored bit inverts in every cycle without a request. The odd-cycle arbiter sees no request in any even cycle, and the register and `slot_odd` share their reset, so the stored bit always equals `slot_odd` and the bit read in every odd cycle is 0, as in the RTL. A copy with the inversion at the search alone gives stripe 0's write every odd cycle of bank 3 in which it asks, and part 9 fails it (last row of the table). A SymbiYosys proof, which is not part of `make formal-mutants`, took the RTL arbiter and a copy with the check's change, fed both one free request vector in odd cycles and none in even cycles, with `slot_odd` and both arbiters on one free reset, and asserted equal grants in every cycle after the first reset. ABC's PDR proved it in 1 second, and the same proof with the inversion at the search alone failed at step 4 (bounded search, `smtbmc` with Z3). The check's own proof, on the whole top, did not prove it, and the check still counts mutant 14 as a survivor.
+Mutant 14 survives part 9 because it changes no grant. The check inverts the register's output, and the register's hold path reads that output too, so the stored bit inverts in every cycle without a request. The odd-cycle arbiter sees no request in any even cycle, and the register and `slot_odd` share their reset, so the stored bit always equals `slot_odd` and the bit read in every odd cycle is 0, as in the RTL. A copy with the inversion at the search alone gives stripe 0's write every odd cycle of bank 3 in which it asks, and part 9 fails it (last row of the table). The proof `odd_turn` of `make formal-mutants` (section "Proofs") shows this on the whole top under the reset rule of the interface specification, section 6, with every stream input free: whenever a requester asks bank 3's odd-cycle arbiter, the mask that the mutant reads equals the RTL's. A proof of the arbiter alone, not committed, fed requests in odd cycles only, passed in the same way, and failed at step 4 with the inversion at the search alone. The check's own proof, which starts from all zeros, did not prove it, and the check still counts mutant 14 as a survivor.
 
 ## Protocol model cases
 
