@@ -459,8 +459,8 @@ instance count includes the 36 antenna diodes that the route stage adds and
 is below the ceiling of 56,000. The
 top's clock slew is judged at 6,543 pins, with the least margin at a bank's
 ``A_CLK``. The top's skew and insertion delay are taken at its 4,671
-registers and 20 banks. The banks' clocks are meant to arrive about 0.4 ns
-early, so the skew includes that lead. Antenna diodes on the clock nets are
+registers and 20 banks. The banks' clocks are meant to arrive about 0.8 ns
+early at the slow corner, so the skew includes that lead. Antenna diodes on the clock nets are
 not counted as registers (section 7.2). The partition's clock figures come
 from ``make targets-stripe`` on its current DEF, which its last sign-off run
 read.

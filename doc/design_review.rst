@@ -100,7 +100,7 @@ marked *open* does not exist yet or has not passed.
      - Floorplan check at each placement and run records 003 (four
        floorplans) and 007 (three floorplans at the die-area goal, each
        overflowing global route). *Open*: the top's 62% is a listed miss at
-       40.16% (run record 011), and its die of 6,188,026 um2 misses the
+       39.98% (run record 013), and its die of 6,188,026 um2 misses the
        goal of 5,500,000 um2.
    * - DR-9
      - Turned banks put 105 supply bands under Metal5. A strap on every band

@@ -190,11 +190,15 @@ Clock gates (``lbp_clock_gate`` around ``sg13g2_slgcp_1``, test enable from
 stages, the output FIFO, the bank capture registers and the crossbar
 registers.
 
-The bank clock is planned to arrive about 0.4 ns ahead of the bank input
-registers. With a clock-to-output of 5.32 ns at the slow corner and 5% late
-derate the read leaves about 0.7 ns of the 6.666 ns cycle, so the capture
-register must sit at the SRAM's output pins. The early bank clock helps both
-this read and the input hold of up to 1.08 ns on ``A_DIN``.
+The bank clock is planned to arrive about 0.8 ns ahead of the bank input
+registers at the slow corner, and about 0.36 ns at the fast one. With a
+clock-to-output of 5.32 ns at the slow corner and 5% late derate the read
+leaves about 0.7 ns of the 6.666 ns cycle, so the capture register must sit
+at the SRAM's output pins. The SRAM samples ``A_DIN`` and ``A_ADDR`` late:
+their setup is -0.96 ns and their hold up to 1.08 ns at the slow corner, and
+-0.31 and 0.42 ns at the fast one. The early bank clock therefore helps both
+the read and that hold, which a lead of 0.4 ns met only with a delay cell on
+nearly every bit of write data (run record 013).
 
 5. Sizes
 ========

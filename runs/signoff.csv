@@ -2,19 +2,19 @@ name,figure,value
 lbp_top,bench_cycles,15483
 lbp_top,bench_latency_cycles,12
 lbp_top,bench_pixels_per_cycle,3.987
-lbp_top,cell_area_um2,675441
+lbp_top,cell_area_um2,669332
 lbp_top,core_area_um2,6.14569e+06
 lbp_top,die_area_um2,6.18803e+06
 lbp_top,excepted_endpoints,1772
 lbp_top,exceptions,4
-lbp_top,hold_slack_ns,0.065564
+lbp_top,hold_slack_ns,0.07092
 lbp_top,max_delays_ns,26.666
 lbp_top,period_ns,6.666
-lbp_top,power_mw,164.642
-lbp_top,setup_slack_ns,0.420649
+lbp_top,power_mw,164.118
+lbp_top,setup_slack_ns,0.317649
 lbp_top,synth_cells,28513
 lbp_top,timed_endpoints,24881
-lbp_top,wire_length_um,5.41153e+06
+lbp_top,wire_length_um,5.37606e+06
 stripe_pipeline,bench_cycles,15483
 stripe_pipeline,bench_latency_cycles,12
 stripe_pipeline,bench_pixels_per_cycle,3.987
