@@ -49,6 +49,18 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
                        no placer repeaters
 24    both levels      make signoff, clean     +0.421    0          +0.066    69        0      675,441      ``012``
                        checkout
+25    lbp_top          sign-off subset, SRAM   +0.178    -          +0.080    67        0      -            ``013``
+                       clock lead 0.8 ns
+26    lbp_top          route stage, lead       -         -          -         -         -      -            ``013``
+                       1.1 ns (trunk rule)
+27    lbp_top          route stage, lead 0.8   -         -          -         -         -      -            ``013``
+                       ns, slew 0.75 ns
+28    lbp_top          sign-off subset, slew   +0.547    -          +0.050    -         0      -            ``013``
+                       limit 0.75 ns
+29    lbp_top          sign-off subset, no     +0.203    -          +0.069    64        0      -            ``013``
+                       ``inv_1``
+30    lbp_top          sign-off, lead 0.8 ns   +0.318    0          +0.071    78        0      669,332      ``013``
+                       and no ``inv_1``
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -70,14 +82,18 @@ Runs 20 to 23 rebuild the top from its floorplan with the changes of record
 run 22. Their slack is the sign-off command's, from the checks routing,
 antenna, slack, electrical and clocks alone, and run 22 is also a whole
 sign-off run. Run 24 is one ``make signoff`` from a clean checkout of the
-layout of run 22, with the partition of run 13.
+layout of run 22, with the partition of run 13. Runs 25 to 30 rebuild the
+top from its tree (runs 25 to 28) or its floorplan (runs 29 and 30)
+with the changes of record 013. Their slack is that of the same sign-off subset, runs 26 and 27
+stopped at the route stage's trunk rule, run 28's overflow was not kept,
+and run 30 is also a whole sign-off run.
 
 2. Sign-off figures
 ===================
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by the sign-off command's record option: the partition's on
-the layout of run 13, the top's on that of run 22. The excerpts folder holds
+the layout of run 13, the top's on that of run 30. The excerpts folder holds
 the verdict lines of the whole sign-off runs of run 24 (``*_signoff.txt``)
 and of its release-bar runs (``*_release.txt``), each of which passed its
 record check against that file.
