@@ -386,27 +386,27 @@ compliance-stripe`` on the routed DEF
 both trunk steps. Its target figures come from ``make targets-stripe`` on the
 DEF before those steps, which is the DEF that the last sign-off run of the
 partition read. The top's figures come from ``make compliance-top
-targets-top`` in the clean-checkout ``make signoff`` of run record 012, on the
+targets-top`` in the clean-checkout ``make signoff`` of run record 014, on the
 final stage's ``build/lbp_top/final/lbp_top.def`` with the parasitics and
 drop solution of that run's sign-off of the top.
 
 ==============================  =====================================  ==========================  ======
 Item                            Partition                              Top (routed)                Result
 ==============================  =====================================  ==========================  ======
-reserved_tracks                 0/10,096                               0/57,992                    PASS
+reserved_tracks                 0/10,096                               0/50,583                    PASS
 strap_spacing                   0/171, smallest margin 0.000 um        0/7,141, 0.000 um           PASS
-trunk_layers                    0/1,767, longest stub 2.28 um          0/2,781, 1.76 um            PASS
-trunk_spacing                   0/1,968, closest 0.55 um               0/3,302, 0.425 um           PASS
-padding                         0/7,198, smallest gap 0.48 um          0/14,619, 0.48 um           PASS
-instances                       24,184 of 26,000 (0.93)                42,048 of 28,000 (1.50)     PASS
-electromigration                26.1 % (Via4)                          17.5 % (Metal1 cell pin)    PASS
-clock slew, slow                0.177 ns (limit 2.507 ns)              0.103 ns (limit 0.595 ns)   PASS
-clock slew, typ                 0.117 ns                               0.065 ns (limit 0.476 ns)   PASS
-clock slew, fast                0.091 ns                               0.042 ns (limit 0.380 ns)   PASS
-clock skew, slow / typ / fast   0.105 / 0.066 / 0.053 ns               0.531 / 0.341 / 0.240 ns    reported
-insertion delay, slow           1.066 to 1.172 ns                      1.553 to 2.084 ns           reported
-insertion delay, typ            0.679 to 0.745 ns                      1.025 to 1.366 ns           reported
-insertion delay, fast           0.452 to 0.504 ns                      0.720 to 0.960 ns           reported
+trunk_layers                    0/1,767, longest stub 2.28 um          0/2,416, 1.44 um            PASS
+trunk_spacing                   0/1,968, closest 0.55 um               0/2,728, 0.425 um           PASS
+padding                         0/7,198, smallest gap 0.48 um          0/14,559, 0.48 um           PASS
+instances                       24,184 of 26,000 (0.93)                41,339 of 28,000 (1.48)     PASS
+electromigration                26.1 % (Via4)                          28.5 % (Metal1 cell pin)    PASS
+clock slew, slow                0.177 ns (limit 2.507 ns)              0.099 ns (limit 0.595 ns)   PASS
+clock slew, typ                 0.117 ns                               0.060 ns (limit 0.476 ns)   PASS
+clock slew, fast                0.091 ns                               0.038 ns (limit 0.380 ns)   PASS
+clock skew, slow / typ / fast   0.105 / 0.066 / 0.053 ns               0.917 / 0.612 / 0.448 ns    reported
+insertion delay, slow           1.066 to 1.172 ns                      1.108 to 2.025 ns           reported
+insertion delay, typ            0.679 to 0.745 ns                      0.718 to 1.330 ns           reported
+insertion delay, fast           0.452 to 0.504 ns                      0.496 to 0.944 ns           reported
 ==============================  =====================================  ==========================  ======
 
 The slews are the same in both modes. The straps' margin of zero is by
@@ -758,13 +758,13 @@ through ``u_stripe0/acc_valid`` to ``u_bank10`` arrived 2.5 ps earlier, with
 0.4 fF less load on the partition's output buffer, which points to a pin
 node capacitance dropped at the hierarchical pin. This was not traced further.
 
-In the clean-checkout ``make signoff`` of run record 012, on the top of run
-record 011 and the partition above, all 17 items passed. The joined SPEF held
-139,792 nets, every driver was fully annotated, and the worst slack was
-+0.279 ns for setup (``func``, slow) and +0.044 ns for hold (fast, in both
+In the clean-checkout ``make signoff`` of run record 014, on the top of run
+record 013 and the partition above, all 17 items passed. The joined SPEF held
+139,096 nets, every driver was fully annotated, and the worst slack was
++0.198 ns for setup (``func``, slow) and +0.050 ns for hold (fast, in both
 modes). The worst setup path runs from ``u_allocator.slot_odd`` to
-``u_bank7.write_data[17]``, and the worst hold path from the write data
-register of ``u_bank11`` to its SRAM's ``A_DIN[19]``.
+``u_bank5.write_data[16]``, and the worst hold path from the write data
+register of ``u_bank8`` to its SRAM's ``A_DIN[17]``.
 
 8.4 Bad inputs
 --------------

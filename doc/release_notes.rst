@@ -6,25 +6,26 @@
 muskrat-lbp line-buffer pool: release notes
 ==============================================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
-Release 1.1 is the commit that adds this section. Its RTL is that of the
+Release 1.2 is the commit that adds this section. Its RTL is that of the
 freeze at commit ``ccf88fc``, and its layout, views and figures come from one
-``make signoff`` on a clean checkout of commit ``6d1597a`` with an empty
-build folder (run record 012). The commits after ``6d1597a`` change only
+``make signoff`` on a clean checkout of commit ``6a1b4de`` with an empty
+build folder (run record 014). The commits after ``6a1b4de`` change only
 documents, run records, the layout pictures and sign-off excerpts of that
 run and the files that ``make release`` writes from it (``release/`` and the
 tables of *muskrat-lbp line-buffer pool: integration notes*).
 
 The partition is that of release 1.0. The top keeps its floorplan and
-netlist, and its layout adds 15,792 cells where release 1.0 added 24,100
-(run record 011). Ties are shared along the bank pin edges, diodes stand
-only on partition pins without antenna values, every clock trunk pin gets a
-via stack before the detailed route, the port buffers are held after
-placement, the top's repairs start from ``sg13g2_buf_2``, and the clock tree
-has a skew bound of 0.08 ns with a lag of 0.05 ns on the partitions' clock
-pins.
+netlist. Its SRAM clocks lead the bank registers by 0.8 ns where release 1.1
+had 0.4 ns, since the SRAM samples its data and address pins late, and the
+top's repairs no longer use ``sg13g2_inv_1`` (run record 013). The layout
+adds 14,803 cells where release 1.1 added 15,792, 746 of them for hold
+where it had 1,432. The testbench gains review parts 9 and 10, which catch
+top mutants 94, 99 and 106, and a proof shows that top mutant 14 changes no
+grant, so every mutant survivor of both levels is now proved to change no
+port.
 
 The release is **not signed off on the specification's outline**. The
 partition ``stripe_pipeline`` gives SIGNOFF PASS. The top ``lbp_top`` gives
@@ -34,8 +35,9 @@ give SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose
 only failed check is the same die-area goal, since the release bars allow no
 open item (section 3).
 
-Release 1.0 (commit ``d0cbf88``) came from the same command on commit
-``d52bb41`` (run record 010), with the top's layout of commit ``0837cdc``.
+Release 1.1 (commit ``57badbb``) came from the same command on commit
+``6d1597a`` (run record 012), and release 1.0 (commit ``d0cbf88``) on commit
+``d52bb41`` (run record 010).
 
 2. Contents
 ===========
@@ -71,10 +73,11 @@ two threads repeated every checksum of the set (run record 008).
 ===========
 
 The sign-off command's verdicts on this release are given below. The whole
-runs are steps 2 and 7 of ``make signoff`` in run record 012, without
+runs are steps 2 and 7 of ``make signoff`` in run record 014, without
 ``--record``, whose record check compared the figures with
 ``runs/signoff.csv``. The release runs applied the command's release bars
-(``--release``) to the same build; their excerpts are in ``runs/excerpts/``.
+(``--release``) to the same build, in the clean checkout; their excerpts
+are in ``runs/excerpts/``.
 
 ===============  ======================================  ======================================
 Level            Whole run (``make signoff``)            Release bars (``--release``)
@@ -89,10 +92,10 @@ top's record checks passed with 17 of 17 and 18 of 18 figures within 2%.
 =============================  ===============  ================
 Figure                         stripe_pipeline  lbp_top
 =============================  ===============  ================
-Setup slack, slow corner (ns)  +0.596           +0.421
-Hold slack, fast corner (ns)   +0.111           +0.066
+Setup slack, slow corner (ns)  +0.596           +0.318
+Hold slack, fast corner (ns)   +0.111           +0.071
 Die area (um2)                 632,195          6,188,026
-Power, typical corner (mW)     24.4             164.6
+Power, typical corner (mW)     24.4             164.1
 Latency (cycles)               12               12
 Pixels per cycle               3.987            3.987
 =============================  ===============  ================
@@ -105,9 +108,11 @@ Pixels per cycle               3.987            3.987
   figures (section 5).
 * RTL of both levels at full size, frozen at ``ccf88fc``. The testbench's
   twelve runs pass at both levels, and the mutant and coverage checks pass
-  their bars. Four mutant survivors are proved to change no port under the
-  interface's input rules (``make formal-mutants``), and each proof fails on
-  an edited copy of the RTL (``make formal-mutants-bad``).
+  their bars. Every mutant survivor, top 5, 11 and 14 and partition 18 and
+  100, is proved to change no port under the interface's input rules
+  (``make formal-mutants``), and each proof fails on an edited copy of the
+  RTL (``make formal-mutants-bad``). Top mutants 94, 99 and 106 are caught
+  by review parts 9 and 10.
 * Both levels placed, scan-stitched, clock-tree built with Metal4 and Metal5
   trunks at double spacing, routed with no router violation, streamed to GDS
   and signed off as given in section 3.
@@ -118,11 +123,12 @@ Pixels per cycle               3.987            3.987
   driver fully annotated from each corner's own extraction.
 * Hand-off set, committed views under the sign-off command's rebuilt check,
   integration notes and the product rule script's description.
-* ``make signoff`` from a clean checkout in one invocation, 1 h 47 min 24 s of wall time
-  (run record 012).
-* The top's added cells fixed at their cause, 24,100 to 15,792, and its
-  registers' clock spread at the slow corner narrowed from 0.192 to 0.134 ns
-  (run record 011).
+* ``make signoff`` from a clean checkout in one invocation, 1 h 23 min 8 s of wall time
+  (run record 014).
+* The top's added cells fixed at their cause, 24,100 to 15,792 (run record
+  011) and to 14,803 with the hold cells ahead of the SRAMs cut from 1,432 to
+  746 (run record 013), and its registers' clock spread at the slow corner
+  narrowed from 0.192 to 0.119 ns.
 
 5. Open
 =======
@@ -141,22 +147,18 @@ top die area                           6,188,026 um2 against the goal of 5,500,0
                                        gcell edges short of real tracks. The shared crossbar's north-south
                                        wiring across the bank tiers (1,853 nets across mid-height) does not
                                        fit a spine and channels narrow enough for the goal.
-top utilization                        40.16% of the top's free area against 62%, for the same cause.
-buffers at the top                     15,792 buffers, inverters, ties and diodes added by the layout
-                                       (run record 011). Setup repair grew from 3,627 to 4,725 cells, and
-                                       the worst setup path runs through inverters of the least drive on a
-                                       write line's select tree, which was not fixed.
-clock spread at the top                Insertion at the slow corner runs from 1.55 ns (SRAM clock pins,
-                                       led by 0.40 ns on purpose) to 2.08 ns (run record 011). The
-                                       registers spread over 0.134 ns, but the whole spread stays at
-                                       0.53 ns, and no new floorplan was made for it. Hold slack is
-                                       +0.066 ns at sign-off and +0.044 ns in flat timing.
-mutant survivors                       Top mutants 14 and 94 change only the grant order among the
-                                       requesters of one bank, which the interface leaves free; top
-                                       mutants 99 and 106 release a frame while its last write waits, and
-                                       no input was found in which the next owner writes that word first.
-                                       Only the RTL's assertion ``owner_of_granted_half`` catches them, and
-                                       no proof that no port shows them was made.
+top utilization                        39.98% of the top's free area against 62%, for the same cause.
+buffers at the top                     14,803 buffers, inverters, ties and diodes added by the layout
+                                       (run record 013). The repeater trees on captured words, selects and
+                                       write lines grew by 727 cells with the last change, which was not
+                                       looked at, and the worst setup path still runs from the slot parity
+                                       register through a write line's select tree, whose slack moved from
+                                       +0.18 to +0.55 ns between layouts that differ only in repairs.
+clock spread at the top                Insertion at the slow corner runs from 1.108 ns (SRAM clock pins,
+                                       led by 0.8 ns on purpose) to 2.025 ns (run record 014). The
+                                       registers spread over 0.119 ns, and no new floorplan was made
+                                       for the spread. Hold slack is +0.071 ns at sign-off and +0.050 ns
+                                       in flat timing.
 =====================================  ====================================================================
 
 6. Rebuilding the release
@@ -167,4 +169,4 @@ On a machine with the tools of ``tools/README.rst``, the kit in
 builds both levels, runs the sign-off command at both levels and the
 project's own scripts, and ends with ``make release``. It fails if any step
 fails. The figures that it gives are those of ``README.md`` and of run record
-012.
+014.

@@ -305,12 +305,12 @@ no_answer     unedited netlist with a proof budget of 1 s     no answer within t
 ============  ==============================================  ==========================
 
 The last run of ``make equiv-top``, step 8 of the clean-checkout ``make
-signoff`` in run record 012, on the route stage's netlist
+signoff`` in run record 014, on the route stage's netlist
 (``build/lbp_top/final/lbp_top.v``) ended equivalent. It compared 24 black
-boxes at their pins (20 banks, 4 partitions), left out the 121,489 fill
-cells, which have no pins, and set aside the 36 antenna diodes, which only
-load a net. On the layout of release 1.0 the same run had left out 121,219
-fill cells and set aside 2,038 diodes.
+boxes at their pins (20 banks, 4 partitions), left out the 121,584 fill
+cells, which have no pins, and set aside the 23 antenna diodes, which only
+load a net. On the layouts of releases 1.1 and 1.0 the same run had left out
+121,489 and 121,219 fill cells and set aside 36 and 2,038 diodes.
 In the bad-input run the unedited netlist passed again, gate_changed was
 found not equivalent and no_answer ended without an answer, so the script
 failed both, as it should (1 min 36 s for the three proofs).

@@ -61,6 +61,8 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
                        ``inv_1``
 30    lbp_top          sign-off, lead 0.8 ns   +0.318    0          +0.071    78        0      669,332      ``013``
                        and no ``inv_1``
+31    both levels      make signoff, clean     +0.318    0          +0.071    78        0      669,332      ``014``
+                       checkout
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -86,7 +88,8 @@ layout of run 22, with the partition of run 13. Runs 25 to 30 rebuild the
 top from its tree (runs 25 to 28) or its floorplan (runs 29 and 30)
 with the changes of record 013. Their slack is that of the same sign-off subset, runs 26 and 27
 stopped at the route stage's trunk rule, run 28's overflow was not kept,
-and run 30 is also a whole sign-off run.
+and run 30 is also a whole sign-off run. Run 31 is one ``make signoff`` from
+a clean checkout of the layout of run 30, with the partition of run 13.
 
 2. Sign-off figures
 ===================
@@ -94,7 +97,7 @@ and run 30 is also a whole sign-off run.
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by the sign-off command's record option: the partition's on
 the layout of run 13, the top's on that of run 30. The excerpts folder holds
-the verdict lines of the whole sign-off runs of run 24 (``*_signoff.txt``)
+the verdict lines of the whole sign-off runs of run 31 (``*_signoff.txt``)
 and of its release-bar runs (``*_release.txt``), each of which passed its
 record check against that file.
 
