@@ -121,7 +121,7 @@ The draw follows the RTL's text, so every run of a level drew the same mutants. 
 
 The row with part 10 is from `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` on the RTL of ccf88fc with the bench of commit d3f755d, which adds review part 10 alone. Mutants 99 and 106 are caught by the review run, both in part 10, whose first round fails with the output of stripe 0's 5-line frame (358 and 320 failing checks). The last two rows are from the same command at both levels (`--out build/stripe_mutants` for the partition) with the bench of commit 222c34b, which holds parts 9 and 10, run side by side. Mutants 94, 99 and 106 are caught by the review run, and the top's three survivors are the three that `tap`, `reset_grant` and `odd_turn` prove to change no port (section "Proofs"). The partition's figures did not move.
 
-The mutant check of the whole sign-off runs in `make signoff` on a clean checkout of commit d52bb41 (run record 010), and again on commit 6d1597a (run record 012), with review part 8 in the bench, gave the same survivors at both levels, in 799 s at the top and 526 s in the partition the first time and 876 s and 570 s the second.
+The mutant check of the whole sign-off runs in `make signoff` on a clean checkout of commit d52bb41 (run record 010), and again on commit 6d1597a (run record 012), with review part 8 in the bench, gave the same survivors at both levels, in 799 s at the top and 526 s in the partition the first time and 876 s and 570 s the second. With parts 9 and 10, the same check in `make signoff` on a clean checkout of commit 6a1b4de (run record 014) left survivors 5, 11 and 14 at the top and 18 and 100 in the partition, in 685 s and 549 s.
 
 The check's own lines for the survivors, from the run before part 8, are given below. The partition's mutant 18 names `row_active[3]`, but the mutated compare in the check's netlist is `kernel > 1`, so the check counts the unpacked array from its other end and the mutant is `row_active[0]`, row 1.
 
