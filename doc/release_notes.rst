@@ -150,10 +150,12 @@ top die area                           6,188,026 um2 against the goal of 5,500,0
 top utilization                        39.98% of the top's free area against 62%, for the same cause.
 buffers at the top                     14,803 buffers, inverters, ties and diodes added by the layout
                                        (run record 013). The repeater trees on captured words, selects and
-                                       write lines grew by 727 cells with the last change, which was not
-                                       looked at, and the worst setup path still runs from the slot parity
-                                       register through a write line's select tree, whose slack moved from
-                                       +0.18 to +0.55 ns between layouts that differ only in repairs.
+                                       write lines grew by 727 cells with the last change, since the tree
+                                       stage's repair kept 2,024 more of the global placer's repeaters,
+                                       for a reason not looked at. The worst setup path runs from the slot
+                                       parity register through a write line's select tree, whose slack
+                                       moved from +0.18 to +0.55 ns between layouts that differ only in
+                                       repairs.
 clock spread at the top                Insertion at the slow corner runs from 1.108 ns (SRAM clock pins,
                                        led by 0.8 ns on purpose) to 2.025 ns (run record 014). The
                                        registers spread over 0.119 ns, and no new floorplan was made

@@ -106,8 +106,13 @@ total added                            15,792  14,803
 
 The hold, setup repair and clock tree cells fell by 1,947 together. The
 repeater trees rose by 727, most of them on the read line selects and the
-write lines, and the repeaters of other nets by 302. Why the trees grew was
-not looked at.
+write lines, and the repeaters of other nets by 302. Every tree that grew
+grew in the global placer's own repeaters (read line selects 812 to 1,080,
+write lines 1,033 to 1,219, captured words 1,095 to 1,250). The tree
+stage's setup repair removes most of those repeaters and sizes the rest,
+and it removed 13,452 of them where it had removed 15,476 (logs of the
+clean-checkout runs of records 012 and 014), so 2,024 more stayed. Why that
+repair kept more without ``inv_1`` was not looked at.
 
 4. Sign-off
 ===========

@@ -167,8 +167,9 @@ measures it.
   miss for the same cause.
 - The layout still adds 14,803 buffers, inverters, ties and diodes at the
   top (run record 013). The repeater trees on captured words, selects and
-  write lines grew by 727 cells with the last change, which was not looked
-  at. The worst setup path runs from the slot parity register through a
+  write lines grew by 727 cells with the last change, because the tree
+  stage's repair kept 2,024 more of the global placer's repeaters; why it
+  did was not looked at. The worst setup path runs from the slot parity register through a
   write line's select tree, and its slack moved between +0.18 and +0.55 ns
   in layouts that differ only in their repairs; that cause was not fixed.
 - The top's clock insertion at the slow corner runs from 1.108 to 2.025
