@@ -135,12 +135,14 @@ die-area goal is met. The excerpts are
 ``runs/excerpts/lbp_top_release.txt``, and those of the whole runs
 ``runs/excerpts/*_signoff.txt``.
 
-6. Not run
-==========
+6. Antenna deck by hand, and what was not run
+============================================
 
-* The kit's antenna deck without credit for diodes that only a higher metal
-  joins, run by hand on the earlier top GDS (run record 011), was not run on
-  this one.
+* The copy of the kit's antenna deck that gives no credit to a diode that
+  only a higher metal joins (run record 011) was run by hand with KLayout at
+  four threads on this run's top GDS (``build/lbp_top/final/lbp_top.gds``,
+  55,018,971 polygons). It gave 0 results in 52 minutes. It is not part of
+  ``make signoff``, and no bad input was run through it.
 * The sign-off command's mutant check counts top mutants 5, 11 and 14 and
   partition mutants 18 and 100 as survivors, as before; ``make
   formal-mutants`` proves each to change no port, and ran in the CI run of
