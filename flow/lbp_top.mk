@@ -91,13 +91,18 @@ place-top: floorplan-top
 	    $(PNR_DRAW) flow/scripts/draw.tcl
 
 # ----------------------------------------------------------------------------
-# Global route of the placed top: overflow, congestion and routing cuts
+# Global route of the placed top: overflow, congestion and routing cuts, and
+# the nets and north-south wiring across the cuts by class
 # ----------------------------------------------------------------------------
 groute-top: place-top
 	flow/stage.sh $(TOP_BUILD)/groute/groute.stamp \
 	    $(TOP_BUILD)/place/lbp_top.odb $(TOP_COMMON) flow/lbp_top/groute.tcl -- \
 	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/place/lbp_top.odb OUT_DIR=$(TOP_BUILD)/groute \
 	    $(PNR) flow/lbp_top/groute.tcl
+	flow/stage.sh $(TOP_BUILD)/groute/cuts.stamp \
+	    $(TOP_BUILD)/groute/lbp_top.odb $(TOP_COMMON) flow/lbp_top/regions.tcl flow/lbp_top/crossbar_cuts.tcl -- \
+	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/groute/lbp_top.odb OUT_DIR=$(TOP_BUILD)/groute \
+	    $(PNR) flow/lbp_top/crossbar_cuts.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and routing: settings, corners and hooks
@@ -216,3 +221,21 @@ write-views-top:
 	    $(TOP_ROUTED_VIEWS) LIBS="$(LIB_FAST) $(SRAM_FAST) $(TOP_STRIPE_FAST)" \
 	    VIEW_LIB=$(TOP_BUILD)/views/lbp_top_fast.lib \
 	    $(PNR) flow/scripts/views.tcl
+
+# ----------------------------------------------------------------------------
+# Trial layouts of the run records: a patch from runs/trials applied to a
+# copy of the checkout, taken to global route in a build folder of its own
+# ----------------------------------------------------------------------------
+TRIAL_DIR = $(BUILD)/trials/$(TRIAL)
+
+.PHONY: trial-top
+
+trial-top:
+	@test -n "$(TRIAL)" || { echo "trial-top: TRIAL is not set"; exit 1; }
+	@test -f runs/trials/$(TRIAL).patch || { echo "trial-top: no runs/trials/$(TRIAL).patch"; exit 1; }
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)/source $(TRIAL_DIR)/build
+	git ls-files -z | xargs -0 cp --parents -t $(TRIAL_DIR)/source
+	patch -p1 --quiet -d $(TRIAL_DIR)/source < runs/trials/$(TRIAL).patch
+	ln -s ../build $(TRIAL_DIR)/source/build
+	$(MAKE) -C $(TRIAL_DIR)/source groute-top THREADS=$(THREADS)
