@@ -34,8 +34,14 @@ TOP_DRAW = env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LE
 
 .PHONY: floorplan-top place-top groute-top cts-top route-top final-top
 
-$(TOP_STRIPE_LEF) $(TOP_STRIPE_LIB):
-	$(MAKE) views-stripe
+# The partition's stages are checked once on every use, so that a change of
+# its inputs rebuilds its GDS and views before the top reads them.
+.PHONY: stripe-current
+
+stripe-current:
+	$(MAKE) final-stripe views-stripe
+
+$(TOP_STRIPE_LEF) $(TOP_STRIPE_LIB) $(TOP_STRIPE_FAST) $(TOP_STRIPE_GDS): stripe-current ;
 
 # ----------------------------------------------------------------------------
 # Floorplan: die, banks, partitions, pins, scan swap and power grid
@@ -121,8 +127,6 @@ TOP_LAYOUT_ENV = $(TOP_ENV) LEVEL_SETTINGS=$(TOP_LAYOUT_SETTINGS) LAYOUT_HOOKS=$
     LIBS_SLOW="$(LIB_SLOW) $(SRAM_SLOW) $(TOP_STRIPE_LIB)" \
     LIBS_FAST="$(LIB_FAST) $(SRAM_FAST) $(TOP_STRIPE_FAST)"
 
-$(TOP_STRIPE_FAST) $(TOP_STRIPE_GDS):
-	$(MAKE) final-stripe views-stripe
 
 # ----------------------------------------------------------------------------
 # Clock tree: bank clock lead, tree, trunk rule, scan enable tree, setup and
