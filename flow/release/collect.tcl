@@ -3,7 +3,9 @@
 # ============================================================================
 # Environment: LEVEL, RELEASE_OUT, VIEWS, HANDOFF, CORNERS, MODES, TOOL_NAMES,
 # PHASE (views or all); for all also ROUTED, SIGNOFF_RUN, CHECKS, RUN_INPUTS,
-# VERSIONS_COMMAND and REPO (the committed folder, default release)
+# VERSIONS_COMMAND, REPO (the committed folder, default release) and
+# SOURCE_DATE_EPOCH (the SPEF date, default the time of the last commit of
+# the sources)
 
 package require json
 
@@ -37,6 +39,38 @@ proc write_file {path text} {
     set file [open $path wb]
     puts -nonewline $file $text
     close $file
+}
+
+# The extraction writes its own start time into the *DATE line, so two
+# sign-off runs of one layout give SPEFs that differ in that line alone. The
+# hand-off copy takes the time of the sources' last commit instead, so that a
+# rebuild repeats it byte for byte. It is the last commit that changed the
+# design's or the flow's sources, so that a commit of documents alone keeps
+# every checksum.
+proc copy_spef {source target date} {
+    set in [open $source rb]
+    set out [open $target wb]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[string match {[*]DATE *} $line]} {
+            puts $out "*DATE \"$date\""
+            set found 1
+            break
+        }
+        if {![string match {[*]*} $line]} {
+            break
+        }
+        puts $out $line
+    }
+    if {$found} {
+        fcopy $in $out
+    }
+    close $in
+    close $out
+    if {!$found} {
+        file delete $target
+        fail "$source has no *DATE line in its header"
+    }
 }
 
 set level   [setting LEVEL]
@@ -151,15 +185,30 @@ set copies [list \
 foreach corner $corners {
     set run_corner [dict get $spef_names $corner]
     lappend copies [file join $signoff_run parasitics $run_corner.spef] ${level}_$corner.spef \
-        "sign-off run parasitics/$run_corner.spef"
+        "sign-off run parasitics/$run_corner.spef, *DATE of the sources' last commit"
 }
 lappend copies [file join [setting CHECKS] compliance.txt] compliance.txt "$level/checks/compliance.txt"
+
+# SPEF date
+if {[info exists ::env(SOURCE_DATE_EPOCH)] && $::env(SOURCE_DATE_EPOCH) ne ""} {
+    set epoch $::env(SOURCE_DATE_EPOCH)
+} elseif {[catch {exec git log -1 --format=%ct -- rtl designs constraints flow tools signoff} epoch] || $epoch eq ""} {
+    fail "no commit time for the SPEF date: $epoch"
+}
+if {![string is wideinteger -strict $epoch]} {
+    fail "commit time '$epoch' is not a number of seconds"
+}
+set spef_date [clock format $epoch -format {%H:%M:%S %A %B %d, %Y} -gmt 1]
 
 foreach {source name from} $copies {
     if {![file isfile $source]} {
         fail "missing $source"
     }
-    file copy -force $source [file join $out_dir $name]
+    if {[file extension $name] eq ".spef"} {
+        copy_spef $source [file join $out_dir $name] $spef_date
+    } else {
+        file copy -force $source [file join $out_dir $name]
+    }
     dict set sources $name $from
 }
 

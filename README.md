@@ -8,7 +8,7 @@ filter each stripe with a 3x3 or 5x5 kernel at one pixel per cycle. The top
 level `lbp_top` holds the packet decoders, the bank allocator, the crossbars
 and the banks.
 
-![Routed top level, from the clean-checkout make signoff of run record 014](doc/images/lbp_top_route.png)
+![Routed top level, from the clean-checkout make signoff of run record 014](doc/images/lbp_top_route_small.png)
 
 **Status: release 1.2, not signed off on the outline goals.** One `make
 signoff` from a clean checkout of commit `6a1b4de` with an empty `build/`
