@@ -78,39 +78,144 @@ synth-top:
 # ---------------------------------------------------------------------------
 CI_OUT := $(BUILD)/ci
 
-ci: ci-function ci-layout ci-checks
-	@echo "ci: 3 passed, 0 failed"
+# The parts below run side by side under one make -j, each sign-off run and
+# flow step on a fixed number of cores, about 15 in all for most of the run.
+# A part starts once the layouts and sign-off folders that it reads are
+# complete, and every sign-off run has an output folder of its own.
+# With --keep-going every part that does not depend on a failed one still
+# runs, and make then exits with an error. Each part prints its start and
+# end time, and its output is printed in one piece when it ends.
+CI_PARTS          := 10
+CI_FUNCTION_CORES := 6
+CI_LAYOUT_CORES   := $(THREADS)
+CI_START           = @echo "ci: $@ started $$(date +%T)"
+CI_END             = @echo "ci: $@ passed $$(date +%T)"
+
+.PHONY: ci-synth-top ci-flow-stripe ci-flow-top ci-early-stripe ci-early-top \
+        ci-layout-stripe ci-layout-top ci-equiv-stripe ci-equiv-top \
+        ci-checks-rtl ci-formal ci-checks-stripe ci-checks-top ci-targets-stripe ci-targets-top
+
+ci:
+	@echo "ci: started $$(date +%T)"
+	$(MAKE) --keep-going --jobs=$(CI_PARTS) --output-sync=recurse ci-layout ci-checks ci-function
+	@echo "ci: every part passed $$(date +%T)"
 
 # Lock, design description, testbench, mutants and, since the RTL freeze,
-# coverage of both levels
+# coverage of both levels, one level after the other beside the layout.
+# Both levels run, and the part fails if either failed.
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
 ci-function:
-	$(SIGNOFF) run signoff/stripe_pipeline.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/stripe_function
-	$(SIGNOFF) run signoff/lbp_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/top_function
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --only $(FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/stripe_function; \
+	stripe=$$?; \
+	$(SIGNOFF) run signoff/lbp_top.toml --only $(FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/top_function; \
+	top=$$?; \
+	test $$stripe -eq 0 && test $$top -eq 0
+	$(CI_END)
 
 # Both levels to GDS, each held to the sign-off command's early check on
 # its placed layout and to its layout and timing checks on the routed one,
-# then the equivalence of each level's last netlist with its RTL
+# then the equivalence of each level's last netlist with its RTL. The top's
+# flow starts when the partition's views and GDS are written, beside the
+# partition's sign-off runs.
 LAYOUT_CHECKS := placement,macros,grid,routing,antenna,parasitics,slack,electrical,clocks,sdc,constrained,exceptions,power,ir
 
-ci-layout: synth
-	$(MAKE) final-stripe views-stripe
-	$(SIGNOFF) run signoff/stripe_pipeline.toml --early $(BUILD)/stripe_pipeline/place/stripe_pipeline.def --out $(CI_OUT)/stripe_early
-	$(SIGNOFF) run signoff/stripe_pipeline.toml --only $(LAYOUT_CHECKS) -j 8 --out $(CI_OUT)/stripe_layout
-	$(MAKE) equiv-stripe
-	$(MAKE) final-top
-	$(SIGNOFF) run signoff/lbp_top.toml --early $(BUILD)/lbp_top/place/lbp_top.def --out $(CI_OUT)/top_early
-	$(SIGNOFF) run signoff/lbp_top.toml --only $(LAYOUT_CHECKS) -j 8 --out $(CI_OUT)/top_layout
-	$(MAKE) equiv-top
+ci-layout: ci-flow-stripe ci-flow-top ci-early-stripe ci-layout-stripe ci-equiv-stripe \
+           ci-early-top ci-layout-top ci-equiv-top
 
-# The project's own checks
-ci-checks:
+ci-flow-stripe:
+	$(CI_START)
+	$(MAKE) final-stripe views-stripe
+	$(CI_END)
+
+ci-synth-top:
+	$(CI_START)
+	$(MAKE) synth-top
+	$(CI_END)
+
+ci-flow-top: ci-flow-stripe ci-synth-top
+	$(CI_START)
+	$(MAKE) final-top
+	$(CI_END)
+
+ci-early-stripe: ci-flow-stripe
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --early $(BUILD)/stripe_pipeline/place/stripe_pipeline.def \
+	    -j $(CI_LAYOUT_CORES) --out $(CI_OUT)/stripe_early
+	$(CI_END)
+
+ci-layout-stripe: ci-flow-stripe
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline.toml --only $(LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) --out $(CI_OUT)/stripe_layout
+	$(CI_END)
+
+ci-equiv-stripe: ci-flow-stripe
+	$(CI_START)
+	$(MAKE) equiv-stripe
+	$(CI_END)
+
+ci-early-top: ci-flow-top
+	$(CI_START)
+	$(SIGNOFF) run signoff/lbp_top.toml --early $(BUILD)/lbp_top/place/lbp_top.def \
+	    -j $(CI_LAYOUT_CORES) --out $(CI_OUT)/top_early
+	$(CI_END)
+
+ci-layout-top: ci-flow-top
+	$(CI_START)
+	$(SIGNOFF) run signoff/lbp_top.toml --only $(LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) --out $(CI_OUT)/top_layout
+	$(CI_END)
+
+ci-equiv-top: ci-flow-top
+	$(CI_START)
+	$(MAKE) equiv-top
+	$(CI_END)
+
+# The project's own checks: those of the RTL and the test cases from the
+# start, those of each layout once it is written, and each level's targets
+# after its sign-off run, whose parasitics they read. A part runs its checks
+# one at a time.
+ci-checks: ci-checks-rtl ci-formal ci-checks-stripe ci-checks-top ci-targets-stripe ci-targets-top
+
+ci-checks-rtl:
+	$(CI_START)
 	PNR="$(PNR)" tests/rules_bad_input.sh
 	$(MAKE) spef-join-bad
-	$(MAKE) formal-mutants formal-mutants-bad
-	$(MAKE) check-floorplan
-	$(MAKE) scan-shift-stripe scan-shift-top reset-x-rtl reset-x-netlist
-	$(MAKE) compliance-stripe targets-stripe STRIPE_SIGNOFF_DIR=$(CI_OUT)/stripe_layout
-	$(MAKE) compliance-top targets-top TOP_SIGNOFF_DIR=$(CI_OUT)/top_layout
+	$(MAKE) reset-x-rtl
+	$(CI_END)
+
+ci-formal:
+	$(CI_START)
+	$(MAKE) formal-mutants
+	$(MAKE) formal-mutants-bad
+	$(CI_END)
+
+ci-checks-stripe: ci-flow-stripe
+	$(CI_START)
+	$(MAKE) check-floorplan-stripe
+	$(MAKE) compliance-stripe
+	$(MAKE) scan-shift-stripe
+	$(MAKE) reset-x-stripe-netlist
+	$(CI_END)
+
+ci-checks-top: ci-flow-top
+	$(CI_START)
+	$(MAKE) check-floorplan-top
+	$(MAKE) compliance-top
+	$(MAKE) scan-shift-top
+	$(MAKE) reset-x-top-netlist
+	$(CI_END)
+
+ci-targets-stripe: ci-layout-stripe
+	$(CI_START)
+	$(MAKE) targets-stripe STRIPE_SIGNOFF_DIR=$(CI_OUT)/stripe_layout
+	$(CI_END)
+
+ci-targets-top: ci-layout-top
+	$(CI_START)
+	$(MAKE) targets-top TOP_SIGNOFF_DIR=$(CI_OUT)/top_layout
+	$(CI_END)
+
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tests/scan/scan.mk

@@ -847,3 +847,19 @@ layout with the same names would not be noticed. The typical corner is not
 timed. Pulse width and the electrical limits are not judged here, and
 sign-off's port skew and clock checks are not repeated. The comparison with
 the views is reported and has no limit.
+
+9. Continuous integration
+=========================
+
+``make ci`` runs its parts side by side under one ``make -j`` with
+``--keep-going``, so a failed part fails CI while every part that does not
+depend on it still runs to its end. The function checks of both levels run
+one level after the other on six cores from the start, beside the mutant
+proofs and the checks of the RTL and test cases. The top's flow starts when
+the partition's views and GDS are written, beside the partition's early
+check, layout checks, equivalence and own scripts. The top's own scripts run
+beside its sign-off runs, and each level's targets of section 7 run after
+that level's layout checks, whose parasitics they read. Every flow step and
+sign-off run of the layout uses ``THREADS`` cores, every sign-off run writes
+to a folder of its own under ``build/ci``, and each part prints its start
+and end time in the log.

@@ -164,8 +164,8 @@ pins
 has a single ``SPACING`` value instead of a table, with a cell LEF, both in
 ``tests/cases/rules_bad_input/``. It passes only when the script exits with
 an error, prints ``Metal5 has no SPACINGTABLE`` and writes no ``rules.tcl``.
-It runs first in ``make ci-checks``, so CI runs it on every landing, with the
-layout tool given by ``PNR``. It passed with the layout tool and with
+It runs in the RTL part of ``make ci-checks`` (``ci-checks-rtl``), so CI runs
+it on every landing, with the layout tool given by ``PNR``. It passed with the layout tool and with
 ``openroad -exit -no_init``. Only this one failure case has a test; the other
 messages of section 6 were not provoked.
 
