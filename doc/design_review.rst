@@ -300,7 +300,89 @@ without a change.
      - ``test=review``, part 6 (latency of every window accepted after
        ``in<s>_ready`` rises again, same line included).
 
-4. Method
+4. Review of the two-step read crossbar
+=======================================
+
+A change of the read crossbar for the die-area goal was reviewed as a change
+of the architecture, on the plan alone. Each bank tier was to select one
+word per read line into a register beside the tier, with a select of three
+beside each partition, and the partition was to be 498.96 um high. The
+review worked four cases through it without a fault: the read latency
+against the row buffer's loop (the tier register loads in the cycle the line
+register did, so the loop stays at 7 to 10 cycles against 16 to 17 of
+buffered pixels), the slot parity across the new registers (a line whose
+returns come from two tiers in back-to-back cycles shows each word once), a
+half bank released while its last read is in the new registers, and reset in
+mid-traffic. Its six findings are below. The change was then built and
+judged at global route (run record 015) and was not taken into the design,
+because the spine at the goal's outline could not carry its north-south
+wiring, so the fixes below record what was measured instead of a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The plan's own cut counts put 1,058 and 1,086 wires across the tier
+       gaps' middle lines against the spine's 1,308 tracks (81% and 83%),
+       over the 60% budget that it applied at mid-height, and the north gap
+       left out the claim pins of ``u_stripe1``, which bring it to at least
+       84%. The die had 575 um2 to spare, so the spine could not widen.
+     - medium
+     - None in the design. Measured at global route: the spine's
+       north-south demand was 104% to 109% of its room at the goal, and
+       widening the spine by 21 um from the pin channels changed nothing.
+     - Run record 015, layouts at the goal and the ``crossbar_cuts``
+       report.
+   * - DR-24
+     - The cut table gave the middle tier's words no crossing at the gaps,
+       though its words for ``u_stripe0`` and ``u_stripe3`` must cross
+       them, and its north and south tier rows were 480 and 528 instead of
+       384 and 384 plus up to 96 for ``u_stripe2``.
+     - low
+     - The estimated counts were replaced by the measured counts of the
+       ``crossbar_cuts`` report (704 to 778 read-path nets at mid-height).
+     - Run record 015, section 3.
+   * - DR-25
+     - At 62% of the goal's free area the top holds 0.774 mm2 of cells,
+       what release 1.2 placed before the 816 flip-flops of the tier
+       registers, so the top would be at 64% to 66% or more, at or over the
+       edge of the check's band.
+     - medium
+     - None in the design. Measured at placement: 66.6% with kept tier
+       selects and 71.8% with tier registers.
+     - Run record 015, section 2.
+   * - DR-26
+     - The longest path from a tier register to a partition is from the
+       north tier to ``u_stripe3``, up to about 2,325 um and 1.89 ns with
+       derate against the partition's input budget of 2.0 ns, not the
+       1.6 ns budgeted from the south tier to ``u_stripe0``.
+     - medium
+     - None: the tier-register form was not taken. With kept tier selects
+       the path ends at the line register with a whole cycle.
+     - Not covered, since no layout of either form was timed after its
+       clock tree.
+   * - DR-27
+     - The plan counted 9,216 select inputs, but the south tier has six
+       banks, which gives 8,832.
+     - low
+     - None needed: the figure belonged to the change that was not taken.
+     - None.
+   * - DR-28
+     - Section 5 of the plan gave 3,662 flip-flops in its text against
+       3,668 in its table, called 9,744 cells 48% fewer than 20,987 (54%),
+       and rounded the scan flip-flop's extra area to 14.5 um2, so that
+       3,668 of them did not give its 53,242 um2.
+     - low
+     - Corrected in the plan: 3,668, 54% and 14.52 um2.
+     - Plan, section 5.
+
+5. Method
 ==========
 
 Each case was recomputed against the plan from the kit's LEF, Liberty and

@@ -218,8 +218,8 @@ Level                  Estimate     Synthesis      Flip-flops  Placed
 =====================  ===========  =============  ==========  ================
 
 ``KERNEL_MAX`` stays at 5. At 3 the partition synthesizes to 9,744 cells
-(48% fewer), which is further from the estimate of 26,000 than the 20,987
-cells at 5. The partition holds more flip-flops than estimated (3,662 against
+(54% fewer), which is further from the estimate of 26,000 than the 20,987
+cells at 5. The partition holds more flip-flops than estimated (3,668 against
 2,900) because of the five-word row buffers (1,144) and the staging, shadow
 and active configuration (741).
 
@@ -241,7 +241,7 @@ The partition is 1,229.76 um x 514.08 um. The height is 136 rows of 3.78 um,
 Item                                                     um2
 =======================================================  ==========
 synthesized cells                                        344,195
-scan flip-flops, 3,668 x 14.5 um2 more than plain ones   53,242
+scan flip-flops, 3,668 x 14.52 um2 more than plain ones  53,242
 padding, one site each side of 7,182 pin-dense cells     26,062
 placed area                                              423,499
 core at 68% (1,229.76 um x 506.52 um)                    622,898
@@ -286,9 +286,16 @@ by far, because every captured bank word crosses the spine's cuts on its way
 to the read selects of all four partitions (design review finding DR-14).
 At 600 um the top placed at 53.6% of its free area. The shared crossbar
 lines (section 3.3) then removed a quarter of the top's cells, and the top
-now fills 40.2% of its free area (floorplan check) against the target of
-62%, which stands as a listed miss. A narrower spine was not tried on the
-new crossbar.
+now fills 39.98% of its free area (floorplan check) against the target of
+62%, which stands as a listed miss with the die area.
+
+The die-area goal of 5.5 mm2 needs partitions 498.96 um high and a spine of
+about 314 um. Three floorplans of that kind (run record 007) and four more
+with a read crossbar that selects in each bank tier first (run record 015)
+all overflowed global route about ten times as much as this floorplan or
+more. At that outline the allocator's and the write path's nets alone need about 70%
+of the spine's north-south room, whatever the read crossbar is, so the goal
+would also need per-tier arbiters and address selects beside the banks.
 
 The west input pins sit in the two tier gaps on Metal3, stripes 0 and 1 in
 the northern gap and 2 and 3 in the southern one, so that their wires follow

@@ -63,6 +63,19 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
                        and no ``inv_1``
 31    both levels      make signoff, clean     +0.318    0          +0.071    78        0      669,332      ``014``
                        checkout
+32    lbp_top          global route, release   +0.206    0          -         3,099     -      821,742      ``015``
+                       1.2 rebuilt
+33    lbp_top          global route, tier      +0.382    0          -         2,239     -      825,503      ``015``
+                       selects, release 1.2
+                       floorplan
+34    lbp_top          global route, tier      -0.482    -5.044     -         47,193    -      895,806      ``015``
+                       registers at the goal
+35    lbp_top          global route, tier      -0.440    -10.237    -         39,217    -      830,244      ``015``
+                       selects at the goal
+36    lbp_top          detailed placement,     -         -          -         -         -      -            ``015``
+                       45 um channels
+37    lbp_top          global route, 50 um     -0.418    -6.053     -         38,392    -      821,535      ``015``
+                       channels at the goal
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -90,6 +103,11 @@ with the changes of record 013. Their slack is that of the same sign-off subset,
 stopped at the route stage's trunk rule, run 28's overflow was not kept,
 and run 30 is also a whole sign-off run. Run 31 is one ``make signoff`` from
 a clean checkout of the layout of run 30, with the partition of run 13.
+Runs 32 to 37 are the trial layouts of record 015, each rebuilt by
+``make groute-top`` (run 32) or ``make trial-top`` from the checkout. They
+time ideal clocks after setup repair at placement, their overflow is at the
+route stage's layer shares, their area is the top's placed cells, and run
+36 stopped in detailed placement.
 
 2. Sign-off figures
 ===================
