@@ -192,7 +192,7 @@ lappend copies [file join [setting CHECKS] compliance.txt] compliance.txt "$leve
 # SPEF date
 if {[info exists ::env(SOURCE_DATE_EPOCH)] && $::env(SOURCE_DATE_EPOCH) ne ""} {
     set epoch $::env(SOURCE_DATE_EPOCH)
-} elseif {[catch {exec git log -1 --format=%ct -- rtl designs constraints flow tools signoff} epoch] || $epoch eq ""} {
+} elseif {[catch {exec git log -1 --format=%ct -- rtl designs constraints flow tools} epoch] || $epoch eq ""} {
     fail "no commit time for the SPEF date: $epoch"
 }
 if {![string is wideinteger -strict $epoch]} {
