@@ -313,10 +313,11 @@ register did, so the loop stays at 7 to 10 cycles against 16 to 17 of
 buffered pixels), the slot parity across the new registers (a line whose
 returns come from two tiers in back-to-back cycles shows each word once), a
 half bank released while its last read is in the new registers, and reset in
-mid-traffic. Its six findings are below. The change was then built and
-judged at global route (run record 015) and was not taken into the design,
-because the spine at the goal's outline could not carry its north-south
-wiring, so the fixes below record what was measured instead of a change.
+mid-traffic. Its six findings are below. The change was built and judged
+at global route (run record 015), its first layout while the review ran.
+It was not taken into the design, because the spine at the goal's outline
+could not carry its north-south wiring, so the fixes below record what was
+measured instead of a change.
 
 .. list-table::
    :header-rows: 1

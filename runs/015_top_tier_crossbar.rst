@@ -2,9 +2,9 @@
 .. 015_top_tier_crossbar.rst  Two-step read crossbar at the die-area goal
 .. ============================================================================
 
-=====================================================
+======================================================
 Run 015: top level, two-step read crossbar at the goal
-=====================================================
+======================================================
 
 1. Change tried
 ===============
@@ -29,8 +29,8 @@ Both keep the read latency, the slot parity of the shared lines and the
 stages of the bank pipeline. Both passed the testbench's twelve runs (15 of
 15 items, 3.987 pixels per cycle, latency 12 cycles). The tier-register form
 also passed coverage and the mutant check (survivors 6 and 14). The change
-was reviewed before layout; its findings are in the design review (DR-23 to
-DR-28).
+was reviewed on the plan alone, while its first layout ran, and the review's
+findings are in the design review (DR-23 to DR-28).
 
 The partition was rebuilt 33 steps of the 15.12 um grid high (1,268.16 um x
 498.96 um, 67.96% of its core, 632,761 um2), which sets the die at
@@ -44,27 +44,26 @@ clocks after setup repair at placement.
 ==========
 
 The layouts are compared below with release 1.2's, rebuilt to global route
-from the same checkout by ``make groute-top``. Overflow is the global router's total at the route
-stage's layer shares and, in brackets, at the plan's budget of 60%.
+from the same checkout by ``make groute-top``. Overflow is the global
+router's total at the route stage's layer shares and, in brackets, at the
+plan's budget of 60%.
 
-===========================  ===================  ======  ===========  ========  ======  ===================
-Trial                        Die (um)             Spine,  Placed top   Util. of  WNS     Overflow
-                                                  channel cells        free      (ns)
-                                                  (um)                 area
-===========================  ===================  ======  ===========  ========  ======  ===================
-release 1.2 (run 31 RTL)     2,902.56 x 2,131.92  600,    51,753       42.4%     +0.206  3,099 (20,599)
-                                                  60
-tier_selects_release_        2,902.56 x 2,131.92  600,    52,626       42.6%     +0.382  2,239 (13,725)
-floorplan                                         60
-tier_registers_goal          2,654.40 x 2,071.44  313.5,  56,060       71.8%     -0.482  47,193 (100,856)
-                                                  60
-tier_selects_goal            2,654.40 x 2,071.44  313.5,  53,546       66.6%     -0.440  39,217 (92,434)
-                                                  60
-tier_selects_channels_45     2,649.12 x 2,071.44  353,    -            -         -       failed detailed
-                                                  45                                     placement
-tier_selects_channels_50     2,646.72 x 2,071.44  334.5,  52,566       66.7%     -0.418  38,392 (85,291)
-                                                  50
-===========================  ===================  ======  ===========  ========  ======  ===================
+===============================  ===================  ========  ===========  ========  ======  ===================
+Trial                            Die (um)             Spine,    Placed top   Util. of  WNS     Overflow
+                                                      channels  cells        free      (ns)
+                                                      (um)                   area
+===============================  ===================  ========  ===========  ========  ======  ===================
+release 1.2 (run 31 RTL)         2,902.56 x 2,131.92  600, 60   51,753       42.4%     +0.206  3,099 (20,599)
+tier_selects_release_floorplan   2,902.56 x 2,131.92  600, 60   52,626       42.6%     +0.382  2,239 (13,725)
+tier_registers_goal              2,654.40 x 2,071.44  313.5,    56,060       71.8%     -0.482  47,193 (100,856)
+                                                      60
+tier_selects_goal                2,654.40 x 2,071.44  313.5,    53,546       66.6%     -0.440  39,217 (92,434)
+                                                      60
+tier_selects_channels_45         2,649.12 x 2,071.44  353, 45   -            -         -       failed detailed
+                                                                                               placement
+tier_selects_channels_50         2,646.72 x 2,071.44  334.5,    52,566       66.7%     -0.418  38,392 (85,291)
+                                                      50
+===============================  ===================  ========  ===========  ========  ======  ===================
 
 Every layout at the goal overflowed global route 12 to 15 times as much as
 release 1.2's, which routed with no violation. The 45 um pin channels left
@@ -81,29 +80,27 @@ Metal2 and Metal4 length in the spine, each by the class of the net's source.
 Its figures for four of the layouts are below (nets across the line, then
 north-south length in metres).
 
-===========================  ======  =========  =========  ========  =====  ======  =========
-Trial                        Read    Addresses  Allocator  Decoders  Other  Total   Free
-                             path    and write             and ports        nets    tracks
-===========================  ======  =========  =========  ========  =====  ======  =========
-release 1.2                  774     375        408        13        72     1,642   3,109
-tier_selects_release_        720     342        302        13        69     1,446   3,109
-floorplan
-tier_registers_goal          778     315        216        25        73     1,407   1,968
-tier_selects_goal            723     315        194        16        55     1,303   1,968
-tier_selects_channels_50     704     313        200        22        56     1,295   1,931
-===========================  ======  =========  =========  ========  =====  ======  =========
+===============================  ======  =========  =========  =========  =====  ======  =========
+Trial                            Read    Addresses  Allocator  Decoders   Other  Total   Free
+                                 path    and write             and ports         nets    tracks
+===============================  ======  =========  =========  =========  =====  ======  =========
+release 1.2                      774     375        408        13         72     1,642   3,109
+tier_selects_release_floorplan   720     342        302        13         69     1,446   3,109
+tier_registers_goal              778     315        216        25         73     1,407   1,968
+tier_selects_goal                723     315        194        16         55     1,303   1,968
+tier_selects_channels_50         704     313        200        22         56     1,295   1,931
+===============================  ======  =========  =========  =========  =====  ======  =========
 
-===========================  ======  =========  =========  ========  =====  ======
-Trial (north-south, m)       Read    Addresses  Allocator  Decoders  Other  Total
-                             path    and write             and ports
-===========================  ======  =========  =========  ========  =====  ======
-release 1.2                  1.27    0.75       1.05       0.29      0.11   3.48
-tier_selects_release_        1.20    0.79       0.98       0.28      0.11   3.36
-floorplan
-tier_registers_goal          0.75    0.79       1.16       0.24      0.27   3.20
-tier_selects_goal            0.73    0.84       1.18       0.19      0.11   3.04
-tier_selects_channels_50     0.75    0.90       1.14       0.25      0.11   3.15
-===========================  ======  =========  =========  ========  =====  ======
+===============================  ======  =========  =========  =========  =====  ======
+Trial (north-south, m)           Read    Addresses  Allocator  Decoders   Other  Total
+                                 path    and write             and ports
+===============================  ======  =========  =========  =========  =====  ======
+release 1.2                      1.27    0.75       1.05       0.29       0.11   3.48
+tier_selects_release_floorplan   1.20    0.79       0.98       0.28       0.11   3.36
+tier_registers_goal              0.75    0.79       1.16       0.24       0.27   3.20
+tier_selects_goal                0.73    0.84       1.18       0.19       0.11   3.04
+tier_selects_channels_50         0.75    0.90       1.14       0.25       0.11   3.15
+===============================  ======  =========  =========  =========  =====  ======
 
 The two-step crossbar cut the read path's share of the spine, but the spine
 at the goal is about half as wide, and the global router's congestion map
