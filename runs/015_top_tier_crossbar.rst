@@ -27,8 +27,11 @@ copy of the slot parity register. Two forms were built:
 
 Both keep the read latency, the slot parity of the shared lines and the
 stages of the bank pipeline. Both passed the testbench's twelve runs (15 of
-15 items, 3.987 pixels per cycle, latency 12 cycles). The tier-register form
-also passed coverage and the mutant check (survivors 6 and 14). The change
+15 items, 3.987 pixels per cycle, latency 12 cycles), coverage and the
+mutant check. The tier-register form left survivors 6 and 14 and the
+kept-select form 5, 11 and 14. Each is a mutation that release 1.2's proofs
+cover (a configuration compare stuck at 1, the unreset channel pipeline and
+bank 3's odd arbiter), under a new number where the RTL moved. The change
 was reviewed on the plan alone, while its first layout ran, and the review's
 findings are in the design review (DR-23 to DR-28).
 
@@ -145,9 +148,8 @@ floorplan the kept tier selects lowered overflow from 3,099 to 2,239 and
 raised slack at global route from +0.206 to +0.382 ns, but added 873 cells.
 The design of release 1.2 stays, with its RTL freeze.
 
-Not run: clock tree, routing and sign-off of any layout above, the mutant
-check and coverage of the kept-select form, and the equivalence check of
-either form.
+Not run: clock tree, routing and sign-off of any layout above, and the
+equivalence check and the survivors' proofs on either form's RTL.
 
 5. Congestion maps
 ==================
