@@ -6,26 +6,38 @@
 muskrat-lbp line-buffer pool: release notes
 ==============================================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
-Release 1.2 is the commit that adds this section. Its RTL is that of the
-freeze at commit ``ccf88fc``, and its layout, views and figures come from one
-``make signoff`` on a clean checkout of commit ``6a1b4de`` with an empty
-build folder (run record 014). The commits after ``6a1b4de`` change only
-documents, run records, the layout pictures and sign-off excerpts of that
-run and the files that ``make release`` writes from it (``release/`` and the
-tables of *muskrat-lbp line-buffer pool: integration notes*).
+Release 1.3 is the commit that adds this section. Its design, RTL and
+layout scripts are those of release 1.2, and its layout, views and figures
+come from one ``make signoff`` on a clean checkout of commit ``cd980b5``
+with an empty build folder (run record 016). The commits after ``cd980b5``
+change only documents, run records, the layout pictures and sign-off
+excerpts of that run and the files that ``make release`` writes from it
+(``release/`` and the tables of *muskrat-lbp line-buffer pool: integration
+notes*).
 
-The partition is that of release 1.0. The top keeps its floorplan and
-netlist. Its SRAM clocks lead the bank registers by 0.8 ns where release 1.1
-had 0.4 ns, since the SRAM samples its data and address pins late, and the
-top's repairs no longer use ``sg13g2_inv_1`` (run record 013). The layout
-adds 14,803 cells where release 1.1 added 15,792, 746 of them for hold
-where it had 1,432. The testbench gains review parts 9 and 10, which catch
-top mutants 94, 99 and 106, and a proof shows that top mutant 14 changes no
-grant, so every mutant survivor of both levels is now proved to change no
-port.
+Release 1.3 records a fourth attempt at the die-area goal. A read crossbar
+that selects in each bank tier first was reviewed (design review DR-23 to
+DR-28), built in two forms that pass the testbench, and laid out to global
+route on partitions 498.96 um high at the specification's outline (run
+record 015). Every layout at the goal overflowed global route 12 to 15
+times as much as the signed-off floorplan, because the allocator's and the
+write path's nets alone need about 70% of the narrower spine's north-south
+room, so the change was not taken into the design. Beside it, the release
+changes how the design is built and checked:
+
+* The hand-off SPEFs carry the date of the sources' last commit in place of
+  the extraction's start time, so a rebuild repeats every checksum of the
+  manifests.
+* CI runs its parts side by side and passed in 20 min 56 s, where it took
+  50 to 53 minutes.
+* The top's flow checks the partition's stages on every use of its views.
+* ``make groute-top`` writes a report of the nets and north-south wiring
+  across the crossbar's cuts by class, and ``make trial-top`` rebuilds the
+  trial layouts of the run records from ``runs/trials``.
+* The README shows a picture of 1,200 pixels made by ``make readme-image``.
 
 The release is **not signed off on the specification's outline**. The
 partition ``stripe_pipeline`` gives SIGNOFF PASS. The top ``lbp_top`` gives
@@ -35,7 +47,8 @@ give SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose
 only failed check is the same die-area goal, since the release bars allow no
 open item (section 3).
 
-Release 1.1 (commit ``57badbb``) came from the same command on commit
+Release 1.2 (commit ``5c98a19``) came from the same command on commit
+``6a1b4de`` (run record 014), release 1.1 (commit ``57badbb``) on commit
 ``6d1597a`` (run record 012), and release 1.0 (commit ``d0cbf88``) on commit
 ``d52bb41`` (run record 010).
 
@@ -73,7 +86,7 @@ two threads repeated every checksum of the set (run record 008).
 ===========
 
 The sign-off command's verdicts on this release are given below. The whole
-runs are steps 2 and 7 of ``make signoff`` in run record 014, without
+runs are steps 2 and 7 of ``make signoff`` in run record 016, without
 ``--record``, whose record check compared the figures with
 ``runs/signoff.csv``. The release runs applied the command's release bars
 (``--release``) to the same build, in the clean checkout; their excerpts
@@ -104,8 +117,9 @@ Pixels per cycle               3.987            3.987
 =========
 
 * Specification, plan and design review: the review table holds DR-1 to
-  DR-22, each with the test or run that covers it; DR-8 stays open with its
-  figures (section 5).
+  DR-28, each with the test or run that covers it; DR-8 stays open with its
+  figures (section 5), and DR-23 to DR-28 record the review of the crossbar
+  change that run record 015 tried and did not take.
 * RTL of both levels at full size, frozen at ``ccf88fc``. The testbench's
   twelve runs pass at both levels, and the mutant and coverage checks pass
   their bars. Every mutant survivor, top 5, 11 and 14 and partition 18 and
@@ -123,8 +137,8 @@ Pixels per cycle               3.987            3.987
   driver fully annotated from each corner's own extraction.
 * Hand-off set, committed views under the sign-off command's rebuilt check,
   integration notes and the product rule script's description.
-* ``make signoff`` from a clean checkout in one invocation, 1 h 23 min 8 s of wall time
-  (run record 014).
+* ``make signoff`` from a clean checkout in one invocation, 1 h 39 min 43 s of wall
+  time (run record 016), and CI in 20 min 56 s on a fresh clone.
 * The top's added cells fixed at their cause, 24,100 to 15,792 (run record
   011) and to 14,803 with the hold cells ahead of the SRAMs cut from 1,432 to
   746 (run record 013), and its registers' clock spread at the slow corner
@@ -141,12 +155,14 @@ notes, section 12.
 Item                                   State and cause
 =====================================  ====================================================================
 top die area                           6,188,026 um2 against the goal of 5,500,000 um2. Three floorplans
-                                       at the goal (run record 007), with a lower and wider partition,
-                                       spines of 310 to 360 um and pin channels of 30 to 50 um, overflowed
-                                       global route by about 104,000 to 118,000 tracks with 1,410 to 5,409
-                                       gcell edges short of real tracks. The shared crossbar's north-south
-                                       wiring across the bank tiers (1,853 nets across mid-height) does not
-                                       fit a spine and channels narrow enough for the goal.
+                                       at the goal (run record 007) and four layouts of a fourth attempt
+                                       with a read crossbar that selects in each bank tier first (run
+                                       record 015) overflowed global route; the last gave 38,392 to
+                                       47,193 at the route stage's shares against 3,099 for the
+                                       signed-off floorplan. At the goal's 313 to 335 um spine the
+                                       allocator's and the write path's nets alone need about 70% of its
+                                       north-south room, so the goal needs per-tier arbiters and address
+                                       selects as well, which were not tried.
 top utilization                        39.98% of the top's free area against 62%, for the same cause.
 buffers at the top                     14,803 buffers, inverters, ties and diodes added by the layout
                                        (run record 013). The repeater trees on captured words, selects and
@@ -157,7 +173,7 @@ buffers at the top                     14,803 buffers, inverters, ties and diode
                                        moved from +0.18 to +0.55 ns between layouts that differ only in
                                        repairs.
 clock spread at the top                Insertion at the slow corner runs from 1.108 ns (SRAM clock pins,
-                                       led by 0.8 ns on purpose) to 2.025 ns (run record 014). The
+                                       led by 0.8 ns on purpose) to 2.025 ns (run record 016). The
                                        registers spread over 0.119 ns, and no new floorplan was made
                                        for the spread. Hold slack is +0.071 ns at sign-off and +0.050 ns
                                        in flat timing.
@@ -171,4 +187,4 @@ On a machine with the tools of ``tools/README.rst``, the kit in
 builds both levels, runs the sign-off command at both levels and the
 project's own scripts, and ends with ``make release``. It fails if any step
 fails. The figures that it gives are those of ``README.md`` and of run record
-014.
+016. Release 1.2 is rebuilt the same way from its commit ``5c98a19``.

@@ -76,6 +76,8 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
                        45 um channels
 37    lbp_top          global route, 50 um     -0.418    -6.053     -         38,392    -      821,535      ``015``
                        channels at the goal
+38    both levels      make signoff, clean     +0.318    0          +0.071    78        0      669,332      ``016``
+                       checkout
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -107,7 +109,8 @@ Runs 32 to 37 are the trial layouts of record 015, each rebuilt by
 ``make groute-top`` (run 32) or ``make trial-top`` from the checkout. They
 time ideal clocks after setup repair at placement, their overflow is at the
 route stage's layer shares, their area is the top's placed cells, and run
-36 stopped in detailed placement.
+36 stopped in detailed placement. Run 38 is one ``make signoff`` from a
+clean checkout of release 1.3, whose layout equals that of run 31.
 
 2. Sign-off figures
 ===================
@@ -115,7 +118,7 @@ route stage's layer shares, their area is the top's placed cells, and run
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by the sign-off command's record option: the partition's on
 the layout of run 13, the top's on that of run 30. The excerpts folder holds
-the verdict lines of the whole sign-off runs of run 31 (``*_signoff.txt``)
+the verdict lines of the whole sign-off runs of run 38 (``*_signoff.txt``)
 and of its release-bar runs (``*_release.txt``), each of which passed its
 record check against that file.
 
