@@ -62,6 +62,10 @@ package install. The function checks
 of both levels took 12 min 48 s beside it. The targets of each level run
 their six clock sessions one after another, 5 min 34 s at the top.
 
+After the release commit ``4fc8be7``, ``.ci/run`` ran once more, alone, on a
+fresh clone of it with an empty ``HOME``: ``ci: every part passed``, exit
+status 0, in **17 min 45 s**.
+
 2. Steps
 ========
 

@@ -45,7 +45,7 @@ project's own scripts, recorded in `runs/`.
 | clock slew | within each pin's limit | worst 0.177 ns (partition), 0.099 ns (top) | target checks |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN on its die area | `runs/excerpts/` |
 | `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 39 min 43 s | run record 016 |
-| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 20 min 56 s | run record 016 |
+| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 20 min 56 s (`86f9344`) and 17 min 45 s (`4fc8be7`) | run record 016 |
 
 ## Use
 
