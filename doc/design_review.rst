@@ -383,7 +383,108 @@ measured instead of a change.
      - Corrected in the plan: 3,668, 54% and 14.52 um2.
      - Plan, section 5.
 
-5. Method
+5. Review of access beside the bank tiers
+=========================================
+
+The change of plan section 8, which moves each bank's arbiters and selects
+into its tier, was reviewed on the requirements and the plan alone, before
+the RTL. The review worked five cases through it, cycle by cycle: the grant
+order at a bank with the request bus in stages, the tier copies of the slot
+parity after reset and after a scan shift, a half bank claimed or released
+while a read is in flight, reset in mid-traffic, and the read loop at full
+rate with all four stripes sharing banks. It found no fault in the design as
+planned, which adds no register stage: a write granted in cycle 5 reaches
+the SRAM at the end of cycle 6 and a read of its word granted in cycle 8 at
+the end of cycle 9, both in one tier; the five parity copies leave reset
+together; the new owner's first write reaches the SRAM no earlier than
+three cycles after the last read in flight; and the worst loop is the
+freeing cycle plus 9 against 17 cycles of buffered pixels, with one tier
+driving a line's chain in any cycle. Its findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - With the fallback request register of section 8.1 and a mask of one
+       cycle, a row channel granted in cycle 12 is masked in 13 and granted
+       again in 14 on the register's stale request, so the bank reads
+       words 40, 40, 41 and 42 where the partition expects 40 to 43, and a
+       stale write grant writes the next word to the old address.
+     - high, for the fallback only
+     - The plan now states that with the register a tier masks a channel
+       for the two cycles after its grant and resets the register. The
+       design as built has no request register.
+     - Not built, so no run covers it. The locked testbench's twelve runs
+       cover the design without the register.
+   * - DR-30
+     - By the group rule as first written, the chain's ORs lay in the
+       fan-out of two tiers and joined no group, and synthesis could merge
+       the chain into one three-input OR per bit outside every tier, which
+       adds about 0.058 m of read trunk (A-50 from 61% to about 64%).
+     - medium
+     - Each tier forms its output word (received word OR own word) in its
+       own unit as a kept net, and the group trace stops at kept nets.
+     - The group report of the placement stage (``tier_groups.rpt``) and
+       the ``crossbar_cuts`` report at global route.
+   * - DR-31
+     - Held as fences, the three bands, which cover all the width west of
+       the partitions, would leave the cells of no group (claim logic,
+       decoders, write-line selects, line registers, repair and clock
+       buffers) only the strip east of the spine, about 0.03 mm2, where the
+       line registers alone need about 0.026 mm2.
+     - medium
+     - The bands are inclusive regions that guide global placement only
+       and are removed before legalization and repair.
+     - The placement stage of each layout (no unplaced or illegal cell).
+   * - DR-32
+     - The rule stated for the read estimate (farthest band to the line
+       register) gives the same read figure for A and A-MX, against the
+       table's 0.376 and 0.355 m.
+     - low
+     - The rule is stated as the script applies it: one trunk spans the
+       partition's read pins and the nearest point of each band, which
+       mirroring changes for ``u_stripe1`` and ``u_stripe3``.
+     - ``make cut-estimate``.
+   * - DR-33
+     - The request path was given as 1.0 mm east to west; to the far bank's
+       input register in the first pin channel it is 1.18 to 1.23 mm, about
+       3.1 mm in all.
+     - low
+     - Corrected in the plan, section 8.1.
+     - The placement's timing report of each layout.
+   * - DR-34
+     - The cell area's upper end of 0.83 mm2 followed from no stated term:
+       0.775 + 0.01 + 0.02 mm2 gives 0.805 mm2 (64.6%). Candidate B's spine
+       was given as 253.8 um.
+     - low
+     - The estimate is 0.78 to 0.81 mm2; the candidates' spines and
+       channels are those of the die script (A-50 342.5 um and 50.18 um,
+       B 253.2 um and 79.94 um).
+     - The placement's utilization report.
+   * - DR-35
+     - Section 2's unit table and section 3.3 still gave the allocator the
+       per-bank arbitration and the crossbar a 20-to-1 read select, and
+       section 8.3 said that no bank number crosses the spine, while the
+       request bus carries 100 bank-number bits across it.
+     - low
+     - Sections 2 and 3.3 name the tier unit; section 8.3 says that no read
+       select crosses the spine.
+     - None needed.
+
+The review also named three conditions for the parity copies, which the plan
+now states: the synchronized reset releases all five in one cycle as a timed
+path, none is behind a clock gate, and the assertion that compares them
+holds only between resets, since a scan shift may load them unequal. The
+grant register's path of up to about 3 mm to the partition's ``acc_grant``
+pin could not be judged from the plan; it is measured at placement.
+
+6. Method
 ==========
 
 Each case was recomputed against the plan from the kit's LEF, Liberty and

@@ -344,3 +344,184 @@ The 2% drop limit is shared as 1% in the top grid and 1% inside a
 partition. The partition's sign-off drop is 0.34% at 23.8 mW. The top's drop
 estimate at placement is 0.17% on VDD with each partition charged 50 mW; the
 top's sign-off drop is not measured yet.
+
+8. Access beside the bank tiers
+===============================
+
+This section plans the fifth attempt at the die-area goal. Run record 015,
+section 3, found that at the goal's outline the spine's north-south demand is
+104% to 109% of its room, and that the allocator's nets (1.14 to 1.18 m of
+the spine's 3.0 to 3.2 m of north-south wiring) and the access addresses and
+write data (0.79 to 0.90 m) would fill about 70% of that room whatever the
+read crossbar is. The central allocator drives a 20 x 20 grant matrix from
+the spine to every bank. The change below moves each bank's arbitration and
+selects into its tier, so that only a request bus and one grant per channel
+cross between the spine and the tiers. The block's function at its ports and
+the cycle of every access stay those of sections 3.2 and 3.3.
+
+8.1 Arbitration
+---------------
+
+Each of the three bank tiers gets a unit ``lbp_bank_tier`` (``u_tier0`` north
+to ``u_tier2`` south) with the even and odd round-robin arbiters of each of
+its banks. The twenty channels reach all three tiers on one request bus of
+each channel's valid, bank number and address, whose address bit 7 is the
+half. A tier compares the bank number with its own banks, masks a channel
+that it granted in the cycle before, and registers one grant bit per channel
+(``tier_grant``). A channel asks for one bank at a time, so only the tier of
+that bank can have granted it, and the tier's own mask equals the central
+mask of section 3.3. The partition's ``acc_grant`` is the OR of the three
+tiers' grant registers, formed beside the partition; no grant matrix leaves a
+tier.
+
+The request bus gets no register. From a partition's request register the
+longest wire runs about 1.9 mm north to south and 1.2 mm east to west to the
+far bank's input register, about 3.1 mm, a path that release 1.2 closes
+over a longer route through the central arbiters, which now stand beside
+the bank. A register would let a channel see its grant two cycles later and
+halve its rate to one grant in four cycles, which is exactly what a row
+needs and leaves nothing for bank conflicts. If placement shows the path too
+long, the register goes into the tier ahead of the arbiters, with a reset;
+a tier must then mask a channel for the two cycles after its grant, since
+the register still shows the granted request in the second one and would
+grant it again, and the read loop of section 8.6 grows by two cycles. The
+grant register's path to the partition's ``acc_grant`` pin, up to about
+3 mm, is judged at placement against the partition's timing view.
+
+The half-bank owner table and the claim arbiter stay in ``lbp_bank_allocator``
+at mid-height, since a claim needs all forty half banks at once and moving
+them would add a cycle to ``claim_grant`` and more wire. The check that every
+granted access lies in a half bank owned by its stripe moves into each tier,
+as an assertion over that tier's grants and the owner table.
+
+8.2 Selects
+-----------
+
+Each bank's address select (one of twenty addresses by its grant) and write
+select (one of the two write lines), and its write and valid bits, stand in
+the tier beside the bank. The write lines are formed beside the partitions
+as before: line ``p`` carries stripe ``2p`` in odd cycles and ``2p + 1`` in
+even ones.
+
+8.3 Read selects
+----------------
+
+Each tier selects, for each of the eight read lines, the captured word of its
+own bank that the line reads, from its own grants: the bank's index in the
+tier, the channel flags and the select pass the tier's pipeline of section
+3.3 (access, read, capture) beside the tier, so that no read select crosses
+the spine. A tier selects nothing for a line that it did not read, since the
+tiers' words are ORed. A line's word passes from tier to tier toward its
+stripe: each tier's output is the word it received OR its own selected word,
+formed inside the tier's unit and kept as a net, so that synthesis can
+neither merge the tiers' selects into one tree nor move an OR of the chain
+out of its tier. One trunk of 48 wires per line then runs from the farthest
+tier to the line register, instead of one from each tier. For ``u_stripe0`` and ``u_stripe1`` the words
+run south to north, for ``u_stripe2`` and ``u_stripe3`` north to south. The
+line register and the channel valid register stay beside the partition, and
+a channel's ``rd_valid`` is the registered OR of the three tiers' captured
+flags.
+
+The tier's cells are held in the tier's band by a placement region and
+group. Synthesis flattens the design, so a combinational cell carries no
+module name: the group of tier ``t`` takes the registers of ``u_tier<t>`` and
+of its banks' input and capture stages, and every combinational cell that
+lies only in the fan-in of tier ``t``'s registers and kept nets or only in
+the fan-out of its registers. The trace passes through combinational cells
+alone and stops at registers, macros, partitions, ports and the tiers' kept
+nets, so that an OR of the read chain belongs to the tier that forms it. A
+cell shared by two tiers joins no group. The bands run across the whole
+width west of the partitions, from the die edge or the middle of a tier gap
+to the middle of the next gap, as inclusive regions. They guide global
+placement only and are removed before legalization and repair: held as
+fences, they would leave the cells of no group (claim logic, decoders,
+write-line selects, line registers and their ORs, repair and clock buffers)
+only the strip east of the spine, about 0.03 mm2.
+
+8.4 Slot parity
+---------------
+
+The slot parity register is copied once in each tier and once beside each of
+the two write-line selects, five registers in all. Each is a plain register
+on the ungated clock, reset to even by the synchronized reset, whose release
+reaches all five in the same cycle as a timed path, and toggles every cycle,
+so all five agree from the first cycle after reset; assertions compare
+them. A scan shift can load them
+unequal, as it loads the owner table and every other register with test
+data, so operation after a scan test starts with a reset, which sets all of
+them again.
+
+8.5 Topology and budgets
+------------------------
+
+The candidates below share the goal's outline of 2,654.40 um x 2,071.44 um
+(5.498 mm2, 1.28:1), the partition of run record 015 (1,268.16 um x
+498.96 um) and three tiers of seven, seven and six banks. Tiers aligned with
+the four partition rows do not fit: four tiers of 596.48 um banks need
+2,386 um of height against 2,071 um, and banks turned back to 118.78 um rows
+would need a bank region about 1,200 um wide, 160 um more than the spine has
+to give. The candidates differ in the pin channels, and so in the spine:
+
+=========  ============================================================
+Candidate  Floorplan
+=========  ============================================================
+A          spine 313.7 um, pin channels 59.78 um, partitions R0
+A-MX       as A, with ``u_stripe1`` and ``u_stripe3`` mirrored (MX), so
+           that their read pins face the tiers north of them
+A-50       spine 342.5 um, pin channels 50.18 um, partitions R0
+B          spine 253.2 um, pin channels 79.94 um, partitions R0
+=========  ============================================================
+
+The estimate draws each net as the north-south trunk between the heights it
+must reach: a request bit from its partition pin to all three bands, a line
+word over the span of its partition's read pins and the nearest point of
+each band, a grant from each band to
+its partition pin, a claim to mid-height and a decoder's beat from its input
+pins. Other nets are taken at run record 015's measured 0.11 m. These are
+lower bounds of what the global route draws. The room is the spine's
+north-south track length at the routing budget's shares, scaled from the
+congestion report of run record 015's ``tier_selects_goal`` layout; the
+``make cut-estimate`` target prints the tables.
+
+=========  =====  ==========  =========  ========  =====  =======  =======  =====
+Spine (m)  Read   Addresses   Allocator  Decoders  Other  Total    Room     Share
+                  and write                                                      
+=========  =====  ==========  =========  ========  =====  =======  =======  =====
+A          0.376  0.282       0.224      0.024     0.110  1.016    1.528    66%
+A-MX       0.355  0.297       0.231      0.037     0.110  1.030    1.528    67%
+A-50       0.376  0.282       0.224      0.024     0.110  1.016    1.669    61%
+B          0.376  0.282       0.224      0.024     0.110  1.016    1.234    82%
+=========  =====  ==========  =========  ========  =====  =======  =======  =====
+
+At the mid-height line every candidate has 851 nets by this estimate: 400 of
+the read path (four stripes' two line words and their valid flags), 256 of
+addresses and write lines, 140 of the allocator (requests and grants) and
+55 others, against 1,303 measured for run record 015's
+``tier_selects_goal``.
+
+No candidate reaches the 60% aim even as a lower bound. A-50 comes
+nearest, at 61%, and is chosen; A is its alternative and runs beside it.
+A-MX gains 0.02 m of read path and loses more on the requests, and B gives
+the spine's room to the pin channels, where the tiers' own wiring runs. The
+pin channels' room is 0.777 m in A and 0.652 m in A-50; run record 015
+placed 50 um channels and failed detailed placement at 45 um, where the
+capture registers' rows were 35 um wide.
+
+The cell area at 62% of the goal's free area is 0.773 mm2 of 1.247 mm2, with
+the check's band at 0.736 to 0.823 mm2. Release 1.2 placed 0.775 mm2 on
+its floorplan; the tiers add about 200 flip-flops (grant registers and the
+tiers' read pipelines, 0.01 mm2) and the kept selects about 900 cells
+(0.02 mm2, run record 015), which gives 0.805 mm2 (64.6%) before the
+repair buffers change; the long wires that drew them shrink, so the
+estimate is 0.78 to 0.81 mm2, 63% to 65%, inside the band. Run record 015
+placed 0.830 mm2 with the central allocator at this outline.
+
+8.6 Read loop
+-------------
+
+No register stage is added. A tier's grant register takes the cycle of the
+central grant register, and the tier's access, read and capture registers
+take the cycles of the read crossbar's. The loop from freeing a row buffer
+entry to the word's return therefore stays at about 11 cycles with
+arbitration and the parity, against 17 cycles of buffered pixels at full
+rate. With a request register it would be about 13.

@@ -110,6 +110,13 @@ groute-top: place-top
 	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/groute/lbp_top.odb OUT_DIR=$(TOP_BUILD)/groute \
 	    $(PNR) flow/lbp_top/crossbar_cuts.tcl
 
+# The plan's estimate of the north-south wiring by class for its floorplan
+# candidates (plan, section 8.5); it reads no build output.
+.PHONY: cut-estimate
+
+cut-estimate:
+	python3 flow/lbp_top/cut_estimate.py
+
 # ----------------------------------------------------------------------------
 # Clock tree and routing: settings, corners and hooks
 # ----------------------------------------------------------------------------
