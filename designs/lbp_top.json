@@ -9,7 +9,7 @@
     "rtl/lbp_packet_decoder.sv",
     "rtl/lbp_half_bank.sv",
     "rtl/lbp_bank_allocator.sv",
-    "rtl/lbp_write_crossbar.sv",
+    "rtl/lbp_bank_tier.sv",
     "rtl/lbp_read_crossbar.sv",
     "rtl/lbp_bank.sv",
     "rtl/stripe_input_queue.sv",

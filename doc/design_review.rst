@@ -426,7 +426,8 @@ driving a line's chain in any cycle. Its findings are below.
      - By the group rule as first written, the chain's ORs lay in the
        fan-out of two tiers and joined no group, and synthesis could merge
        the chain into one three-input OR per bit outside every tier, which
-       adds about 0.058 m of read trunk (A-50 from 61% to about 64%).
+       adds about 0.058 m of read trunk (A-50, at its first 342.5 um spine,
+       from 61% to about 64%).
      - medium
      - Each tier forms its output word (received word OR own word) in its
        own unit as a kept net, and the group trace stops at kept nets.
@@ -439,8 +440,11 @@ driving a line's chain in any cycle. Its findings are below.
        buffers) only the strip east of the spine, about 0.03 mm2, where the
        line registers alone need about 0.026 mm2.
      - medium
-     - The bands are inclusive regions that guide global placement only
-       and are removed before legalization and repair.
+     - The bands reach 120 um into the spine, leaving its east part to the
+       cells of no group, and guide global placement only; they are removed
+       before legalization and repair. Bands up to the partitions, tried
+       first, stopped global placement at 1,576% utilization of the rest
+       (GPL-0301).
      - The placement stage of each layout (no unplaced or illegal cell).
    * - DR-32
      - The rule stated for the read estimate (farthest band to the line

@@ -19,7 +19,8 @@ aggregate. Port behaviour is specified in the interface datasheet (*muskrat-lbp
 line-buffer pool: interface*), which this plan does not repeat.
 
 The block has two levels. The top ``lbp_top`` holds the packet decoders, the
-bank allocator, the write and read crossbars and the 20 banks. The stripe
+claim logic, the three bank tiers with their arbiters and selects, the read
+lines and the 20 banks. The stripe
 pipeline ``stripe_pipeline`` is hardened once and placed four times
 (``u_stripe0`` to ``u_stripe3``). The sizing parameter ``KERNEL_MAX`` is 5.
 
@@ -33,9 +34,10 @@ Unit                       Level      Function
 =========================  =========  ===============================================
 ``lbp_reset_sync``         top        reset synchronizer, bypassed in test mode
 ``lbp_packet_decoder``     top        beat classification and packet parsing
-``lbp_bank_allocator``     top        half-bank ownership and per-bank arbitration
-``lbp_write_crossbar``     top        write select at each bank from two shared write lines
-``lbp_read_crossbar``      top        20-to-1 read select into 8 shared read lines
+``lbp_bank_allocator``     top        half-bank ownership, claims and releases
+``lbp_bank_tier``          top        per bank of one tier: arbiters, address and write
+                                      selects; the tier's read selects (section 8)
+``lbp_read_crossbar``      top        8 shared read lines from the tiers' chained words
 ``lbp_bank``               top        SRAM wrapper with input and capture registers
 ``lbp_clock_gate``         both       clock gate wrapper with scan test enable
 ``stripe_config``          partition  staging, shadow and active configuration
@@ -90,9 +92,9 @@ buffer's skid entry is never used in operation.
 
 Each partition has five request channels: channel 0 writes the current line
 and channels 1 to 4 read window rows 1 to 4. A request is held in the
-partition's request register until the allocator grants it. The grant is a
+partition's request register until the bank's tier grants it. The grant is a
 registered pulse, and the request register takes the next request in the
-cycle after it, so the allocator ignores a channel for one cycle after each
+cycle after it, so the tier ignores a channel for one cycle after each
 grant. The access then passes the bank input register, the SRAM, the capture
 register at the SRAM outputs and the read crossbar register before it
 reaches the row buffer.
@@ -430,13 +432,14 @@ lies only in the fan-in of tier ``t``'s registers and kept nets or only in
 the fan-out of its registers. The trace passes through combinational cells
 alone and stops at registers, macros, partitions, ports and the tiers' kept
 nets, so that an OR of the read chain belongs to the tier that forms it. A
-cell shared by two tiers joins no group. The bands run across the whole
-width west of the partitions, from the die edge or the middle of a tier gap
-to the middle of the next gap, as inclusive regions. They guide global
-placement only and are removed before legalization and repair: held as
-fences, they would leave the cells of no group (claim logic, decoders,
-write-line selects, line registers and their ORs, repair and clock buffers)
-only the strip east of the spine, about 0.03 mm2.
+cell shared by two tiers joins no group. The bands run from the core's west
+edge to 120 um into the spine, and from the die edge or the middle of a tier
+gap to the middle of the next gap, as inclusive regions. Global placement
+keeps every cell of no group out of them (a first try with bands up to the
+partitions stopped at 1,576% utilization of the rest), so the east part of
+the spine is left to the claim logic, decoders, write-line selects and line
+registers. The regions guide global placement only and are removed before
+legalization and repair, whose buffers join no group.
 
 8.4 Slot parity
 ---------------
@@ -468,7 +471,7 @@ Candidate  Floorplan
 A          spine 313.7 um, pin channels 59.78 um, partitions R0
 A-MX       as A, with ``u_stripe1`` and ``u_stripe3`` mirrored (MX), so
            that their read pins face the tiers north of them
-A-50       spine 342.5 um, pin channels 50.18 um, partitions R0
+A-50       spine 334.5 um, pin channels 50.18 um, partitions R0
 B          spine 253.2 um, pin channels 79.94 um, partitions R0
 =========  ============================================================
 
@@ -489,7 +492,7 @@ Spine (m)  Read   Addresses   Allocator  Decoders  Other  Total    Room     Shar
 =========  =====  ==========  =========  ========  =====  =======  =======  =====
 A          0.376  0.282       0.224      0.024     0.110  1.016    1.528    66%
 A-MX       0.355  0.297       0.231      0.037     0.110  1.030    1.528    67%
-A-50       0.376  0.282       0.224      0.024     0.110  1.016    1.669    61%
+A-50       0.376  0.282       0.224      0.024     0.110  1.016    1.630    62%
 B          0.376  0.282       0.224      0.024     0.110  1.016    1.234    82%
 =========  =====  ==========  =========  ========  =====  =======  =======  =====
 
@@ -500,7 +503,12 @@ addresses and write lines, 140 of the allocator (requests and grants) and
 ``tier_selects_goal``.
 
 No candidate reaches the 60% aim even as a lower bound. A-50 comes
-nearest, at 61%, and is chosen; A is its alternative and runs beside it.
+nearest, at 62%, and is chosen; A is its alternative and runs beside it.
+A-50's spine would be 342.5 um at the goal's full width of 2,654.40 um, but
+at spines of 336 to 342.5 um the power grid builder stopped on a TopMetal1
+strap that it could not snap (PDN-0215), so the die is 2,646.72 um x
+2,071.44 um (5.483 mm2, 1.28:1) with a 334.5 um spine, as in run record
+015.
 A-MX gains 0.02 m of read path and loses more on the requests, and B gives
 the spine's room to the pin channels, where the tiers' own wiring runs. The
 pin channels' room is 0.777 m in A and 0.652 m in A-50; run record 015

@@ -1,5 +1,5 @@
 // ============================================================================
-// lbp_bank_allocator.sv  Half-bank ownership and bank arbitration
+// lbp_bank_allocator.sv  Half-bank ownership, claims and releases
 // ============================================================================
 
 module lbp_bank_allocator
@@ -8,120 +8,13 @@ module lbp_bank_allocator
   input  logic                                               clk,
   input  logic                                               rst_n,
 
-  input  logic [REQUESTER_COUNT-1:0]                         access_valid,
-  input  logic [REQUESTER_COUNT-1:0][BANK_BITS-1:0]          access_bank,
-  input  logic [REQUESTER_COUNT-1:0]                         access_half,
-  output logic [REQUESTER_COUNT-1:0]                         access_grant,
-  output logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0]         bank_grant,
-  output logic                                               slot_odd,
-
   input  logic [STRIPE_COUNT-1:0]                            claim_valid,
   input  logic [STRIPE_COUNT-1:0][HALF_BANK_COUNT-1:0]       claim_mask,
   output logic [STRIPE_COUNT-1:0]                            claim_grant,
-  input  logic [STRIPE_COUNT-1:0]                            release_valid
+  input  logic [STRIPE_COUNT-1:0]                            release_valid,
+
+  output logic [HALF_BANK_COUNT-1:0][STRIPE_COUNT-1:0]       half_owned
 );
-
-  // ==========================================================================
-  // Slot parity
-  // ==========================================================================
-
-  function automatic logic slot_of(input int requester);
-    if (requester % CHANNEL_COUNT == 0) begin
-      return logic'((requester / CHANNEL_COUNT + 1) % 2);
-    end
-    return logic'(requester % CHANNEL_COUNT >= 3) ^ logic'((requester / CHANNEL_COUNT) % 2);
-  endfunction
-
-  // Rows 1 and 2 of a stripe take one parity and rows 3 and 4 the other, and
-  // grant to read-line register is a fixed pipeline, so the two rows that
-  // share a read line never return in the same cycle. Stripes 0 and 2 read
-  // rows 1 and 2 in even cycles, stripes 1 and 3 in odd ones. A stripe writes
-  // in the parity of its rows 3 and 4, so stripes 2p and 2p + 1 can share one
-  // write line. Row 1 follows the write of the line before closely, and in
-  // one parity with it a stripe whose adjacent slots share a bank fell behind
-  // its rate.
-  logic [REQUESTER_COUNT-1:0] slot_allowed;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_odd <= 1'b0;
-    end else begin
-      slot_odd <= !slot_odd;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < REQUESTER_COUNT; i++) begin
-      slot_allowed[i] = slot_odd == slot_of(i);
-    end
-  end
-
-  // ==========================================================================
-  // Bank arbitration
-  // ==========================================================================
-
-  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] bank_request;
-  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] even_request;
-  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] odd_request;
-  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] even_grant;
-  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] odd_grant;
-  logic [REQUESTER_COUNT-1:0]                 granted;
-
-  // A requester granted in the last cycle still shows its old request, so it is masked
-  always_comb begin
-    for (int b = 0; b < BANK_COUNT; b++) begin
-      for (int i = 0; i < REQUESTER_COUNT; i++) begin
-        bank_request[b][i] = access_valid[i] && access_bank[i] == BANK_BITS'(b) && !access_grant[i] && slot_allowed[i];
-      end
-      even_request[b] = slot_odd ? '0 : bank_request[b];
-      odd_request[b]  = slot_odd ? bank_request[b] : '0;
-    end
-  end
-
-  // Each parity keeps its own round-robin state. With one shared state a grant
-  // in an odd cycle can move the priority past an even-only requester every
-  // time, and that requester could starve.
-  for (genvar b = 0; b < BANK_COUNT; b++) begin : g_bank
-    lbp_round_robin #(
-      .REQUESTS (REQUESTER_COUNT)
-    ) u_even_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (even_request[b]),
-      .grant   (even_grant[b])
-    );
-
-    lbp_round_robin #(
-      .REQUESTS (REQUESTER_COUNT)
-    ) u_odd_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (odd_request[b]),
-      .grant   (odd_grant[b])
-    );
-
-    assign bank_grant[b] = even_grant[b] | odd_grant[b];
-  end
-
-  always_comb begin
-    granted = '0;
-    for (int b = 0; b < BANK_COUNT; b++) begin
-      granted = granted | bank_grant[b];
-    end
-  end
-
-  // Every channel only in its own parity
-  for (genvar i = 0; i < REQUESTER_COUNT; i++) begin : g_requester
-    assert property (@(posedge clk) disable iff (!rst_n) granted[i] |-> slot_odd == slot_of(i));
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_grant <= '0;
-    end else begin
-      access_grant <= granted;
-    end
-  end
 
   // ==========================================================================
   // Claims and releases
@@ -195,7 +88,6 @@ module lbp_bank_allocator
   logic [HALF_BANK_COUNT-1:0]                   half_release;
   logic [HALF_BANK_COUNT-1:0]                   half_claim;
   logic [1:0]                                   claimer;
-  logic [HALF_BANK_COUNT-1:0][STRIPE_COUNT-1:0] half_owned;
   logic [HALF_BANK_COUNT-1:0][STRIPE_COUNT-1:0] half_waiting;
 
   always_comb begin
@@ -223,16 +115,6 @@ module lbp_bank_allocator
       .owned         (half_owned[h]),
       .waiting       (half_waiting[h])
     );
-  end
-
-  // Every granted access lies in a half bank that its stripe owns. Address
-  // bit 7 names the half, and a whole slot owns both halves. The check is
-  // the only reader of access_half.
-  for (genvar b = 0; b < BANK_COUNT; b++) begin : g_owner_check
-    for (genvar i = 0; i < REQUESTER_COUNT; i++) begin : g_requester
-      owner_of_granted_half : assert property (@(posedge clk) disable iff (!rst_n)
-        bank_grant[b][i] |-> half_owned[2*b + int'(access_half[i])][i / CHANNEL_COUNT]);
-    end
   end
 
   // A frame holds a half bank when its stripe owns it and does not wait in its queue

@@ -17,6 +17,10 @@ package lbp_pkg;
   localparam int READ_COUNT      = 4;
   localparam int REQUESTER_COUNT = 20;
 
+  // Tier t holds banks 7t to 7t + 6, and tier 0 is the north tier
+  localparam int TIER_COUNT      = 3;
+  localparam int TIER_SIZE       = 7;
+
   // ==========================================================================
   // Stream
   // ==========================================================================

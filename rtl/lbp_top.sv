@@ -391,71 +391,179 @@ module lbp_top
   // Allocator
   // ==========================================================================
 
-  // Requester 5s + c is channel c of stripe s, so the stripe buses line up
-  logic [BANK_COUNT-1:0][REQUESTER_COUNT-1:0] bank_grant;
-  logic [REQUESTER_COUNT-1:0]                 acc_half;
-
-  for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_half
-    for (genvar c = 0; c < CHANNEL_COUNT; c++) begin : g_channel
-      assign acc_half[CHANNEL_COUNT*s+c] = acc_addr[s][c*ADDRESS_BITS + ADDRESS_BITS - 1];
-    end
-  end
-
-  logic                                       slot_odd;
+  logic [HALF_BANK_COUNT-1:0][STRIPE_COUNT-1:0] half_owned;
 
   lbp_bank_allocator u_allocator (
     .clk           (clk),
     .rst_n         (sync_rst_n),
-    .access_valid  (acc_valid),
-    .access_bank   (acc_bank),
-    .access_half   (acc_half),
-    .access_grant  (acc_grant),
-    .bank_grant    (bank_grant),
-    .slot_odd      (slot_odd),
     .claim_valid   (claim_valid),
     .claim_mask    (claim_mask),
     .claim_grant   (claim_grant),
-    .release_valid (release_valid)
+    .release_valid (release_valid),
+    .half_owned    (half_owned)
   );
 
   // ==========================================================================
-  // Write crossbar
+  // Write lines
   // ==========================================================================
-
-  logic [BANK_COUNT-1:0]                   bank_valid;
-  logic [BANK_COUNT-1:0]                   bank_write;
-  logic [BANK_COUNT-1:0][ADDRESS_BITS-1:0] bank_address;
-  logic [BANK_COUNT-1:0][WORD_WIDTH-1:0]   bank_data;
 
   // Stripes 2p and 2p + 1 write in opposite parities and share write line p,
-  // so every bank sees two write words instead of four. Both stripes of a
-  // pair feed the crossbar from the same line.
+  // so every bank sees two write words instead of four
   localparam int WRITE_LINES = STRIPE_COUNT / 2;
 
-  logic [WRITE_LINES-1:0][WORD_WIDTH-1:0]  write_line;
-  logic [STRIPE_COUNT-1:0][WORD_WIDTH-1:0] write_word;
+  logic [WRITE_LINES-1:0][WORD_WIDTH-1:0] write_line;
+  logic [WRITE_LINES-1:0]                 write_odd;
 
-  for (genvar p = 0; p < WRITE_LINES; p++) begin : g_write
-    assign write_line[p]     = slot_odd ? wr_data[2*p] : wr_data[2*p+1];
-    assign write_word[2*p]   = write_line[p];
-    assign write_word[2*p+1] = write_line[p];
+  // Each write line's select has its own copy of the slot parity, placed
+  // with the select, because one register's net across the die set the
+  // worst setup path into the bank input registers.
+  always_ff @(posedge clk or negedge sync_rst_n) begin
+    if (!sync_rst_n) begin
+      write_odd <= '0;
+    end else begin
+      write_odd <= ~write_odd;
+    end
   end
 
-  lbp_write_crossbar u_write_crossbar (
-    .bank_grant     (bank_grant),
+  for (genvar p = 0; p < WRITE_LINES; p++) begin : g_write
+    assign write_line[p] = write_odd[p] ? wr_data[2*p] : wr_data[2*p+1];
+  end
+
+  // ==========================================================================
+  // Bank tiers
+  // ==========================================================================
+
+  // Requester 5s + c is channel c of stripe s, so the stripe buses line up
+  // with the tiers' request ports. Tier 2 holds the last six banks.
+  localparam int READ_LINES = 2;
+  localparam int LINE_COUNT = STRIPE_COUNT * READ_LINES;
+  localparam int LAST_BANKS = BANK_COUNT - 2 * TIER_SIZE;
+
+  logic [BANK_COUNT-1:0]                                  bank_valid;
+  logic [BANK_COUNT-1:0]                                  bank_write;
+  logic [BANK_COUNT-1:0][ADDRESS_BITS-1:0]                bank_address;
+  logic [BANK_COUNT-1:0][WORD_WIDTH-1:0]                  bank_data;
+  logic [BANK_COUNT-1:0][WORD_WIDTH-1:0]                  bank_read_data;
+
+  logic [TIER_COUNT-1:0][REQUESTER_COUNT-1:0]             tier_grant;
+  logic [TIER_COUNT-1:0][STRIPE_COUNT*READ_COUNT-1:0]     tier_captured;
+  logic [TIER_COUNT-1:0]                                  tier_slot_odd;
+  logic [LINE_COUNT-1:0][WORD_WIDTH-1:0]                  tier0_line_in;
+  logic [LINE_COUNT-1:0][WORD_WIDTH-1:0]                  tier0_line_out;
+  logic [LINE_COUNT-1:0][WORD_WIDTH-1:0]                  tier1_line_in;
+  logic [LINE_COUNT-1:0][WORD_WIDTH-1:0]                  tier1_line_out;
+  logic [LINE_COUNT-1:0][WORD_WIDTH-1:0]                  tier2_line_in;
+  logic [LINE_COUNT-1:0][WORD_WIDTH-1:0]                  tier2_line_out;
+  logic [LINE_COUNT-1:0][WORD_WIDTH-1:0]                  chained_word;
+
+  lbp_bank_tier #(
+    .FIRST (0),
+    .BANKS (TIER_SIZE),
+    .LINES (READ_LINES)
+  ) u_tier0 (
+    .clk            (clk),
+    .rst_n          (sync_rst_n),
+    .access_valid   (acc_valid),
+    .access_bank    (acc_bank),
     .access_address (acc_addr),
-    .write_data     (write_word),
-    .bank_valid     (bank_valid),
-    .bank_write     (bank_write),
-    .bank_address   (bank_address),
-    .bank_data      (bank_data)
+    .write_line     (write_line),
+    .half_owned     (half_owned),
+    .tier_grant     (tier_grant[0]),
+    .slot_odd       (tier_slot_odd[0]),
+    .bank_valid     (bank_valid[0 +: TIER_SIZE]),
+    .bank_write     (bank_write[0 +: TIER_SIZE]),
+    .bank_address   (bank_address[0 +: TIER_SIZE]),
+    .bank_data      (bank_data[0 +: TIER_SIZE]),
+    .bank_read_data (bank_read_data[0 +: TIER_SIZE]),
+    .line_in        (tier0_line_in),
+    .line_out       (tier0_line_out),
+    .tier_captured  (tier_captured[0])
   );
+
+  lbp_bank_tier #(
+    .FIRST (TIER_SIZE),
+    .BANKS (TIER_SIZE),
+    .LINES (READ_LINES)
+  ) u_tier1 (
+    .clk            (clk),
+    .rst_n          (sync_rst_n),
+    .access_valid   (acc_valid),
+    .access_bank    (acc_bank),
+    .access_address (acc_addr),
+    .write_line     (write_line),
+    .half_owned     (half_owned),
+    .tier_grant     (tier_grant[1]),
+    .slot_odd       (tier_slot_odd[1]),
+    .bank_valid     (bank_valid[TIER_SIZE +: TIER_SIZE]),
+    .bank_write     (bank_write[TIER_SIZE +: TIER_SIZE]),
+    .bank_address   (bank_address[TIER_SIZE +: TIER_SIZE]),
+    .bank_data      (bank_data[TIER_SIZE +: TIER_SIZE]),
+    .bank_read_data (bank_read_data[TIER_SIZE +: TIER_SIZE]),
+    .line_in        (tier1_line_in),
+    .line_out       (tier1_line_out),
+    .tier_captured  (tier_captured[1])
+  );
+
+  lbp_bank_tier #(
+    .FIRST (2 * TIER_SIZE),
+    .BANKS (LAST_BANKS),
+    .LINES (READ_LINES)
+  ) u_tier2 (
+    .clk            (clk),
+    .rst_n          (sync_rst_n),
+    .access_valid   (acc_valid),
+    .access_bank    (acc_bank),
+    .access_address (acc_addr),
+    .write_line     (write_line),
+    .half_owned     (half_owned),
+    .tier_grant     (tier_grant[2]),
+    .slot_odd       (tier_slot_odd[2]),
+    .bank_valid     (bank_valid[2*TIER_SIZE +: LAST_BANKS]),
+    .bank_write     (bank_write[2*TIER_SIZE +: LAST_BANKS]),
+    .bank_address   (bank_address[2*TIER_SIZE +: LAST_BANKS]),
+    .bank_data      (bank_data[2*TIER_SIZE +: LAST_BANKS]),
+    .bank_read_data (bank_read_data[2*TIER_SIZE +: LAST_BANKS]),
+    .line_in        (tier2_line_in),
+    .line_out       (tier2_line_out),
+    .tier_captured  (tier_captured[2])
+  );
+
+  // Only the tier of the bank asked can grant a channel
+  assign acc_grant = tier_grant[0] | tier_grant[1] | tier_grant[2];
+
+  // All five parity copies leave reset together and toggle every cycle
+  for (genvar p = 0; p < WRITE_LINES; p++) begin : g_parity_check
+    for (genvar t = 0; t < TIER_COUNT; t++) begin : g_tier
+      assert property (@(posedge clk) disable iff (!sync_rst_n) write_odd[p] == tier_slot_odd[t]);
+    end
+  end
+
+  // One grant per line and cycle
+  for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_shared
+    for (genvar a = 0; a < READ_LINES; a++) begin : g_line
+      assert property (@(posedge clk) disable iff (!sync_rst_n) !(acc_grant[s][a+1] && acc_grant[s][a+1+READ_LINES]));
+    end
+  end
+
+  // A line's word passes from tier to tier toward its stripe: north to
+  // u_stripe0 and u_stripe1, south to u_stripe2 and u_stripe3
+  for (genvar l = 0; l < LINE_COUNT; l++) begin : g_chain
+    if (l < LINE_COUNT / 2) begin : g_north
+      assign tier2_line_in[l] = '0;
+      assign tier1_line_in[l] = tier2_line_out[l];
+      assign tier0_line_in[l] = tier1_line_out[l];
+      assign chained_word[l]  = tier0_line_out[l];
+    end else begin : g_south
+      assign tier0_line_in[l] = '0;
+      assign tier1_line_in[l] = tier0_line_out[l];
+      assign tier2_line_in[l] = tier1_line_out[l];
+      assign chained_word[l]  = tier2_line_out[l];
+    end
+  end
 
   // ==========================================================================
   // Banks
   // ==========================================================================
-
-  logic [BANK_COUNT-1:0][WORD_WIDTH-1:0] bank_read_data;
 
   lbp_bank u_bank0 (
     .clk            (clk),
@@ -684,20 +792,18 @@ module lbp_top
   // Two read lines per stripe: line A carries rows 1 and 3, line B rows 2 and 4.
   // Each line register drives both of its rd_data pin groups, and the
   // partition takes a word only on its own channel's rd_valid.
-  localparam int READ_LINES = 2;
-
-  logic [STRIPE_COUNT*READ_LINES-1:0][WORD_WIDTH-1:0] line_data;
+  logic [LINE_COUNT-1:0][WORD_WIDTH-1:0] line_data;
 
   lbp_read_crossbar #(
     .LINES (READ_LINES)
   ) u_read_crossbar (
-    .clk             (clk),
-    .rst_n           (sync_rst_n),
-    .scan_en         (scan_en),
-    .bank_grant      (bank_grant),
-    .bank_read_data  (bank_read_data),
-    .channel_valid   (rd_valid),
-    .line_data       (line_data)
+    .clk           (clk),
+    .rst_n         (sync_rst_n),
+    .scan_en       (scan_en),
+    .tier_captured (tier_captured),
+    .chained_word  (chained_word),
+    .channel_valid (rd_valid),
+    .line_data     (line_data)
   );
 
   for (genvar s = 0; s < STRIPE_COUNT; s++) begin : g_read

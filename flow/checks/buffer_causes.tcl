@@ -433,7 +433,7 @@ proc tree_kind {root sinks} {
             || ([regexp {^u_bank\d+\.u_macro$} $name] && [string match A_DOUT* $pin])} {
         return "captured bank words"
     }
-    if {[regexp {^u_read_crossbar\.captured_select\[} $name]} {
+    if {[regexp {^u_tier\d+\.captured_select\[} $name]} {
         return "read line selects"
     }
 

@@ -6,7 +6,7 @@ FORMAL_ENV = env BUILD=$(BUILD)
 
 .PHONY: formal-mutants formal-mutants-bad
 
-# Partition mutants 18 and 100, top mutants 5, 11 and 14
+# Partition mutants 18 and 100, top mutant 7 and release 1.2's top mutants 11 and 14
 formal-mutants:
 	$(FORMAL_ENV) tests/formal/prove_mutants.sh
 

@@ -26,7 +26,7 @@ for proof in "${proofs[@]}"; do
         tap | needs_output) edited=window_builder.sv ;;
         row_ready)          edited=stripe_config.sv ;;
         reset_grant)        edited=row_buffer.sv ;;
-        odd_turn)           edited=lbp_bank_allocator.sv ;;
+        odd_turn)           edited=lbp_bank_tier.sv ;;
         *) echo "formal_bad: $proof: FAIL: no such case"; failed=$((failed + 1)); continue ;;
     esac
 

@@ -63,18 +63,24 @@ module top_mutant_harness (
   );
 
   // ==========================================================================
-  // Read select register without reset
+  // Read select registers without reset
   // ==========================================================================
-  // channel_reading is the register's only reader, and it loads only while
-  // the internal reset is released.
-  logic [15:0] mutant_accessing;
+  // In each tier, channel_reading is the register's only reader, and it loads
+  // only while the internal reset is released.
+  logic [15:0] mutant_accessing0;
+  logic [15:0] mutant_accessing1;
+  logic [15:0] mutant_accessing2;
 
   always_ff @(posedge clk) begin
-    mutant_accessing <= dut.u_read_crossbar.channel_granted;
+    mutant_accessing0 <= dut.u_tier0.channel_granted;
+    mutant_accessing1 <= dut.u_tier1.channel_granted;
+    mutant_accessing2 <= dut.u_tier2.channel_granted;
   end
 
   assign sync_reset         = !dut.sync_rst_n;
-  assign accessing_mismatch = dut.sync_rst_n && mutant_accessing != dut.u_read_crossbar.channel_accessing;
+  assign accessing_mismatch = dut.sync_rst_n && (mutant_accessing0 != dut.u_tier0.channel_accessing
+                                              || mutant_accessing1 != dut.u_tier1.channel_accessing
+                                              || mutant_accessing2 != dut.u_tier2.channel_accessing);
 
   // ==========================================================================
   // Odd-cycle turn of bank 3 with bit 0 of its mask inverted
@@ -87,21 +93,21 @@ module top_mutant_harness (
   logic [19:0] mutant_mask_read;
   logic [19:0] odd_request;
 
-  assign odd_request      = dut.u_allocator.g_bank[3].u_odd_arbiter.request;
+  assign odd_request      = dut.u_tier0.g_bank[3].u_odd_arbiter.request;
   assign mutant_mask_read = mutant_mask ^ 20'd1;
 
   always_ff @(posedge clk or negedge dut.sync_rst_n) begin
     if (!dut.sync_rst_n) begin
       mutant_mask <= '0;
     end else if (|odd_request) begin
-      mutant_mask <= dut.u_allocator.g_bank[3].u_odd_arbiter.masked_any
-                   ? dut.u_allocator.g_bank[3].u_odd_arbiter.masked_below
-                   : dut.u_allocator.g_bank[3].u_odd_arbiter.request_below;
+      mutant_mask <= dut.u_tier0.g_bank[3].u_odd_arbiter.masked_any
+                   ? dut.u_tier0.g_bank[3].u_odd_arbiter.masked_below
+                   : dut.u_tier0.g_bank[3].u_odd_arbiter.request_below;
     end else begin
       mutant_mask <= mutant_mask_read;
     end
   end
 
-  assign turn_mismatch = |odd_request && mutant_mask_read != dut.u_allocator.g_bank[3].u_odd_arbiter.priority_mask;
+  assign turn_mismatch = |odd_request && mutant_mask_read != dut.u_tier0.g_bank[3].u_odd_arbiter.priority_mask;
 
 endmodule

@@ -67,7 +67,7 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 
 ### Ownership assertion
 
-The bench sees only the ports, so the ownership of the half banks is checked by an RTL assertion of `lbp_bank_allocator`, `owner_of_granted_half`, which fires in every run. In every cycle it requires each access granted at a bank to stripe s to address a half bank that stripe s owns in that cycle. Address bit 7 names the half, so a whole slot, which owns both halves, meets the rule with either value. The rule was seen to fail on a bad input: with the assertion reading the other half of each bank, the `overlap` run stops at its first grant (bank 0, requester 0) with the assertion's error, and the sign-off bench check reports it. A netlist without the allocator's module does not carry the assertion.
+The bench sees only the ports, so the ownership of the half banks is checked by an RTL assertion, `owner_of_granted_half`, which stood in `lbp_bank_allocator` up to release 1.3 and stands in `lbp_bank_tier`, for each bank of the tier, in the RTL with the bank tiers. In every cycle it requires each access granted at a bank to stripe s to address a half bank that stripe s owns in that cycle. Address bit 7 names the half, so a whole slot, which owns both halves, meets the rule with either value. The rule was seen to fail on a bad input: with the assertion reading the other half of each bank, the `overlap` run stops at its first grant (bank 0, requester 0) with the assertion's error, and the sign-off bench check reports it. A netlist without the allocator's module does not carry the assertion. The bad-input run above was made on release 1.2's RTL and was not repeated on the RTL with the bank tiers. On that RTL the sign-off bench's log shows the simulator built without its assertion option, so no RTL assertion was evaluated there; a build of the same bench with assertions enabled, outside the repository, passed all twelve runs with no assertion failing, and two of the tiers' new assertions (the select of a line that was not read, the parity copies) were seen to fail on RTL copies edited to break them.
 
 The review run's other new checks were seen to fail in a copy of the bench with forced values: `in2_ready` forced low for three cycles failed the bubble check, `in0_ready` taken from the input buffer alone (the decoder's flow control forced on) during the first stall of `+part=6` gave latency 14 after `in0_ready` rose and failed the rule, and an output pixel forced in the frame after the short line of `+part=2` failed the comparison. The guards of `+part=9` were seen to fail in such a copy as well. With stripe 2's slot one bank higher than stripe 0's, the rounds at bank 15 failed because neither stripe was held, those at bank 3 failed the skew because stripe 2 then waited for a half of stripe 0's bank 4, and with a gap of one cycle before each frame of stripe 2 every round failed because the frame starts were accepted in different cycles.
 
@@ -106,7 +106,7 @@ signoff run signoff/stripe_pipeline.toml --only bench,mutants -j 3 --out build/s
 signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants
 ```
 
-The draw follows the RTL's text, so every run of a level drew the same mutants. Both levels pass their bars. The table below gives the check's counts, its survivors and the wall time of each command.
+The draw follows the RTL's text, so every run of a level on one RTL drew the same mutants. Both levels pass their bars. The table below gives the check's counts, its survivors and the wall time of each command.
 
 | level | bench | all modules | control logic | survivors | mutant check | wall time |
 |---|---|---|---|---|---|---|
@@ -118,10 +118,19 @@ The draw follows the RTL's text, so every run of a level drew the same mutants. 
 | top | with part 10 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 19 of 20 | 5, 11, 14, 94 | 772 s | 12 min 54 s |
 | top | with parts 9 and 10 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 20 of 20 | 5, 11, 14 | 770 s | 12 min 51 s |
 | partition | with parts 9 and 10 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 378 s | 6 min 20 s |
+| top, bank tiers | with parts 9 and 10 | 28 of 30 caught, 3 proved equivalent, 2 set aside | 20 of 20 | 7, 24 | 802 s | not recorded |
 
 The row with part 10 is from `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` on the RTL of ccf88fc with the bench of commit d3f755d, which adds review part 10 alone. Mutants 99 and 106 are caught by the review run, both in part 10, whose first round fails with the output of stripe 0's 5-line frame (358 and 320 failing checks). The last two rows are from the same command at both levels (`--out build/stripe_mutants` for the partition) with the bench of commit 222c34b, which holds parts 9 and 10, run side by side. Mutants 94, 99 and 106 are caught by the review run, and the top's three survivors are the three that `tap`, `reset_grant` and `odd_turn` prove to change no port (section "Proofs"). The partition's figures did not move.
 
 The mutant check of the whole sign-off runs in `make signoff` on a clean checkout of commit d52bb41 (run record 010), and again on commit 6d1597a (run record 012), with review part 8 in the bench, gave the same survivors at both levels, in 799 s at the top and 526 s in the partition the first time and 876 s and 570 s the second. With parts 9 and 10, the same check in `make signoff` on a clean checkout of commit 6a1b4de (run record 014) left survivors 5, 11 and 14 at the top and 18 and 100 in the partition, in 685 s and 549 s.
+
+The row of the bank tiers is from the RTL that moves the arbiters, selects and read selects into the tiers (plan, section 8), before its commit, with the bench of release 1.2, which is locked for that change. It was run as `signoff run signoff/lbp_top.toml --only bench,coverage,mutants -j 3`, with its output folder outside the checkout. The bench check passed 15 of 15 items in 145 s, coverage 3 of 3 in 193 s and the mutant check 2 of 2 in 802 s. The new RTL changes the text that the draw follows, so the draw differs from release 1.2's. Release 1.2's survivor 5 is drawn again as 7, mutants 11 and 14 of release 1.2 are no longer drawn, and 24 is new. Mutants 16 and 23 were set aside by the check's rule and redrawn. The check's lines for this run are given below.
+
+```
+note: all: set aside by rule, without proof, and redrawn: 16, 23. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+note: survivor 7 (all): rtl/stripe_config.sv:333: 'shadow_kernel == 3'd5' stuck at 1, in the logic of u_stripe0.u_config.remapped
+note: survivor 24 (all): rtl/lbp_round_robin.sv:35: u_tier0.g_bank[2].u_even_arbiter.priority_mask[19] inverted in 'request & priority_mask', in the logic of u_tier0.g_bank[2].u_even_arbiter.masked_request (Yosys's $and, pin B, bit 19 of 20)
+```
 
 The check's own lines for the survivors, from the run before part 8, are given below. The partition's mutant 18 names `row_active[3]`, but the mutated compare in the check's netlist is `kernel > 1`, so the check counts the unpacked array from its other end and the mutant is `row_active[0]`, row 1.
 
@@ -136,7 +145,7 @@ note: survivor 18 (all): rtl/window_builder.sv:113: u_window.row_active[3] stuck
 note: survivor 100 (control): rtl/window_builder.sv:188: u_window.next_output_column is never reset
 ```
 
-The check's own proof, which starts from all zeros and not from a reset, did not prove any of them. Five of them are proved below to change no port, mutant 14 among them (section "Grant order (mutants 14 and 94)"). Review part 9 catches mutant 94 and review part 10 catches mutants 99 and 106. The outcome of each is given in the table below.
+The check's own proof, which starts from all zeros and not from a reset, did not prove any of them. Five of them are proved below to change no port, mutant 14 among them (section "Grant order (mutants 14 and 94)"). Review part 9 catches mutant 94 and review part 10 catches mutants 99 and 106. The outcome of each is given in the table below. With the bank tiers, `tap` covers survivor 7, and `reset_grant` and `odd_turn` prove the changes of release 1.2's mutants 11 and 14 on the tiers' registers, although the check no longer draws them. Survivor 24 changes the ports and has no proof. The rows of the bank tiers are at the end of the table below.
 
 | level | mutant | effect | outcome |
 |---|---|---|---|
@@ -148,30 +157,32 @@ The check's own proof, which starts from all zeros and not from a reset, did not
 | top | 106 | As 99, for the request register alone | caught, review part 10 |
 | partition | 18 | Row 1 counts as ready only when its word is present, whatever the kernel | proved, `row_ready` |
 | partition | 100 | `next_output_column` keeps its value through a reset | proved, `needs_output` |
+| top, bank tiers | 7 | As 5 | proved, `tap` |
+| top, bank tiers | 24 | Requester 19 (stripe 3, row 4) loses its turn at bank 2's even-cycle arbiter to any lower requester, and takes the first turn after its own grant or a reset | changes grants and handshake cycles, not reached by the locked bench, listed as a miss (section "Grant turns at bank 2 (mutant 24)") |
 
 ### Proofs
 
-`make formal-mutants` runs `tests/formal/prove_mutants.sh`, five SymbiYosys proofs with ABC's PDR engine. Each harness builds the value that one mutant changes beside the RTL, with the mutant's loads, and asserts that it equals the RTL's value wherever the design reads it, in every cycle. A mutant whose only change agrees in every reachable state changes no port. The partition proofs leave every input of `stripe_pipeline` free, with `scan_en` and `test_mode` low as in operation (interface specification, section 7), and start from a reset that covers two rising edges. The top proofs leave every stream input free and applies the reset rule of section 6: `rst_n` starts low and, each time it falls, stays low for at least two rising edges of `clk`. The clocks are modelled with `multiclock on`. The kit's latch clock gate is replaced by a register on the proof's global clock, which at a rising edge holds the enable of the low phase before it, as the latch does. The banks are cut free, so any read data is possible. The results of `make formal-mutants` on commit ce55919 are given below, with those of `tests/formal/prove_mutants.sh odd_turn` and `tests/formal/prove_mutants_bad.sh odd_turn` on the commit that adds that proof. The whole target took 3 min 17 s, and `make formal-mutants-bad` 2 min 59 s, before `odd_turn` was added.
+`make formal-mutants` runs `tests/formal/prove_mutants.sh`, five SymbiYosys proofs with ABC's PDR engine. Each harness builds the value that one mutant changes beside the RTL, with the mutant's loads, and asserts that it equals the RTL's value wherever the design reads it, in every cycle. A mutant whose only change agrees in every reachable state changes no port. The partition proofs leave every input of `stripe_pipeline` free, with `scan_en` and `test_mode` low as in operation (interface specification, section 7), and start from a reset that covers two rising edges. The top proofs leave every stream input free and applies the reset rule of section 6: `rst_n` starts low and, each time it falls, stays low for at least two rising edges of `clk`. The clocks are modelled with `multiclock on`. The kit's latch clock gate is replaced by a register on the proof's global clock, which at a rising edge holds the enable of the low phase before it, as the latch does. The banks are cut free, so any read data is possible. The results of `make formal-mutants` on commit ce55919 are given below, with those of `tests/formal/prove_mutants.sh odd_turn` and `tests/formal/prove_mutants_bad.sh odd_turn` on the commit that adds that proof. The whole target took 3 min 17 s, and `make formal-mutants-bad` 2 min 59 s, before `odd_turn` was added. With the bank tiers, before their commit, `reset_grant` compares the `channel_accessing` register of each tier (`u_tier0` to `u_tier2`) with a copy without reset loaded from that tier's `channel_granted`, and `odd_turn` reads `u_tier0.g_bank[3].u_odd_arbiter`, whose mask register shares the internal reset with the slot parity register of `u_tier0`. On that RTL `make formal-mutants` passed all five proofs in 5 min 8 s, and `make formal-mutants-bad` found a counterexample in all five cases in 5 min 59 s, both beside simulations on the same machine. The last column of each table below is from these runs.
 
-| proof | mutant | asserted | result |
-|---|---|---|---|
-| `tap` | top 5 | whenever `window_valid` is high, the tap register equals the mutant's or `window[3][2]` is 0, since the product register loads only with `window_valid` | pass, 111 s |
-| `row_ready` | partition 18 | `row_ready[0]` equals `row_present[0]`, because every committed kernel is 3 or 5 | pass, 6 s |
-| `needs_output` | partition 100 | `needs_output` equals the mutant's, whose flag has no reset, since `line_output` is set only by a load that also loads the flag | pass, 5 s |
-| `reset_grant` | top 11 | after the internal reset, `channel_accessing` equals a copy without reset, because no bank grant is given while the internal reset is low | pass, 70 s |
-| `odd_turn` | top 14 | in every cycle in which a requester asks bank 3's odd-cycle arbiter, its mask equals the mutant's inverted output, because the arbiter is asked only in odd cycles and the mask register and `slot_odd` share the internal reset | pass, 91 s |
+| proof | mutant | asserted | result, release 1.2 | result, bank tiers |
+|---|---|---|---|---|
+| `tap` | top 5, drawn as 7 with the bank tiers | whenever `window_valid` is high, the tap register equals the mutant's or `window[3][2]` is 0, since the product register loads only with `window_valid` | pass, 111 s | pass, 85 s |
+| `row_ready` | partition 18 | `row_ready[0]` equals `row_present[0]`, because every committed kernel is 3 or 5 | pass, 6 s | pass, 8 s |
+| `needs_output` | partition 100 | `needs_output` equals the mutant's, whose flag has no reset, since `line_output` is set only by a load that also loads the flag | pass, 5 s | pass, 6 s |
+| `reset_grant` | top 11 of release 1.2 | after the internal reset, `channel_accessing` equals a copy without reset, in every tier with the bank tiers, because no bank grant is given while the internal reset is low | pass, 70 s | pass, 101 s |
+| `odd_turn` | top 14 of release 1.2 | in every cycle in which a requester asks bank 3's odd-cycle arbiter, its mask equals the mutant's inverted output, because the arbiter is asked only in odd cycles and the mask register and `slot_odd` share the internal reset | pass, 91 s | pass, 103 s |
 
 `make formal-mutants-bad` runs each proof on a copy of the RTL edited by the sed script in `tests/cases/formal_bad`, which lets the mutant's change reach a register that the design reads. It uses a bounded search of 160 steps, because PDR found the counterexample of the `tap` case once in 2 minutes and once not within 12 minutes. Every case fails with a counterexample, as the table below gives.
 
-| proof | edit | counterexample |
-|---|---|---|
-| `tap` | rows 3 and 4 of the window keep their row buffer's word at kernel 3 | step 53 |
-| `row_ready` | a commit takes kernels 1, 2, 3 and 5 | step 9 |
-| `needs_output` | the reset leaves `in_frame`, `next_in_width` and `line_output` set | step 0 |
-| `reset_grant` | a row request is valid during reset | step 7 |
-| `odd_turn` | the slot parity register resets to the odd parity | step 31 |
+| proof | edit | counterexample, release 1.2 | counterexample, bank tiers |
+|---|---|---|---|
+| `tap` | rows 3 and 4 of the window keep their row buffer's word at kernel 3 | step 53 | step 53, 29 s |
+| `row_ready` | a commit takes kernels 1, 2, 3 and 5 | step 9 | step 9, 7 s |
+| `needs_output` | the reset leaves `in_frame`, `next_in_width` and `line_output` set | step 0 | step 0, 8 s |
+| `reset_grant` | a row request is valid during reset | step 7 | step 7, 126 s |
+| `odd_turn` | the slot parity register resets to the odd parity, in every tier with the bank tiers | step 31 | step 31, 184 s |
 
-The proofs use a model in which every reset covers at least one rising edge, and they do not cover a reset pulse with no clock edge, which the specification does not allow. A proof covers the RTL, not a netlist, and the sign-off check still counts these five as survivors.
+The proofs use a model in which every reset covers at least one rising edge, and they do not cover a reset pulse with no clock edge, which the specification does not allow. A proof covers the RTL, not a netlist. The sign-off check counted these five as survivors on release 1.2, and with the bank tiers it counts survivor 7, which `tap` covers.
 
 ### Late write of a released frame (mutants 99 and 106)
 
@@ -213,6 +224,21 @@ The table below gives part 9 alone (`+test=review +part=9`) on the RTL and on co
 The first failing check with mutant 94 reads `CHECK FAIL cycle 468: review 9 round 1: stripe 2 output began 18 and ended 18 cycles after stripe 0 at bank 15, more than 6 apart`. In the sign-off mutant check with part 9 (section "Mutant survivors") mutant 94 is caught by the review run. The bound rests on the reading of round robin given below, not on the cycles of the RTL. The RTL meets it exactly in the slot 0 rounds. By the same reasoning an arbiter that passes the turn in another order, which section 5.4 allows, meets it too, but no such arbiter was run. The fixed priority gives the pair a higher rate in back-to-back frames, because the stripes fall out of step and stop meeting. In twelve 5-line frames at width 32 the copy with fixed priority took 2,062 cycles against the RTL's 2,170, so the part is not a throughput check. Starvation was not tried. A channel asks more often than once in four cycles only while it catches up, after a refill of its prefetch or a claim wait, and this reasoning was not proved.
 
 Mutant 14 survives part 9 because it changes no grant. The check inverts the register's output, and the register's hold path reads that output too, so the stored bit inverts in every cycle without a request. The odd-cycle arbiter sees no request in any even cycle, and the register and `slot_odd` share their reset, so the stored bit always equals `slot_odd` and the bit read in every odd cycle is 0, as in the RTL. A copy with the inversion at the search alone gives stripe 0's write every odd cycle of bank 3 in which it asks, and part 9 fails it (last row of the table). The proof `odd_turn` of `make formal-mutants` (section "Proofs") shows this on the whole top under the reset rule of the interface specification, section 6, with every stream input free: whenever a requester asks bank 3's odd-cycle arbiter, the mask that the mutant reads equals the RTL's. A proof of the arbiter alone, not committed, fed requests in odd cycles only, passed in the same way, and failed at step 4 with the inversion at the search alone. The check's own proof, which starts from all zeros, did not prove it, and the check still counts mutant 14 as a survivor.
+
+### Grant turns at bank 2 (mutant 24)
+
+Mutant 24 inverts bit 19 of the priority mask of bank 2's even-cycle arbiter in `u_tier0` where the search reads it (`request & priority_mask`), and not where the register loads. The even side of bank 2 serves requesters 1, 2, 5, 8, 9, 11, 12, 15, 18 and 19. Bit 19 of the mask is 1 after every grant except one to requester 19, and the whole mask is 0 after that grant and after a reset. Requester 19, row 4 of stripe 3, is therefore left out of the search above the last grant and wins only when it asks alone, while after its own grant or a reset it wins over every other requester. The grants differ from the RTL's only in an even cycle in which requester 19 and another requester ask bank 2 and no other requester above the last one granted asks (after a reset or a grant to 19, none is above it).
+
+A copy of the bench with a monitor of that arbiter and a trace of every port in every cycle (valids, readies, pixels, sync and `config_error`), not committed, ran the twelve runs on the RTL with the bank tiers and on a copy in which that arbiter alone has the mutant. In no cycle of any run did requester 19 ask bank 2 together with another requester, so the mutant changes no grant, and every port trace of the mutant equals the RTL's.
+
+The same copy added a variant of review part 9 with stripes 1 and 3, whose writes and rows 3 and 4 take the even cycles, with slot 0 or 1 on the two halves of bank 2 and the other slots on private banks 5 to 8 and 15 to 18. With slot 0 the writes and rows 4 of both stripes (requesters 5, 9, 15 and 19) ask in the same even cycles. The RTL grants them in turn, 5, 9, 15 and 19. After the grant to 15 the mutant grants 5 again, so 5, 9 and 15 take turns while 19 waits and 5 is granted twice before 19, which the reading of round robin in section "Readings of the specification" does not allow. The first grant changed in cycle 70 of the part and the first port 17 cycles later, where `in3_ready` stayed high with the mutant and fell on the RTL. Every output value was right, and the part passed on both, as the table below gives for the rounds with slot 0. The rounds with slot 1 gave 12 and 12 refused beats and no skew on both.
+
+| RTL | beats refused, stripes 1 and 3 | stripe 3's output against stripe 1's | cycles of the part | result |
+|---|---|---|---|---|
+| bank tiers | 9 and 15 (first round), 10 and 16 (others) | 6 cycles after | 5,991 | pass |
+| mutant 24 | 0 and 5 or 6 (width 32), 6 and 0 (widths 64 and 128) | 5 or 6 cycles after (width 32), 6 cycles before (widths 64 and 128) | 5,931 | pass |
+
+The mutant thus changes which stripe is held where the four streams meet, and the ports' handshake cycles, but here each stripe still leads the other by at most one word and one slot, which round robin allows. The interface specification, section 5.4, leaves the order of accesses to a shared bank free, and section 5.2 fixes the latency only on banks that serve no other stripe. No case was found in which the change breaks a rule that the ports show, and no other case was tried. A proof that the mutant changes no port would be false, so none was written. The bench is locked for this change, so survivor 24 stands in `tb/pending` with its figure and cause.
 
 ## Protocol model cases
 
