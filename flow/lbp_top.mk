@@ -67,7 +67,8 @@ floorplan-top: rules synth-top $(TOP_STRIPE_LEF) $(TOP_STRIPE_LIB)
 # ----------------------------------------------------------------------------
 place-top: floorplan-top
 	flow/stage.sh $(TOP_BUILD)/place/preplace.stamp \
-	    $(TOP_BUILD)/floorplan/lbp_top.odb $(TOP_COMMON) flow/lbp_top/preplace.tcl -- \
+	    $(TOP_BUILD)/floorplan/lbp_top.odb $(TOP_COMMON) flow/lbp_top/preplace.tcl \
+	    flow/lbp_top/tier_groups.tcl flow/lbp_top/regions.tcl -- \
 	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/floorplan/lbp_top.odb OUT_DIR=$(TOP_BUILD)/place \
 	    $(PNR) flow/lbp_top/preplace.tcl
 	flow/stage.sh $(TOP_BUILD)/place/global.stamp \

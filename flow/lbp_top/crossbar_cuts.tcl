@@ -20,9 +20,9 @@ derive_floorplan_figures
 # drives it and to the first cell it reaches. The first pattern that matches
 # the driver, or else the first cell reached, names its class.
 set net_classes {
-    {read path}           {read_crossbar|read_data|rd_data|u_tier|data_held|line_tier|captured}
+    {read path}           {read_crossbar|read_data|rd_data|rd_valid|line_word|data_held|captured|channel_|reading_bank|accessing_bank}
     {addresses and write} {acc_addr|wr_data|address|write_data|write_odd|write_line}
-    {allocator}           {allocator|acc_bank|acc_valid|claim|release}
+    {allocator}           {allocator|arbiter|access_grant|acc_grant|slot_odd|acc_bank|acc_valid|claim|release}
     {decoders and ports}  {decoder|input|port:}
 }
 

@@ -59,8 +59,8 @@ CANDIDATES = {
           "spine": 313.70, "channel": 59.78, "flip": [False, False, False, False]},
     "A-MX": {"title": "as A, u_stripe1 and u_stripe3 mirrored (MX)",
              "spine": 313.70, "channel": 59.78, "flip": [False, True, False, True]},
-    "A-50": {"title": "spine 342.5 um, pin channels 50.18 um, partitions R0",
-             "spine": 342.50, "channel": 50.18, "flip": [False, False, False, False]},
+    "A-50": {"title": "spine 334.5 um, pin channels 50.18 um, partitions R0",
+             "spine": 334.50, "channel": 50.18, "flip": [False, False, False, False]},
     "B": {"title": "spine 253.2 um, pin channels 79.94 um, partitions R0",
           "spine": 253.22, "channel": 79.94, "flip": [False, False, False, False]},
 }

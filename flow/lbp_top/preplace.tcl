@@ -293,4 +293,9 @@ foreach bank $banks {
 }
 puts "preplace: $shared bank tie cells removed, their pins share a neighbour's"
 
+# ----------------------------------------------------------------------------
+# Bank tier regions and groups
+# ----------------------------------------------------------------------------
+source [file join [file dirname [file normalize [info script]]] tier_groups.tcl]
+
 write_db [file join $out_dir preplace.odb]

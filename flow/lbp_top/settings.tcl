@@ -30,15 +30,28 @@ set pin_channel         60.0
 set bank_back_gap       10.0
 set bank_region_margin  15.36
 
-# Spine, then the partition stack in the east. The spine is twice the
-# plan's 300 um: every captured bank word runs its whole height to the read
-# selects of all four partitions, and at 300 um the first global route asked
-# 138% of the spine's north-south tracks.
-set spine_width         600.0
+# Spine, then the partition stack in the east. With each bank tier's
+# arbiters and selects in its own unit, a 490 um spine reached global route
+# with less overflow than release 1.2's 600 um spine, while the die-area
+# goal's 313.5 to 334.5 um overflowed by far (run record 017). Spines of 430,
+# 450, 480, 500 and 520 um stopped the grid builder on a TopMetal1 strap that
+# it could not snap (PDN-0215).
+set spine_width         490.0
 set stripe_channel      15.12
 set stripe_margin_y     15.12
 set stripe_margin_east  15.36
 set stripe_halo         5.0
+
+# Bank tiers: with tier_bands 1 each tier's arbiters and selects are held
+# in a band at the tier's height during global placement (tier_groups.tcl).
+# The bands raised the tier gaps' east-west demand to 117% to 125% of their
+# room and the overflow with it at every spine tried (run record 017), so
+# placement runs without them. A tier's output word is a kept net whose name
+# matches the pattern. Global placement keeps every cell of no group out of
+# the bands, so they reach only tier_band_spine into the spine.
+set tier_kept_net_pattern {u_tier*line_word*}
+set tier_band_spine       120.0
+set tier_bands            0
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -16,6 +16,21 @@ file mkdir $out_dir
 rules_pad_pin_dense_cells
 global_placement -timing_driven -density $place_density
 
+# Placement regions, where a level has them, guide global placement alone.
+# They are removed before legalisation and repair, whose buffers join no
+# group, so that those move no cell out of a region or into one.
+set regions_removed 0
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr regions_removed
+}
+if {$regions_removed > 0} {
+    puts "global_place: $regions_removed placement regions removed after global placement"
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------

@@ -238,7 +238,7 @@ The same copy added a variant of review part 9 with stripes 1 and 3, whose write
 | bank tiers | 9 and 15 (first round), 10 and 16 (others) | 6 cycles after | 5,991 | pass |
 | mutant 24 | 0 and 5 or 6 (width 32), 6 and 0 (widths 64 and 128) | 5 or 6 cycles after (width 32), 6 cycles before (widths 64 and 128) | 5,931 | pass |
 
-The mutant thus changes which stripe is held where the four streams meet, and the ports' handshake cycles, but here each stripe still leads the other by at most one word and one slot, which round robin allows. The interface specification, section 5.4, leaves the order of accesses to a shared bank free, and section 5.2 fixes the latency only on banks that serve no other stripe. No case was found in which the change breaks a rule that the ports show, and no other case was tried. A proof that the mutant changes no port would be false, so none was written. The bench is locked for this change, so survivor 24 stands in `tb/pending` with its figure and cause.
+The mutant thus changes which stripe is held where the four streams meet, and the ports' handshake cycles, but here each stripe still leads the other by at most one word and one slot, which round robin allows. The interface specification, section 5.4, leaves the order of accesses to a shared bank free, and section 5.2 fixes the latency only on banks that serve no other stripe. No case was found in which the change breaks a rule that the ports show, and no other case was tried. A proof that the mutant changes no port would be false, so none was written. The bench is locked for this change, so survivor 24 stands in `signoff/pending` with its figure and cause.
 
 ## Protocol model cases
 
