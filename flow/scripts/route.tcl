@@ -298,6 +298,98 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
     route_nets_first $route_options [lsort -unique [lmap net $first_nets { $net getName }]]
 }
 
+# ----------------------------------------------------------------------------
+# Clock trunks clear of the reserved Metal5 tracks
+# ----------------------------------------------------------------------------
+# The router keeps a trunk's double spacing to the wires of other nets, but
+# only the layer's own spacing to an obstruction, so a trunk's Metal5 jog can
+# take the track beside a reserved one. Each such net is routed again, first,
+# with the tracks beside the reserved ones obstructed round its jogs for that
+# route alone.
+proc trunk_reserved_jogs {nets} {
+    set tech    [ord::get_db_tech]
+    set scale   [$tech getDbUnitsPerMicron]
+    set metal5  [$tech findLayer $::rules_metal5_layer]
+    set level   [$metal5 getRoutingLevel]
+    set period  [expr {round($::rules_reserved_period * $scale)}]
+    set offset  [expr {round($::rules_metal5_offset * $scale)}]
+    set half    [expr {round($::rules_reserved_width * $scale / 2.0)}]
+    set spacing [expr {round([dict get $::rules_trunk_spacing $::rules_metal5_layer] * $scale)}]
+    set across  [expr {$::rules_metal5_direction eq "HORIZONTAL" ? {1 3} : {0 2}}]
+    set jogs {}
+    foreach net $nets {
+        foreach shape [net_wire_shapes $net] {
+            lassign $shape via low high box
+            if {$via || $low != $level} {
+                continue
+            }
+            set lo [lindex $box [lindex $across 0]]
+            set hi [lindex $box [lindex $across 1]]
+            set k [expr {int(round(double(($lo + $hi) / 2 - $offset) / $period))}]
+            foreach centre [list [expr {$offset + ($k - 1) * $period}] [expr {$offset + $k * $period}] \
+                                 [expr {$offset + ($k + 1) * $period}]] {
+                set gap [expr {$lo >= $centre + $half ? $lo - $centre - $half : \
+                               ($hi <= $centre - $half ? $centre - $half - $hi : -1)}]
+                if {$gap < $spacing} {
+                    lappend jogs [list $net $box]
+                    break
+                }
+            }
+        }
+    }
+    return $jogs
+}
+
+set metal5_layer [$tech findLayer $::rules_metal5_layer]
+set metal5_pitch [$metal5_layer getPitch]
+set metal5_width [$metal5_layer getWidth]
+set reserved_period_dbu [expr {round($::rules_reserved_period * $scale)}]
+set reserved_offset_dbu [expr {round($::rules_metal5_offset * $scale)}]
+set jog_margin [expr {round(20.0 * $scale)}]
+for {set round 1} {$round <= 2} {incr round} {
+    set jogs [trunk_reserved_jogs $trunk_nets]
+    if {[llength $jogs] == 0} {
+        break
+    }
+    set jog_nets [lsort -unique [lmap jog $jogs { lindex $jog 0 }]]
+    set guards {}
+    foreach jog $jogs {
+        lassign [grow_box [lindex $jog 1] $jog_margin] xlo ylo xhi yhi
+        set horizontal [expr {$::rules_metal5_direction eq "HORIZONTAL"}]
+        lassign [expr {$horizontal ? [list $ylo $yhi] : [list $xlo $xhi]}] low high
+        for {set k [expr {($low - $reserved_offset_dbu) / $reserved_period_dbu}]} \
+                {$reserved_offset_dbu + $k * $reserved_period_dbu <= $high} {incr k} {
+            set centre [expr {$reserved_offset_dbu + $k * $reserved_period_dbu}]
+            foreach side {-1 1} {
+                set track [expr {$centre + $side * $metal5_pitch}]
+                set a [expr {$track - $metal5_width / 2}]
+                set b [expr {$track + $metal5_width / 2}]
+                if {$horizontal} {
+                    lappend guards [odb::dbObstruction_create $block $metal5_layer $xlo $a $xhi $b]
+                } else {
+                    lappend guards [odb::dbObstruction_create $block $metal5_layer $a $ylo $b $yhi]
+                }
+            }
+        }
+    }
+    puts "route: reserved-track round $round, [llength $jogs] trunk jogs on [llength $jog_nets] nets, [llength $guards] track guards"
+    global_route -start_incremental
+    foreach net $jog_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route_nets_first $route_options [lmap net $jog_nets { $net getName }]
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
+}
+set jogs [trunk_reserved_jogs $trunk_nets]
+if {[llength $jogs] > 0} {
+    foreach jog $jogs {
+        puts "route: [[lindex $jog 0] getName] keeps a Metal5 shape beside a reserved track at [lindex $jog 1]"
+    }
+}
+
 check_antennas -report_file [file join $out_dir antenna.rpt]
 global_connect
 foreach name [dict keys $undiode_nets] {
