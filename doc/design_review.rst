@@ -421,7 +421,7 @@ driving a line's chain in any cycle. Its findings are below.
        for the two cycles after its grant and resets the register. The
        design as built has no request register.
      - Not built, so no run covers it. The locked testbench's twelve runs
-       cover the design without the register.
+       cover the design without the register (run record 017).
    * - DR-30
      - By the group rule as first written, the chain's ORs lay in the
        fan-out of two tiers and joined no group, and synthesis could merge
@@ -431,8 +431,10 @@ driving a line's chain in any cycle. Its findings are below.
      - medium
      - Each tier forms its output word (received word OR own word) in its
        own unit as a kept net, and the group trace stops at kept nets.
-     - The group report of the placement stage (``tier_groups.rpt``) and
-       the ``crossbar_cuts`` report at global route.
+     - Run record 017: the group report of the layouts with bands
+       (``tier_groups.rpt``) and the ``crossbar_cuts`` report at global
+       route. The layout in use runs without bands, where the kept nets
+       still keep the chain's ORs apart.
    * - DR-31
      - Held as fences, the three bands, which cover all the width west of
        the partitions, would leave the cells of no group (claim logic,
@@ -445,7 +447,9 @@ driving a line's chain in any cycle. Its findings are below.
        before legalization and repair. Bands up to the partitions, tried
        first, stopped global placement at 1,576% utilization of the rest
        (GPL-0301).
-     - The placement stage of each layout (no unplaced or illegal cell).
+     - Run record 017, where the bands were measured to raise the tier
+       gaps' east-west demand to 117% to 125% of their room, so the layout
+       in use runs without them.
    * - DR-32
      - The rule stated for the read estimate (farthest band to the line
        register) gives the same read figure for A and A-MX, against the

@@ -216,7 +216,7 @@ after placement with scan flip-flops and repair buffers.
 Level                  Estimate     Synthesis      Flip-flops  Placed
 =====================  ===========  =============  ==========  ================
 ``stripe_pipeline``    26,000       20,987         3,668       23,394
-``lbp_top`` own cells  28,000       28,513         4,671       54,113
+``lbp_top`` own cells  28,000       29,928         4,875       52,160
 =====================  ===========  =============  ==========  ================
 
 ``KERNEL_MAX`` stays at 5. At 3 the partition synthesizes to 9,744 cells
@@ -228,16 +228,21 @@ and active configuration (741).
 The top's first synthesis gave 39,218 cells, 39% over its estimate, because
 the read crossbar's 768 selects of 20 to 1 took 15,500 cells and the write
 crossbar 7,700, and placement added about 32,000 buffers on their long nets.
-With the lines shared in slot parity (section 3.3) the top synthesizes to
-28,513 cells and places at 54,113, and the read crossbar alone falls from
-17,294 cells to about 8,000 (run record 005).
+With the lines shared in slot parity (section 3.3) the top synthesized to
+28,513 cells and placed at 54,113, and the read crossbar alone fell from
+17,294 cells to about 8,000 (run record 005). The bank tiers of section 8
+add 204 flip-flops (the tiers' read pipelines, grant registers and parity
+copies) and bring the top to 29,928 cells, which place at 52,160 on the
+floorplan of section 6.1 (run record 017).
 
 5.2 Partition outline
 ---------------------
 
-The partition is 1,229.76 um x 514.08 um. The height is 136 rows of 3.78 um,
-34 steps of the 15.12 um grid, and the width follows from the placed area at
-68% of the core, with scan and padding counted:
+The partition is 1,268.16 um x 498.96 um. The height is 132 rows of 3.78 um,
+33 steps of the 15.12 um grid, which lets four partitions stand in the
+die-area goal's height, and the width follows from the placed area at 68% of
+the core, with scan and padding counted. Up to release 1.3 it was 1,229.76 um
+x 514.08 um.
 
 =======================================================  ==========
 Item                                                     um2
@@ -246,7 +251,7 @@ synthesized cells                                        344,195
 scan flip-flops, 3,668 x 14.52 um2 more than plain ones  53,242
 padding, one site each side of 7,182 pin-dense cells     26,062
 placed area                                              423,499
-core at 68% (1,229.76 um x 506.52 um)                    622,898
+core at 68% (1,268.16 um x 491.40 um)                    623,173
 =======================================================  ==========
 
 One row at the bottom and one at the top stay empty, because the cells'
@@ -263,24 +268,25 @@ are not changed by this margin.
 The floorplan follows the data. The bank region lies in the west, the spine
 in the middle and the four partitions in the east, stacked north to south in
 stripe order. The figures below are those of the floorplan in use (run
-record 003, floorplan B).
+record 017, ``tier_free_spine_490``); up to release 1.3 the floorplan was run
+record 003's floorplan B, with a 600 um spine and 514.08 um partitions.
 
 =======================  ===================================================
 Item                     Value
 =======================  ===================================================
-die                      2,902.56 um x 2,131.92 um, 6.19 mm2, 1.36:1
-height                   4 x 514.08 + 3 x 15.12 + 2 x 15.12 margins
-width                    15.36 + 1,041.82 banks + 600 spine + 1,229.76
+die                      2,831.04 um x 2,071.44 um, 5.86 mm2, 1.37:1
+height                   4 x 498.96 + 3 x 15.12 + 2 x 15.12 margins
+width                    15.36 + 1,041.82 banks + 490.34 spine + 1,268.16
                          partitions + 15.36
-bank tiers               7, 7 and 6 banks at y = 1,527.12, 771.12 and 15.12,
-                         with gaps of 159.52 um
+bank tiers               7, 7 and 6 banks at y = 1,466.64, 740.88 and 15.12,
+                         with gaps of 129.28 um
 bank pairs               every 307.68 um, pin channels of 59.78 um
 bank orientation         R90 with pins east, MXR90 with pins west; the
                          seventh bank of a tier faces the spine
-partitions               x = 1,657.44, y from 1,602.72 (``u_stripe0``) to
+partitions               x = 1,547.52, y from 1,557.36 (``u_stripe0``) to
                          15.12 (``u_stripe3``), channels of 15.12 um
 keep-outs                5 um halo around every bank
-free area of the top     1.939 mm2
+free area of the top     1.612 mm2
 =======================  ===================================================
 
 The spine was first drawn at 300 um as planned. Its global route overflowed
@@ -288,16 +294,20 @@ by far, because every captured bank word crosses the spine's cuts on its way
 to the read selects of all four partitions (design review finding DR-14).
 At 600 um the top placed at 53.6% of its free area. The shared crossbar
 lines (section 3.3) then removed a quarter of the top's cells, and the top
-now fills 39.98% of its free area (floorplan check) against the target of
-62%, which stands as a listed miss with the die area.
+filled 39.98% of its free area. With the bank tiers of section 8 the spine
+is 490 um and the top fills 47.95% of its free area (floorplan check)
+against the target of 62%, which stands as a listed miss with the die
+area.
 
 The die-area goal of 5.5 mm2 needs partitions 498.96 um high and a spine of
 about 314 um. Three floorplans of that kind (run record 007) and four more
 with a read crossbar that selects in each bank tier first (run record 015)
-all overflowed global route about ten times as much as this floorplan or
-more. At that outline the allocator's and the write path's nets alone need about 70%
-of the spine's north-south room, whatever the read crossbar is, so the goal
-would also need per-tier arbiters and address selects beside the banks.
+all overflowed global route about ten times as much as release 1.2's
+floorplan or more. At that outline the allocator's and the write path's nets
+alone needed about 70% of the spine's north-south room, whatever the read
+crossbar was. The bank tiers of section 8, the fifth attempt, overflowed
+41,976 to 76,470 at the goal's outline, and 2,184 at the 490 um spine, less
+than release 1.2's 3,099 at 600 um (run record 017).
 
 The west input pins sit in the two tier gaps on Metal3, stripes 0 and 1 in
 the northern gap and 2 and 3 in the southern one, so that their wires follow
@@ -533,3 +543,21 @@ take the cycles of the read crossbar's. The loop from freeing a row buffer
 entry to the word's return therefore stays at about 11 cycles with
 arbitration and the parity, against 17 cycles of buffered pixels at full
 rate. With a request register it would be about 13.
+
+8.7 Outcome
+-----------
+
+The change was built as planned, with no register stage, and keeps every
+access in its cycle (run record 017). At the goal's outline its layouts
+overflowed global route 41,976 to 76,470 at the route stage's layer shares,
+and the spine's north-south demand was 104% to 116% of its room, against
+this section's lower bound of 62% to 66%. The global route drew three times
+the estimate's wiring in the spine, nearly all of it in the tiers' own
+arbitration and select wiring, which the estimate did not count. The bands
+of section 8.3 made it worse: they packed the tiers' cells into the pin
+channels and tier gaps, whose east-west demand rose to 117% to 125% of their
+room, so placement runs without them (``tier_bands`` 0 in the layout's
+settings). Without bands the top overflowed 2,184 at a 490 um spine, less
+than release 1.2's 3,099 at 600 um, and that floorplan (section 6.1) is the
+one in use: the die shrinks from 6.19 to 5.86 mm2, still above the goal of
+5.5 mm2.

@@ -103,7 +103,11 @@ clock trunk rule        after the tree, every clock net from ``clk`` up to the l
                         buffer or gate before the register leaf nets gets               ``trunk_spacing``
                         ``clock_trunk``, and clock nets are routed on Metal4 and
                         Metal5; below Metal4 a trunk net keeps only pin access pieces
-                        of at most 2.5 um
+                        of at most 2.5 um. The router keeps the double spacing to
+                        other wires but only the layer's spacing to the reserved
+                        tracks' obstructions, so the route stage routes a trunk
+                        whose Metal5 takes a track beside a reserved one again,
+                        with those tracks guarded round it for that route alone
 padding                 ``set_placement_padding`` on the listed masters before every    ``padding``
                         global and detailed placement and every legalization in the
                         placement, tree, repair and route stages

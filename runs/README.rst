@@ -78,6 +78,26 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
                        channels at the goal
 38    both levels      make signoff, clean     +0.318    0          +0.071    78        0      669,332      ``016``
                        checkout
+39    stripe_pipeline  sign-off, 498.96 um     +0.578    0          +0.108    0         0      425,321      ``017``
+                       high
+40    lbp_top          global route, tier      -1.362    -2.346     -         75,208    -      849,947      ``017``
+                       bands at the goal
+41    lbp_top          global route, tier      -1.025    -2.012     -         76,470    -      844,453      ``017``
+                       bands, 60 um channels
+42    lbp_top          global route, tiers     -1.300    -1.300     -         41,976    -      829,288      ``017``
+                       at the goal
+43    lbp_top          global route, tier      +0.490    0          -         35,528    -      844,995      ``017``
+                       bands, 440 um spine
+44    lbp_top          global route, tiers,    -2.493    -37.371    -         14,725    -      857,090      ``017``
+                       440 um spine
+45    lbp_top          global route, tiers,    -1.358    -2.077     -         2,841     -      828,851      ``017``
+                       460 um spine
+46    lbp_top          global route, tier      +0.371    0          -         37,352    -      859,242      ``017``
+                       bands, 490 um spine
+47    lbp_top          global route, tiers,    +0.517    0          -         2,184     -      829,658      ``017``
+                       490 um spine
+48    lbp_top          route stage, 490 um     +0.708    0          +0.039    -         0      -            ``017``
+                       spine
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -110,14 +130,20 @@ Runs 32 to 37 are the trial layouts of record 015, each rebuilt by
 time ideal clocks after setup repair at placement, their overflow is at the
 route stage's layer shares, their area is the top's placed cells, and run
 36 stopped in detailed placement. Run 38 is one ``make signoff`` from a
-clean checkout of release 1.3, whose layout equals that of run 31.
+clean checkout of release 1.3, whose layout equals that of run 31. Run 39 is
+the partition of record 017 under the whole sign-off, whose only failed check
+compared the views of release 1.3 until the new ones were committed. Runs 40
+to 47 are the trial layouts of record 017 at global route, rebuilt by
+``make trial-top`` from the checkout, or by ``make groute-top`` for run 47,
+which is the layout in use; their figures are as for runs 32 to 37. Run 48
+is that layout's route stage, whose hold is at the fast corner.
 
 2. Sign-off figures
 ===================
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by the sign-off command's record option: the partition's on
-the layout of run 13, the top's on that of run 30. The excerpts folder holds
+the layout of run 39, the top's on that of run 49. The excerpts folder holds
 the verdict lines of the whole sign-off runs of run 38 (``*_signoff.txt``)
 and of its release-bar runs (``*_release.txt``), each of which passed its
 record check against that file.
@@ -125,8 +151,11 @@ record check against that file.
 3. RTL freeze
 =============
 
-The RTL is frozen at commit ``ccf88fc``, the last commit that changes
-``rtl/``, after the changes that the top's first routes and sign-off runs
-called for (records 005 and 006). Runs 13 and 14 are on that RTL. From then
-on an RTL change needs a reason from a report, a review or a failing test,
-written in its commit message.
+The RTL is frozen at commit ``2c5ea21``, the last commit that changes
+``rtl/``, which moved each bank tier's arbiters and selects into a unit of
+its own for the die-area goal (records 015 and 017, plan section 8). Runs 39
+to 50 are on that RTL. The RTL before it was frozen at ``ccf88fc``, after
+the changes that the top's first routes and sign-off runs called for
+(records 005 and 006), and runs 13 to 38 are on that RTL. An RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit message.
