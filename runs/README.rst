@@ -96,8 +96,12 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
                        bands, 490 um spine
 47    lbp_top          global route, tiers,    +0.517    0          -         2,184     -      829,658      ``017``
                        490 um spine
-48    lbp_top          route stage, 490 um     +0.708    0          +0.039    -         0      -            ``017``
+48    lbp_top          route stage, 490 um     +0.708    0          +0.039    63        0      -            ``017``
                        spine
+49    lbp_top          sign-off, 490 um        +0.560    0          +0.067    63        0      701,235      ``017``
+                       spine
+50    both levels      make signoff, clean     +0.560    0          +0.067    63        0      701,235      ``018``
+                       checkout
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -136,7 +140,11 @@ compared the views of release 1.3 until the new ones were committed. Runs 40
 to 47 are the trial layouts of record 017 at global route, rebuilt by
 ``make trial-top`` from the checkout, or by ``make groute-top`` for run 47,
 which is the layout in use; their figures are as for runs 32 to 37. Run 48
-is that layout's route stage, whose hold is at the fast corner.
+is that layout's route stage, whose hold is at the fast corner, with the
+route stage's own overflow, and run 49 its whole sign-off with the record
+option, whose only failed check read the partition's earlier report and
+whose open item is the die-area goal. Run 50 is one ``make signoff`` from a
+clean checkout of the layout of runs 39 and 49, whose DEFs it repeated.
 
 2. Sign-off figures
 ===================
@@ -144,7 +152,7 @@ is that layout's route stage, whose hold is at the fast corner.
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by the sign-off command's record option: the partition's on
 the layout of run 39, the top's on that of run 49. The excerpts folder holds
-the verdict lines of the whole sign-off runs of run 38 (``*_signoff.txt``)
+the verdict lines of the whole sign-off runs of run 50 (``*_signoff.txt``)
 and of its release-bar runs (``*_release.txt``), each of which passed its
 record check against that file.
 
