@@ -172,8 +172,8 @@ placement bands                        the plan's bands that hold each tier's ce
 buffers at the top                     15,319 buffers, inverters, ties and diodes added by the layout
                                        (release 1.3: 14,803), 3,475 of them setup repair and 4,143 trees
                                        on captured words, read line selects and write lines.
-clock spread at the top                Insertion at the slow corner runs from 1.537 ns (SRAM clock pins,
-                                       led by 0.8 ns on purpose) to 2.466 ns, 0.46 ns later than release
+clock spread at the top                Insertion at the slow corner runs from 1.603 ns (SRAM clock pins,
+                                       led by 0.8 ns on purpose) to 2.566 ns, 0.5 ns later than release
                                        1.3's; each sink group spreads over 0.029 to 0.044 ns (run record
                                        017). Hold slack is +0.067 ns at sign-off and +0.048 ns in flat
                                        timing.

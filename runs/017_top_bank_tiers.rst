@@ -160,13 +160,27 @@ went, the report gave 0 violations, and the partition's routed database was
 unchanged. The sign-off figures of the routed layout are those of run record
 018.
 
+The layout adds 15,319 cells to the synthesized netlist (release 1.2:
+14,803), by the cause that ``make buffer-causes-route`` gives on the routed
+database: setup repair 3,475, fanout and slew trees on the captured bank
+words 1,400, the read line selects 1,388 and the write lines 1,355, the clock
+tree 1,323, ties 1,391, the scan enable's tree 859, hold repair 834, long
+wires from the bank side to the spine 730, the reset's tree 274, the
+partitions' inputs 225, port buffers 98, antenna diodes 16, and 1,951
+repeaters on other nets. The top places at 52,160 cells and ends at 43,248
+instances without fill.
+
 The clock tree at the slow corner reaches the SRAM clock pins at 1.604 to
 1.648 ns and the registers at 2.443 to 2.486 ns (release 1.2: 1.108 and
 2.025 ns), 0.82 to 0.87 ns apart as the SRAM lead asks; within each group
 the arrivals spread over 0.029 ns (partitions' clock pins), 0.038 ns (top
 registers), 0.043 ns (bank registers) and 0.044 ns (SRAM pins). At the fast
 corner the SRAM pins are reached at 0.752 to 0.785 ns and the registers at
-1.117 to 1.187 ns.
+1.117 to 1.187 ns. The target checks, with the routed parasitics, give the
+SRAM pins at 1.603 to 1.670, 1.029 to 1.076 and 0.708 to 0.750 ns and the
+registers at 2.440 to 2.566, 1.568 to 1.671 and 1.082 to 1.181 ns at the
+slow, typical and fast corners (run record 018). Hold slack is +0.067 ns at
+sign-off and +0.048 ns in flat timing (release 1.2: +0.071 and +0.050 ns).
 
 Not run: clock tree, routing and sign-off of any layout at the goal's
 outline, and of ``tier_free_spine_460``.

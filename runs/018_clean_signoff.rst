@@ -78,7 +78,7 @@ same trunk net as in run record 017, and its product rule report gave 0
 violations. The project's own scripts gave: flat timing setup +0.268 ns and hold +0.048 ns with 0 of 141,344 drivers
 partly annotated (release 1.3: +0.198 and +0.050 ns), compliance 0
 violations at both levels, 43,248 top instances against 41,339, clock slew
-0.080 ns and insertion 1.537 to 2.466 ns at the slow corner (release 1.3:
+0.087 ns and insertion 1.603 to 2.566 ns at the slow corner (release 1.3:
 1.108 to 2.025 ns), electromigration at 52.9% of the limit at the top and
 29.9% in the partition, and the top's utilization of 47.95%, listed.
 

@@ -44,7 +44,7 @@ project's own scripts, recorded in `runs/`.
 | static IR drop | 1% per level | partition 0.33%; top 0.25% | sign-off |
 | electromigration | kit's DC limits | worst 29.9% (partition), 52.9% (top) of the limit | target checks |
 | product rules | 0 violations | 0 at both levels (reserved tracks, trunks, padding) | compliance report |
-| clock slew | within each pin's limit | worst 0.176 ns (partition), 0.080 ns (top) | target checks |
+| clock slew | within each pin's limit | worst 0.176 ns (partition), 0.087 ns (top) | target checks |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN on its die area | `runs/excerpts/` |
 | `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 17 min 15 s | run record 018 |
 | CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 21 min 30 s (`c97de49`) | run record 018 |
@@ -102,8 +102,8 @@ Each item stands in `signoff/pending` where a check measures it.
   order and handshake cycles in a case that the locked testbench does not
   run, and no output value; the sign-off command also counts the proved
   survivor 7 as a survivor.
-- The top's clock insertion runs from 1.537 ns (SRAM clocks, led by 0.8 ns
-  on purpose) to 2.466 ns at the slow corner, 0.46 ns later than release
+- The top's clock insertion runs from 1.603 ns (SRAM clocks, led by 0.8 ns
+  on purpose) to 2.566 ns at the slow corner, 0.5 ns later than release
   1.3's; hold slack is +0.067 ns at sign-off and +0.048 ns in flat timing.
 - The placement bands per tier that the plan asked for raised the tier gaps'
   east-west demand and are off (`tier_bands` 0).
