@@ -141,7 +141,8 @@ Pixels per cycle               3.987            3.987
 * Hand-off set, committed views under the sign-off command's rebuilt check,
   integration notes and the product rule script's description.
 * ``make signoff`` from a clean checkout in one invocation (1 h 17 min 15 s of wall
-  time, run record 018), and CI on a fresh clone (21 min 30 s on ``c97de49``).
+  time, run record 018), and CI on a fresh clone (21 min 30 s on ``c97de49``,
+  16 min 2 s on the release commit ``ebd6641``).
 
 5. Open
 =======

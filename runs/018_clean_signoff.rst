@@ -35,6 +35,10 @@ and exit status 0 after **21 min 30 s**, at a peak of 3,358,312 kB. A first
 start of it a few seconds earlier was stopped and its clone made again; its
 lines at the head of the log are those of the stopped start.
 
+After the release commit ``ebd6641``, ``.ci/run`` ran once more, alone, on a
+fresh clone of it with an empty ``HOME``: ``ci: every part passed``, exit
+status 0, in **16 min 2 s**, at a peak of 3,358,416 kB.
+
 2. Steps
 ========
 

@@ -47,7 +47,7 @@ project's own scripts, recorded in `runs/`.
 | clock slew | within each pin's limit | worst 0.176 ns (partition), 0.087 ns (top) | target checks |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN on its die area | `runs/excerpts/` |
 | `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 17 min 15 s | run record 018 |
-| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 21 min 30 s (`c97de49`) | run record 018 |
+| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 21 min 30 s (`c97de49`) and 16 min 2 s (`ebd6641`, the release commit) | run record 018 |
 
 ## Use
 
@@ -110,4 +110,4 @@ Each item stands in `signoff/pending` where a check measures it.
 
 The figures above are from the clean-checkout `make signoff` of commit
 `c97de49` (run record 018); CI passed on a fresh clone of that commit in
-21 min 30 s.
+21 min 30 s, and on the release commit `ebd6641` in 16 min 2 s.
