@@ -182,6 +182,7 @@ ci-checks-rtl:
 	PNR="$(PNR)" tests/rules_bad_input.sh
 	$(MAKE) spef-join-bad
 	$(MAKE) reset-x-rtl
+	$(MAKE) grant-wait grant-wait-bad
 	$(CI_END)
 
 ci-formal:
@@ -220,6 +221,7 @@ ci-targets-top: ci-layout-top
 -include tools/sim.mk
 -include tests/scan/scan.mk
 -include tests/reset/reset.mk
+-include tests/arbiter/arbiter.mk
 -include tests/formal/formal.mk
 -include flow/checks/compliance.mk
 -include flow/release.mk

@@ -341,6 +341,11 @@ a clear packet and an error                     beat order; an error after the c
                                                 again
 ==============================================  ===================================================
 
+Round robin bounds the wait at a shared bank. While an access waits, no other
+requester of the same bank and slot parity is granted twice. A stripe's write
+and its four row reads are five requesters, and ten of the twenty take each
+parity, so an access is granted after at most nine others.
+
 6. Reset
 ========
 

@@ -29,9 +29,9 @@ The cycles and times are those of the sign-off bench check on the RTL of commit 
 | `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 9,996 | 0.8 s |
 | `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 19,150 | 1.6 s |
 | `+test=random +seed=2` | the same with another seed | 24,642 | 2.3 s |
-| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write, the grant turns of two stripes at one bank and a frame released with its writes queued (section below) | 131,203 | 13.3 s |
+| `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write, the grant turns of two stripes at one bank, a frame released with its writes queued and the grant turns of stripes 1 and 3 at bank 2 (section below) | 134,240 | 10.7 s |
 
-In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. With review part 10 (commit d3f755d), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 25.8 seconds and the review run takes 10.1 seconds. With both parts (commit 222c34b), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 31.6 seconds and the review run takes 13.3 seconds, while a layout sign-off of the top shared the machine. The review rows of both tables are from that run. The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds.
+In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. With review part 10 (commit d3f755d), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 25.8 seconds and the review run takes 10.1 seconds. With both parts (commit 222c34b), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 31.6 seconds and the review run takes 13.3 seconds, while a layout sign-off of the top shared the machine. The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds. With review part 11, `signoff run signoff/lbp_top.toml --only design,bench -j 3` passes with 14 of 14 and 15 of 15 items in 71 seconds, the twelve runs add up to 25.7 seconds and the review run takes 10.7 seconds, and the same check of the partition passes in 70 seconds. The review row of the table above is from that run. The gate-level check of the top (`--only gatesim -j 4`) with part 11 passes 24 of 24 items in 148 s.
 
 ## Random frames
 
@@ -49,7 +49,7 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 
 ## Review run
 
-`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank, an eighth on the last write of a cut frame, a ninth on the grant turns of two stripes at one bank and a tenth on a frame released while its writes are queued, run in order with a reset between them. `+part=N` runs part N alone, and an unknown part fails the run. All ten parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top. The times below are of one part at a time, run alone. Rows 7 and 8 are from the bench of commit a49964e, row 9 from that of commit 7bfa2d2, row 10 from that of commit d3f755d, and the last row from the bench with both parts (commit 222c34b).
+`+test=review` holds the six cases of the plan's second review, a seventh part on one stripe's own slots sharing a bank, an eighth on the last write of a cut frame, a ninth on the grant turns of two stripes at one bank, a tenth on a frame released while its writes are queued and an eleventh on the grant turns of stripes 1 and 3 at bank 2, run in order with a reset between them. `+part=N` runs part N alone, and an unknown part fails the run. All ten parts pass on the RTL of commit 50a9959, as it stands with the scan change of ccf88fc on top, and all eleven on the RTL with the bank tiers. The times below are of one part at a time, run alone. Rows 7 and 8 are from the bench of commit a49964e, row 9 from that of commit 7bfa2d2, row 10 from that of commit d3f755d, row 11 from the bench that adds it on the RTL with the bank tiers, while the mutant check of the top shared the machine, and the last row from the sign-off bench check with part 11.
 
 | part | checks | cycles | time |
 |---|---|---|---|
@@ -63,7 +63,8 @@ The table's cycles were taken on the RTL of that time. On the RTL of commit 50a9
 | `+part=8` | Stripe 0 at width 64 and kernel 5 on the lower halves of banks 0 to 4 cuts a frame 4 to 7 pixels into line 5 by the next frame start, so that its last write is word 0 of slot 0, and moves to banks 10 to 14 for one or two frames. Stripe 2 claims the same half banks during the cut frame, and its first write is that same word. Stripe 1 reads the upper halves throughout. In 24 rounds every pixel must be right and stripe 2 must follow the cut frame (section "Mutant survivors") | 21,708 | 2.6 s |
 | `+part=9` | Stripes 0 and 2 at kernel 5 send the same frames (widths 32, 64 and 128, 5 to 7 lines) from the same cycle on mirrored maps, with slot 0 or 1 on the two halves of bank 3 or 15 and the other slots on private whole banks. In line 0 or 1 the write and row 4 or row 3 of both stripes ask that bank in the same odd cycles. In each of 12 rounds both frame starts must be accepted in one cycle, at least one stripe must be held, and the two frames must begin and end their output within 6 cycles of each other (section "Grant order (mutants 14 and 94)") | 5,992 | 0.7 s |
 | `+part=10` | Stripe 0 at width 32 sends a one-line frame of 16 pixels on the lower halves of banks 0 to 4 while stripe 2 (width 64, kernel 5) owns them, so its write queue is full when its claim is granted. Stripe 3 (width 32, kernel 3) reads the upper half of bank 0 in two lines of three, in the odd cycles of stripe 0's write. A one-pixel frame at kernel 3 on banks 10 to 12 follows at once, then a 5-line frame at kernel 5 that also claims stripe 3's half banks 15 and 16, and another one-pixel frame. Stripe 2's next frame of 12 lines waits for the one-line frame. In 16 rounds, with stripe 3's frames of 20 to 31 lines, every pixel must be right (section "Late write of a released frame") | 18,096 | 1.6 s |
-| all parts | as above | 131,203 | 13.3 s |
+| `+part=11` | Part 9 on stripes 1 and 3, whose writes and rows 3 and 4 take the even cycles, with slot 0 or 1 on the two halves of bank 2 and the other slots on private banks 5 to 8 and 15 to 18, at widths 32, 64 and 128. In the rounds with slot 0 the writes and rows 4 of both stripes, requesters 5, 9, 15 and 19, ask bank 2's even-cycle arbiter in the same cycles. In each of 6 rounds both frame starts must be accepted in one cycle, at least one stripe must be held, and the two frames must begin and end their output within 6 cycles of each other (section "Grant turns at bank 2 (mutant 24)") | 3,099 | 1.1 s |
+| all parts | as above | 134,240 | 10.7 s |
 
 ### Ownership assertion
 
@@ -119,6 +120,7 @@ The draw follows the RTL's text, so every run of a level on one RTL drew the sam
 | top | with parts 9 and 10 | 27 of 30 caught, 1 proved equivalent, 1 set aside | 20 of 20 | 5, 11, 14 | 770 s | 12 min 51 s |
 | partition | with parts 9 and 10 | 29 of 30 caught, 1 set aside | 19 of 20 | 18, 100 | 378 s | 6 min 20 s |
 | top, bank tiers | with parts 9 and 10 | 28 of 30 caught, 3 proved equivalent, 2 set aside | 20 of 20 | 7, 24 | 802 s | not recorded |
+| top, bank tiers | with part 11 | 28 of 30 caught, 3 proved equivalent, 2 set aside | 20 of 20 | 7, 24 | 545 s | 9 min 6 s |
 
 The row with part 10 is from `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` on the RTL of ccf88fc with the bench of commit d3f755d, which adds review part 10 alone. Mutants 99 and 106 are caught by the review run, both in part 10, whose first round fails with the output of stripe 0's 5-line frame (358 and 320 failing checks). The last two rows are from the same command at both levels (`--out build/stripe_mutants` for the partition) with the bench of commit 222c34b, which holds parts 9 and 10, run side by side. Mutants 94, 99 and 106 are caught by the review run, and the top's three survivors are the three that `tap`, `reset_grant` and `odd_turn` prove to change no port (section "Proofs"). The partition's figures did not move.
 
@@ -158,7 +160,7 @@ The check's own proof, which starts from all zeros and not from a reset, did not
 | partition | 18 | Row 1 counts as ready only when its word is present, whatever the kernel | proved, `row_ready` |
 | partition | 100 | `next_output_column` keeps its value through a reset | proved, `needs_output` |
 | top, bank tiers | 7 | As 5 | proved, `tap` |
-| top, bank tiers | 24 | Requester 19 (stripe 3, row 4) loses its turn at bank 2's even-cycle arbiter to any lower requester, and takes the first turn after its own grant or a reset | changes grants and handshake cycles, not reached by the locked bench, listed as a miss (section "Grant turns at bank 2 (mutant 24)") |
+| top, bank tiers | 24 | Requester 19 (stripe 3, row 4) loses its turn at bank 2's even-cycle arbiter to any lower requester, and takes the first turn after its own grant or a reset | changes grants and handshake cycles, not the ports' rules; review part 11 reaches it and the arbiter check outside the sign-off bench fails on it, listed as a miss (section "Grant turns at bank 2 (mutant 24)") |
 
 ### Proofs
 
@@ -238,7 +240,18 @@ The same copy added a variant of review part 9 with stripes 1 and 3, whose write
 | bank tiers | 9 and 15 (first round), 10 and 16 (others) | 6 cycles after | 5,991 | pass |
 | mutant 24 | 0 and 5 or 6 (width 32), 6 and 0 (widths 64 and 128) | 5 or 6 cycles after (width 32), 6 cycles before (widths 64 and 128) | 5,931 | pass |
 
-The mutant thus changes which stripe is held where the four streams meet, and the ports' handshake cycles, but here each stripe still leads the other by at most one word and one slot, which round robin allows. The interface specification, section 5.4, leaves the order of accesses to a shared bank free, and section 5.2 fixes the latency only on banks that serve no other stripe. No case was found in which the change breaks a rule that the ports show, and no other case was tried. A proof that the mutant changes no port would be false, so none was written. The bench is locked for this change, so survivor 24 stands in `signoff/pending` with its figure and cause.
+The mutant thus changes which stripe is held where the four streams meet, and the ports' handshake cycles, but here each stripe still leads the other by at most one word and one slot, which round robin allows. The interface specification, section 5.4, leaves the order of accesses to a shared bank free, and section 5.2 fixes the latency only on banks that serve no other stripe. No case was found in which the change breaks a rule that the ports show, and no other case was tried. A proof that the mutant changes no port would be false, so none was written.
+
+The interface specification, section 5.4, now gives the bound that round robin guarantees: while an access waits, no other requester of its bank and slot parity is granted twice. The RTL meets it, because after a grant to requester g the mask holds exactly the requesters above g, so the next grant goes to the first requester after g in cyclic order, and while requester i asks the grants move forward and reach i before they pass it. Review part 11 is the variant above with six rounds (slot 0 and slot 1 at widths 32, 64 and 128) and the port checks of part 9, which pass with the mutant as on the RTL. The bound itself is checked at every arbiter by `lbp_grant_wait_check` in `tb/lbp_grant_wait_check.sv`, which is bound to `lbp_round_robin` and reports with `$error` when a requester is granted a second time while another waits, or when a grant does not name exactly one requester that asks. The sign-off bench check counts a `bind` as a place where the bench reaches inside the design and fails its design check on it, so the file is not in the bench lists of either level. It runs only in a build of the same testbench with the file added, which no target of the Makefile makes yet. A netlist without `lbp_round_robin`, such as the top's flat netlist, leaves nothing to bind to, and the simulator then builds and runs the bench without the check.
+
+In that build, on the RTL with the bank tiers, all twelve runs passed with no `$error`. On a copy of the RTL in which bank 2's even-cycle arbiter of `u_tier0` alone inverts bit 19 of its mask in the search, as mutant 24 does, the other eleven runs passed and the review run stopped in part 11, 73 cycles into its first round:
+
+```
+[874669000] %Error: lbp_grant_wait_check.sv:38: Assertion failed in lbp_tb.dut.u_tier0.g_bank[2].u_even_arbiter.u_grant_wait_check.unnamedblk1.unnamedblk2: lbp_tb.dut.u_tier0.g_bank[2].u_even_arbiter.u_grant_wait_check: requester 9 granted twice while requester 19 waits
+%Error: tb/lbp_grant_wait_check.sv:38: Verilog $stop
+```
+
+The sign-off mutant check simulates each mutant in one flat module, in which no `lbp_round_robin` is left, so the checker cannot act there either. With part 11 in the bench, `signoff run signoff/lbp_top.toml --only mutants -j 4` on the RTL with the bank tiers passed 2 of 2 items in 545 s, with 28 of 30 caught (3 proved equivalent, 2 set aside, 16 and 23 redrawn) and 20 of 20 in control logic, as before part 11. Survivors 7 and 24 remain, so survivor 24 stays in `signoff/pending` with its figure and cause.
 
 ## Protocol model cases
 
@@ -277,4 +290,4 @@ The bench checks the following readings where the specification leaves room.
 * With private banks, outputs ready and a source that is always valid, `in<s>_ready` is never low while a beat is offered, from the first accepted beat on, across frame starts, cut frames and packets between frames.
 * Two half slots of one stripe on the two halves of one bank are not a bank shared with another stripe, so the fixed latency and the no-bubble rule hold for such a map (review part 7). The plan's section 3.3 gives the limit behind this, one access per parity of a bank in two cycles, which two streams of one parity meet exactly. The interface specification, section 5.2, does not name such a map.
 * Accesses of several stripes to one bank are granted one per cycle, round robin among the requesters of that cycle's slot parity, in a free order (interface specification, section 5.4). The slot parity and the grant order are not visible at the ports, so the bench checks neither. It checks their effect: every output value, and, on banks that serve no other stripe, the fixed latency and the absence of bubbles, with a stripe's own two slots on one bank included (part 7). Starvation would show only as the watchdog's failure.
-* Round robin is read as a bound on turns. A requester that asks is granted before any other requester of its bank and parity is granted a second time, whatever the order. Two stripes that send the same frames from the same cycle on mirrored maps are then granted in turn where they meet, and neither stripe's input can lead the other's by more than one word and one slot of the parity, 6 cycles (review part 9).
+* Round robin bounds the turns (interface specification, section 5.4). A requester that asks is granted before any other requester of its bank and parity is granted a second time, whatever the order. Two stripes that send the same frames from the same cycle on mirrored maps are then granted in turn where they meet, and neither stripe's input can lead the other's by more than one word and one slot of the parity, 6 cycles (review part 9).
