@@ -492,7 +492,92 @@ holds only between resets, since a scan shift may load them unequal. The
 grant register's path of up to about 3 mm to the partition's ``acc_grant``
 pin could not be judged from the plan; it is measured at placement.
 
-6. Method
+6. Review of the release 1.5 rounding ECO
+=========================================
+
+The ECO plan (*muskrat-lbp release 1.5: rounding ECO on release 1.4*) was
+reviewed on the requirements and the plan alone. The review checked the
+rounding rule against round half to even and the clamp with a script of its
+own, near every tie and at random sums over the 25-bit range at all 16
+shifts, and found no difference. It worked ties at shifts 1 to 15 with both
+parities of ``q``, ties at -1/2 and -3/2, results at 4094, 4095 and 4096,
+shift 0, the result register's clock gate and scan pins, the padding rule
+against the kit's 19 masters with five or more signal pins, the reserved
+Metal5 tracks and trunk spacing, hold at the fast corner, and the timing
+views and flat timing. None of these showed a fault in the logic. Its
+findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The plan gave the start cells their status back before the antenna
+       repair, which legalizes each diode and can move a start cell beside
+       it, so ``cells_moved`` would fail. A refill before the repair leaves
+       no site for a diode, and a diode on a net that keeps its wires is
+       never routed.
+     - medium
+     - The start cells stay locked through the antenna repair, the fill
+       and the detailed route. The window is filled once, after the repair.
+       The stage stops if a diode joins a net that keeps its wires.
+     - ``frozen``, ``antenna`` and ``routing`` of the partition's ECO
+       sign-off run. A run with a diode forced onto a new net was not made,
+       since the trial needed none.
+   * - ECO-2
+     - The router moves wires of neighbouring nets (57 in the trial, five
+       of them clock nets), and the plan bounded neither their layers nor
+       their kind. A moved Metal5 wire could change the abstract, and a moved
+       clock wire the tree.
+     - medium
+     - None to the router, which no command holds. The plan states that the
+       abstract closes Metal5 over the outline whatever the wires, and names
+       the checks that hold the clock tree, the trunks and the reserved
+       tracks.
+     - ``views-stripe-eco`` (abstract compared byte for byte), ``frozen``
+       clock tree and ``clocks`` of the ECO sign-off run, the compliance
+       report of the ECO layout, and the run record's list of moved nets.
+   * - ECO-3
+     - Fill was cleared within 40 um of the centre, yet the trial placed
+       cells 69 um away, which fits only a square window measured along x
+       plus y.
+     - low
+     - The window is a square of 40 um each side of the centre in x and y,
+       by cell origin, and the stage stops if a new cell's origin lies
+       outside it.
+     - ``eco.rpt`` of the ECO stage, and ``placement`` of the sign-off run.
+   * - ECO-4
+     - The top's ECO configuration had a ``[frozen]`` table but no goals of
+       its own.
+     - low
+     - Goals of 0 cells added, 0 removed and 0 nets rerouted at the top.
+     - ``goals`` of the top's ECO sign-off run.
+   * - ECO-5
+     - The case set had exact ties but no exact multiples of the step. A tie
+       mask one bit short passes every tie and gives 0 for shift 4 and sum
+       16, where the result is 1.
+     - low
+     - Exact multiples (2 and 6 half steps) at every shift, beside the sums
+       one above and one below the ties at 3, 5 and 8,189 half steps that
+       the set had.
+     - ``+test=rounding``, and the mutant check of the patched RTL.
+   * - ECO-6
+     - The plan named only ``make eco-sources`` and not the targets that
+       run the ECO stage and sign off both ECO configurations.
+     - low
+     - The plan lists the targets, and ``make signoff`` runs them.
+     - The clean-checkout ``make signoff`` of release 1.5.
+
+The review also noted that a cone input taken from a register's inverted
+output would find no pin on a flop with ``Q`` only. The ECO stage stops on a
+cone input without its pin, and ``equiv`` would show an inversion.
+
+7. Method
 ==========
 
 Each case was recomputed against the plan from the kit's LEF, Liberty and
