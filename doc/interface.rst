@@ -132,13 +132,36 @@ With ``o = (5 - K) / 2``, the output for the window whose newest pixel is at
 .. code-block:: text
 
    acc    = sum over i, j in 0..K-1 of C[o + i][o + j] * P[y - K + 1 + i][x - K + 1 + j]
-   biased = acc + (shift > 0 ? 2**(shift - 1) : 0)
-   result = clamp(biased >>> shift, 0, 4095)
+   q      = floor(acc / 2**shift)
+   r      = acc - q * 2**shift
+   result = clamp(rounded, 0, 4095)
 
 Row 0 of the kernel applies to the oldest line of the window and column 0 to
-the leftmost column. ``>>>`` is an arithmetic shift, so the rounding is to the
-nearest value with halves rounded up. The sum needs 25 bits and no
-intermediate result wraps.
+the leftmost column. The sum needs 25 bits and no intermediate result wraps.
+
+For a shift above 0, ``rounded`` is the nearest value to ``acc / 2**shift``
+and a tie goes to the even neighbour. It is ``q`` where
+``r < 2**(shift - 1)`` and ``q + 1`` where ``r > 2**(shift - 1)``. Where
+``r = 2**(shift - 1)`` it is ``q`` if ``q`` is even and ``q + 1`` if ``q`` is
+odd. The rule holds for negative sums as well. At shift 0, ``rounded`` is
+``acc``. The clamp is applied after the rounding, so a sum that rounds to
+4096 gives 4095. Release 1.4 rounds halves up instead, with
+``rounded = (acc + 2**(shift - 1)) >>> shift`` and ``>>>`` an arithmetic
+shift.
+
+The cases below show where the two releases differ and where they agree.
+
+=====  ======  ===========  ====================================
+Shift  acc     Release 1.4  Release 1.5
+=====  ======  ===========  ====================================
+1      5       3            2
+1      7       4            4
+2      10      3            2
+2      6       2            2
+1      8,191   4095         4095 (4096 before the clamp)
+15     16,384  1            0
+15     81,920  3            2
+=====  ======  ===========  ====================================
 
 4. Configuration
 ================
