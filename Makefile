@@ -97,7 +97,7 @@ CI_END             = @echo "ci: $@ passed $$(date +%T)"
 
 ci:
 	@echo "ci: started $$(date +%T)"
-	$(MAKE) --keep-going --jobs=$(CI_PARTS) --output-sync=recurse ci-layout ci-checks ci-function
+	$(MAKE) --keep-going --jobs=$(CI_PARTS) --output-sync=recurse ci-layout ci-checks ci-function ci-eco
 	@echo "ci: every part passed $$(date +%T)"
 
 # Lock, design description, testbench, mutants and, since the RTL freeze,
@@ -217,6 +217,40 @@ ci-targets-top: ci-layout-top
 	$(MAKE) targets-top TOP_SIGNOFF_DIR=$(CI_OUT)/top_layout
 	$(CI_END)
 
+# The rounding ECO of release 1.5 on the routed partition through its
+# detailed route, then the sign-off command's layout, timing and frozen
+# checks on it and its equivalence with the patched RTL, and the testbench
+# on the patched RTL against the patched model
+.PHONY: ci-eco ci-eco-sources ci-flow-stripe-eco ci-layout-stripe-eco ci-equiv-stripe-eco ci-function-eco
+
+ci-eco: ci-flow-stripe-eco ci-layout-stripe-eco ci-equiv-stripe-eco ci-function-eco
+
+ci-eco-sources:
+	$(CI_START)
+	$(MAKE) eco-sources
+	$(CI_END)
+
+ci-flow-stripe-eco: ci-flow-stripe ci-eco-sources
+	$(CI_START)
+	$(MAKE) final-stripe-eco views-stripe-eco
+	$(CI_END)
+
+ci-layout-stripe-eco: ci-flow-stripe-eco
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_eco.toml --only $(LAYOUT_CHECKS),frozen -j $(CI_LAYOUT_CORES) \
+	    --out $(CI_OUT)/stripe_eco_layout
+	$(CI_END)
+
+ci-equiv-stripe-eco: ci-flow-stripe-eco
+	$(CI_START)
+	$(MAKE) equiv-stripe-eco
+	$(CI_END)
+
+ci-function-eco: ci-eco-sources
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_eco.toml --only design,bench -j 3 --out $(CI_OUT)/stripe_eco_function
+	$(CI_END)
+
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tests/scan/scan.mk
@@ -225,22 +259,25 @@ ci-targets-top: ci-layout-top
 -include tests/formal/formal.mk
 -include flow/checks/compliance.mk
 -include flow/release.mk
+-include flow/eco.mk
 
 # ---------------------------------------------------------------------------
-# Sign-off of every level from a clean build, then the project's own scripts.
+# Sign-off of release 1.5 from a clean build: both levels' base databases
+# (release 1.4's), the rounding ECO on the partition, the sign-off command on
+# both ECO configurations, and the project's own scripts on the ECO layouts.
 # Every step runs, and the target fails if any step failed.
 # ---------------------------------------------------------------------------
 SIGNOFF_STEPS := \
-    "$(MAKE) final-stripe views-stripe release-views-stripe" \
-    "$(SIGNOFF) run signoff/stripe_pipeline.toml" \
-    "$(MAKE) equiv-stripe" \
-    "$(MAKE) check-floorplan-stripe compliance-stripe targets-stripe" \
-    "$(MAKE) scan-shift-stripe reset-x-rtl reset-x-stripe-netlist" \
-    "$(MAKE) final-top release-views-top" \
-    "$(SIGNOFF) run signoff/lbp_top.toml" \
-    "$(MAKE) equiv-top" \
-    "$(MAKE) check-floorplan-top compliance-top targets-top scan-shift-top reset-x-top-netlist" \
-    "$(MAKE) flat-timing" \
+    "$(MAKE) final-stripe views-stripe final-top base-unchanged" \
+    "$(MAKE) eco release-views-stripe" \
+    "$(SIGNOFF) run signoff/stripe_pipeline_eco.toml" \
+    "$(MAKE) equiv-stripe-eco" \
+    "$(MAKE) checks-stripe-eco" \
+    "$(MAKE) release-views-top" \
+    "$(SIGNOFF) run signoff/lbp_top_eco.toml" \
+    "$(MAKE) equiv-top-eco" \
+    "$(MAKE) checks-top-eco grant-wait" \
+    "$(MAKE) flat-timing-eco" \
     "$(MAKE) release"
 
 signoff:

@@ -32,39 +32,49 @@ release: rules
 release-views: release-views-stripe release-views-top
 
 # Netlists with and without supplies and physical cells:
-# $(call handoff_netlists,LEVEL,ROUTED_DIR)
-handoff_netlists = flow/stage.sh $(BUILD)/$(1)/handoff/netlists.stamp $(2)/$(1).odb flow/scripts/handoff.tcl -- \
+# $(call handoff_netlists,LEVEL,ROUTED_DIR,BUILD_DIR)
+handoff_netlists = flow/stage.sh $(BUILD)/$(3)/handoff/netlists.stamp $(2)/$(1).odb flow/scripts/handoff.tcl -- \
     env THREADS=$(THREADS) DB_IN=$(2)/$(1).odb \
-    VIEW_VERILOG=$(BUILD)/$(1)/handoff/$(1).v VIEW_PG_VERILOG=$(BUILD)/$(1)/handoff/$(1).pg.v \
+    VIEW_VERILOG=$(BUILD)/$(3)/handoff/$(1).v VIEW_PG_VERILOG=$(BUILD)/$(3)/handoff/$(1).pg.v \
     $(PNR) flow/scripts/handoff.tcl
 
 # One mode's constraints, read on the routed parasitics at the slow corner:
-# $(call handoff_sdc,LEVEL,ROUTED_DIR,LIBS,MODE)
-handoff_sdc = flow/stage.sh $(BUILD)/$(1)/handoff/$(4).stamp $(2)/$(1).odb $(2)/$(1).spef \
+# $(call handoff_sdc,LEVEL,ROUTED_DIR,LIBS,MODE,BUILD_DIR)
+handoff_sdc = flow/stage.sh $(BUILD)/$(5)/handoff/$(4).stamp $(2)/$(1).odb $(2)/$(1).spef \
     constraints/$(1).sdc $(3) flow/scripts/handoff.tcl -- \
     env THREADS=$(THREADS) DB_IN=$(2)/$(1).odb SPEF=$(2)/$(1).spef LIBS="$(3)" \
-    SDC=constraints/$(1).sdc SIGNOFF_MODE=$(4) VIEW_SDC=$(BUILD)/$(1)/handoff/$(1)_$(4).sdc \
+    SDC=constraints/$(1).sdc SIGNOFF_MODE=$(4) VIEW_SDC=$(BUILD)/$(5)/handoff/$(1)_$(4).sdc \
     $(PNR) flow/scripts/handoff.tcl
 
-RELEASE_STRIPE_ROUTED := $(RELEASE_FROM)/stripe_pipeline/route
+# Release 1.5 hands off the partition with the rounding ECO and the base
+# top, whose GDS and timing views take the ECO partition's. The build
+# folders of each are named here.
+RELEASE_STRIPE_DIR    := stripe_pipeline_eco
+RELEASE_TOP_DIR       := lbp_top_eco
+RELEASE_STRIPE_ROUTED := $(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/route
 RELEASE_TOP_ROUTED    := $(RELEASE_FROM)/lbp_top/route
-RELEASE_TOP_LIBS       = $(LIB_SLOW) $(SRAM_SLOW) $(TOP_STRIPE_LIB)
+RELEASE_STRIPE_VIEWS  := $(BUILD)/$(RELEASE_STRIPE_DIR)/views
+RELEASE_TOP_LIBS       = $(LIB_SLOW) $(SRAM_SLOW) $(RELEASE_STRIPE_VIEWS)/stripe_pipeline_slow.lib
 
 release-views-stripe:
-	$(MAKE) write-views-stripe STRIPE_ROUTED_DIR=$(RELEASE_STRIPE_ROUTED)
-	$(call handoff_netlists,stripe_pipeline,$(RELEASE_STRIPE_ROUTED))
-	$(call handoff_sdc,stripe_pipeline,$(RELEASE_STRIPE_ROUTED),$(LIB_SLOW),func)
-	$(call handoff_sdc,stripe_pipeline,$(RELEASE_STRIPE_ROUTED),$(LIB_SLOW),shift)
-	$(RELEASE_ENV) PHASE=views LEVEL=stripe_pipeline VIEWS=$(BUILD)/stripe_pipeline/views \
-	    HANDOFF=$(BUILD)/stripe_pipeline/handoff tclsh flow/release/collect.tcl
+	$(MAKE) write-views-stripe STRIPE_ROUTED_DIR=$(RELEASE_STRIPE_ROUTED) STRIPE_BUILD=$(BUILD)/$(RELEASE_STRIPE_DIR)
+	$(call handoff_netlists,stripe_pipeline,$(RELEASE_STRIPE_ROUTED),$(RELEASE_STRIPE_DIR))
+	$(call handoff_sdc,stripe_pipeline,$(RELEASE_STRIPE_ROUTED),$(LIB_SLOW),func,$(RELEASE_STRIPE_DIR))
+	$(call handoff_sdc,stripe_pipeline,$(RELEASE_STRIPE_ROUTED),$(LIB_SLOW),shift,$(RELEASE_STRIPE_DIR))
+	$(RELEASE_ENV) PHASE=views LEVEL=stripe_pipeline VIEWS=$(RELEASE_STRIPE_VIEWS) \
+	    HANDOFF=$(BUILD)/$(RELEASE_STRIPE_DIR)/handoff tclsh flow/release/collect.tcl
 
 release-views-top: release-views-stripe
-	$(MAKE) write-views-top TOP_ROUTED_DIR=$(RELEASE_TOP_ROUTED)
-	$(call handoff_netlists,lbp_top,$(RELEASE_TOP_ROUTED))
-	$(call handoff_sdc,lbp_top,$(RELEASE_TOP_ROUTED),$(RELEASE_TOP_LIBS),func)
-	$(call handoff_sdc,lbp_top,$(RELEASE_TOP_ROUTED),$(RELEASE_TOP_LIBS),shift)
-	$(RELEASE_ENV) PHASE=views LEVEL=lbp_top VIEWS=$(BUILD)/lbp_top/views \
-	    HANDOFF=$(BUILD)/lbp_top/handoff tclsh flow/release/collect.tcl
+	$(MAKE) write-views-top TOP_ROUTED_DIR=$(RELEASE_TOP_ROUTED) TOP_BUILD=$(BUILD)/$(RELEASE_TOP_DIR) \
+	    TOP_STRIPE_LEF=$(RELEASE_STRIPE_VIEWS)/stripe_pipeline.lef \
+	    TOP_STRIPE_LIB=$(RELEASE_STRIPE_VIEWS)/stripe_pipeline_slow.lib \
+	    TOP_STRIPE_TYP=$(RELEASE_STRIPE_VIEWS)/stripe_pipeline_typ.lib \
+	    TOP_STRIPE_FAST=$(RELEASE_STRIPE_VIEWS)/stripe_pipeline_fast.lib
+	$(call handoff_netlists,lbp_top,$(RELEASE_TOP_ROUTED),$(RELEASE_TOP_DIR))
+	$(call handoff_sdc,lbp_top,$(RELEASE_TOP_ROUTED),$(RELEASE_TOP_LIBS),func,$(RELEASE_TOP_DIR))
+	$(call handoff_sdc,lbp_top,$(RELEASE_TOP_ROUTED),$(RELEASE_TOP_LIBS),shift,$(RELEASE_TOP_DIR))
+	$(RELEASE_ENV) PHASE=views LEVEL=lbp_top VIEWS=$(BUILD)/$(RELEASE_TOP_DIR)/views \
+	    HANDOFF=$(BUILD)/$(RELEASE_TOP_DIR)/handoff tclsh flow/release/collect.tcl
 
 # ----------------------------------------------------------------------------
 # Compliance reports of the routed databases, scan chains of the placed
@@ -72,15 +82,19 @@ release-views-top: release-views-stripe
 # ----------------------------------------------------------------------------
 release-checks:
 	$(MAKE) compliance-stripe compliance-top \
-	    STRIPE_ROUTED_DEF=$(RELEASE_FROM)/stripe_pipeline/final/stripe_pipeline.def \
-	    TOP_ROUTED_DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def
+	    STRIPE_ROUTED_DEF=$(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/final/stripe_pipeline.def \
+	    TOP_ROUTED_DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def \
+	    STRIPE_VIEW_LEF=$(RELEASE_STRIPE_VIEWS)/stripe_pipeline.lef \
+	    STRIPE_CHECK_DIR=$(BUILD)/$(RELEASE_STRIPE_DIR)/checks TOP_CHECK_DIR=$(BUILD)/$(RELEASE_TOP_DIR)/checks
 	$(MAKE) check-floorplan-stripe check-floorplan-top \
 	    STRIPE_PLACED_DEF=$(RELEASE_FROM)/stripe_pipeline/place/stripe_pipeline.def \
 	    TOP_PLACED_DEF=$(RELEASE_FROM)/lbp_top/place/lbp_top.def
 	$(MAKE) targets-stripe targets-top \
-	    STRIPE_ROUTED_DEF=$(RELEASE_FROM)/stripe_pipeline/final/stripe_pipeline.def \
+	    STRIPE_ROUTED_DEF=$(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/final/stripe_pipeline.def \
 	    TOP_ROUTED_DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def \
-	    STRIPE_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/stripe_pipeline TOP_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/lbp_top
+	    STRIPE_VIEW_LEF=$(RELEASE_STRIPE_VIEWS)/stripe_pipeline.lef TOP_CHECK_STRIPE_VIEWS=$(RELEASE_STRIPE_VIEWS) \
+	    STRIPE_CHECK_DIR=$(BUILD)/$(RELEASE_STRIPE_DIR)/checks TOP_CHECK_DIR=$(BUILD)/$(RELEASE_TOP_DIR)/checks \
+	    STRIPE_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/stripe_pipeline_eco TOP_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/lbp_top_eco
 
 # ----------------------------------------------------------------------------
 # Hand-off folders, manifests, committed copies and datasheet tables
@@ -88,20 +102,22 @@ release-checks:
 # Each level's sign-off run must have read this build's DEF, GDS and
 # netlist, and the top's run the partition's views and GDS handed off here.
 release-collect:
-	$(RELEASE_ENV) LEVEL=stripe_pipeline ROUTED=$(RELEASE_FROM)/stripe_pipeline \
-	    SIGNOFF_RUN=$(RELEASE_SIGNOFF)/stripe_pipeline VIEWS=$(BUILD)/stripe_pipeline/views \
-	    HANDOFF=$(BUILD)/stripe_pipeline/handoff CHECKS=$(BUILD)/stripe_pipeline/checks \
-	    RUN_INPUTS="" \
+	$(RELEASE_ENV) LEVEL=stripe_pipeline ROUTED=$(RELEASE_FROM)/$(RELEASE_STRIPE_DIR) \
+	    RUN_DIR=$(RELEASE_STRIPE_DIR) SIGNOFF_RUN=$(RELEASE_SIGNOFF)/stripe_pipeline_eco \
+	    VIEWS=$(RELEASE_STRIPE_VIEWS) HANDOFF=$(BUILD)/$(RELEASE_STRIPE_DIR)/handoff \
+	    CHECKS=$(BUILD)/$(RELEASE_STRIPE_DIR)/checks RUN_INPUTS="" \
 	    tclsh flow/release/collect.tcl
-	$(RELEASE_ENV) LEVEL=lbp_top ROUTED=$(RELEASE_FROM)/lbp_top \
-	    SIGNOFF_RUN=$(RELEASE_SIGNOFF)/lbp_top VIEWS=$(BUILD)/lbp_top/views \
-	    HANDOFF=$(BUILD)/lbp_top/handoff CHECKS=$(BUILD)/lbp_top/checks \
-	    RUN_INPUTS="build/stripe_pipeline/final/stripe_pipeline.gds=$(RELEASE_FROM)/stripe_pipeline/final/stripe_pipeline.gds \
-	    $(foreach view,stripe_pipeline.lef stripe_pipeline_slow.lib stripe_pipeline_typ.lib stripe_pipeline_fast.lib,build/stripe_pipeline/views/$(view)=$(BUILD)/stripe_pipeline/views/$(view))" \
+	$(RELEASE_ENV) LEVEL=lbp_top ROUTED=$(RELEASE_FROM)/lbp_top GDS_ROUTED=$(RELEASE_FROM)/$(RELEASE_TOP_DIR) \
+	    GDS_RUN_DIR=$(RELEASE_TOP_DIR) SIGNOFF_RUN=$(RELEASE_SIGNOFF)/lbp_top_eco \
+	    VIEWS=$(BUILD)/$(RELEASE_TOP_DIR)/views HANDOFF=$(BUILD)/$(RELEASE_TOP_DIR)/handoff \
+	    CHECKS=$(BUILD)/$(RELEASE_TOP_DIR)/checks \
+	    RUN_INPUTS="build/$(RELEASE_STRIPE_DIR)/final/stripe_pipeline.gds=$(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/final/stripe_pipeline.gds \
+	    $(foreach view,stripe_pipeline.lef stripe_pipeline_slow.lib stripe_pipeline_typ.lib stripe_pipeline_fast.lib,build/$(RELEASE_STRIPE_DIR)/views/$(view)=$(RELEASE_STRIPE_VIEWS)/$(view))" \
 	    tclsh flow/release/collect.tcl
 	env DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def OUT=doc/integration/pins.rst \
 	    tclsh flow/release/pin_map.tcl
 	env RELEASE_OUT=$(RELEASE_OUT) SIGNOFF=$(RELEASE_SIGNOFF) BUILD=$(BUILD) ROUTED=$(RELEASE_FROM) \
+	    RUNS="lbp_top=$(RELEASE_TOP_DIR) stripe_pipeline=$(RELEASE_STRIPE_DIR)" \
 	    DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def RULES_TCL=$(BUILD)/rules/rules.tcl \
 	    PENDING=signoff/pending OUT_DIR=doc/integration \
 	    tclsh flow/release/datasheet.tcl

@@ -69,17 +69,8 @@ names  = ["test_mode"]
 reason = "both levels carry the test ports; the partition's reset comes synchronized from the top, so only the top's lbp_reset_sync reads test_mode"
 
 # ----------------------------------------------------------------------------
-# Committed hand-off views against those that release-views-stripe and
-# release-views-top write before each run
+# Hand-off views
 # ----------------------------------------------------------------------------
-[[rebuilt]]
-committed = "release/stripe_pipeline/*.lef"
-built     = "build/release/stripe_pipeline/*.lef"
-
-[[rebuilt]]
-committed = "release/stripe_pipeline/*.lib"
-built     = "build/release/stripe_pipeline/*.lib"
-
-[[rebuilt]]
-committed = "release/stripe_pipeline/*.sdc"
-built     = "build/release/stripe_pipeline/*.sdc"
+# Release 1.5 hands off the ECO layouts, so the committed views in release/
+# are checked by the ECO configurations. Release 1.4's views stand in its
+# manifests and run record 018.

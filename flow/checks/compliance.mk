@@ -7,6 +7,9 @@ CHECK_PENDING       ?= signoff/pending
 STRIPE_ROUTED_DEF   ?= $(BUILD)/stripe_pipeline/final/stripe_pipeline.def
 TOP_ROUTED_DEF      ?= $(BUILD)/lbp_top/final/lbp_top.def
 STRIPE_VIEW_LEF     ?= $(BUILD)/stripe_pipeline/views/stripe_pipeline.lef
+STRIPE_CHECK_DIR    ?= $(BUILD)/stripe_pipeline/checks
+TOP_CHECK_DIR       ?= $(BUILD)/lbp_top/checks
+TOP_CHECK_STRIPE_VIEWS ?= $(BUILD)/stripe_pipeline/views
 CHECK_RCX_RULES     ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Wire below Metal4 that a trunk net may use to reach one pin, the same
@@ -35,18 +38,18 @@ COMPLIANCE_ENV = env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_L
     TRUNK_STUB=$(TRUNK_STUB) PENDING=$(CHECK_PENDING)
 
 compliance-stripe:
-	mkdir -p $(BUILD)/stripe_pipeline/checks
+	mkdir -p $(STRIPE_CHECK_DIR)
 	set -o pipefail; $(COMPLIANCE_ENV) LEVEL=stripe_pipeline DEF=$(STRIPE_ROUTED_DEF) \
-	    REPORT=$(BUILD)/stripe_pipeline/checks/compliance.txt \
+	    REPORT=$(STRIPE_CHECK_DIR)/compliance.txt \
 	    $(CHECK_TOOL) flow/checks/compliance.tcl 2>&1 \
-	    | tee $(BUILD)/stripe_pipeline/checks/compliance.log | grep -v '^\[INFO'
+	    | tee $(STRIPE_CHECK_DIR)/compliance.log | grep -v '^\[INFO'
 
 compliance-top:
-	mkdir -p $(BUILD)/lbp_top/checks
+	mkdir -p $(TOP_CHECK_DIR)
 	set -o pipefail; $(COMPLIANCE_ENV) LEVEL=lbp_top DEF=$(TOP_ROUTED_DEF) \
-	    REPORT=$(BUILD)/lbp_top/checks/compliance.txt \
+	    REPORT=$(TOP_CHECK_DIR)/compliance.txt \
 	    $(CHECK_TOOL) flow/checks/compliance.tcl 2>&1 \
-	    | tee $(BUILD)/lbp_top/checks/compliance.log | grep -v '^\[INFO'
+	    | tee $(TOP_CHECK_DIR)/compliance.log | grep -v '^\[INFO'
 
 # Edited copies of the routed partition, each of which must fail
 compliance-bad:
@@ -69,25 +72,25 @@ TARGETS_ENV = env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF)
     RCX_RULES=$(CHECK_RCX_RULES) STA_COMMAND="$(CHECK_TOOL)" PENDING=$(CHECK_PENDING)
 
 targets-stripe:
-	mkdir -p $(BUILD)/stripe_pipeline/checks
+	mkdir -p $(STRIPE_CHECK_DIR)
 	set -o pipefail; $(TARGETS_ENV) LEVEL=stripe_pipeline DEF=$(STRIPE_ROUTED_DEF) \
 	    LIMITS=signoff/stripe_pipeline.limits.toml PLAN_INSTANCES=$(STRIPE_PLAN_INSTANCES) \
 	    SIGNOFF_DIR=$(STRIPE_SIGNOFF_DIR) SDC=constraints/stripe_pipeline.sdc \
 	    LIBS_slow="$(LIB_SLOW)" LIBS_typ="$(LIB_TYP)" LIBS_fast="$(LIB_FAST)" \
 	    $(call targets_spef,stripe_pipeline,$(STRIPE_SIGNOFF_DIR)) \
-	    REPORT=$(BUILD)/stripe_pipeline/checks/targets.txt \
+	    REPORT=$(STRIPE_CHECK_DIR)/targets.txt \
 	    $(CHECK_TOOL) flow/checks/targets.tcl 2>&1 \
-	    | tee $(BUILD)/stripe_pipeline/checks/targets.log | grep -v '^\[INFO'
+	    | tee $(STRIPE_CHECK_DIR)/targets.log | grep -v '^\[INFO'
 
 targets-top:
-	mkdir -p $(BUILD)/lbp_top/checks
+	mkdir -p $(TOP_CHECK_DIR)
 	set -o pipefail; $(TARGETS_ENV) LEVEL=lbp_top DEF=$(TOP_ROUTED_DEF) \
 	    LIMITS=signoff/lbp_top.limits.toml PLAN_INSTANCES=$(TOP_PLAN_INSTANCES) \
 	    SIGNOFF_DIR=$(TOP_SIGNOFF_DIR) SDC=constraints/lbp_top.sdc \
-	    LIBS_slow="$(LIB_SLOW) $(SRAM_SLOW) $(BUILD)/stripe_pipeline/views/stripe_pipeline_slow.lib" \
-	    LIBS_typ="$(LIB_TYP) $(SRAM_TYP) $(BUILD)/stripe_pipeline/views/stripe_pipeline_typ.lib" \
-	    LIBS_fast="$(LIB_FAST) $(SRAM_FAST) $(BUILD)/stripe_pipeline/views/stripe_pipeline_fast.lib" \
+	    LIBS_slow="$(LIB_SLOW) $(SRAM_SLOW) $(TOP_CHECK_STRIPE_VIEWS)/stripe_pipeline_slow.lib" \
+	    LIBS_typ="$(LIB_TYP) $(SRAM_TYP) $(TOP_CHECK_STRIPE_VIEWS)/stripe_pipeline_typ.lib" \
+	    LIBS_fast="$(LIB_FAST) $(SRAM_FAST) $(TOP_CHECK_STRIPE_VIEWS)/stripe_pipeline_fast.lib" \
 	    $(call targets_spef,lbp_top,$(TOP_SIGNOFF_DIR)) \
-	    REPORT=$(BUILD)/lbp_top/checks/targets.txt \
+	    REPORT=$(TOP_CHECK_DIR)/targets.txt \
 	    $(CHECK_TOOL) flow/checks/targets.tcl 2>&1 \
-	    | tee $(BUILD)/lbp_top/checks/targets.log | grep -v '^\[INFO'
+	    | tee $(TOP_CHECK_DIR)/targets.log | grep -v '^\[INFO'

@@ -5,7 +5,9 @@
 # PHASE (views or all); for all also ROUTED, SIGNOFF_RUN, CHECKS, RUN_INPUTS,
 # VERSIONS_COMMAND, REPO (the committed folder, default release) and
 # SOURCE_DATE_EPOCH (the SPEF date, default the time of the last commit of
-# the sources)
+# the sources); optional RUN_DIR and GDS_RUN_DIR, the build folders in which
+# the sign-off run read the DEF and the GDS (default the level), and
+# GDS_ROUTED, the folder of the handed-off GDS (default ROUTED)
 
 package require json
 
@@ -126,6 +128,9 @@ if {$phase eq "views"} {
 # Sign-off run
 # ----------------------------------------------------------------------------
 set routed      [setting ROUTED]
+set gds_routed  [setting GDS_ROUTED $routed]
+set run_dir     [setting RUN_DIR $level]
+set gds_run_dir [setting GDS_RUN_DIR $run_dir]
 set signoff_run [setting SIGNOFF_RUN]
 set report_path [file join $signoff_run report.json]
 if {![file isfile $report_path]} {
@@ -137,9 +142,9 @@ set inputs  [dict get $report inputs]
 
 # The run's own names of this level's files, and the files handed off here
 set run_inputs [list \
-    build/$level/final/$level.def [file join $routed final $level.def] \
-    build/$level/final/$level.gds [file join $routed final $level.gds] \
-    build/$level/synth/synth.v    [file join $routed synth synth.v]]
+    build/$run_dir/final/$level.def     [file join $routed final $level.def] \
+    build/$gds_run_dir/final/$level.gds [file join $gds_routed final $level.gds] \
+    build/$run_dir/synth/synth.v        [file join $routed synth synth.v]]
 foreach pair [setting RUN_INPUTS none] {
     if {$pair ne "none"} {
         lappend run_inputs {*}[split $pair =]
@@ -171,23 +176,25 @@ dict for {key hash} $inputs {
 # ----------------------------------------------------------------------------
 # Databases, netlists and parasitics
 # ----------------------------------------------------------------------------
+set handoff_dir "[file tail [file dirname $handoff]]/handoff"
 set spef_names {}
 foreach pair [setting CORNERS] {
     lassign [split $pair :] corner run_corner
     dict set spef_names $corner $run_corner
 }
 set copies [list \
-    [file join $routed route $level.odb] $level.odb        "$level/route/$level.odb" \
-    [file join $routed final $level.gds] $level.gds        "$level/final/$level.gds" \
-    [file join $routed final $level.def] $level.def        "$level/final/$level.def" \
-    [file join $handoff $level.v]        $level.v          "$level/handoff/$level.v, without supplies and physical cells" \
-    [file join $handoff $level.pg.v]     $level.pg.v       "$level/handoff/$level.pg.v, with supplies and physical cells"]
+    [file join $routed route $level.odb] $level.odb        "$run_dir/route/$level.odb" \
+    [file join $gds_routed final $level.gds] $level.gds    "$gds_run_dir/final/$level.gds" \
+    [file join $routed final $level.def] $level.def        "$run_dir/final/$level.def" \
+    [file join $handoff $level.v]        $level.v          "$handoff_dir/$level.v, without supplies and physical cells" \
+    [file join $handoff $level.pg.v]     $level.pg.v       "$handoff_dir/$level.pg.v, with supplies and physical cells"]
 foreach corner $corners {
     set run_corner [dict get $spef_names $corner]
     lappend copies [file join $signoff_run parasitics $run_corner.spef] ${level}_$corner.spef \
         "sign-off run parasitics/$run_corner.spef, *DATE of the sources' last commit"
 }
-lappend copies [file join [setting CHECKS] compliance.txt] compliance.txt "$level/checks/compliance.txt"
+lappend copies [file join [setting CHECKS] compliance.txt] compliance.txt \
+    "[file tail [file dirname [setting CHECKS]]]/checks/compliance.txt"
 
 # SPEF date
 if {[info exists ::env(SOURCE_DATE_EPOCH)] && $::env(SOURCE_DATE_EPOCH) ne ""} {

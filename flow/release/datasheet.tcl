@@ -2,7 +2,9 @@
 # datasheet.tcl  Figure tables of the integration datasheet
 # ============================================================================
 # Environment: RELEASE_OUT, SIGNOFF, BUILD, ROUTED (the signed-off build),
-# DEF (the top's), RULES_TCL, PENDING, OUT_DIR
+# DEF (the top's), RULES_TCL, PENDING, OUT_DIR; optional RUNS, pairs of
+# LEVEL=FOLDER that name each level's build folder and sign-off run where
+# they differ from the level (an ECO's)
 
 package require json
 
@@ -97,6 +99,12 @@ set out_dir     [setting OUT_DIR]
 file mkdir $out_dir
 
 set levels  {lbp_top stripe_pipeline}
+set runs    {lbp_top lbp_top stripe_pipeline stripe_pipeline}
+if {[info exists ::env(RUNS)]} {
+    foreach pair $::env(RUNS) {
+        dict set runs {*}[split $pair =]
+    }
+}
 set short   {lbp_top top stripe_pipeline stripe}
 set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
@@ -105,9 +113,12 @@ set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 # ----------------------------------------------------------------------------
 set run_rows {}
 foreach level $levels {
-    set report [json::json2dict [read_file [file join $signoff $level report.json]]]
+    set report [json::json2dict [read_file [file join $signoff [dict get $runs $level] report.json]]]
     dict set reports $level $report
     set key build/$level/final/$level.def
+    if {![dict exists $report inputs $key]} {
+        set key build/[dict get $runs $level]/final/$level.def
+    }
     if {![dict exists $report inputs $key]} {
         fail "the sign-off run of $level names no $key"
     }
@@ -151,7 +162,7 @@ foreach {corner run_corner} $corners {
         set tag [dict get $short $level]
         set figures [dict get $reports $level figures]
         set arrival [dict get $figures clock_arrival_clk_func_${run_corner}_ns]
-        set targets [read_file [file join $build $level checks targets.txt]]
+        set targets [read_file [file join $build [dict get $runs $level] checks targets.txt]]
         set range [find "^PASS targets_${tag}_insertion_delay_$corner (\\S+)ns" $targets "insertion delay of $level at $corner"]
         set skew  [find "^PASS targets_${tag}_clock_skew_$corner (\\S+)ns" $targets "skew of $level at $corner"]
         lassign [split [string map {.. " "} $range] " "] early late
@@ -187,16 +198,16 @@ set power_rows {}
 foreach level $levels {
     set tag [dict get $short $level]
     set report [dict get $reports $level]
-    set volts [ir_log [file join $signoff $level ir VDD.log] "Supply voltage"]
+    set volts [ir_log [file join $signoff [dict get $runs $level] ir VDD.log] "Supply voltage"]
     set power [dict get $report figures power_mw]
-    set targets [read_file [file join $build $level checks targets.txt]]
+    set targets [read_file [file join $build [dict get $runs $level] checks targets.txt]]
     set em [find "^PASS targets_${tag}_electromigration (\\S+)%" $targets "electromigration share of $level"]
     foreach item [dict get $report checks ir items] {
         set net [lindex [split [dict get $item name] /] 1]
         if {![regexp {^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (.*)$} [dict get $item text] -> percent limit millivolts where]} {
             fail "unread drop item of $level: [dict get $item text]"
         }
-        set peak [ir_log [file join $signoff $level ir $net.log] "Maximum current"]
+        set peak [ir_log [file join $signoff [dict get $runs $level] ir $net.log] "Maximum current"]
         lappend power_rows [list "``$level``" $net [format %.1f [expr {$power / $volts}]] \
             [format "%.3f %% (%.2f mV)" $percent $millivolts] "$limit %" [format %.2f [expr {$peak * 1000}]] "$em %"]
     }
