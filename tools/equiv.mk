@@ -5,7 +5,7 @@
 EQUIV_TOP_NETLIST ?= $(BUILD)/lbp_top/final/lbp_top.v
 EQUIV_WORK        ?= $(BUILD)/equiv/lbp_top
 
-.PHONY: equiv equiv-stripe equiv-top equiv-top-bad
+.PHONY: equiv equiv-stripe equiv-top equiv-top-bad equiv-stripe-eco equiv-top-eco
 
 equiv: equiv-stripe equiv-top
 
@@ -24,3 +24,14 @@ equiv-top:
 # One gate of a copy of the top netlist changed, which the proof must reject
 equiv-top-bad:
 	env BUILD=$(BUILD) NETLIST=$(EQUIV_TOP_NETLIST) tests/equiv_top_bad.sh
+
+# The ECO partition against the patched RTL, and the top with the patched
+# sources, whose partitions stay black boxes
+equiv-stripe-eco:
+	tools/equiv.sh stripe_pipeline $(STRIPE_ECO)/final/stripe_pipeline.v \
+	    $(STRIPE_ECO)/synth/stages $(BUILD)/equiv/stripe_pipeline_eco "$(LIB_SLOW)" $(ECO_STRIPE_FILES)
+
+equiv-top-eco:
+	EQUIV_BOXES=stripe_pipeline EQUIV_REMOVE_PORTS= \
+	tools/equiv.sh lbp_top $(EQUIV_TOP_NETLIST) \
+	    $(BUILD)/lbp_top/synth/stages $(BUILD)/equiv/lbp_top_eco "$(LIB_SLOW) $(SRAM_SLOW)" $(ECO_TOP_FILES)
