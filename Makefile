@@ -249,6 +249,7 @@ ci-equiv-stripe-eco: ci-flow-stripe-eco
 ci-function-eco: ci-eco-sources
 	$(CI_START)
 	$(SIGNOFF) run signoff/stripe_pipeline_eco.toml --only design,bench -j 3 --out $(CI_OUT)/stripe_eco_function
+	$(MAKE) rounding-bad
 	$(CI_END)
 
 -include tools/equiv.mk
@@ -272,7 +273,7 @@ SIGNOFF_STEPS := \
     "$(MAKE) eco release-views-stripe" \
     "$(SIGNOFF) run signoff/stripe_pipeline_eco.toml" \
     "$(MAKE) equiv-stripe-eco" \
-    "$(MAKE) checks-stripe-eco" \
+    "$(MAKE) checks-stripe-eco rounding-bad" \
     "$(MAKE) release-views-top" \
     "$(SIGNOFF) run signoff/lbp_top_eco.toml" \
     "$(MAKE) equiv-top-eco" \

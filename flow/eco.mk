@@ -138,3 +138,10 @@ base-unchanged:
 	    if [ "$$have" = "$$want" ]; then echo "base-unchanged: $$level.def equals release 1.4's ($$have)"; \
 	    else echo "base-unchanged: $$level.def is $$have, release 1.4's is $$want"; exit 1; fi; \
 	done
+
+# The rounding run of the patched testbench, which release 1.4's RTL must fail
+.PHONY: rounding-bad
+
+rounding-bad: eco-sources
+	env BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_GATES="$(SIM_GATES)" \
+	    tests/eco/rounding_bad.sh $(ECO_SRC)

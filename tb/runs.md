@@ -242,9 +242,9 @@ The same copy added a variant of review part 9 with stripes 1 and 3, whose write
 
 The mutant thus changes which stripe is held where the four streams meet, and the ports' handshake cycles, but here each stripe still leads the other by at most one word and one slot, which round robin allows. The interface specification, section 5.4, leaves the order of accesses to a shared bank free, and section 5.2 fixes the latency only on banks that serve no other stripe. No case was found in which the change breaks a rule that the ports show, and no other case was tried. A proof that the mutant changes no port would be false, so none was written.
 
-The interface specification, section 5.4, now gives the bound that round robin guarantees: while an access waits, no other requester of its bank and slot parity is granted twice. The RTL meets it, because after a grant to requester g the mask holds exactly the requesters above g, so the next grant goes to the first requester after g in cyclic order, and while requester i asks the grants move forward and reach i before they pass it. Review part 11 is the variant above with six rounds (slot 0 and slot 1 at widths 32, 64 and 128) and the port checks of part 9, which pass with the mutant as on the RTL. The bound itself is checked at every arbiter by `lbp_grant_wait_check` in `tb/lbp_grant_wait_check.sv`, which is bound to `lbp_round_robin` and reports with `$error` when a requester is granted a second time while another waits, or when a grant does not name exactly one requester that asks. The sign-off bench check counts a `bind` as a place where the bench reaches inside the design and fails its design check on it, so the file is not in the bench lists of either level. It runs only in a build of the same testbench with the file added, which no target of the Makefile makes yet. A netlist without `lbp_round_robin`, such as the top's flat netlist, leaves nothing to bind to, and the simulator then builds and runs the bench without the check.
+The interface specification, section 5.4, now gives the bound that round robin guarantees: while an access waits, no other requester of its bank and slot parity is granted twice. The RTL meets it, because after a grant to requester g the mask holds exactly the requesters above g, so the next grant goes to the first requester after g in cyclic order, and while requester i asks the grants move forward and reach i before they pass it. Review part 11 is the variant above with six rounds (slot 0 and slot 1 at widths 32, 64 and 128) and the port checks of part 9, which pass with the mutant as on the RTL. The bound itself is checked at every arbiter by `lbp_grant_wait_check` in `tb/lbp_grant_wait_check.sv`, which is bound to `lbp_round_robin` and reports with `$error` when a requester is granted a second time while another waits, or when a grant does not name exactly one requester that asks. The sign-off bench check counts a `bind` as a place where the bench reaches inside the design and fails its design check on it, so the file is not in the bench lists of either level. `make grant-wait` (`tests/arbiter/run_grant_wait.sh`) builds the same testbench with the file added, in the simulator of the project's own scripts, and runs the twelve runs of the design description on the RTL: 12 passed, in 32 s. `make grant-wait-bad` runs part 11 on a copy of the RTL in which every arbiter inverts bit 19 of its mask in the search, and passes only when the check fails there, with `requester 9 granted twice while requester 19 waits` at bank 2 of `u_tier0`. Both run in CI with the RTL checks, and `make signoff` runs the first. A netlist without `lbp_round_robin`, such as the top's flat netlist, leaves nothing to bind to, and the simulator then builds and runs the bench without the check.
 
-In that build, on the RTL with the bank tiers, all twelve runs passed with no `$error`. On a copy of the RTL in which bank 2's even-cycle arbiter of `u_tier0` alone inverts bit 19 of its mask in the search, as mutant 24 does, the other eleven runs passed and the review run stopped in part 11, 73 cycles into its first round:
+In a build of that testbench by the sign-off command's simulator, on the RTL with the bank tiers, all twelve runs passed with no `$error`. On a copy of the RTL in which bank 2's even-cycle arbiter of `u_tier0` alone inverts bit 19 of its mask in the search, as mutant 24 does, the other eleven runs passed and the review run stopped in part 11, 73 cycles into its first round:
 
 ```
 [874669000] %Error: lbp_grant_wait_check.sv:38: Assertion failed in lbp_tb.dut.u_tier0.g_bank[2].u_even_arbiter.u_grant_wait_check.unnamedblk1.unnamedblk2: lbp_tb.dut.u_tier0.g_bank[2].u_even_arbiter.u_grant_wait_check: requester 9 granted twice while requester 19 waits
