@@ -555,8 +555,11 @@ findings are below.
      - The top's ECO configuration had a ``[frozen]`` table but no goals of
        its own.
      - low
-     - Goals of 0 cells added, 0 removed and 0 nets rerouted at the top.
-     - ``goals`` of the top's ECO sign-off run.
+     - Goals of 0 cells added, removed and resized at the top. The
+       ``frozen`` check refuses a start DEF equal to the final one, so the
+       top's start is its routed netlist and measures no rerouted nets; the
+       routed DEF is compared whole with release 1.4's.
+     - ``goals`` of the top's ECO sign-off run, and ``make base-unchanged``.
    * - ECO-5
      - The case set had exact ties but no exact multiples of the step. A tie
        mask one bit short passes every tie and gives 0 for shift 4 and sum

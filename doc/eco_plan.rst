@@ -171,10 +171,14 @@ with the same locked limits, a ``[frozen]`` table and its own goals.
        logic change by design. The seven removed cells are listed under
        ``except``.
    * - top (``signoff/lbp_top_eco.toml``)
-     - netlist, placement, base layers, pins, outline, clock tree
+     - ports, netlist and clock tree, from the base's routed netlist; the
+       routed DEF whole by ``make base-unchanged``
      - the top's routed database is release 1.4's, unchanged. Only its GDS
        (merged with the new partition) and the partition's timing views are
-       new.
+       new. The sign-off ``frozen`` check refuses a start DEF equal to the
+       final one, so its start is the routed netlist, and the placement,
+       base layers, pins and outline are held by the DEF's SHA-256 against
+       release 1.4's manifest.
 
 The ECO's own goals, checked by the sign-off ``goals`` check of each
 configuration, are given below. At the partition they bound the trial's
@@ -200,7 +204,7 @@ At the top, whose database does not change, every figure is 0.
    * - ``nets_rerouted``
      - at most 250
      - 219
-   * - top: ``cells_added``, ``cells_removed``, ``nets_rerouted``
+   * - top: ``cells_added``, ``cells_removed``, ``cells_resized``
      - 0
      - 0
 
