@@ -5,6 +5,7 @@
 SYNTH      := gatesyn tools/synth.tcl
 PNR        := laypnr -exit
 PNR_DRAW   := openroad -exit -no_init
+PNR_DRAW_GUI := openroad -gui -no_init
 SIM_LINT   := verilator --lint-only -Wall -Wno-fatal
 EQUIV      := eqcheck
 SIGNOFF    := signoff
