@@ -69,6 +69,12 @@ final-stripe-eco: route-stripe-eco
 	    env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	    DEF_IN=$(STRIPE_ECO_FINAL)/stripe_pipeline.def IMAGE=$(STRIPE_ECO_FINAL)/stripe_pipeline_route.png \
 	    $(PNR_DRAW) flow/scripts/draw.tcl
+	flow/stage.sh $(STRIPE_ECO_FINAL)/window.stamp \
+	    $(STRIPE_ECO_FINAL)/stripe_pipeline.def $(STRIPE_ECO)/route/eco.rpt flow/eco/draw_window.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    DEF_IN=$(STRIPE_ECO_FINAL)/stripe_pipeline.def ECO_REPORT=$(STRIPE_ECO)/route/eco.rpt MARGIN=20 \
+	    IMAGE=$(STRIPE_ECO_FINAL)/stripe_pipeline_eco_window.png \
+	    $(PNR_DRAW_GUI) flow/eco/draw_window.tcl
 
 # ----------------------------------------------------------------------------
 # Views of the ECO partition, a session a corner. The abstract must equal the
