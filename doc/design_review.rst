@@ -530,7 +530,7 @@ findings are below.
        sign-off run. A run with a diode forced onto a new net was not made,
        since the trial needed none.
    * - ECO-2
-     - The router moves wires of neighbouring nets (57 in the trial, five
+     - The router moves wires of neighbouring nets (50 in the trial, five
        of them clock nets), and the plan bounded neither their layers nor
        their kind. A moved Metal5 wire could change the abstract, and a moved
        clock wire the tree.
