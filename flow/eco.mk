@@ -104,7 +104,7 @@ final-top-eco: final-top final-stripe-eco views-stripe-eco
 # ----------------------------------------------------------------------------
 # The project's own checks on the ECO layouts
 # ----------------------------------------------------------------------------
-.PHONY: checks-stripe-eco checks-top-eco flat-timing-eco base-unchanged
+.PHONY: checks-stripe-eco paths-stripe-eco checks-top-eco flat-timing-eco base-unchanged
 
 STRIPE_ECO_CHECKS = STRIPE_ROUTED_DEF=$(STRIPE_ECO_FINAL)/stripe_pipeline.def \
     STRIPE_VIEW_LEF=$(STRIPE_ECO)/views/stripe_pipeline.lef STRIPE_CHECK_DIR=$(STRIPE_ECO)/checks \
@@ -117,6 +117,19 @@ TOP_ECO_CHECKS = $(STRIPE_ECO_CHECKS) TOP_CHECK_DIR=$(TOP_ECO)/checks \
 
 checks-stripe-eco:
 	$(MAKE) compliance-stripe targets-stripe scan-shift-stripe reset-x-stripe-netlist $(STRIPE_ECO_CHECKS)
+	$(MAKE) paths-stripe-eco
+
+# Setup and hold of the paths into the changed registers, on the sign-off
+# run's parasitics
+paths-stripe-eco:
+	mkdir -p $(STRIPE_ECO)/checks
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) DEF_IN=$(STRIPE_ECO_FINAL)/stripe_pipeline.def \
+	    SDC=constraints/stripe_pipeline.sdc SIGNOFF_MODE=func LIBS_slow="$(LIB_SLOW)" LIBS_fast="$(LIB_FAST)" \
+	    SPEF_slow=$(BUILD)/signoff/stripe_pipeline_eco/parasitics/slow_1p08V_125C.spef \
+	    SPEF_fast=$(BUILD)/signoff/stripe_pipeline_eco/parasitics/fast_1p32V_m40C.spef \
+	    REGISTERS='$(STRIPE_ECO_REGISTERS)' REPORT=$(STRIPE_ECO)/checks/eco_paths.rpt \
+	    $(CHECK_TOOL) flow/eco/paths.tcl > $(STRIPE_ECO)/checks/eco_paths.log 2>&1
+	grep -E '^Startpoint|slack' $(STRIPE_ECO)/checks/eco_paths.rpt
 
 checks-top-eco:
 	$(MAKE) compliance-top targets-top scan-shift-top reset-x-top-netlist $(TOP_ECO_CHECKS)
