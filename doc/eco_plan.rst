@@ -136,8 +136,8 @@ The router can also move wires of neighbouring nets while it clears its
 rule violations, and no command holds them. The sign-off ``frozen`` check's
 ``nets_rerouted`` figure therefore counts every net whose wiring differs from
 the start (219 in the trial: 121 new nets, 7 removed ones, 41 others that
-the stage touched, and 50 that the router alone moved, five of them clock
-nets of the round and adder stages). The clock tree's cells,
+the stage touched, and 50 that the router alone moved, five of them nets of
+the adder tree's gated clocks). The clock tree's cells,
 places and sinks are held by ``frozen``, its skew and slew by the sign-off
 clock check, and the trunks' layers and double spacing and the reserved
 Metal5 tracks by the compliance report, which runs again on the result. The
