@@ -15,6 +15,22 @@ lbp_top,setup_slack_ns,0.559908
 lbp_top,synth_cells,29904
 lbp_top,timed_endpoints,25977
 lbp_top,wire_length_um,5.20524e+06
+lbp_top_eco,bench_cycles,15483
+lbp_top_eco,bench_latency_cycles,12
+lbp_top_eco,bench_pixels_per_cycle,3.987
+lbp_top_eco,cell_area_um2,701235
+lbp_top_eco,core_area_um2,5.82311e+06
+lbp_top_eco,die_area_um2,5.86433e+06
+lbp_top_eco,excepted_endpoints,2052
+lbp_top_eco,exceptions,4
+lbp_top_eco,hold_slack_ns,0.067146
+lbp_top_eco,max_delays_ns,26.666
+lbp_top_eco,period_ns,6.666
+lbp_top_eco,power_mw,165.587
+lbp_top_eco,setup_slack_ns,0.559908
+lbp_top_eco,synth_cells,29904
+lbp_top_eco,timed_endpoints,25977
+lbp_top_eco,wire_length_um,5.20524e+06
 stripe_pipeline,bench_cycles,15483
 stripe_pipeline,bench_latency_cycles,12
 stripe_pipeline,bench_pixels_per_cycle,3.987
@@ -30,3 +46,18 @@ stripe_pipeline,setup_slack_ns,0.578179
 stripe_pipeline,synth_cells,20987
 stripe_pipeline,timed_endpoints,22470
 stripe_pipeline,wire_length_um,990880
+stripe_pipeline_eco,bench_cycles,15483
+stripe_pipeline_eco,bench_latency_cycles,12
+stripe_pipeline_eco,bench_pixels_per_cycle,3.987
+stripe_pipeline_eco,cell_area_um2,426380
+stripe_pipeline_eco,core_area_um2,623174
+stripe_pipeline_eco,die_area_um2,632761
+stripe_pipeline_eco,excepted_endpoints,0
+stripe_pipeline_eco,exceptions,2
+stripe_pipeline_eco,hold_slack_ns,0.108081
+stripe_pipeline_eco,period_ns,6.666
+stripe_pipeline_eco,power_mw,23.9877
+stripe_pipeline_eco,setup_slack_ns,0.577669
+stripe_pipeline_eco,synth_cells,21048
+stripe_pipeline_eco,timed_endpoints,22470
+stripe_pipeline_eco,wire_length_um,1.00148e+06
