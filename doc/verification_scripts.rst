@@ -1,5 +1,5 @@
 .. ============================================================================
-.. verification_scripts.rst  Scan, reset and top equivalence checks
+.. verification_scripts.rst  Scan, reset, equivalence and arbiter checks
 .. ============================================================================
 
 =======================================================================================
@@ -31,6 +31,9 @@ reset-x-netlist    ``tests/reset/run_reset_x.sh``    ``build/reset_x/netlist/sim
 reset-x-bad        ``tests/reset/reset_x_bad.sh``    ``build/reset_x/bad/*.log``
 equiv-top          ``tools/equiv.sh``                ``build/equiv/lbp_top/run.log``
 equiv-top-bad      ``tests/equiv_top_bad.sh``        ``build/equiv/bad/*.log``
+grant-wait         ``tests/arbiter/run_grant_wait.sh``  ``build/grant_wait/*.log``
+grant-wait-bad     ``tests/arbiter/grant_wait_bad.sh``  ``build/grant_wait_bad/run/*.log``
+rounding-bad       ``tests/eco/rounding_bad.sh``     ``build/rounding_bad/*/sim.log``
 =================  ================================  ==============================================
 
 The targets do not build their inputs. ``make final-stripe`` writes the
@@ -315,7 +318,45 @@ In the bad-input run the unedited netlist passed again, gate_changed was
 found not equivalent and no_answer ended without an answer, so the script
 failed both, as it should (1 min 36 s for the three proofs).
 
-5. Limits
+5. Grant-wait check of the arbiters
+===================================
+
+The interface specification, section 5.4, bounds the wait at a shared bank:
+while an access waits, no other requester of its bank and slot parity is
+granted twice. ``tb/lbp_grant_wait_check.sv`` checks that bound in each of
+the 41 round-robin arbiters, to which it is bound by module name: the 40
+bank arbiters of the tiers (one for each slot parity of each bank) and the
+claim arbiter of ``lbp_bank_allocator``. It also checks that every grant
+names exactly one requester that asks. The sign-off bench may not bind into the design, so
+``run_grant_wait.sh`` builds the testbench with the checker in the
+simulator of this document and runs the twelve runs of the design
+description on the top's RTL. A run passes when the simulator exits 0, the
+bench prints ``BENCH PASS`` and the checker prints nothing.
+
+``grant_wait_bad.sh`` inverts bit 19 of every arbiter's priority mask where
+the search reads it, in a copy of the RTL, as top mutant 24 does at one
+arbiter, and runs review part 11 on it. It passes only when the check fails
+with ``granted twice while requester 19 waits``. On the RTL of the RTL
+freeze all twelve runs pass in 32 s, and the bad input fails in part 11 at
+bank 2 of ``u_tier0``, where requesters 9, 15 and 5 are each granted twice
+while requester 19 waits.
+
+6. Rounding run on release 1.4's RTL
+====================================
+
+``rounding_bad.sh`` runs ``+test=rounding`` of the release 1.5 testbench and
+model (the patched copy that ``make eco-sources`` writes) twice: on the
+patched RTL, which must pass, and on the RTL of ``rtl/``, which rounds halves
+up and must fail. The bench ends a failed run with ``BENCH FAIL`` and the
+simulator can still exit 0, so the script reads the bench's own lines. On
+release 1.4's RTL the run fails at its first tie:
+
+::
+
+    CHECK FAIL cycle 222: stripe 0 frame 2 line 2 column 5: output pixel 001 sync 0000, expected pixel 000 sync 0000
+    CHECK FAIL cycle 222: stripe 0: rounding case 33 output 1, expected 0
+
+7. Limits
 =========
 
 Both simulations run without delays, so they show neither shift timing nor
@@ -325,6 +366,9 @@ The reset simulation covers one start (every state unknown), the minimum
 reset length, idle inputs and 50 cycles. It does not cover a random start,
 a reset in mid-traffic or inputs that are unknown after the release. The RTL
 can hide an unknown where a condition reads one, so the netlist runs matter.
+
+The grant-wait check runs on the RTL alone. A netlist has no arbiter module
+to bind to, and the simulator then builds the bench without the check.
 
 The top's equivalence proof covers the functional mode alone. It does not
 look inside the partitions, whose proof is separate, nor at the banks'
