@@ -6,46 +6,58 @@
 muskrat-lbp line-buffer pool: release notes
 ==============================================
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
-Release 1.4 is the commit that adds this section. Its layout, views and
+Release 1.5 is the commit that adds this section. Its layout, views and
 figures come from one ``make signoff`` on a clean checkout of commit
-``c97de49`` with an empty build folder (run record 018). The commits after
-``c97de49`` change only documents, run records, the layout pictures and
-sign-off excerpts of that run and the files that ``make release`` writes
-from it (``release/`` and the tables of *muskrat-lbp line-buffer pool:
-integration notes*).
+``0c9bfa3`` with an empty build folder (run record 020). The commits
+after ``0c9bfa3`` change only documents, run records, pictures and
+sign-off excerpts of that run, the files that ``make release`` writes from
+it, and the datasheet script's choice of the DEF that names an ECO run
+(run record 020, section 3).
 
-Release 1.4 is the fifth attempt at the die-area goal, and the third
-approach. Each bank tier's arbiters, address and write selects and read
-select pipeline moved from the central allocator and crossbars into a unit
-of its own (``lbp_bank_tier``, plan section 8), reviewed on the plan before
-the RTL (design review DR-29 to DR-35). The block's ports behave as in
-release 1.3 cycle for cycle. At the specification's outline the layouts
-still overflowed global route far beyond what detailed routing clears (run
-record 017), but without placement bands the new RTL routed clean with a
-490 um spine, and the die shrinks from 6,188,026 to 5,864,329 um2:
+Release 1.5 is the block's first change after release, made as a
+functional ECO on release 1.4's routed databases (*muskrat-lbp release 1.5:
+rounding ECO on release 1.4*, reviewed as ECO-1 to ECO-6): the round stage
+of every stripe pipeline rounds halves to even above shift 0, where release
+1.4 rounds them up (interface specification, section 3.4). Release 1.4's
+RTL, model and scripts are unchanged, and ``make`` still builds its
+databases, whose routed DEFs the release run showed equal to release 1.4's.
 
-* RTL frozen at ``2c5ea21``; the testbench's twelve runs, coverage and the
-  mutant check pass; the proofs of ``make formal-mutants`` follow the new
-  units; top mutant 24 survives and is listed.
-* The partition is 1,268.16 um x 498.96 um (33 steps of the 15.12 um grid),
-  which sets the die's height at 2,071.44 um.
-* The top's die is 2,831.04 um x 2,071.44 um (1.37:1), with a 490 um spine.
-* The route stage routes a clock trunk whose Metal5 took a track beside a
-  reserved one again, with those tracks guarded, which kept compliance at 0
-  violations.
-* ``make cut-estimate`` prints the plan's estimate of the spine's wiring, and
-  ``make trial-top`` rebuilds the eight trial layouts of run record 017.
+* The RTL, model and testbench changes are the patches of ``eco/``, applied
+  to a copy by ``make eco-sources``. The testbench adds ``+test=rounding``,
+  which release 1.4's RTL fails (``make rounding-bad``), and review part 11
+  with a grant-wait check of the arbiters outside the sign-off bench (``make
+  grant-wait``).
+* The ECO stage (``flow/eco/``) copies the fan-in cone of
+  ``u_round.result[0]`` from the resynthesized netlist into the routed
+  partition: 121 cells added in free sites, 7 removed, no start cell moved
+  or resized, 219 nets rerouted, 0 router violations. The partition's
+  abstract equals release 1.4's byte for byte, so the top keeps its routed
+  database and takes the partition's new GDS and timing views.
+* Each level has a sign-off configuration of its own for the ECO
+  (``signoff/stripe_pipeline_eco.toml``, ``signoff/lbp_top_eco.toml``), with
+  the same limits, a ``[frozen]`` table and its own goals.
 
-The release is **not signed off on the specification's outline**. The
-partition ``stripe_pipeline`` gives SIGNOFF PASS. The top ``lbp_top`` gives
-SIGNOFF OPEN, because its die area misses the goal of the specification, and
-every other check of the top passes. The sign-off command's release bars
-give SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose
-only failed check is the same die-area goal, since the release bars allow no
-open item (section 3).
+The release is **not signed off on the specification's outline**, which the
+ECO does not change. The partition's ECO configuration gives SIGNOFF PASS.
+The top's ECO configuration gives SIGNOFF OPEN, on its die-area goal alone. Under the release bars
+the partition gives SIGNOFF PASS and the top SIGNOFF FAIL on that goal alone
+(section 4).
+
+2. Release 1.4
+==============
+
+Release 1.4 (commit ``ebd6641``) came from one ``make signoff`` on a clean
+checkout of commit ``c97de49`` (run record 018). It was the fifth attempt at
+the die-area goal, and the third approach: each bank tier's arbiters,
+address and write selects and read select pipeline moved from the central
+allocator and crossbars into a unit of its own (``lbp_bank_tier``, plan
+section 8), reviewed on the plan before the RTL (design review DR-29 to
+DR-35). The die shrank from 6,188,026 to 5,864,329 um2 with a 490 um
+spine, and the partition was re-hardened at 1,268.16 um x 498.96 um. Its
+partition gave SIGNOFF PASS and its top SIGNOFF OPEN on the die-area goal.
 
 Release 1.3 (commit ``4fc8be7``) came from the same command on commit
 ``cd980b5`` (run record 016), with the design of release 1.2 (commit
@@ -53,13 +65,15 @@ Release 1.3 (commit ``4fc8be7``) came from the same command on commit
 ``6d1597a`` (run record 012), and release 1.0 (commit ``d0cbf88``) on commit
 ``d52bb41`` (run record 010).
 
-2. Contents
+3. Contents
 ===========
 
 The hand-off set of each level is written by ``make release`` into
 ``build/release/<level>/`` and described in *muskrat-lbp line-buffer pool:
-integration notes*, section 2. The text views, constraints, compliance
-reports and manifests are committed in ``release/``:
+integration notes*, section 2. In release 1.5 the partition's set comes from
+its ECO build and the top's from its unchanged database with the ECO
+partition's GDS and views. The text views, constraints, compliance reports
+and manifests are committed in ``release/``:
 
 ============================================  ==================================================
 Files                                         Content
@@ -83,25 +97,28 @@ product rule script, its kit inputs and its use are described in
 *muskrat-lbp line-buffer pool: product rules*. A rebuild of both levels at
 two threads repeated every checksum of the set (run record 008).
 
-3. Sign-off
+4. Sign-off
 ===========
 
 The sign-off command's verdicts on this release are given below. The whole
-runs are steps 2 and 7 of ``make signoff`` in run record 018, without
+runs are steps 3 and 7 of ``make signoff`` in run record 020, without
 ``--record``, whose record check compared the figures with
 ``runs/signoff.csv``. The release runs applied the command's release bars
 (``--release``) to the same build, in the clean checkout; their excerpts
 are in ``runs/excerpts/``.
 
-===============  ======================================  ======================================
-Level            Whole run (``make signoff``)            Release bars (``--release``)
-===============  ======================================  ======================================
-stripe_pipeline  SIGNOFF PASS, 30 passed                 SIGNOFF PASS, 30 passed
-lbp_top          SIGNOFF OPEN, 31 passed, open: goals    SIGNOFF FAIL, 31 passed, failed: goals
-===============  ======================================  ======================================
+===================  ======================================  ======================================
+Configuration        Whole run (``make signoff``)            Release bars (``--release``)
+===================  ======================================  ======================================
+stripe_pipeline_eco  SIGNOFF PASS, 31 passed                 SIGNOFF PASS, 31 passed
+lbp_top_eco          SIGNOFF OPEN, 32 passed, open: goals    SIGNOFF FAIL, 32 passed, failed: goals
+===================  ======================================  ======================================
 
 All four runs compared the lock and passed it. The partition's and the
 top's record checks passed with 17 of 17 and 18 of 18 figures within 2%.
+Both ``frozen`` checks passed: the partition's with 121 cells added, 7
+removed, none moved or resized and 219 nets rerouted, the top's with no
+change to its ports, netlist and clock tree.
 
 =============================  ===============  ================
 Figure                         stripe_pipeline  lbp_top
@@ -109,42 +126,35 @@ Figure                         stripe_pipeline  lbp_top
 Setup slack, slow corner (ns)  +0.578           +0.560
 Hold slack, fast corner (ns)   +0.108           +0.067
 Die area (um2)                 632,761          5,864,329
-Power, typical corner (mW)     23.9             165.4
+Power, typical corner (mW)     24.0             165.6
 Latency (cycles)               12               12
 Pixels per cycle               3.987            3.987
 =============================  ===============  ================
 
-4. Closed
+5. Closed
 =========
 
-* Specification, plan and design review: the review table holds DR-1 to
-  DR-35, each with the test or run that covers it; DR-8 stays open with its
-  figures, DR-23 to DR-28 record the review of run record 015's crossbar
-  change, and DR-29 to DR-35 the review of the bank tiers.
-* RTL of both levels at full size, frozen at ``2c5ea21`` with the bank
-  tiers. The testbench's twelve runs pass at both levels, and every port's
-  trace equals that of release 1.3's RTL cycle for cycle. The mutant and
-  coverage checks pass their bars. Survivor 7 of the top and the
-  partition's survivors are proved to change no port under the interface's
-  input rules (``make formal-mutants``), and each proof fails on an edited
-  copy of the RTL (``make formal-mutants-bad``); the proofs of release 1.2's
-  top survivors 11 and 14 follow the tiers.
-* Both levels placed, scan-stitched, clock-tree built with Metal4 and Metal5
-  trunks at double spacing, routed with no router violation, streamed to GDS
-  and signed off as given in section 3.
-* Equivalence of both levels' last netlists with their RTL; scan shift of all
-  eight chains at both levels; four-state reset of the RTL and both
-  netlists; compliance with 0 violations, floorplan and target checks at both
-  levels; flat timing of the top with the partitions expanded and every
-  driver fully annotated from each corner's own extraction.
-* The top's die from 6,188,026 to 5,864,329 um2 (run record 017).
-* Hand-off set, committed views under the sign-off command's rebuilt check,
-  integration notes and the product rule script's description.
-* ``make signoff`` from a clean checkout in one invocation (1 h 17 min 15 s of wall
-  time, run record 018), and CI on a fresh clone (21 min 30 s on ``c97de49``,
-  16 min 2 s on the release commit ``ebd6641``).
+* Release 1.5's change: the interface specification's rule, the ECO plan
+  and its review (ECO-1 to ECO-6), the patches of ``eco/``, and the directed
+  rounding run, which release 1.4's RTL fails. The testbench's twelve runs
+  pass at both levels on the patched RTL against the patched model, and the
+  mutant and coverage checks pass their bars on the patched RTL: 29 of 30
+  mutants caught at the partition, whose survivors 18 and 100 are proved to
+  change no port, and 28 of 30 at the top, whose survivor 7 is proved.
+* The ECO stage on the routed partition, its equivalence with the patched
+  RTL (``equiv`` and ``rtl``), and its views, whose abstract equals release
+  1.4's. The ECO's goals are met at both levels.
+* Both levels' base databases rebuilt from the frozen RTL and scripts, with
+  routed DEFs equal to release 1.4's.
+* Equivalence, scan shift of all eight chains, four-state reset,
+  compliance with 0 violations and the target checks on the ECO layouts,
+  and flat timing of the top with the ECO partition in all four instances.
+* Review part 11 and the arbiters' grant-wait check, with its bad input.
+* ``make signoff`` from a clean checkout in one invocation (1 h 12 min 20 s
+  of wall time, run record 020), and CI on a fresh clone (16 min 31 s on
+  ``0c9bfa3``).
 
-5. Open
+6. Open
 =======
 
 Each item below is open in this release. Those that a check measures stand in
@@ -154,39 +164,39 @@ notes, section 12.
 =====================================  ====================================================================
 Item                                   State and cause
 =====================================  ====================================================================
-top die area                           5,864,329 um2 against the goal of 5,500,000 um2 (release 1.3:
-                                       6,188,026). Three floorplans at the goal (run record 007), four
-                                       layouts with a two-step read crossbar (run record 015) and three
-                                       layouts with the bank tiers (run record 017) overflowed global
-                                       route; the last gave 41,976 to 76,470 at the route stage's shares
-                                       against 2,184 at the 490 um spine in use. At the goal the spine's
-                                       north-south demand stayed at 104% to 116% of its room, since the
-                                       tiers' own arbitration and select wiring stays in it.
+top die area                           5,864,329 um2 against the goal of 5,500,000 um2, as in release 1.4.
+                                       Ten layouts at the goal over three approaches overflowed global
+                                       route (run records 007, 015 and 017). The ECO keeps the top's
+                                       database, so the item stands under both top configurations.
 top utilization                        47.95% of the top's free area against 62%, for the same cause.
 top mutant 24                          bit 19 of bank 2's even-cycle priority mask inverted where the
-                                       search reads it: it changes the grant order and handshake cycles
-                                       in a case that the locked testbench does not run, and no output
-                                       value; no proof, since ports change (``tb/runs.md``).
-placement bands                        the plan's bands that hold each tier's cells at its height raised
-                                       the tier gaps' east-west demand to 117% to 125% of their room
-                                       and are off in the layout in use.
-buffers at the top                     15,319 buffers, inverters, ties and diodes added by the layout
-                                       (release 1.3: 14,803), 3,475 of them setup repair and 4,143 trees
-                                       on captured words, read line selects and write lines.
-clock spread at the top                Insertion at the slow corner runs from 1.603 ns (SRAM clock pins,
-                                       led by 0.8 ns on purpose) to 2.566 ns, 0.5 ns later than release
-                                       1.3's; each sink group spreads over 0.029 to 0.044 ns (run record
-                                       017). Hold slack is +0.067 ns at sign-off and +0.048 ns in flat
-                                       timing.
+                                       search reads it. Review part 11 reaches it and the grant-wait
+                                       check fails on it, but the sign-off bench may not bind a checker
+                                       into the design, and the ports show no rule that it breaks.
+top frozen check                       the sign-off ``frozen`` check refuses a start DEF equal to the
+                                       final one, which the unchanged top is. The top's configuration
+                                       compares its routed netlist, and ``make base-unchanged`` its routed
+                                       DEF with release 1.4's by SHA-256.
+ECO antenna path                       the ECO stage was not run with an antenna diode forced onto a new
+                                       net (design review, ECO-1).
+placement bands                        the plan's bands that hold each tier's cells at its height are off
+                                       in the layout in use (run record 017).
+clock spread at the top                insertion at the slow corner runs from 1.603 to 2.566 ns, 0.5 ns
+                                       later than release 1.3's. Hold slack is +0.067 ns at sign-off and
+                                       +0.048 ns in flat timing.
 =====================================  ====================================================================
 
-6. Rebuilding the release
+7. Rebuilding the release
 =========================
 
 On a machine with the tools of ``tools/README.rst``, the kit in
 ``$PDK_ROOT`` and the sign-off command, ``make signoff`` on a clean checkout
-builds both levels, runs the sign-off command at both levels and the
-project's own scripts, and ends with ``make release``. It fails if any step
-fails. The figures that it gives are those of ``README.md`` and of run record
-018. Release 1.3 is rebuilt the same way from its commit ``4fc8be7``, and
+builds both levels' base databases, runs the ECO, runs the sign-off command
+on both ECO configurations and the project's own scripts, and ends with
+``make release``. It fails if any step fails. The figures that it gives are
+those of ``README.md`` and of run record 020. Release 1.4's databases are
+built by ``make final-stripe views-stripe final-top`` from the same commit,
+and signed off by ``signoff/stripe_pipeline.toml`` and
+``signoff/lbp_top.toml``. Release 1.4 is also rebuilt from its commit
+``ebd6641`` the way run record 018 gives, release 1.3 from ``4fc8be7`` and
 release 1.2 from ``5c98a19``.

@@ -19,22 +19,22 @@ and its UDP file, the kit's SRAM model with ``FUNCTIONAL`` defined, and no
 path delays or timing checks. The top's netlist is also proved equal to its
 RTL (section 4). The checks are started by the make targets below.
 
-=================  ================================  ==============================================
-Make target        Script                            Log
-=================  ================================  ==============================================
-scan-shift-stripe  ``tests/scan/run_scan_shift.sh``  ``build/scan_shift/stripe_pipeline/sim.log``
-scan-shift-top     ``tests/scan/run_scan_shift.sh``  ``build/scan_shift/lbp_top/sim.log``
-scan-shift-bad     ``tests/scan/scan_shift_bad.sh``  ``build/scan_shift/bad/*.log``
-reset-x-rtl        ``tests/reset/run_reset_x.sh``    ``build/reset_x/rtl/sim.log``
-reset-x-netlist    ``tests/reset/run_reset_x.sh``    ``build/reset_x/netlist/sim.log`` and
-                                                     ``build/reset_x/top-netlist/sim.log``
-reset-x-bad        ``tests/reset/reset_x_bad.sh``    ``build/reset_x/bad/*.log``
-equiv-top          ``tools/equiv.sh``                ``build/equiv/lbp_top/run.log``
-equiv-top-bad      ``tests/equiv_top_bad.sh``        ``build/equiv/bad/*.log``
-grant-wait         ``tests/arbiter/run_grant_wait.sh``  ``build/grant_wait/*.log``
-grant-wait-bad     ``tests/arbiter/grant_wait_bad.sh``  ``build/grant_wait_bad/run/*.log``
-rounding-bad       ``tests/eco/rounding_bad.sh``     ``build/rounding_bad/*/sim.log``
-=================  ================================  ==============================================
+=================  ====================================  ==============================================
+Make target        Script                                Log
+=================  ====================================  ==============================================
+scan-shift-stripe  ``tests/scan/run_scan_shift.sh``      ``build/scan_shift/stripe_pipeline/sim.log``
+scan-shift-top     ``tests/scan/run_scan_shift.sh``      ``build/scan_shift/lbp_top/sim.log``
+scan-shift-bad     ``tests/scan/scan_shift_bad.sh``      ``build/scan_shift/bad/*.log``
+reset-x-rtl        ``tests/reset/run_reset_x.sh``        ``build/reset_x/rtl/sim.log``
+reset-x-netlist    ``tests/reset/run_reset_x.sh``        ``build/reset_x/netlist/sim.log`` and
+                                                         ``build/reset_x/top-netlist/sim.log``
+reset-x-bad        ``tests/reset/reset_x_bad.sh``        ``build/reset_x/bad/*.log``
+equiv-top          ``tools/equiv.sh``                    ``build/equiv/lbp_top/run.log``
+equiv-top-bad      ``tests/equiv_top_bad.sh``            ``build/equiv/bad/*.log``
+grant-wait         ``tests/arbiter/run_grant_wait.sh``   ``build/grant_wait/*.log``
+grant-wait-bad     ``tests/arbiter/grant_wait_bad.sh``   ``build/grant_wait_bad/run/*.log``
+rounding-bad       ``tests/eco/rounding_bad.sh``         ``build/rounding_bad/*/sim.log``
+=================  ====================================  ==============================================
 
 The targets do not build their inputs. ``make final-stripe`` writes the
 partition netlist, ``make place-top`` the top's chain list and ``make

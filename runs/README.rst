@@ -102,6 +102,11 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
                        spine
 50    both levels      make signoff, clean     +0.560    0          +0.067    63        0      701,235      ``018``
                        checkout
+51    stripe_pipeline  ECO stage, release 1.5  +0.356    0          +0.095    -         0      426,380      ``019``
+52    stripe_pipeline  ECO sign-off, PASS      +0.578    0          +0.108    -         0      426,380      ``019``
+53    lbp_top          ECO sign-off subsets    +0.560    0          +0.067    -         0      701,235      ``019``
+54    both levels      make signoff, clean     +0.560    0          +0.067    -         0      701,235      ``020``
+                       checkout, release 1.5
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -145,14 +150,24 @@ route stage's own overflow, and run 49 its whole sign-off with the record
 option, whose only failed check read the partition's earlier report and
 whose open item is the die-area goal. Run 50 is one ``make signoff`` from a
 clean checkout of the layout of runs 39 and 49, whose DEFs it repeated.
+Runs 51 to 54 are release 1.5's rounding ECO (records 019 and 020). Run 51
+is the ECO stage on run 50's routed partition, whose slack is the stage's
+own after extraction and whose area is the sign-off command's cell area of
+the result. Run 52 is the ECO partition's whole sign-off with the record
+option, and run 53 the top's ECO configuration under the checks that give
+its recorded figures, its whole run having been stopped (record 019). The
+top's routed database is run 50's in both. Run 54 is one ``make signoff``
+from a clean checkout, which rebuilt run 50's DEFs, ran the ECO and signed
+off both ECO configurations; its slack and area are the top's.
 
 2. Sign-off figures
 ===================
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by the sign-off command's record option: the partition's on
-the layout of run 39, the top's on that of run 49. The excerpts folder holds
-the verdict lines of the whole sign-off runs of run 50 (``*_signoff.txt``)
+the layout of run 39, the top's on that of run 49, and those of the ECO
+configurations on the layouts of runs 52 and 53. The excerpts folder holds
+the verdict lines of the whole sign-off runs of run 54 (``*_signoff.txt``)
 and of its release-bar runs (``*_release.txt``), each of which passed its
 record check against that file.
 
@@ -162,8 +177,10 @@ record check against that file.
 The RTL is frozen at commit ``2c5ea21``, the last commit that changes
 ``rtl/``, which moved each bank tier's arbiters and selects into a unit of
 its own for the die-area goal (records 015 and 017, plan section 8). Runs 39
-to 50 are on that RTL. The RTL before it was frozen at ``ccf88fc``, after
-the changes that the top's first routes and sign-off runs called for
-(records 005 and 006), and runs 13 to 38 are on that RTL. An RTL change
+to 54 are on that RTL, runs 51 to 54 with the patches of ``eco/`` applied
+to a copy, which leaves ``rtl/`` as it was frozen. The RTL before it was
+frozen at ``ccf88fc``, after the changes that the top's first routes and
+sign-off runs called for (records 005 and 006), and runs 13 to 38 are on
+that RTL. An RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit message.

@@ -115,9 +115,11 @@ set run_rows {}
 foreach level $levels {
     set report [json::json2dict [read_file [file join $signoff [dict get $runs $level] report.json]]]
     dict set reports $level $report
-    set key build/$level/final/$level.def
+    # An ECO run also reads the base's DEF as its frozen start, so the run's
+    # own folder is looked up first.
+    set key build/[dict get $runs $level]/final/$level.def
     if {![dict exists $report inputs $key]} {
-        set key build/[dict get $runs $level]/final/$level.def
+        set key build/$level/final/$level.def
     }
     if {![dict exists $report inputs $key]} {
         fail "the sign-off run of $level names no $key"

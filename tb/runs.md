@@ -253,6 +253,17 @@ In a build of that testbench by the sign-off command's simulator, on the RTL wit
 
 The sign-off mutant check simulates each mutant in one flat module, in which no `lbp_round_robin` is left, so the checker cannot act there either. With part 11 in the bench, `signoff run signoff/lbp_top.toml --only mutants -j 4` on the RTL with the bank tiers passed 2 of 2 items in 545 s, with 28 of 30 caught (3 proved equivalent, 2 set aside, 16 and 23 redrawn) and 20 of 20 in control logic, as before part 11. Survivors 7 and 24 remain, so survivor 24 stays in `signoff/pending` with its figure and cause.
 
+## Release 1.5 rounding run
+
+Release 1.5's testbench is the patch `eco/tb.patch` on this one, applied to a copy by `make eco-sources` with the model's patch (`eco/model.patch`). It adds `+test=rounding` in `tb/lbp_rounding_cases.sv`, which runs alone and as the first part of `+test=config_packets`, since the design description holds twelve runs at most. Each stripe runs width 32 at kernels 3 and 5 with taps on the centre column of kernel rows 0 to 2 (64, 1 and -128), so that every window's sum is set exactly by its pixels. At every shift from 1 to 15 it gives ties with q from -3 to 3 and from 4093 to 4096 where they fit, the largest tie that the taps reach, the sums one above and one below the ties at 3, 5 and 8,189 half steps, exact multiples of 2 and 6 half steps, shift 0 values up to both ends of the range, and the seven cases of the interface specification, section 3.4. Every output beat is checked against the model, the model against a rule written apart from it, and the seven cases against both columns of the specification's table.
+
+| plusargs | checks | cycles |
+|---|---|---|
+| `+test=rounding` | the case set above alone | 2,716 |
+| `+test=config_packets` | the case set, then the run as before | 5,089 |
+
+The patched RTL passes all twelve runs against the patched model in the sign-off bench check of `signoff/stripe_pipeline_eco.toml` and `signoff/lbp_top_eco.toml` (run record 020). Release 1.4's RTL fails `+test=rounding` at its first tie (`make rounding-bad`, 360 failing checks), with a pixel of 1 where the model gives 0.
+
 ## Protocol model cases
 
 Each counterexample of the protocol models is a case of the runs below. A case passes when every output equals the reference model's output for each frame alone and the named check holds. The bench sees only the ports, so a case whose outcome is internal relies on the RTL's own assertions, which fire during every run. The ordering checks compare the last output of one frame with the first output of the frame that must follow it.
