@@ -169,7 +169,8 @@ the layout of run 39, the top's on that of run 49, and those of the ECO
 configurations on the layouts of runs 52 and 53. The excerpts folder holds
 the verdict lines of the whole sign-off runs of run 54 (``*_signoff.txt``)
 and of its release-bar runs (``*_release.txt``), each of which passed its
-record check against that file.
+record check against that file. The excerpts that earlier records name stand
+in the repository at the commit of their release.
 
 3. RTL freeze
 =============
