@@ -37,6 +37,11 @@ testbench on the patched RTL, the rounding run on release 1.4's RTL and the
 grant-wait check with its bad input. An earlier run of ``.ci/run`` on commit
 ``41d1d98``, which already held the ECO parts, passed in 20 min 44 s.
 
+After the release commit ``07d1146``, ``.ci/run`` ran once more, alone, on a
+fresh clone of ``a15c740``, which adds a sentence to the runs table, with an
+empty ``HOME``: ``ci: every part passed``, exit status 0, in **16 min 38
+s**, at a peak of 3,358,592 kB.
+
 2. Steps
 ========
 

@@ -51,7 +51,7 @@ last column names another source. Release 1.4's figures are in run record
 | clock slew | within each pin's limit | worst 0.176 ns (partition), 0.087 ns (top) | target checks |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN on its die area | `runs/excerpts/` |
 | `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 12 min 20 s | run record 020 |
-| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 16 min 31 s (`0c9bfa3`) | run record 020 |
+| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 16 min 31 s (`0c9bfa3`) and 16 min 38 s (`a15c740`, after the release commit) | run record 020 |
 
 ## Use
 
@@ -124,4 +124,5 @@ Each item stands in `signoff/pending` where a check measures it.
 
 The figures above are from the clean-checkout `make signoff` of commit
 `0c9bfa3` (run record 020); CI passed on a fresh clone of that commit
-in 16 min 31 s.
+in 16 min 31 s, and on `a15c740`, after the release commit `07d1146`, in
+16 min 38 s.
