@@ -261,6 +261,8 @@ ci-function-eco: ci-eco-sources
 -include flow/checks/compliance.mk
 -include flow/release.mk
 -include flow/eco.mk
+-include flow/meco.mk
+-include tests/eco/markers.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off of release 1.5 from a clean build: both levels' base databases

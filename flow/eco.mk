@@ -3,7 +3,7 @@
 # ============================================================================
 
 ECO_SRC          := $(BUILD)/eco/src
-ECO_PATCHES      := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES      := eco/model.patch eco/rtl.patch eco/tb.patch
 ECO_INPUTS       := $(wildcard rtl/*.sv model/*.sv tb/*.sv) $(ECO_PATCHES) flow/eco/sources.sh
 ECO_STRIPE_FILES := $(addprefix $(ECO_SRC)/,$(STRIPE_FILES))
 ECO_TOP_FILES    := $(addprefix $(ECO_SRC)/,$(TOP_FILES))

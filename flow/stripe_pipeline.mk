@@ -4,6 +4,7 @@
 
 STRIPE_BUILD   := $(BUILD)/stripe_pipeline
 STRIPE_NETLIST := $(STRIPE_BUILD)/synth/synth.v
+STRIPE_SYNTH   := synth-stripe
 STRIPE_SDC     := constraints/stripe_pipeline.sdc
 STRIPE_LEVEL   := $(wildcard flow/stripe_pipeline/*.tcl)
 STRIPE_SHARED  := flow/scripts/load.tcl $(BUILD)/rules/rules.tcl $(STRIPE_SDC) $(STRIPE_LEVEL)
@@ -29,24 +30,32 @@ STRIPE_CORNERS = CORNERS="slow fast" LIBS_SLOW="$(LIB_SLOW)" LIBS_FAST="$(LIB_FA
 # ----------------------------------------------------------------------------
 # Floorplan: die, tracks, pins, scan swap and power grid
 # ----------------------------------------------------------------------------
-floorplan-stripe: rules synth-stripe
+floorplan-stripe: rules $(STRIPE_SYNTH)
 	flow/stage.sh $(STRIPE_BUILD)/floorplan/floorplan.stamp \
 	    $(STRIPE_NETLIST) $(STRIPE_SHARED) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl -- \
 	    $(STRIPE_ENV) NETLIST=$(STRIPE_NETLIST) OUT_DIR=$(STRIPE_BUILD)/floorplan \
 	    $(PNR) flow/scripts/floorplan.tcl
 
 # ----------------------------------------------------------------------------
-# Placement: global placement and scan chains, repair and detailed placement
+# Placement: global placement and scan chains, spare cells where the variant
+# has a plan, repair and detailed placement
 # ----------------------------------------------------------------------------
+STRIPE_SPARES :=
+STRIPE_PLACED := $(if $(STRIPE_SPARES),spares,global)
+
 place-stripe: floorplan-stripe
 	flow/stage.sh $(STRIPE_BUILD)/place/global.stamp \
 	    $(STRIPE_BUILD)/floorplan/stripe_pipeline.odb $(STRIPE_SHARED) \
 	    flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl -- \
 	    $(STRIPE_ENV) DB_IN=$(STRIPE_BUILD)/floorplan/stripe_pipeline.odb OUT_DIR=$(STRIPE_BUILD)/place \
 	    $(PNR) flow/scripts/global_place.tcl
+	$(if $(STRIPE_SPARES),flow/stage.sh $(STRIPE_BUILD)/place/spares.stamp \
+	    $(STRIPE_BUILD)/place/global.odb $(STRIPE_SHARED) $(STRIPE_SPARES) flow/scripts/spares.tcl -- \
+	    $(STRIPE_ENV) DB_IN=$(STRIPE_BUILD)/place/global.odb SPARE_PLAN=$(STRIPE_SPARES) \
+	    OUT_DIR=$(STRIPE_BUILD)/place $(PNR) flow/scripts/spares.tcl)
 	flow/stage.sh $(STRIPE_BUILD)/place/detail.stamp \
-	    $(STRIPE_BUILD)/place/global.odb $(STRIPE_SHARED) flow/scripts/detail_place.tcl -- \
-	    $(STRIPE_ENV) DB_IN=$(STRIPE_BUILD)/place/global.odb OUT_DIR=$(STRIPE_BUILD)/place \
+	    $(STRIPE_BUILD)/place/$(STRIPE_PLACED).odb $(STRIPE_SHARED) flow/scripts/detail_place.tcl -- \
+	    $(STRIPE_ENV) DB_IN=$(STRIPE_BUILD)/place/$(STRIPE_PLACED).odb OUT_DIR=$(STRIPE_BUILD)/place \
 	    $(PNR) flow/scripts/detail_place.tcl
 	flow/stage.sh $(STRIPE_BUILD)/place/image.stamp \
 	    $(STRIPE_BUILD)/place/stripe_pipeline.def flow/scripts/draw.tcl -- \

@@ -242,7 +242,9 @@ detailed_route {*}$route_options
 # Metal3, and the piece can exceed the stub or hold two pins. Each such net
 # is then routed again first, on new stacks where the level has them, after
 # the wires within one spacing and one pitch of its pin are taken up, so
-# that it takes the track over the pin and the others route round it.
+# that it takes the track over the pin and the others route round it. A net
+# that fails again gets that distance once more each round, since a trunk
+# wire two tracks from the pin was seen to hold it through every round.
 set trunk_rounds 3
 set undiode_nets {}
 for {set round 1} {$round <= $trunk_rounds} {incr round} {
@@ -259,7 +261,7 @@ for {set round 1} {$round <= $trunk_rounds} {incr round} {
             [expr {[lindex $box 0] / double($scale)}] [expr {[lindex $box 1] / double($scale)}] \
             $pins [expr {$rises ? "rises" : "does not rise"}]]
         lappend first_nets $net
-        lappend areas [grow_box $pin_box $trunk_clearance]
+        lappend areas [grow_box $pin_box [expr {$trunk_clearance * $round}]]
     }
     set reroute [lsort -unique [concat $first_nets [nets_in_boxes $block $areas 2 $trunk_floor]]]
     puts "route: trunk access round $round, [llength $first_nets] trunk nets first, [llength $reroute] nets routed again"

@@ -1,0 +1,142 @@
+# ============================================================================
+# meco.mk  Release 1.6: spare-cell bases and the metal-only ECO
+# ============================================================================
+
+# Release 1.6's patches stack on release 1.5's
+MECO_SRC         := $(BUILD)/meco/src
+MECO_PATCHES     := $(ECO_PATCHES) eco/markers_model.patch eco/markers_rtl.patch eco/markers_tb.patch
+MECO_INPUTS      := $(wildcard rtl/*.sv model/*.sv tb/*.sv) $(MECO_PATCHES) flow/eco/sources.sh
+
+.PHONY: meco-sources
+
+# ----------------------------------------------------------------------------
+# Patched copy of the RTL, model and testbench
+# ----------------------------------------------------------------------------
+meco-sources:
+	flow/stage.sh $(MECO_SRC).stamp $(MECO_INPUTS) -- \
+	    flow/eco/sources.sh $(MECO_SRC) $(MECO_PATCHES)
+
+# ----------------------------------------------------------------------------
+# Bases with spare cells: release 1.5's function on release 1.4's floorplans.
+# The top's RTL is the same in every release, so its netlist is the base's.
+# ----------------------------------------------------------------------------
+STRIPE_SPARE := $(BUILD)/stripe_pipeline_spare
+TOP_SPARE    := $(BUILD)/lbp_top_spare
+
+SPARE_STRIPE_VARS = STRIPE_BUILD=$(STRIPE_SPARE) STRIPE_NETLIST=$(STRIPE_ECO)/synth/synth.v \
+    STRIPE_SYNTH=synth-stripe-eco STRIPE_SPARES=flow/spares/stripe_pipeline.tcl
+SPARE_TOP_VARS = TOP_BUILD=$(TOP_SPARE) TOP_NETLIST=$(BUILD)/lbp_top/synth/synth.v TOP_SPARES=flow/spares/lbp_top.tcl \
+    TOP_STRIPE_LEF=$(STRIPE_SPARE)/views/stripe_pipeline.lef \
+    TOP_STRIPE_LIB=$(STRIPE_SPARE)/views/stripe_pipeline_slow.lib \
+    TOP_STRIPE_FAST=$(STRIPE_SPARE)/views/stripe_pipeline_fast.lib \
+    TOP_STRIPE_TYP=$(STRIPE_SPARE)/views/stripe_pipeline_typ.lib \
+    TOP_STRIPE_GDS=$(STRIPE_SPARE)/final/stripe_pipeline.gds
+
+.PHONY: spare-stripe spare-top spare
+
+spare: spare-stripe spare-top
+
+spare-stripe:
+	$(MAKE) final-stripe views-stripe $(SPARE_STRIPE_VARS)
+
+spare-top: spare-stripe
+	$(MAKE) final-top $(SPARE_STRIPE_VARS) $(SPARE_TOP_VARS)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL, for the equivalence of the ECO layout
+# ----------------------------------------------------------------------------
+STRIPE_MECO      := $(BUILD)/stripe_pipeline_meco
+TOP_MECO         := $(BUILD)/lbp_top_meco
+MECO_STRIPE_FILES := $(addprefix $(MECO_SRC)/,$(STRIPE_FILES))
+
+.PHONY: synth-stripe-meco cone-stripe-meco route-stripe-meco final-stripe-meco views-stripe-meco \
+        final-top-meco meco
+
+meco: final-stripe-meco views-stripe-meco final-top-meco
+
+synth-stripe-meco: meco-sources
+	flow/stage.sh $(STRIPE_MECO)/synth/synth.stamp \
+	    $(MECO_STRIPE_FILES) constraints/stripe_pipeline.sdc tools/synth.tcl -- \
+	    env TOP=stripe_pipeline OUT_DIR=$(STRIPE_MECO)/synth THREADS=$(THREADS) \
+	    RTL_FILES="$(MECO_STRIPE_FILES)" BLACKBOXES="" LIBS="$(LIB_SLOW)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF)" DONT_USE="$(DONT_USE)" \
+	    SDC=constraints/stripe_pipeline.sdc SDC_DIR=/opt/signoff SIGNOFF_MODE=func \
+	    $(SYNTH)
+
+# ----------------------------------------------------------------------------
+# The new cone, mapped onto the spare cell types alone: the round stage's
+# result bit 0 from the clamped result (eco/markers_cone.sv)
+# ----------------------------------------------------------------------------
+MECO_CONE        := eco/markers_cone.sv
+MECO_REGISTER    := u_round.result[%d]$$_DFF_PN0_
+SPARE_DONT_USE    = $(shell tclsh flow/spares/dont_use.tcl flow/spares/stripe_pipeline.tcl $(LIB_SLOW))
+
+cone-stripe-meco:
+	mkdir -p $(STRIPE_MECO)/cone
+	test -f $(STRIPE_MECO)/cone/none.sdc || : > $(STRIPE_MECO)/cone/none.sdc
+	flow/stage.sh $(STRIPE_MECO)/cone/synth.stamp $(MECO_CONE) flow/spares/stripe_pipeline.tcl tools/synth.tcl -- \
+	    env TOP=round_marker OUT_DIR=$(STRIPE_MECO)/cone THREADS=1 \
+	    RTL_FILES="$(MECO_CONE)" BLACKBOXES="" LIBS="$(LIB_SLOW)" \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEF)" DONT_USE="$(SPARE_DONT_USE)" \
+	    SDC=$(STRIPE_MECO)/cone/none.sdc SDC_DIR=/opt/signoff \
+	    $(SYNTH)
+	flow/stage.sh $(STRIPE_MECO)/cone/gates.stamp $(STRIPE_MECO)/cone/synth.v flow/meco/gates.py -- \
+	    python3 flow/meco/gates.py $(STRIPE_MECO)/cone/synth.v $(STRIPE_MECO)/cone/gates.tcl
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO on the spare base's routed database
+# ----------------------------------------------------------------------------
+route-stripe-meco: spare-stripe synth-stripe-meco cone-stripe-meco
+	flow/stage.sh $(STRIPE_MECO)/route/route.stamp \
+	    $(STRIPE_SPARE)/route/stripe_pipeline.odb $(STRIPE_MECO)/cone/gates.tcl $(STRIPE_SHARED) \
+	    flow/meco/meco.tcl flow/scripts/reports.tcl $(STRIPE_HOOKS) -- \
+	    $(STRIPE_ENV) $(STRIPE_CORNERS) DB_IN=$(STRIPE_SPARE)/route/stripe_pipeline.odb \
+	    GATES_TCL=$(STRIPE_MECO)/cone/gates.tcl REGISTER='$(MECO_REGISTER)' OUT_DIR=$(STRIPE_MECO)/route \
+	    $(PNR) flow/meco/meco.tcl
+
+STRIPE_MECO_FINAL  = $(STRIPE_MECO)/final
+STRIPE_MECO_ROUTED = $(addprefix $(STRIPE_MECO)/route/stripe_pipeline.,def v spef)
+
+final-stripe-meco: route-stripe-meco
+	flow/stage.sh $(STRIPE_MECO_FINAL)/copy.stamp $(STRIPE_MECO_ROUTED) -- \
+	    install -D -m 644 -t $(STRIPE_MECO_FINAL) $(STRIPE_MECO_ROUTED)
+	flow/stage.sh $(STRIPE_MECO_FINAL)/gds.stamp \
+	    $(STRIPE_MECO_FINAL)/stripe_pipeline.def flow/scripts/stream_gds.py -- \
+	    env DEF_IN=$(STRIPE_MECO_FINAL)/stripe_pipeline.def GDS_OUT=$(STRIPE_MECO_FINAL)/stripe_pipeline.gds \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_GDS=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    LAYER_TECH=$(STRIPE_PLATFORM)/sg13g2.lyt LAYER_MAP=$(STRIPE_PLATFORM)/sg13g2.map \
+	    $(STRIPE_PYTHON) flow/scripts/stream_gds.py
+	flow/stage.sh $(STRIPE_MECO_FINAL)/image.stamp \
+	    $(STRIPE_MECO_FINAL)/stripe_pipeline.def flow/scripts/draw.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    DEF_IN=$(STRIPE_MECO_FINAL)/stripe_pipeline.def IMAGE=$(STRIPE_MECO_FINAL)/stripe_pipeline_route.png \
+	    $(PNR_DRAW) flow/scripts/draw.tcl
+	flow/stage.sh $(STRIPE_MECO_FINAL)/window.stamp \
+	    $(STRIPE_MECO_FINAL)/stripe_pipeline.def $(STRIPE_MECO)/route/meco.rpt flow/meco/draw_spares.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    DEF_IN=$(STRIPE_MECO_FINAL)/stripe_pipeline.def MECO_REPORT=$(STRIPE_MECO)/route/meco.rpt \
+	    IMAGE=$(STRIPE_MECO_FINAL)/stripe_pipeline_meco_window.png \
+	    $(PNR_DRAW_GUI) flow/meco/draw_spares.tcl
+
+# ----------------------------------------------------------------------------
+# Views of the ECO partition, a session a corner. The abstract must equal the
+# spare base's, since the top's database does not change.
+# ----------------------------------------------------------------------------
+views-stripe-meco: route-stripe-meco
+	$(MAKE) write-views-stripe STRIPE_ROUTED_DIR=$(STRIPE_MECO)/route STRIPE_BUILD=$(STRIPE_MECO)
+	cmp $(STRIPE_SPARE)/views/stripe_pipeline.lef $(STRIPE_MECO)/views/stripe_pipeline.lef
+
+# ----------------------------------------------------------------------------
+# The top with the ECO partition: the spare base's routed database, with its
+# GDS merged with the ECO partition's
+# ----------------------------------------------------------------------------
+final-top-meco: spare-top final-stripe-meco views-stripe-meco
+	flow/stage.sh $(TOP_MECO)/final/gds.stamp \
+	    $(TOP_SPARE)/final/lbp_top.def $(STRIPE_MECO)/views/stripe_pipeline.lef \
+	    $(STRIPE_MECO_FINAL)/stripe_pipeline.gds flow/scripts/stream_gds.py -- \
+	    env DEF_IN=$(TOP_SPARE)/final/lbp_top.def GDS_OUT=$(TOP_MECO)/final/lbp_top.gds \
+	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CELL_GDS=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    LEFS="$(SRAM_LEF) $(abspath $(STRIPE_MECO)/views/stripe_pipeline.lef)" \
+	    GDS="$(SRAM_GDS) $(STRIPE_MECO_FINAL)/stripe_pipeline.gds" \
+	    LAYER_TECH=$(TOP_PLATFORM)/sg13g2.lyt LAYER_MAP=$(TOP_PLATFORM)/sg13g2.map \
+	    $(TOP_PYTHON) flow/scripts/stream_gds.py

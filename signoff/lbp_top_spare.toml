@@ -1,0 +1,65 @@
+# ============================================================================
+# lbp_top_spare.toml  Top base of release 1.6, with spare cells
+# ============================================================================
+include = "signoff/lbp_top.limits.toml"
+design  = "designs/lbp_top_eco.json"
+patience = 3
+
+[files]
+synth = "build/lbp_top/synth/synth.v"
+def   = "build/lbp_top_spare/final/lbp_top.def"
+gds   = "build/lbp_top_spare/final/lbp_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lbp_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lbp_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "stripe_pipeline"
+lef  = "build/stripe_pipeline_spare/views/stripe_pipeline.lef"
+gds  = "build/stripe_pipeline_spare/final/stripe_pipeline.gds"
+lib  = { slow = "build/stripe_pipeline_spare/views/stripe_pipeline_slow.lib", typical = "build/stripe_pipeline_spare/views/stripe_pipeline_typ.lib", fast = "build/stripe_pipeline_spare/views/stripe_pipeline_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Reset and scan
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "an outside pin, released through lbp_reset_sync"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Technology views
+# ----------------------------------------------------------------------------
+# The kit's own LEFs, which the flow uses: the grid's TopVia1 arrays come from
+# the kit's via rule viaTop1Array.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Release 1.6 hands off the metal-only ECO's layouts, so the committed
+# views in release/ are checked by its configurations.
