@@ -61,12 +61,11 @@ floorplan-top: rules synth-top $(TOP_STRIPE_LEF) $(TOP_STRIPE_LIB)
 	    $(PNR_DRAW) flow/scripts/draw.tcl
 
 # ----------------------------------------------------------------------------
-# Placement: capture registers, port nets and ties, global placement and
-# scan chains, spare cells where the variant has a plan, repair and detailed
+# Placement: capture registers, port nets and ties, global placement, spare
+# cells where the variant has a plan, and scan chains, repair and detailed
 # placement, then setup repair, reports and the static drop of the grid
 # ----------------------------------------------------------------------------
 TOP_SPARES :=
-TOP_PLACED := $(if $(TOP_SPARES),spares,global)
 
 place-top: floorplan-top
 	flow/stage.sh $(TOP_BUILD)/place/preplace.stamp \
@@ -76,16 +75,13 @@ place-top: floorplan-top
 	    $(PNR) flow/lbp_top/preplace.tcl
 	flow/stage.sh $(TOP_BUILD)/place/global.stamp \
 	    $(TOP_BUILD)/place/preplace.odb $(TOP_COMMON) \
-	    flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl -- \
+	    flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl \
+	    $(if $(TOP_SPARES),$(TOP_SPARES) flow/scripts/spares.tcl) -- \
 	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/place/preplace.odb OUT_DIR=$(TOP_BUILD)/place \
-	    $(PNR) flow/scripts/global_place.tcl
-	$(if $(TOP_SPARES),flow/stage.sh $(TOP_BUILD)/place/spares.stamp \
-	    $(TOP_BUILD)/place/global.odb $(TOP_COMMON) $(TOP_SPARES) flow/scripts/spares.tcl -- \
-	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/place/global.odb SPARE_PLAN=$(TOP_SPARES) \
-	    OUT_DIR=$(TOP_BUILD)/place $(PNR) flow/scripts/spares.tcl)
+	    $(if $(TOP_SPARES),SPARE_PLAN=$(TOP_SPARES)) $(PNR) flow/scripts/global_place.tcl
 	flow/stage.sh $(TOP_BUILD)/place/detail.stamp \
-	    $(TOP_BUILD)/place/$(TOP_PLACED).odb $(TOP_COMMON) flow/scripts/detail_place.tcl -- \
-	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/place/$(TOP_PLACED).odb OUT_DIR=$(TOP_BUILD)/place \
+	    $(TOP_BUILD)/place/global.odb $(TOP_COMMON) flow/scripts/detail_place.tcl -- \
+	    $(TOP_ENV) DB_IN=$(TOP_BUILD)/place/global.odb OUT_DIR=$(TOP_BUILD)/place \
 	    sh -c '$(PNR) flow/scripts/detail_place.tcl && cp $(TOP_BUILD)/place/lbp_top.odb $(TOP_BUILD)/place/detail.odb'
 	flow/stage.sh $(TOP_BUILD)/place/repair.stamp \
 	    $(TOP_BUILD)/place/detail.odb $(TOP_COMMON) flow/scripts/reports.tcl flow/lbp_top/repair.tcl -- \

@@ -18,14 +18,15 @@ meco-sources:
 
 # ----------------------------------------------------------------------------
 # Bases with spare cells: release 1.5's function on release 1.4's floorplans.
-# The top's RTL is the same in every release, so its netlist is the base's.
+# The top's RTL is the same in every release, so its netlist is a copy of
+# the base's.
 # ----------------------------------------------------------------------------
 STRIPE_SPARE := $(BUILD)/stripe_pipeline_spare
 TOP_SPARE    := $(BUILD)/lbp_top_spare
 
 SPARE_STRIPE_VARS = STRIPE_BUILD=$(STRIPE_SPARE) STRIPE_NETLIST=$(STRIPE_ECO)/synth/synth.v \
     STRIPE_SYNTH=synth-stripe-eco STRIPE_SPARES=flow/spares/stripe_pipeline.tcl
-SPARE_TOP_VARS = TOP_BUILD=$(TOP_SPARE) TOP_NETLIST=$(BUILD)/lbp_top/synth/synth.v TOP_SPARES=flow/spares/lbp_top.tcl \
+SPARE_TOP_VARS = TOP_BUILD=$(TOP_SPARE) TOP_NETLIST=$(TOP_SPARE)/synth/synth.v TOP_SPARES=flow/spares/lbp_top.tcl \
     TOP_STRIPE_LEF=$(STRIPE_SPARE)/views/stripe_pipeline.lef \
     TOP_STRIPE_LIB=$(STRIPE_SPARE)/views/stripe_pipeline_slow.lib \
     TOP_STRIPE_FAST=$(STRIPE_SPARE)/views/stripe_pipeline_fast.lib \
@@ -38,9 +39,22 @@ spare: spare-stripe spare-top
 
 spare-stripe:
 	$(MAKE) final-stripe views-stripe $(SPARE_STRIPE_VARS)
+	flow/stage.sh $(STRIPE_SPARE)/final/spares_image.stamp \
+	    $(STRIPE_SPARE)/final/stripe_pipeline.def flow/meco/draw_spares.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    DEF_IN=$(STRIPE_SPARE)/final/stripe_pipeline.def IMAGE=$(STRIPE_SPARE)/final/stripe_pipeline_spares.png \
+	    $(PNR_DRAW_GUI) flow/meco/draw_spares.tcl
 
-spare-top: spare-stripe
+spare-top: spare-stripe synth-top
+	flow/stage.sh $(TOP_SPARE)/synth/copy.stamp $(BUILD)/lbp_top/synth/synth.v -- \
+	    install -D -m 644 -t $(TOP_SPARE)/synth $(BUILD)/lbp_top/synth/synth.v
 	$(MAKE) final-top $(SPARE_STRIPE_VARS) $(SPARE_TOP_VARS)
+	flow/stage.sh $(TOP_SPARE)/final/spares_image.stamp \
+	    $(TOP_SPARE)/final/lbp_top.def flow/meco/draw_spares.tcl -- \
+	    env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	    LEFS="$(SRAM_LEF) $(STRIPE_SPARE)/views/stripe_pipeline.lef" \
+	    DEF_IN=$(TOP_SPARE)/final/lbp_top.def IMAGE=$(TOP_SPARE)/final/lbp_top_spares.png \
+	    $(PNR_DRAW_GUI) flow/meco/draw_spares.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL, for the equivalence of the ECO layout
@@ -140,3 +154,102 @@ final-top-meco: spare-top final-stripe-meco views-stripe-meco
 	    GDS="$(SRAM_GDS) $(STRIPE_MECO_FINAL)/stripe_pipeline.gds" \
 	    LAYER_TECH=$(TOP_PLATFORM)/sg13g2.lyt LAYER_MAP=$(TOP_PLATFORM)/sg13g2.map \
 	    $(TOP_PYTHON) flow/scripts/stream_gds.py
+
+# ----------------------------------------------------------------------------
+# Spare cells of the routed layouts against the plans: complete clusters,
+# unused spares tied, no tie left on a used one
+# ----------------------------------------------------------------------------
+.PHONY: spares-stripe spares-top spares-stripe-meco spares-bad
+
+SPARE_CHECK_ENV = env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
+
+spares-stripe:
+	mkdir -p $(STRIPE_SPARE)/checks
+	$(SPARE_CHECK_ENV) DEF_IN=$(STRIPE_SPARE)/final/stripe_pipeline.def SPARE_PLAN=flow/spares/stripe_pipeline.tcl \
+	    REPORT=$(STRIPE_SPARE)/checks/spares.rpt USED=0 \
+	    $(CHECK_TOOL) flow/checks/spares.tcl
+
+spares-top:
+	mkdir -p $(TOP_SPARE)/checks
+	$(SPARE_CHECK_ENV) DEF_IN=$(TOP_SPARE)/final/lbp_top.def SPARE_PLAN=flow/spares/lbp_top.tcl \
+	    LEFS="$(SRAM_LEF) $(STRIPE_SPARE)/views/stripe_pipeline.lef" REPORT=$(TOP_SPARE)/checks/spares.rpt USED=0 \
+	    $(CHECK_TOOL) flow/checks/spares.tcl
+
+spares-stripe-meco:
+	mkdir -p $(STRIPE_MECO)/checks
+	$(SPARE_CHECK_ENV) DEF_IN=$(STRIPE_MECO_FINAL)/stripe_pipeline.def SPARE_PLAN=flow/spares/stripe_pipeline.tcl \
+	    REPORT=$(STRIPE_MECO)/checks/spares.rpt \
+	    USED=$$(( $$(grep -c '^    {{' $(STRIPE_MECO)/cone/gates.tcl) + $$(sed -n 's/^spare diodes taken: //p' $(STRIPE_MECO)/route/meco.rpt) )) \
+	    $(CHECK_TOOL) flow/checks/spares.tcl
+
+# The check on a copy of the ECO layout in which one input of a used spare
+# is moved back to its cluster's tie net
+spares-bad:
+	env BUILD=$(BUILD) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) CHECK_TOOL="$(CHECK_TOOL)" \
+	    tests/spares/tied_bad.sh $(STRIPE_MECO_FINAL)/stripe_pipeline.def $(STRIPE_MECO)/route/meco.rpt
+
+# ----------------------------------------------------------------------------
+# The project's own checks on the spare bases and the ECO layouts
+# ----------------------------------------------------------------------------
+.PHONY: checks-stripe-spare checks-top-spare checks-stripe-meco checks-top-meco paths-stripe-meco \
+        flat-timing-spare flat-timing-meco
+
+stripe_check_vars = STRIPE_ROUTED_DEF=$(1)/final/stripe_pipeline.def STRIPE_PLACED_DEF=$(STRIPE_SPARE)/place/stripe_pipeline.def \
+    STRIPE_VIEW_LEF=$(1)/views/stripe_pipeline.lef STRIPE_CHECK_DIR=$(1)/checks \
+    STRIPE_SIGNOFF_DIR=$(BUILD)/signoff/$(notdir $(1)) \
+    SCAN_STRIPE_NETLIST=$(1)/final/stripe_pipeline.v SCAN_STRIPE_CHAINS=$(STRIPE_SPARE)/place/scan_chains.txt \
+    RESET_STRIPE_NETLIST=$(1)/final/stripe_pipeline.v
+
+top_check_vars = $(call stripe_check_vars,$(1)) TOP_ROUTED_DEF=$(TOP_SPARE)/final/lbp_top.def \
+    TOP_PLACED_DEF=$(TOP_SPARE)/place/lbp_top.def TOP_CHECK_DIR=$(2)/checks \
+    TOP_CHECK_STRIPE_VIEWS=$(1)/views TOP_SIGNOFF_DIR=$(BUILD)/signoff/$(notdir $(2)) \
+    SCAN_TOP_NETLIST=$(TOP_SPARE)/final/lbp_top.v SCAN_TOP_CHAINS=$(TOP_SPARE)/place/scan_chains.txt \
+    RESET_TOP_NETLIST=$(TOP_SPARE)/final/lbp_top.v
+
+checks-stripe-spare:
+	$(MAKE) check-floorplan-stripe compliance-stripe targets-stripe scan-shift-stripe reset-x-stripe-netlist \
+	    $(call stripe_check_vars,$(STRIPE_SPARE))
+	$(MAKE) spares-stripe
+
+checks-top-spare:
+	$(MAKE) check-floorplan-top compliance-top targets-top scan-shift-top reset-x-top-netlist \
+	    $(call top_check_vars,$(STRIPE_SPARE),$(TOP_SPARE))
+	$(MAKE) spares-top
+
+checks-stripe-meco:
+	$(MAKE) compliance-stripe targets-stripe scan-shift-stripe reset-x-stripe-netlist \
+	    $(call stripe_check_vars,$(STRIPE_MECO))
+	$(MAKE) spares-stripe-meco spares-bad paths-stripe-meco
+
+checks-top-meco:
+	$(MAKE) compliance-top targets-top scan-shift-top reset-x-top-netlist \
+	    $(call top_check_vars,$(STRIPE_MECO),$(TOP_MECO))
+
+# Setup and hold of the paths into result[0] before and after the ECO, on
+# each sign-off run's parasitics
+paths-stripe-meco:
+	mkdir -p $(STRIPE_MECO)/checks
+	for layout in $(STRIPE_SPARE) $(STRIPE_MECO); do \
+	    run=$(BUILD)/signoff/$$(basename $$layout); \
+	    env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) DEF_IN=$$layout/final/stripe_pipeline.def \
+	        SDC=constraints/stripe_pipeline.sdc SIGNOFF_MODE=func LIBS_slow="$(LIB_SLOW)" LIBS_fast="$(LIB_FAST)" \
+	        SPEF_slow=$$run/parasitics/slow_1p08V_125C.spef SPEF_fast=$$run/parasitics/fast_1p32V_m40C.spef \
+	        REGISTERS='$(subst %d,0,$(MECO_REGISTER))' REPORT=$(STRIPE_MECO)/checks/paths_$$(basename $$layout).rpt \
+	        $(CHECK_TOOL) flow/eco/paths.tcl > $(STRIPE_MECO)/checks/paths_$$(basename $$layout).log 2>&1 || exit 1; \
+	    echo "paths into result[0] of $$(basename $$layout):"; \
+	    grep -E 'slack' $(STRIPE_MECO)/checks/paths_$$(basename $$layout).rpt; \
+	done
+
+# Flat timing with the partition's netlist and parasitics in all four
+# instances
+flat-timing-spare:
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_SPARE)/final/lbp_top.v \
+	    FLAT_STRIPE_NETLIST=$(STRIPE_SPARE)/final/stripe_pipeline.v FLAT_STRIPE_VIEWS=$(STRIPE_SPARE)/views \
+	    STRIPE_SIGNOFF_DIR=$(BUILD)/signoff/stripe_pipeline_spare TOP_SIGNOFF_DIR=$(BUILD)/signoff/lbp_top_spare \
+	    FLAT_OUT=$(TOP_SPARE)/checks/flat_timing FLAT_REPORT=$(TOP_SPARE)/checks/flat_timing.txt
+
+flat-timing-meco:
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(TOP_SPARE)/final/lbp_top.v \
+	    FLAT_STRIPE_NETLIST=$(STRIPE_MECO)/final/stripe_pipeline.v FLAT_STRIPE_VIEWS=$(STRIPE_MECO)/views \
+	    STRIPE_SIGNOFF_DIR=$(BUILD)/signoff/stripe_pipeline_meco TOP_SIGNOFF_DIR=$(BUILD)/signoff/lbp_top_meco \
+	    FLAT_OUT=$(TOP_MECO)/checks/flat_timing FLAT_REPORT=$(TOP_MECO)/checks/flat_timing.txt

@@ -46,13 +46,17 @@ handoff_sdc = flow/stage.sh $(BUILD)/$(5)/handoff/$(4).stamp $(2)/$(1).odb $(2)/
     SDC=constraints/$(1).sdc SIGNOFF_MODE=$(4) VIEW_SDC=$(BUILD)/$(5)/handoff/$(1)_$(4).sdc \
     $(PNR) flow/scripts/handoff.tcl
 
-# Release 1.5 hands off the partition with the rounding ECO and the base
-# top, whose GDS and timing views take the ECO partition's. The build
-# folders of each are named here.
-RELEASE_STRIPE_DIR    := stripe_pipeline_eco
-RELEASE_TOP_DIR       := lbp_top_eco
+# Release 1.6 hands off the partition with the metal-only ECO and the spare
+# base of the top, whose GDS and timing views take the ECO partition's. The
+# build folders of each are named here. Release 1.5's hand-off is made with
+# RELEASE_STRIPE_DIR=stripe_pipeline_eco RELEASE_TOP_DIR=lbp_top_eco
+# RELEASE_STRIPE_BASE=stripe_pipeline RELEASE_TOP_BASE=lbp_top.
+RELEASE_STRIPE_DIR    := stripe_pipeline_meco
+RELEASE_TOP_DIR       := lbp_top_meco
+RELEASE_STRIPE_BASE   := stripe_pipeline_spare
+RELEASE_TOP_BASE      := lbp_top_spare
 RELEASE_STRIPE_ROUTED := $(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/route
-RELEASE_TOP_ROUTED    := $(RELEASE_FROM)/lbp_top/route
+RELEASE_TOP_ROUTED    := $(RELEASE_FROM)/$(RELEASE_TOP_BASE)/route
 RELEASE_STRIPE_VIEWS  := $(BUILD)/$(RELEASE_STRIPE_DIR)/views
 RELEASE_TOP_LIBS       = $(LIB_SLOW) $(SRAM_SLOW) $(RELEASE_STRIPE_VIEWS)/stripe_pipeline_slow.lib
 
@@ -83,18 +87,18 @@ release-views-top: release-views-stripe
 release-checks:
 	$(MAKE) compliance-stripe compliance-top \
 	    STRIPE_ROUTED_DEF=$(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/final/stripe_pipeline.def \
-	    TOP_ROUTED_DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def \
+	    TOP_ROUTED_DEF=$(RELEASE_FROM)/$(RELEASE_TOP_BASE)/final/lbp_top.def \
 	    STRIPE_VIEW_LEF=$(RELEASE_STRIPE_VIEWS)/stripe_pipeline.lef \
 	    STRIPE_CHECK_DIR=$(BUILD)/$(RELEASE_STRIPE_DIR)/checks TOP_CHECK_DIR=$(BUILD)/$(RELEASE_TOP_DIR)/checks
 	$(MAKE) check-floorplan-stripe check-floorplan-top \
-	    STRIPE_PLACED_DEF=$(RELEASE_FROM)/stripe_pipeline/place/stripe_pipeline.def \
-	    TOP_PLACED_DEF=$(RELEASE_FROM)/lbp_top/place/lbp_top.def
+	    STRIPE_PLACED_DEF=$(RELEASE_FROM)/$(RELEASE_STRIPE_BASE)/place/stripe_pipeline.def \
+	    TOP_PLACED_DEF=$(RELEASE_FROM)/$(RELEASE_TOP_BASE)/place/lbp_top.def
 	$(MAKE) targets-stripe targets-top \
 	    STRIPE_ROUTED_DEF=$(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/final/stripe_pipeline.def \
-	    TOP_ROUTED_DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def \
+	    TOP_ROUTED_DEF=$(RELEASE_FROM)/$(RELEASE_TOP_BASE)/final/lbp_top.def \
 	    STRIPE_VIEW_LEF=$(RELEASE_STRIPE_VIEWS)/stripe_pipeline.lef TOP_CHECK_STRIPE_VIEWS=$(RELEASE_STRIPE_VIEWS) \
 	    STRIPE_CHECK_DIR=$(BUILD)/$(RELEASE_STRIPE_DIR)/checks TOP_CHECK_DIR=$(BUILD)/$(RELEASE_TOP_DIR)/checks \
-	    STRIPE_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/stripe_pipeline_eco TOP_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/lbp_top_eco
+	    STRIPE_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/$(RELEASE_STRIPE_DIR) TOP_SIGNOFF_DIR=$(RELEASE_SIGNOFF)/$(RELEASE_TOP_DIR)
 
 # ----------------------------------------------------------------------------
 # Hand-off folders, manifests, committed copies and datasheet tables
@@ -103,22 +107,22 @@ release-checks:
 # netlist, and the top's run the partition's views and GDS handed off here.
 release-collect:
 	$(RELEASE_ENV) LEVEL=stripe_pipeline ROUTED=$(RELEASE_FROM)/$(RELEASE_STRIPE_DIR) \
-	    RUN_DIR=$(RELEASE_STRIPE_DIR) SIGNOFF_RUN=$(RELEASE_SIGNOFF)/stripe_pipeline_eco \
+	    RUN_DIR=$(RELEASE_STRIPE_DIR) SIGNOFF_RUN=$(RELEASE_SIGNOFF)/$(RELEASE_STRIPE_DIR) \
 	    VIEWS=$(RELEASE_STRIPE_VIEWS) HANDOFF=$(BUILD)/$(RELEASE_STRIPE_DIR)/handoff \
 	    CHECKS=$(BUILD)/$(RELEASE_STRIPE_DIR)/checks RUN_INPUTS="" \
 	    tclsh flow/release/collect.tcl
-	$(RELEASE_ENV) LEVEL=lbp_top ROUTED=$(RELEASE_FROM)/lbp_top GDS_ROUTED=$(RELEASE_FROM)/$(RELEASE_TOP_DIR) \
-	    GDS_RUN_DIR=$(RELEASE_TOP_DIR) SIGNOFF_RUN=$(RELEASE_SIGNOFF)/lbp_top_eco \
+	$(RELEASE_ENV) LEVEL=lbp_top ROUTED=$(RELEASE_FROM)/$(RELEASE_TOP_BASE) RUN_DIR=$(RELEASE_TOP_BASE) GDS_ROUTED=$(RELEASE_FROM)/$(RELEASE_TOP_DIR) \
+	    GDS_RUN_DIR=$(RELEASE_TOP_DIR) SIGNOFF_RUN=$(RELEASE_SIGNOFF)/$(RELEASE_TOP_DIR) \
 	    VIEWS=$(BUILD)/$(RELEASE_TOP_DIR)/views HANDOFF=$(BUILD)/$(RELEASE_TOP_DIR)/handoff \
 	    CHECKS=$(BUILD)/$(RELEASE_TOP_DIR)/checks \
 	    RUN_INPUTS="build/$(RELEASE_STRIPE_DIR)/final/stripe_pipeline.gds=$(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/final/stripe_pipeline.gds \
 	    $(foreach view,stripe_pipeline.lef stripe_pipeline_slow.lib stripe_pipeline_typ.lib stripe_pipeline_fast.lib,build/$(RELEASE_STRIPE_DIR)/views/$(view)=$(RELEASE_STRIPE_VIEWS)/$(view))" \
 	    tclsh flow/release/collect.tcl
-	env DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def OUT=doc/integration/pins.rst \
+	env DEF=$(RELEASE_FROM)/$(RELEASE_TOP_BASE)/final/lbp_top.def OUT=doc/integration/pins.rst \
 	    tclsh flow/release/pin_map.tcl
 	env RELEASE_OUT=$(RELEASE_OUT) SIGNOFF=$(RELEASE_SIGNOFF) BUILD=$(BUILD) ROUTED=$(RELEASE_FROM) \
 	    RUNS="lbp_top=$(RELEASE_TOP_DIR) stripe_pipeline=$(RELEASE_STRIPE_DIR)" \
-	    DEF=$(RELEASE_FROM)/lbp_top/final/lbp_top.def RULES_TCL=$(BUILD)/rules/rules.tcl \
+	    DEF=$(RELEASE_FROM)/$(RELEASE_TOP_BASE)/final/lbp_top.def RULES_TCL=$(BUILD)/rules/rules.tcl \
 	    PENDING=signoff/pending OUT_DIR=doc/integration \
 	    tclsh flow/release/datasheet.tcl
 

@@ -37,25 +37,21 @@ floorplan-stripe: rules $(STRIPE_SYNTH)
 	    $(PNR) flow/scripts/floorplan.tcl
 
 # ----------------------------------------------------------------------------
-# Placement: global placement and scan chains, spare cells where the variant
-# has a plan, repair and detailed placement
+# Placement: global placement, spare cells where the variant has a plan, and
+# scan chains, then repair and detailed placement
 # ----------------------------------------------------------------------------
 STRIPE_SPARES :=
-STRIPE_PLACED := $(if $(STRIPE_SPARES),spares,global)
 
 place-stripe: floorplan-stripe
 	flow/stage.sh $(STRIPE_BUILD)/place/global.stamp \
 	    $(STRIPE_BUILD)/floorplan/stripe_pipeline.odb $(STRIPE_SHARED) \
-	    flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl -- \
+	    flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl \
+	    $(if $(STRIPE_SPARES),$(STRIPE_SPARES) flow/scripts/spares.tcl) -- \
 	    $(STRIPE_ENV) DB_IN=$(STRIPE_BUILD)/floorplan/stripe_pipeline.odb OUT_DIR=$(STRIPE_BUILD)/place \
-	    $(PNR) flow/scripts/global_place.tcl
-	$(if $(STRIPE_SPARES),flow/stage.sh $(STRIPE_BUILD)/place/spares.stamp \
-	    $(STRIPE_BUILD)/place/global.odb $(STRIPE_SHARED) $(STRIPE_SPARES) flow/scripts/spares.tcl -- \
-	    $(STRIPE_ENV) DB_IN=$(STRIPE_BUILD)/place/global.odb SPARE_PLAN=$(STRIPE_SPARES) \
-	    OUT_DIR=$(STRIPE_BUILD)/place $(PNR) flow/scripts/spares.tcl)
+	    $(if $(STRIPE_SPARES),SPARE_PLAN=$(STRIPE_SPARES)) $(PNR) flow/scripts/global_place.tcl
 	flow/stage.sh $(STRIPE_BUILD)/place/detail.stamp \
-	    $(STRIPE_BUILD)/place/$(STRIPE_PLACED).odb $(STRIPE_SHARED) flow/scripts/detail_place.tcl -- \
-	    $(STRIPE_ENV) DB_IN=$(STRIPE_BUILD)/place/$(STRIPE_PLACED).odb OUT_DIR=$(STRIPE_BUILD)/place \
+	    $(STRIPE_BUILD)/place/global.odb $(STRIPE_SHARED) flow/scripts/detail_place.tcl -- \
+	    $(STRIPE_ENV) DB_IN=$(STRIPE_BUILD)/place/global.odb OUT_DIR=$(STRIPE_BUILD)/place \
 	    $(PNR) flow/scripts/detail_place.tcl
 	flow/stage.sh $(STRIPE_BUILD)/place/image.stamp \
 	    $(STRIPE_BUILD)/place/stripe_pipeline.def flow/scripts/draw.tcl -- \

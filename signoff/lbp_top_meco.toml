@@ -6,7 +6,7 @@ design  = "designs/lbp_top_meco.json"
 patience = 3
 
 [files]
-synth = "build/lbp_top/synth/synth.v"
+synth = "build/lbp_top_spare/synth/synth.v"
 def   = "build/lbp_top_spare/final/lbp_top.def"
 gds   = "build/lbp_top_meco/final/lbp_top.gds"
 

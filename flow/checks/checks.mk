@@ -15,22 +15,22 @@ check-floorplan: check-floorplan-stripe check-floorplan-top
 # The report holds one line per item and the counts. The log adds the
 # figures behind each item.
 check-floorplan-stripe:
-	mkdir -p $(BUILD)/stripe_pipeline/checks
+	mkdir -p $(STRIPE_CHECK_DIR)
 	set -o pipefail; env LEVEL=stripe_pipeline DEF=$(STRIPE_PLACED_DEF) \
 	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	    RULES_TCL=$(BUILD)/rules/rules.tcl PENDING=$(FLOORPLAN_PENDING) \
-	    REPORT=$(BUILD)/stripe_pipeline/checks/floorplan.txt \
+	    REPORT=$(STRIPE_CHECK_DIR)/floorplan.txt \
 	    $(FLOORPLAN_CHECK) flow/checks/floorplan_check.tcl 2>&1 \
-	    | tee $(BUILD)/stripe_pipeline/checks/floorplan.log | grep -v '^\[INFO'
+	    | tee $(STRIPE_CHECK_DIR)/floorplan.log | grep -v '^\[INFO'
 
 check-floorplan-top:
-	mkdir -p $(BUILD)/lbp_top/checks
+	mkdir -p $(TOP_CHECK_DIR)
 	set -o pipefail; env LEVEL=lbp_top DEF=$(TOP_PLACED_DEF) \
 	    TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) STRIPE_LEF=$(STRIPE_VIEW_LEF) \
 	    RULES_TCL=$(BUILD)/rules/rules.tcl PENDING=$(FLOORPLAN_PENDING) \
-	    REPORT=$(BUILD)/lbp_top/checks/floorplan.txt \
+	    REPORT=$(TOP_CHECK_DIR)/floorplan.txt \
 	    $(FLOORPLAN_CHECK) flow/checks/floorplan_check.tcl 2>&1 \
-	    | tee $(BUILD)/lbp_top/checks/floorplan.log | grep -v '^\[INFO'
+	    | tee $(TOP_CHECK_DIR)/floorplan.log | grep -v '^\[INFO'
 
 # Edited copies of both placed DEFs, each of which the check must fail
 check-floorplan-bad:

@@ -4,7 +4,7 @@
 # Environment: as load.tcl with DB_IN (the routed spare-cell base), CORNERS,
 # OUT_DIR, GATES_TCL (from flow/meco/gates.py), REGISTER (format of the
 # changed registers' names, with %d for the bit), LAYOUT_HOOKS, and optional
-# RCX_RULES
+# RCX_RULES and FORCE_DIODE
 
 set ::clock_tree_built 1
 set script_dir [file join [file dirname [file dirname [file normalize [info script]]]] scripts]
@@ -77,6 +77,18 @@ foreach port $cone_inputs inst $registers {
 # ----------------------------------------------------------------------------
 # A spare is free while its output has no net. Each gate takes the free
 # spare of its type nearest the registers' centre.
+proc tie_output {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 proc spare_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT"} {
@@ -88,7 +100,8 @@ proc spare_output {inst} {
 
 set free [dict create]
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [[spare_output $inst] getNet] eq "NULL"} {
+    set output [spare_output $inst]
+    if {[string match spare_* [$inst getName]] && $output ne "NULL" && [$output getNet] eq "NULL"} {
         dict lappend free [[$inst getMaster] getName] $inst
     }
 }
@@ -181,17 +194,13 @@ foreach net $rerouted {
         odb::dbWire_destroy $wire
     }
 }
-puts $log "rerouted: [llength $rerouted] nets, [llength $new_nets] of them new"
-foreach net $rerouted {
-    puts $log "rerouted net: [$net getName]"
-}
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Detailed route and antennas
 # ----------------------------------------------------------------------------
-# Antennas are cured by bridges to a higher layer alone, since a diode
-# would be a new cell.
+# Antennas are cured by bridges to a higher layer, and then by the spare
+# diodes of the base, since a new diode would be a new cell.
 set route_options [list \
     -bottom_routing_layer Metal2 \
     -top_routing_layer    $::rules_top_signal_layer \
@@ -205,9 +214,80 @@ if {$antennas > 0} {
     repair_antennas -jumper_only
     route_nets_first $route_options [lmap net $rerouted { $net getName }]
 }
+
+# A net that bridges leave in violation takes the free spare diode nearest
+# its loads, off that diode's tie net, and is routed again. FORCE_DIODE
+# names a net that takes one whatever the check finds, for the test of this
+# step.
+set diode_nets {}
+foreach net $rerouted {
+    if {[check_antennas -net [$net getName]] > 0 || [$net getName] eq [flow_env FORCE_DIODE none]} {
+        lappend diode_nets $net
+    }
+}
+if {[llength $diode_nets] > 0} {
+    global_route -start_incremental
+    foreach net $diode_nets {
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                set box [[$iterm getInst] getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr loads
+            }
+        }
+        set best ""
+        foreach inst [$block getInsts] {
+            if {![string match spare_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+                continue
+            }
+            set pin [$inst findITerm A]
+            if {[tie_output [$pin getNet]] eq ""} {
+                continue
+            }
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sum_x / $loads) \
+                              + abs(([$box yMin] + [$box yMax]) / 2 - $sum_y / $loads)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "meco.tcl: no free spare diode for [$net getName]"
+        }
+        set pin [$best findITerm A]
+        set tie_net [$pin getNet]
+        $tie_net setDoNotTouch 0
+        $best setDoNotTouch 0
+        $pin disconnect
+        $tie_net setDoNotTouch 1
+        $pin connect $net
+        foreach changed [list $net $tie_net] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+            lappend rerouted $changed
+        }
+        puts $log [format "diode: %s takes %s, %.1f um from its loads" [$net getName] [$best getName] \
+            [expr {$best_distance / double($scale)}]]
+    }
+    global_route -end_incremental
+    set rerouted [lsort -unique $rerouted]
+    route_nets_first $route_options [lmap net $diode_nets { $net getName }]
+}
 set antennas [check_antennas -report_file [file join $out_dir antenna.rpt]]
+puts $log "spare diodes taken: [llength $diode_nets]"
 puts $log "antenna violations: $antennas"
 global_connect
+
+puts $log "rerouted: [llength $rerouted] nets, [llength $new_nets] of them new"
+foreach net $rerouted {
+    puts $log "rerouted net: [$net getName]"
+}
 
 set drc_count 0
 set drc_report [open [file join $out_dir route_drc.rpt]]

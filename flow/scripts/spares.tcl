@@ -1,13 +1,9 @@
 # ============================================================================
 # spares.tcl  Spare-cell clusters after global placement
 # ============================================================================
-# Environment: as load.tcl with DB_IN, OUT_DIR and SPARE_PLAN
-set script_dir [file dirname [file normalize [info script]]]
-source [file join $script_dir load.tcl]
+# Sourced by global_place.tcl ahead of scan stitching, with the plan named by
+# SPARE_PLAN, so that the spare registers join the chains
 source [flow_env SPARE_PLAN]
-
-set out_dir [flow_env OUT_DIR]
-file mkdir $out_dir
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -45,9 +41,11 @@ set cluster_span [expr {$cluster_width / 2 + 8 * $site_width}]
 # Clock of the spare registers
 # ----------------------------------------------------------------------------
 # The spare registers hang on the clock port's net, so that the tree stage
-# buffers them with the others. Their reset is tied high; an ECO that takes
-# one moves that pin to the nearest reset net.
+# buffers them with the others, and on the scan enable, and the scan stitch
+# that follows puts them in the chains. Their reset is tied high, as on the
+# registers without a reset.
 set clock_net [[$block findBTerm $spare_clock_port] getNet]
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 set high_master [$db findMaster $spare_tie_high]
 foreach mterm [$high_master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
@@ -167,10 +165,10 @@ foreach {prefix count} $spare_dense {
 # ----------------------------------------------------------------------------
 # Clusters
 # ----------------------------------------------------------------------------
-# Every input is tied low, a tie cell for each spare_tie_fanout inputs, the
-# registers' resets high, and the cells, tie cells and tie nets are kept from
-# repair and resizing. The registers stay free of that mark, which would
-# stop the tree stage.
+# Every gate input and register data input is tied low, a tie cell for each
+# spare_tie_fanout inputs, the registers' resets high, and the cells, tie
+# cells and tie nets are kept from repair and resizing. The registers stay
+# free of that mark, which would stop the tree stage.
 set cluster_index 0
 set cell_count 0
 set spare_area 0
@@ -188,7 +186,7 @@ foreach place $places {
     set cell_row 0
     set kinds {}
     foreach master $cluster_masters {
-        set kind [regsub {^sg13g2_(.*)_[0-9]+$} [$master getName] {\1}]
+        set kind [regsub {_[0-9]+$} [regsub {^sg13g2_} [$master getName] ""] ""]
         set name "${cluster}_${kind}_[llength [lsearch -all $kinds $kind]]"
         lappend kinds $kind
         set inst [odb::dbInst_create $block $master $name]
@@ -206,12 +204,16 @@ foreach place $places {
             lappend kept $inst
         }
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
             set iterm [$inst findITerm [$mterm getName]]
             if {$register && [$mterm getName] eq "CLK"} {
                 $iterm connect $clock_net
+            } elseif {$register && [$mterm getName] eq "SCE"} {
+                $iterm connect $scan_enable_net
+            } elseif {$register && [$mterm getName] eq "SCD"} {
+                continue
             } elseif {$register && [$mterm getName] eq "RESET_B"} {
                 lappend held $iterm
             } else {
@@ -258,10 +260,6 @@ foreach place $places {
     incr cluster_index
 }
 close $report
-global_connect
-
 set spare_um2 [expr {$spare_area / double($scale * $scale)}]
 puts [format "spares: %d clusters (%d on the grid, %d by units), %d cells, %.1f um2" \
           $cluster_index $grid_count [expr {$cluster_index - $grid_count}] $cell_count $spare_um2]
-
-write_db [file join $out_dir spares.odb]

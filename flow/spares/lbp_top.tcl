@@ -22,6 +22,7 @@ set spare_cluster {
                        sg13g2_xor2_1     1
                        sg13g2_buf_2      1
                        sg13g2_sdfrbpq_1  1
+                       sg13g2_antennanp  1
 }
 set spare_tie          sg13g2_tielo
 set spare_tie_high     sg13g2_tiehi

@@ -5,8 +5,9 @@
 # ----------------------------------------------------------------------------
 # One cluster
 # ----------------------------------------------------------------------------
-# The gates cover an added enable term, a changed compare and a new select;
-# the register holds one more bit of control state.
+# The gates cover an added enable term, a changed compare and a new select,
+# the register one more bit of control state, and the diode an antenna that
+# a rerouted net cannot cure by a bridge.
 #                      master            count
 set spare_cluster {
                        sg13g2_inv_2      2
@@ -22,6 +23,7 @@ set spare_cluster {
                        sg13g2_xor2_1     1
                        sg13g2_buf_2      1
                        sg13g2_sdfrbpq_1  1
+                       sg13g2_antennanp  1
 }
 set spare_tie          sg13g2_tielo
 set spare_tie_high     sg13g2_tiehi
