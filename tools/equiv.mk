@@ -35,3 +35,27 @@ equiv-top-eco:
 	EQUIV_BOXES=stripe_pipeline EQUIV_REMOVE_PORTS= \
 	tools/equiv.sh lbp_top $(EQUIV_TOP_NETLIST) \
 	    $(BUILD)/lbp_top/synth/stages $(BUILD)/equiv/lbp_top_eco "$(LIB_SLOW) $(SRAM_SLOW)" $(ECO_TOP_FILES)
+
+# Release 1.6: the spare bases against release 1.5's RTL, the metal-only ECO
+# against the patched RTL. Spare cells drive nothing, so the proof leaves
+# them out as unread logic.
+.PHONY: equiv-stripe-spare equiv-top-spare equiv-stripe-meco equiv-top-meco
+
+equiv-stripe-spare:
+	tools/equiv.sh stripe_pipeline $(STRIPE_SPARE)/final/stripe_pipeline.v \
+	    $(STRIPE_ECO)/synth/stages $(BUILD)/equiv/stripe_pipeline_spare "$(LIB_SLOW)" $(ECO_STRIPE_FILES)
+
+equiv-stripe-meco:
+	tools/equiv.sh stripe_pipeline $(STRIPE_MECO)/final/stripe_pipeline.v \
+	    $(STRIPE_MECO)/synth/stages $(BUILD)/equiv/stripe_pipeline_meco "$(LIB_SLOW)" $(MECO_STRIPE_FILES)
+
+equiv-top-spare:
+	EQUIV_BOXES=stripe_pipeline EQUIV_REMOVE_PORTS= \
+	tools/equiv.sh lbp_top $(TOP_SPARE)/final/lbp_top.v \
+	    $(BUILD)/lbp_top/synth/stages $(BUILD)/equiv/lbp_top_spare "$(LIB_SLOW) $(SRAM_SLOW)" $(ECO_TOP_FILES)
+
+equiv-top-meco:
+	EQUIV_BOXES=stripe_pipeline EQUIV_REMOVE_PORTS= \
+	tools/equiv.sh lbp_top $(TOP_SPARE)/final/lbp_top.v \
+	    $(BUILD)/lbp_top/synth/stages $(BUILD)/equiv/lbp_top_meco "$(LIB_SLOW) $(SRAM_SLOW)" \
+	    $(addprefix $(MECO_SRC)/,$(TOP_FILES))
