@@ -83,6 +83,7 @@ synth-stripe-meco: meco-sources
 # ----------------------------------------------------------------------------
 MECO_CONE        := eco/markers_cone.sv
 MECO_REGISTER    := u_round.result[%d]$$_DFF_PN0_
+MECO_REACH_UM    := 100
 SPARE_DONT_USE    = $(shell tclsh flow/spares/dont_use.tcl flow/spares/stripe_pipeline.tcl $(LIB_SLOW))
 
 cone-stripe-meco:
@@ -105,7 +106,8 @@ route-stripe-meco: spare-stripe synth-stripe-meco cone-stripe-meco
 	    $(STRIPE_SPARE)/route/stripe_pipeline.odb $(STRIPE_MECO)/cone/gates.tcl $(STRIPE_SHARED) \
 	    flow/meco/meco.tcl flow/scripts/reports.tcl $(STRIPE_HOOKS) -- \
 	    $(STRIPE_ENV) $(STRIPE_CORNERS) DB_IN=$(STRIPE_SPARE)/route/stripe_pipeline.odb \
-	    GATES_TCL=$(STRIPE_MECO)/cone/gates.tcl REGISTER='$(MECO_REGISTER)' OUT_DIR=$(STRIPE_MECO)/route \
+	    GATES_TCL=$(STRIPE_MECO)/cone/gates.tcl REGISTER='$(MECO_REGISTER)' REACH_UM=$(MECO_REACH_UM) \
+	    OUT_DIR=$(STRIPE_MECO)/route \
 	    $(PNR) flow/meco/meco.tcl
 
 STRIPE_MECO_FINAL  = $(STRIPE_MECO)/final
@@ -225,8 +227,8 @@ checks-top-meco:
 	$(MAKE) compliance-top targets-top scan-shift-top reset-x-top-netlist \
 	    $(call top_check_vars,$(STRIPE_MECO),$(TOP_MECO))
 
-# Setup and hold of the paths into result[0] before and after the ECO, on
-# each sign-off run's parasitics
+# Setup and hold of the paths into the twelve result registers before and
+# after the ECO, on each sign-off run's parasitics
 paths-stripe-meco:
 	mkdir -p $(STRIPE_MECO)/checks
 	for layout in $(STRIPE_SPARE) $(STRIPE_MECO); do \
@@ -234,9 +236,9 @@ paths-stripe-meco:
 	    env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) DEF_IN=$$layout/final/stripe_pipeline.def \
 	        SDC=constraints/stripe_pipeline.sdc SIGNOFF_MODE=func LIBS_slow="$(LIB_SLOW)" LIBS_fast="$(LIB_FAST)" \
 	        SPEF_slow=$$run/parasitics/slow_1p08V_125C.spef SPEF_fast=$$run/parasitics/fast_1p32V_m40C.spef \
-	        REGISTERS='$(subst %d,0,$(MECO_REGISTER))' REPORT=$(STRIPE_MECO)/checks/paths_$$(basename $$layout).rpt \
+	        REGISTERS='$(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11,$(subst %d,$(bit),$(MECO_REGISTER)))' REPORT=$(STRIPE_MECO)/checks/paths_$$(basename $$layout).rpt \
 	        $(CHECK_TOOL) flow/eco/paths.tcl > $(STRIPE_MECO)/checks/paths_$$(basename $$layout).log 2>&1 || exit 1; \
-	    echo "paths into result[0] of $$(basename $$layout):"; \
+	    echo "paths into u_round.result of $$(basename $$layout):"; \
 	    grep -E 'slack' $(STRIPE_MECO)/checks/paths_$$(basename $$layout).rpt; \
 	done
 

@@ -15,7 +15,7 @@ gds   = "build/stripe_pipeline_meco/final/stripe_pipeline.gds"
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "build/stripe_pipeline_spare/final/stripe_pipeline.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only change: the spare cells placed in the base take the new logic, and only wiring changes"
 
 # The ECO's own goals, from the ECO plan, section 9

@@ -3,8 +3,9 @@
 # ============================================================================
 # Environment: as load.tcl with DB_IN (the routed spare-cell base), CORNERS,
 # OUT_DIR, GATES_TCL (from flow/meco/gates.py), REGISTER (format of the
-# changed registers' names, with %d for the bit), LAYOUT_HOOKS, and optional
-# RCX_RULES and FORCE_DIODE
+# changed registers' names, with %d for the bit), REACH_UM (the farthest a
+# spare may stand from those registers), LAYOUT_HOOKS, and optional RCX_RULES
+# and FORCE_DIODE
 
 set ::clock_tree_built 1
 set script_dir [file join [file dirname [file dirname [file normalize [info script]]]] scripts]
@@ -32,6 +33,23 @@ proc cell_state {inst} {
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [cell_state $inst]
+}
+
+# Clock nets keep their wires: length, shape count and extent of each
+proc wire_state {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set box [$wire getBBox]
+    list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set start_clock_wires [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set start_clock_wires [$net getName] [wire_state $net]
+    }
 }
 set fills [llength [$block getFills]]
 if {$fills > 0} {
@@ -76,7 +94,9 @@ foreach port $cone_inputs inst $registers {
 # Spares for the gates
 # ----------------------------------------------------------------------------
 # A spare is free while its output has no net. Each gate takes the free
-# spare of its type nearest the registers' centre.
+# spare of its type nearest the registers' centre, within REACH_UM, since a
+# four-input gate of the smallest drive over a longer hop costs the path
+# into the registers more than its slack.
 proc tie_output {net} {
     if {$net eq "NULL"} {
         return ""
@@ -106,6 +126,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+set reach [expr {round([flow_env REACH_UM] * $scale)}]
 set spare_of [dict create]
 foreach gate $cone_gates {
     lassign $gate name master pins
@@ -122,6 +143,10 @@ foreach gate $cone_gates {
             set best $inst
             set best_distance $distance
         }
+    }
+    if {$best_distance > $reach} {
+        error [format "meco.tcl: the nearest free %s for gate %s stands %.1f um from the registers, beyond %s um" \
+            $master $name [expr {$best_distance / double($scale)}] [flow_env REACH_UM]]
     }
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
     dict set spare_of $name $best
@@ -314,6 +339,13 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $start_cells]} {
     lappend changed "[expr {[dict size $start_cells] - [llength [$block getInsts]]}] cells removed"
 }
+set clock_moved {}
+dict for {name state} $start_clock_wires {
+    if {[wire_state [$block findNet $name]] ne $state} {
+        lappend clock_moved $name
+    }
+}
+puts $log "clock nets with changed wires: [llength $clock_moved]"
 set unrouted {}
 foreach net $new_nets {
     if {[$net getWire] eq "NULL"} {
@@ -333,6 +365,9 @@ write_verilog [file join $out_dir $design.v]
 
 if {[llength $changed] > 0} {
     error "meco.tcl: the ECO changed cells: [join [lrange $changed 0 9] {, }]"
+}
+if {[llength $clock_moved] > 0} {
+    error "meco.tcl: the route changed clock nets: [join [lrange $clock_moved 0 9] {, }]"
 }
 if {[llength $unrouted] > 0} {
     error "meco.tcl: new nets left unrouted: [join $unrouted {, }]"
