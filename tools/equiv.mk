@@ -37,8 +37,8 @@ equiv-top-eco:
 	    $(BUILD)/lbp_top/synth/stages $(BUILD)/equiv/lbp_top_eco "$(LIB_SLOW) $(SRAM_SLOW)" $(ECO_TOP_FILES)
 
 # Release 1.6: the spare bases against release 1.5's RTL, the metal-only ECO
-# against the patched RTL. Spare cells drive nothing, so the proof leaves
-# them out as unread logic.
+# against the patched RTL. The spare cells read only ties and the scan path,
+# so with scan_en held low the proof drops them.
 .PHONY: equiv-stripe-spare equiv-top-spare equiv-stripe-meco equiv-top-meco
 
 equiv-stripe-spare:
