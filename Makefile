@@ -97,7 +97,7 @@ CI_END             = @echo "ci: $@ passed $$(date +%T)"
 
 ci:
 	@echo "ci: started $$(date +%T)"
-	$(MAKE) --keep-going --jobs=$(CI_PARTS) --output-sync=recurse ci-layout ci-checks ci-function ci-eco
+	$(MAKE) --keep-going --jobs=$(CI_PARTS) --output-sync=recurse ci-layout ci-checks ci-function ci-meco
 	@echo "ci: every part passed $$(date +%T)"
 
 # Lock, design description, testbench, mutants and, since the RTL freeze,
@@ -252,6 +252,62 @@ ci-function-eco: ci-eco-sources
 	$(MAKE) rounding-bad
 	$(CI_END)
 
+# Release 1.6: both spare bases through detailed route with the sign-off
+# command's layout and timing checks, the metal-only ECO with its frozen
+# check, spare check and equivalence, and the testbench on the patched RTL
+# against the patched model. Release 1.5's parts above stay runnable alone.
+.PHONY: ci-meco ci-meco-sources ci-flow-spare ci-layout-stripe-spare ci-layout-top-spare \
+        ci-flow-meco ci-layout-stripe-meco ci-equiv-meco ci-function-meco
+
+ci-meco: ci-flow-spare ci-layout-stripe-spare ci-layout-top-spare ci-flow-meco ci-layout-stripe-meco \
+         ci-equiv-meco ci-function-meco
+
+ci-meco-sources: ci-eco-sources
+	$(CI_START)
+	$(MAKE) meco-sources
+	$(CI_END)
+
+ci-flow-spare: ci-eco-sources ci-synth-top
+	$(CI_START)
+	$(MAKE) spare
+	$(MAKE) spares-stripe spares-top
+	$(CI_END)
+
+ci-layout-stripe-spare: ci-flow-spare
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_spare.toml --only $(LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
+	    --out $(CI_OUT)/stripe_spare_layout
+	$(CI_END)
+
+ci-layout-top-spare: ci-flow-spare
+	$(CI_START)
+	$(SIGNOFF) run signoff/lbp_top_spare.toml --only $(LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
+	    --out $(CI_OUT)/top_spare_layout
+	$(CI_END)
+
+ci-flow-meco: ci-flow-spare ci-meco-sources
+	$(CI_START)
+	$(MAKE) meco
+	$(MAKE) spares-stripe-meco spares-bad
+	$(CI_END)
+
+ci-layout-stripe-meco: ci-flow-meco
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_meco.toml --only $(LAYOUT_CHECKS),frozen -j $(CI_LAYOUT_CORES) \
+	    --out $(CI_OUT)/stripe_meco_layout
+	$(CI_END)
+
+ci-equiv-meco: ci-flow-meco
+	$(CI_START)
+	$(MAKE) equiv-stripe-meco
+	$(CI_END)
+
+ci-function-meco: ci-meco-sources
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_meco.toml --only design,bench -j 3 --out $(CI_OUT)/stripe_meco_function
+	$(MAKE) markers-bad
+	$(CI_END)
+
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tests/scan/scan.mk
@@ -265,22 +321,32 @@ ci-function-eco: ci-eco-sources
 -include tests/eco/markers.mk
 
 # ---------------------------------------------------------------------------
-# Sign-off of release 1.5 from a clean build: both levels' base databases
-# (release 1.4's), the rounding ECO on the partition, the sign-off command on
-# both ECO configurations, and the project's own scripts on the ECO layouts.
-# Every step runs, and the target fails if any step failed.
+# Sign-off of release 1.6 from a clean build: release 1.4's base databases
+# and release 1.5's ECO, to show that both still build, then both spare
+# bases and the metal-only ECO, the sign-off command on the four release 1.6
+# configurations (each pair side by side), and the project's own scripts on
+# the bases and the ECO layouts. Every step runs, and the target fails if any
+# step failed.
 # ---------------------------------------------------------------------------
+SIGNOFF_JOBS := 6
+
+
+# One whole sign-off run of a configuration, by its name
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
 SIGNOFF_STEPS := \
-    "$(MAKE) final-stripe views-stripe final-top base-unchanged" \
-    "$(MAKE) eco release-views-stripe" \
-    "$(SIGNOFF) run signoff/stripe_pipeline_eco.toml" \
-    "$(MAKE) equiv-stripe-eco" \
-    "$(MAKE) checks-stripe-eco rounding-bad" \
+    "$(MAKE) final-stripe views-stripe final-top base-unchanged eco" \
+    "$(MAKE) spare meco" \
+    "$(MAKE) release-views-stripe" \
+    "$(MAKE) --jobs=2 signoff-stripe_pipeline_spare signoff-stripe_pipeline_meco" \
+    "$(MAKE) equiv-stripe-spare equiv-stripe-meco" \
+    "$(MAKE) checks-stripe-spare checks-stripe-meco markers-bad" \
     "$(MAKE) release-views-top" \
-    "$(SIGNOFF) run signoff/lbp_top_eco.toml" \
-    "$(MAKE) equiv-top-eco" \
-    "$(MAKE) checks-top-eco grant-wait" \
-    "$(MAKE) flat-timing-eco" \
+    "$(MAKE) --jobs=2 signoff-lbp_top_spare signoff-lbp_top_meco" \
+    "$(MAKE) equiv-top-spare equiv-top-meco" \
+    "$(MAKE) checks-top-spare checks-top-meco grant-wait" \
+    "$(MAKE) flat-timing-spare flat-timing-meco" \
     "$(MAKE) release"
 
 signoff:

@@ -580,8 +580,110 @@ The review also noted that a cone input taken from a register's inverted
 output would find no pin on a flop with ``Q`` only. The ECO stage stops on a
 cone input without its pin, and ``equiv`` would show an inversion.
 
-7. Method
-==========
+7. Review of the release 1.6 spare cells and metal-only ECO
+===========================================================
+
+The spare-cell plan (*muskrat-lbp release 1.6: spare cells and a metal-only
+ECO*) was reviewed on the requirements, the change and the plan alone. The
+review worked every case of the interface datasheet's section 3.4 through
+the cone and found all eleven right. It also worked a spare whose input
+stays tied while its output is used, the paths into ``result[0]`` through
+spares 50 to 150 um away at both corners, the spare register's scan and
+reset pins, an antenna on a long rerouted net, the four partition instances
+at the top, flat timing, the cluster and area figures, the padding rule and
+the frozen tables. The timing and antenna figures below are the review's own
+estimates, not library or sign-off figures. Its findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The longest cone path (group NOR4, NAND2, join NOR4, two NOR2) with
+       150 um between clusters adds about 3.5 ns at the slow corner, against
+       a base slack of +3.069 ns into ``result[0]``, and a NOR4 of the
+       smallest drive over 150 um has about 1.4 ns of output slew. The plan
+       set no distance limit.
+     - high
+     - The stage stops if the nearest free spare of a gate's type stands
+       more than 100 um from the changed registers (a trial at 30 um stopped
+       on the NAND4 at 31.3 um). The trial's spares stand 17 to 53 um away.
+       The project's path report covers all twelve result registers, whose
+       ``D`` nets each gain a load.
+     - ``slack`` and ``electrical`` of the ECO sign-off run, ``make
+       paths-stripe-meco`` before and after the ECO.
+   * - SP-2
+     - Spare registers left out of the chains break full scan (34 in each
+       partition, 67 at the top), and stitching one later would need a new
+       hold fix that a metal-only ECO cannot add.
+     - medium
+     - The spares are placed ahead of the scan stitch, so the stitch puts
+       the spare registers in the chains by location (3,702 registers in the
+       partition's chains), with ``SCE`` on ``scan_en``. An ECO moves ``D``
+       alone.
+     - ``make scan-shift-stripe`` and ``scan-shift-top`` on the spare bases
+       and the ECO layout, and the spare check's chain item.
+   * - SP-3
+     - A register's reset taken from the nearest reset net could join
+       another unit's reset or a net ahead of the scan bypass.
+     - medium
+     - Each level has one reset. The plan names it (the partition's
+       ``rst_n`` tree, the top's ``lbp_reset_sync`` output after its
+       ``test_mode`` bypass), and an ECO takes a leaf of that tree, not the
+       nearest net. The base ties the spare register's reset high, as on the
+       registers without a reset.
+     - The plan, section 2.3. No ECO of this release takes a spare register.
+   * - SP-4
+     - A long rerouted net on Metal2 or Metal3 can break the antenna ratio,
+       and a bridge needs a free track above, which the trunks and reserved
+       tracks can take, so the stage would stop with no cure.
+     - medium
+     - Each cluster holds a spare ``sg13g2_antennanp`` tied low. A net that
+       bridges leave in violation takes the nearest free spare diode. A trial
+       with a diode forced onto the cone's output net routed with no router
+       or antenna violation and no cell changed.
+     - ``antenna``, ``routing`` and ``frozen`` of the ECO sign-off run, and
+       the forced-diode trial in the run record.
+   * - SP-5
+     - The router may move neighbouring wires, clock trunks among them, and
+       the partition's frozen table held no clock tree, so a changed trunk
+       stub or skew would pass unseen.
+     - medium
+     - The partition's ``[frozen]`` keeps the clock tree, and the stage
+       stops if any clock net's wire changed. A trial that destroyed one
+       clock net's wire stopped on it.
+     - ``frozen`` and ``clocks`` of the ECO sign-off run, the stage's
+       clock-wire count, and the compliance report.
+   * - SP-6
+     - The top's cells at 62% would need 1.34 mm2 of free area against the
+       statement of work's top of about 2.4 mm2 with 1.3 mm2 of banks, and
+       the plan named only the utilization miss.
+     - medium
+     - The plan states the top's die area and utilization as the listed
+       misses they are, with their cause and the area on which utilization
+       is taken. The spares add no die area.
+     - ``signoff/pending`` rows ``lbp_top_spare:goals:die_area_um2``,
+       ``lbp_top_meco:goals:die_area_um2`` and ``floorplan_top_utilization``.
+   * - SP-7
+     - The gate table named the first NOR2 ``clamped == 0``. Built as
+       labelled, case (shift 0, acc 0) gives 0 and case (0, 2) gives 1.
+     - low
+     - The label reads ``clamped[0]`` nor all-zeros of ``clamped[11:1]``,
+       and the path from ``clamped[0]`` passes two gates.
+     - ``equiv`` and ``rtl`` of the ECO sign-off run, ``+test=markers``.
+
+The review also found that the cases at shift 1 read ``acc`` as the sum
+before the bias of half a step, and the datasheet's section 3.4 states that
+reading. The cone reads the clamped value at the result registers' ``D``
+nets and is not affected.
+
+8. Method
+=========
 
 Each case was recomputed against the plan from the kit's LEF, Liberty and
 SRAM datasheet before it was accepted, and none was set aside. The cell-area

@@ -226,6 +226,7 @@ checks-stripe-meco:
 checks-top-meco:
 	$(MAKE) compliance-top targets-top scan-shift-top reset-x-top-netlist \
 	    $(call top_check_vars,$(STRIPE_MECO),$(TOP_MECO))
+	$(MAKE) top-meco-unchanged top-meco-unchanged-bad
 
 # Setup and hold of the paths into the twelve result registers before and
 # after the ECO, on each sign-off run's parasitics
@@ -255,3 +256,17 @@ flat-timing-meco:
 	    FLAT_STRIPE_NETLIST=$(STRIPE_MECO)/final/stripe_pipeline.v FLAT_STRIPE_VIEWS=$(STRIPE_MECO)/views \
 	    STRIPE_SIGNOFF_DIR=$(BUILD)/signoff/stripe_pipeline_meco TOP_SIGNOFF_DIR=$(BUILD)/signoff/lbp_top_meco \
 	    FLAT_OUT=$(TOP_MECO)/checks/flat_timing FLAT_REPORT=$(TOP_MECO)/checks/flat_timing.txt
+
+# The top's routed DEF as both release 1.6 sign-off runs of the top read it
+.PHONY: top-meco-unchanged top-meco-unchanged-bad
+
+top-meco-unchanged:
+	python3 flow/checks/same_def.py build/lbp_top_spare/final/lbp_top.def $(TOP_SPARE)/final/lbp_top.def \
+	    $(BUILD)/signoff/lbp_top_spare/report.json $(BUILD)/signoff/lbp_top_meco/report.json
+
+# Against the partition's run, which read no top DEF, it must fail
+top-meco-unchanged-bad:
+	python3 flow/checks/same_def.py build/lbp_top_spare/final/lbp_top.def $(TOP_SPARE)/final/lbp_top.def \
+	    $(BUILD)/signoff/stripe_pipeline_spare/report.json > $(TOP_MECO)/same_def_bad.log 2>&1; \
+	status=$$?; cat $(TOP_MECO)/same_def_bad.log; \
+	test $$status -ne 0 && grep -q 'FAIL: .* did not read' $(TOP_MECO)/same_def_bad.log

@@ -18,7 +18,7 @@ start  = "build/stripe_pipeline_spare/final/stripe_pipeline.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a metal-only change: the spare cells placed in the base take the new logic, and only wiring changes"
 
-# The ECO's own goals, from the ECO plan, section 9
+# The ECO's own goals, from the spare-cell plan, section 4.8
 [[goal]]
 figure = "cells_added"
 max    = 0
