@@ -39,7 +39,7 @@ Port               Dir    Width  Edge    Function
 ``in<s>_sync``     in     4      west    sync flags, 4'b1111 for a configuration beat
 ``out<s>_valid``   out    1      east    filtered pixel valid
 ``out<s>_ready``   in     1      east    output accepted when both are high
-``out<s>_pixel``   out    12     east    filtered pixel, 0 to 4095
+``out<s>_pixel``   out    12     east    filtered pixel, 1 to 4094
 ``out<s>_sync``    out    4      east    sync flags of the output image
 =================  =====  =====  ======  ==============================================
 
@@ -134,7 +134,7 @@ With ``o = (5 - K) / 2``, the output for the window whose newest pixel is at
    acc    = sum over i, j in 0..K-1 of C[o + i][o + j] * P[y - K + 1 + i][x - K + 1 + j]
    q      = floor(acc / 2**shift)
    r      = acc - q * 2**shift
-   result = clamp(rounded, 0, 4095)
+   result = clamp(rounded, 1, 4094)
 
 Row 0 of the kernel applies to the oldest line of the window and column 0 to
 the leftmost column. The sum needs 25 bits and no intermediate result wraps.
@@ -145,23 +145,40 @@ and a tie goes to the even neighbour. It is ``q`` where
 ``r = 2**(shift - 1)`` it is ``q`` if ``q`` is even and ``q + 1`` if ``q`` is
 odd. The rule holds for negative sums as well. At shift 0, ``rounded`` is
 ``acc``. The clamp is applied after the rounding, so a sum that rounds to
-4096 gives 4095. Release 1.4 rounds halves up instead, with
+4096 gives 4094. Release 1.4 rounds halves up instead, with
 ``rounded = (acc + 2**(shift - 1)) >>> shift`` and ``>>>`` an arithmetic
 shift.
 
-The cases below show where the two releases differ and where they agree.
+The tone-mapping block on the east ports reserves codes 0 and 4095 as line
+markers, so no filtered pixel takes either of them. Releases 1.4 and 1.5
+clamp to 0 and 4095 instead. Against that clamp only the results 0 and 4095
+change, to 1 and 4094, which differ from them in bit 0 alone. The rule holds
+at every shift, shift 0 included, so inputs 0 and 4095 no longer pass
+through a stripe with the reset values unchanged (section 4.3).
 
-=====  ======  ===========  ====================================
-Shift  acc     Release 1.4  Release 1.5
-=====  ======  ===========  ====================================
-1      5       3            2
-1      7       4            4
-2      10      3            2
-2      6       2            2
-1      8,191   4095         4095 (4096 before the clamp)
-15     16,384  1            0
-15     81,920  3            2
-=====  ======  ===========  ====================================
+The cases below show where the three releases differ and where they agree.
+Each gives ``acc`` as defined above, before any rounding.
+
+=====  ======  ===========  ============================  ===========
+Shift  acc     Release 1.4  Release 1.5                   Release 1.6
+=====  ======  ===========  ============================  ===========
+1      5       3            2                             2
+1      7       4            4                             4
+2      10      3            2                             2
+2      6       2            2                             2
+1      8,191   4095         4095 (4096 before the clamp)  4094
+15     16,384  1            0                             1
+15     81,920  3            2                             2
+1      1       1            0                             1
+1      3       2            2                             2
+1      8,187   4094         4094                          4094
+1      8,189   4095         4094                          4094
+1      8,190   4095         4095                          4094
+0      0       0            0                             1
+0      4,095   4095         4095                          4094
+0      2       2            2                             2
+4      -40     0            0                             1
+=====  ======  ===========  ============================  ===========
 
 4. Configuration
 ================
@@ -212,8 +229,10 @@ received and the packet is well formed. The active set is what the pipeline
 uses. The order of packets between two frame starts is free, and a later
 packet of a type replaces an earlier one.
 
-The values after reset are given below. With them a stripe passes its input
-through unchanged, and the four stripes use disjoint banks.
+The values after reset are given below. With them a stripe passes every
+input pixel from 1 to 4094 through unchanged and gives 1 for an input of 0
+and 4094 for an input of 4095 (section 3.4). The four stripes use disjoint
+banks.
 
 ============  =====================================================
 Field         Value after reset (shadow and active)
