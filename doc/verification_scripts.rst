@@ -34,6 +34,12 @@ equiv-top-bad      ``tests/equiv_top_bad.sh``            ``build/equiv/bad/*.log
 grant-wait         ``tests/arbiter/run_grant_wait.sh``   ``build/grant_wait/*.log``
 grant-wait-bad     ``tests/arbiter/grant_wait_bad.sh``   ``build/grant_wait_bad/run/*.log``
 rounding-bad       ``tests/eco/rounding_bad.sh``         ``build/rounding_bad/*/sim.log``
+markers-bad        ``tests/eco/markers_bad.sh``          ``build/markers_bad/*/sim.log``
+spares-stripe      ``flow/checks/spares.tcl``            ``build/stripe_pipeline_spare/checks/spares.rpt``
+spares-top         ``flow/checks/spares.tcl``            ``build/lbp_top_spare/checks/spares.rpt``
+spares-stripe-meco ``flow/checks/spares.tcl``            ``build/stripe_pipeline_meco/checks/spares.rpt``
+spares-bad         ``tests/spares/tied_bad.sh``          ``build/spares_bad/*.rpt``
+top-meco-unchanged ``flow/checks/same_def.py``           printed
 =================  ====================================  ==============================================
 
 The targets do not build their inputs. ``make final-stripe`` writes the
@@ -356,8 +362,64 @@ release 1.4's RTL the run fails at its first tie:
     CHECK FAIL cycle 222: stripe 0 frame 2 line 2 column 5: output pixel 001 sync 0000, expected pixel 000 sync 0000
     CHECK FAIL cycle 222: stripe 0: rounding case 33 output 1, expected 0
 
-7. Limits
-=========
+7. Marker run on release 1.5's RTL
+==================================
+
+``markers_bad.sh`` runs ``+test=markers`` of the release 1.6 testbench and
+model (the copy that ``make meco-sources`` writes) on release 1.6's RTL,
+which must pass, and on release 1.5's patched RTL (``make eco-sources``),
+which clamps to 0 and 4095 and must fail. It reads the bench's own lines, as
+the rounding script does. The run also prints how many cases it reached in
+each class of result, and the bench fails a run that misses a class. On
+release 1.5's RTL the run fails with 3,422 failing checks, the first at the
+first result of 0:
+
+::
+
+    markers_bad:   markers: shift 0: 3 below 0, 1 at 0, 1 at 1, 2 from 2 to 4093, 1 at 4094, 1 at 4095, 3 above 4095
+    markers_bad: release 1.5's RTL fails +test=markers, 3422 failing checks, first lines:
+    markers_bad:   CHECK FAIL cycle 121: stripe 1 frame 1 line 2 column 2: output pixel 000 sync 0101, expected pixel 001 sync 0101
+
+8. Spare-cell check
+===================
+
+``flow/checks/spares.tcl`` reads a routed DEF and the level's spare-cell
+plan (``flow/spares/``) and fails on any of the items below.
+
+- A cluster ``spare_NN`` does not hold exactly the plan's cells by master.
+- An unused spare gate or diode has an input that is not on a ``sg13g2_tielo``
+  net, or an unused spare register a ``D`` not tied low or a ``RESET_B`` not
+  tied high.
+- A spare register's ``CLK`` is not on a clock net, its ``SCD`` or ``SCE`` is
+  on a tie net, or its ``Q`` drives nothing (it is out of the chains).
+- A used spare keeps an input on a tie net. A spare is used when its output
+  drives a load other than a scan data input, directly or through the
+  buffers and delay cells of the scan path, or, for a diode, when its pin
+  left its tie net.
+- The number of used spares differs from the one given: 0 for a spare base,
+  and the cone's gates plus the diodes that the ECO took for the ECO layout.
+
+``make spares-bad`` (``tests/spares/tied_bad.sh``) moves input ``A`` of the
+first spare that the ECO took back to its cluster's first tie net in a copy
+of the ECO's DEF. The check passes on the ECO layout and fails on the copy:
+
+::
+
+    spares_bad: FAIL spare_29_nand3_0/A is still tied (sg13g2_tielo) while its output drives meco_01
+
+9. The top's DEF in both release 1.6 runs
+=========================================
+
+The release 1.6 ECO keeps the top's routed database, and the sign-off
+``frozen`` check refuses a start DEF equal to the final one. ``make
+top-meco-unchanged`` (``flow/checks/same_def.py``) reads the ``report.json``
+of the spare top's and the ECO top's sign-off runs, and passes only if both
+read ``build/lbp_top_spare/final/lbp_top.def`` with the SHA-256 that the file
+has now. ``make top-meco-unchanged-bad`` gives it the partition's run, which
+read no top DEF, and must see it fail with ``did not read``.
+
+10. Limits
+==========
 
 Both simulations run without delays, so they show neither shift timing nor
 hold, and the scan run checks no capture cycle.
@@ -369,6 +431,9 @@ can hide an unknown where a condition reads one, so the netlist runs matter.
 
 The grant-wait check runs on the RTL alone. A netlist has no arbiter module
 to bind to, and the simulator then builds the bench without the check.
+
+The spare-cell check reads connections, not timing or layout: a spare
+moved by the legalizer or a tie net routed long passes it.
 
 The top's equivalence proof covers the functional mode alone. It does not
 look inside the partitions, whose proof is separate, nor at the banks'

@@ -2339,8 +2339,103 @@ module lbp_tb;
     wait_idle();
   endtask
 
+  // Part 12: part 11's pair with runs of one-line frames before a full
+  // frame, slot 0 on the two halves of bank 2. Each one-line frame writes
+  // slot 0 and its row 4 may read that line behind the write, so the writes
+  // and rows 4 of both stripes meet at the bank in every frame. A frame
+  // keeps its half banks until all of its accesses are granted, and a third
+  // frame start waits for that release, so a held row holds its stripe's
+  // input. The full frames must deliver within TURN_SKEW cycles.
+  task automatic review_line_turns();
+    int widths[3] = '{32, 64, 128};
+    int private_banks[2][4] = '{'{5, 6, 7, 8}, '{15, 16, 17, 18}};
+
+    for (int i = 0; i < 2; i++) begin
+      map_t map;
+      int   bank;
+      bank = 0;
+      for (int n = 0; n < 5; n++) begin
+        map[n].half  = 1'b0;
+        map[n].upper = 1'b0;
+        if (n == 0) begin
+          map[n].bank  = 2;
+          map[n].half  = 1'b1;
+          map[n].upper = 1'(i);
+        end
+        else begin
+          map[n].bank = private_banks[i][bank];
+          bank++;
+        end
+      end
+      stream[2 * i + 1].configure(32, 5, map, stream[2 * i + 1].random_grid(), 10);
+    end
+    release_reset(2);
+
+    for (int round = 0; round < 6; round++) begin
+      int     width;
+      int     count;
+      int     lines;
+      int     first_of [2];
+      int     frame_of [2];
+      longint started  [2];
+      int     refused  [2];
+      int     first_skew;
+      int     last_skew;
+
+      width = widths[round / 2];
+      count = (round % 2 == 0) ? 4 : 12;
+      lines = 5 + round % 3;
+
+      for (int i = 0; i < 2; i++)
+        stream[2 * i + 1].set_width(width);
+      wait_stripes(0, 3);
+
+      for (int i = 0; i < 2; i++) begin
+        refused[i]  = refused_cycles[2 * i + 1];
+        first_of[i] = stream[2 * i + 1].planner.frame_count + 1;
+        repeat (count)
+          stream[2 * i + 1].frame(shape(width, 1));
+        stream[2 * i + 1].frame(shape(width, lines));
+        frame_of[i] = stream[2 * i + 1].planner.frame_count;
+        started[i]  = -1;
+      end
+      while (started[0] < 0 || started[1] < 0) begin
+        @(posedge clk);
+        for (int i = 0; i < 2; i++)
+          if (started[i] < 0 && model[2 * i + 1].frame_count >= first_of[i])
+            started[i] = cycle;
+      end
+      wait_stripes(0, 3);
+
+      for (int i = 0; i < 2; i++)
+        refused[i] = refused_cycles[2 * i + 1] - refused[i];
+      if (started[0] != started[1]) begin
+        fail($sformatf("review 12 round %0d: frame starts accepted in cycles %0d and %0d", round, started[0], started[1]));
+        continue;
+      end
+      if (!last_output_of[1].exists(frame_of[0]) || !last_output_of[3].exists(frame_of[1])) begin
+        fail($sformatf("review 12 round %0d: frames without output", round));
+        continue;
+      end
+      first_skew = int'(first_output[3][frame_of[1]] - first_output[1][frame_of[0]]);
+      last_skew  = int'(last_output_of[3][frame_of[1]] - last_output_of[1][frame_of[0]]);
+      $display("review 12 round %0d: width %0d, %0d one-line frames, beats refused %0d and %0d, output from %0d and %0d to %0d and %0d",
+               round, width, count, refused[0], refused[1],
+               first_output[1][frame_of[0]] - started[0], first_output[3][frame_of[1]] - started[0],
+               last_output_of[1][frame_of[0]] - started[0], last_output_of[3][frame_of[1]] - started[0]);
+      if (refused[0] + refused[1] == 0)
+        fail($sformatf("review 12 round %0d: neither stripe was held at bank 2", round));
+      if (first_skew > TURN_SKEW || first_skew < -TURN_SKEW || last_skew > TURN_SKEW || last_skew < -TURN_SKEW)
+        fail($sformatf("review 12 round %0d: stripe 3 output began %0d and ended %0d cycles after stripe 1, more than %0d apart",
+                       round, first_skew, last_skew, TURN_SKEW));
+    end
+
+    quiet_all();
+    wait_idle();
+  endtask
+
   task automatic run_review();
-    int parts[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+    int parts[$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
     int part     = 0;
     bit started  = 1'b0;
     void'($value$plusargs("part=%d", part));
@@ -2368,7 +2463,8 @@ module lbp_tb;
           8: review_late_write();
           9: review_grant_turns();
           10: review_queued_write();
-          default: review_bank_turns();
+          11: review_bank_turns();
+          default: review_line_turns();
         endcase
       end
   endtask

@@ -253,6 +253,12 @@ In a build of that testbench by the sign-off command's simulator, on the RTL wit
 
 The sign-off mutant check simulates each mutant in one flat module, in which no `lbp_round_robin` is left, so the checker cannot act there either. With part 11 in the bench, `signoff run signoff/lbp_top.toml --only mutants -j 4` on the RTL with the bank tiers passed 2 of 2 items in 545 s, with 28 of 30 caught (3 proved equivalent, 2 set aside, 16 and 23 redrawn) and 20 of 20 in control logic, as before part 11. Survivors 7 and 24 remain, so survivor 24 stays in `signoff/pending` with its figure and cause.
 
+### Review part 12: one-line frames at bank 2
+
+Part 12 keeps part 11's pair of stripes 1 and 3 with slot 0 on the two halves of bank 2 and the other slots on private banks, and sends from the same cycle on both stripes a run of 4 or 12 one-line frames and then one frame of 5 to 7 lines, in six rounds at widths 32, 64 and 128. Each one-line frame writes slot 0 and its row 4 reads that line right behind the write, so requesters 5, 9, 15 and 19 meet at bank 2 in every frame. A frame keeps its half banks until all its accesses are granted, and a third frame start waits for that release (interface specification, section 5.3), so a row that waits holds its stripe's input. The full frames' outputs must begin and end within `TURN_SKEW` (6) cycles of each other, the same reading of section 5.4 as parts 9 and 11, and each round must refuse some beats at bank 2.
+
+On the RTL every round passes with a skew of 2 cycles. On a copy with mutant 24 in bank 2's even arbiter of `u_tier0` every round fails, with skews of 50 to 198 cycles, because stripe 3 falls a frame behind for each frame in which requester 19 waits. The review run now takes 141,673 cycles (134,240 before). With part 12 in the bench, `signoff run signoff/lbp_top_meco.toml --only bench,mutants -j 4` on release 1.6's RTL passed the bench with 15 of 15 items (3.987 pixels per cycle, latency 12) and the mutant check with 29 of 30 caught (3 proved equivalent, 2 set aside, 16 and 23 redrawn) and 20 of 20 in control logic. Survivor 7 alone remains, which `tap` proves to change no port, so the pending row of survivor 24 was removed. The grant-wait check stays as the check of the bound itself at every arbiter.
+
 ## Release 1.5 rounding run
 
 Release 1.5's testbench is the patch `eco/tb.patch` on this one, applied to a copy by `make eco-sources` with the model's patch (`eco/model.patch`). It adds `+test=rounding` in `tb/lbp_rounding_cases.sv`, which runs alone and as the first part of `+test=config_packets`, since the design description holds twelve runs at most. Each stripe runs width 32 at kernels 3 and 5 with taps on the centre column of kernel rows 0 to 2 (64, 1 and -128), so that every window's sum is set exactly by its pixels. At every shift from 1 to 15 it gives ties with q from -3 to 3 and from 4093 to 4096 where they fit, the largest tie that the taps reach, the sums one above and one below the ties at 3, 5 and 8,189 half steps, exact multiples of 2 and 6 half steps, shift 0 values up to both ends of the range, and the seven cases of the interface specification, section 3.4. Every output beat is checked against the model, the model against a rule written apart from it, and the seven cases against both columns of the specification's table.
@@ -263,6 +269,17 @@ Release 1.5's testbench is the patch `eco/tb.patch` on this one, applied to a co
 | `+test=config_packets` | the case set, then the run as before | 5,089 |
 
 The patched RTL passes all twelve runs against the patched model in the sign-off bench check of `signoff/stripe_pipeline_eco.toml` and `signoff/lbp_top_eco.toml` (run record 020). Release 1.4's RTL fails `+test=rounding` at its first tie (`make rounding-bad`, 360 failing checks), with a pixel of 1 where the model gives 0.
+
+## Release 1.6 marker run
+
+Release 1.6's testbench is `eco/markers_tb.patch` on release 1.5's, applied with `eco/markers_model.patch` by `make meco-sources`. It adds `+test=markers` in `tb/lbp_marker_cases.sv`, which runs alone and after the rounding cases at the start of `+test=config_packets`. At every shift from 0 to 15, on all four stripes, it gives sums whose results land on -2 to 2 and 4093 to 4096 before the clamp, their ties, one step either side of both, and the largest and smallest sums that the taps reach. The taps reach 4094 and above at shifts 0 to 6 only, and the low end at every shift. The run fails when it reaches no case in a class of result, and a tie can give neither 1 nor 4095. The rounding case table has a release 1.6 column with the sixteen cases of the interface specification, section 3.4.
+
+| plusargs | checks | cycles |
+|---|---|---|
+| `+test=markers` | the marker cases alone | 5,116 |
+| `+test=config_packets` | rounding and marker cases, then the run as before | 9,717 |
+
+Release 1.6's RTL passes all twelve runs at both levels against the patched model (`--only design,bench` of `signoff/stripe_pipeline_meco.toml` and `signoff/lbp_top_meco.toml`, 15 of 15 each). Release 1.5's RTL fails `+test=markers` (`make markers-bad`, 3,422 failing checks), with a pixel of 0 where the model gives 1. On release 1.6's RTL the mutant check gave 29 of 30 in the partition (survivors 18 and 100, proved by `row_ready` and `needs_output`), the same draw as release 1.5's, and lines 100% and branches 99.6% (partition) and 98.0% (top) covered.
 
 ## Protocol model cases
 
