@@ -36,6 +36,7 @@ proc session {} {
     file mkdir $out_dir
     set ::result_file [file join $out_dir $name.result]
     set ::result {}
+    set ::floating {}
     file delete $::result_file
 
     if {[catch {session_body $analysis $mode $corner [file join $out_dir $name]} message]} {
@@ -57,7 +58,10 @@ proc write_result {} {
     close $out
 }
 
-# {unannotated drivers} {partially annotated drivers} of the design
+# {unannotated drivers} {partially annotated drivers} of the design. An
+# output pin on no net or on a net with no load, such as an unused spare
+# gate's, drives nothing and has no parasitics to annotate, so it is counted
+# apart in ::floating.
 proc unannotated_drivers {} {
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     set unannotated {}
@@ -69,6 +73,12 @@ proc unannotated_drivers {} {
         } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
             set section partial
         } elseif {[regexp {^ (\S.*)$} $line -> driver]} {
+            set net [get_nets -quiet -of_objects [get_pins $driver]]
+            if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net]] <= 1
+                                        && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+                dict set ::floating $driver 1
+                continue
+            }
             lappend $section $driver
         } elseif {[regexp {^  \S} $line] || [string trim $line] eq ""} {
             continue
@@ -193,6 +203,7 @@ proc session_body {analysis mode corner stem} {
         incr inside_unannotated [count_under $unannotated $instance]
         incr inside_partial     [count_under $partial $instance]
     }
+    dict set ::result floating_outputs [dict size $::floating]
     dict set ::result unannotated_inside $inside_unannotated
     dict set ::result partial_inside     $inside_partial
     dict set ::result unannotated_top    [expr {[llength $unannotated] - $inside_unannotated}]
@@ -295,6 +306,7 @@ proc summary {} {
                 detail "  [dict get $flat spef], joined from [dict get $flat top_spef] and [dict get $flat stripe_spef]"
                 detail "  [join [lmap instance [lsort [dict keys $flat annotated_*]] { string cat [string range $instance 10 end] " " [dict get $flat $instance] }] {, }] drivers fully annotated"
                 detail "  unannotated drivers: [dict get $flat unannotated_inside] inside the partitions, [dict get $flat unannotated_top] at the top; partly annotated: [dict get $flat partial_inside] inside, [dict get $flat partial_top] at the top, of [dict get $flat drivers]"
+                detail "  output pins with no load, left out as driving nothing: [dict get $flat floating_outputs]"
                 if {[llength $empty] > 0} {
                     detail "  no driver annotated in [join $empty {, }]"
                 }
