@@ -122,6 +122,7 @@ release-collect:
 	    tclsh flow/release/pin_map.tcl
 	env RELEASE_OUT=$(RELEASE_OUT) SIGNOFF=$(RELEASE_SIGNOFF) BUILD=$(BUILD) ROUTED=$(RELEASE_FROM) \
 	    RUNS="lbp_top=$(RELEASE_TOP_DIR) stripe_pipeline=$(RELEASE_STRIPE_DIR)" \
+	    DEF_DIRS="lbp_top=$(RELEASE_TOP_BASE) stripe_pipeline=$(RELEASE_STRIPE_DIR)" \
 	    DEF=$(RELEASE_FROM)/$(RELEASE_TOP_BASE)/final/lbp_top.def RULES_TCL=$(BUILD)/rules/rules.tcl \
 	    PENDING=signoff/pending OUT_DIR=doc/integration \
 	    tclsh flow/release/datasheet.tcl

@@ -2,7 +2,8 @@
 # datasheet.tcl  Figure tables of the integration datasheet
 # ============================================================================
 # Environment: RELEASE_OUT, SIGNOFF, BUILD, ROUTED (the signed-off build),
-# DEF (the top's), RULES_TCL, PENDING, OUT_DIR; optional RUNS, pairs of
+# DEF (the top's), RULES_TCL, PENDING, OUT_DIR; optional DEF_DIRS, pairs of
+# LEVEL=FOLDER of the build that holds each handed-off DEF, and RUNS, pairs of
 # LEVEL=FOLDER that name each level's build folder and sign-off run where
 # they differ from the level (an ECO's)
 
@@ -105,6 +106,12 @@ if {[info exists ::env(RUNS)]} {
         dict set runs {*}[split $pair =]
     }
 }
+set def_dirs {}
+if {[info exists ::env(DEF_DIRS)]} {
+    foreach pair $::env(DEF_DIRS) {
+        dict set def_dirs {*}[split $pair =]
+    }
+}
 set short   {lbp_top top stripe_pipeline stripe}
 set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
@@ -115,14 +122,22 @@ set run_rows {}
 foreach level $levels {
     set report [json::json2dict [read_file [file join $signoff [dict get $runs $level] report.json]]]
     dict set reports $level $report
-    # An ECO run also reads the base's DEF as its frozen start, so the run's
-    # own folder is looked up first.
-    set key build/[dict get $runs $level]/final/$level.def
-    if {![dict exists $report inputs $key]} {
-        set key build/$level/final/$level.def
+    # An ECO run also reads the base's DEF as its frozen start, so the
+    # folder of the handed-off DEF is looked up first, then the run's own.
+    set candidates {}
+    if {[dict exists $def_dirs $level]} {
+        lappend candidates build/[dict get $def_dirs $level]/final/$level.def
     }
-    if {![dict exists $report inputs $key]} {
-        fail "the sign-off run of $level names no $key"
+    lappend candidates build/[dict get $runs $level]/final/$level.def build/$level/final/$level.def
+    set key ""
+    foreach candidate $candidates {
+        if {[dict exists $report inputs $candidate]} {
+            set key $candidate
+            break
+        }
+    }
+    if {$key eq ""} {
+        fail "the sign-off run of $level names none of [join $candidates {, }]"
     }
     set def_hash [string range [dict get $report inputs $key] 0 15]
     dict set def_hashes $level $def_hash
