@@ -107,6 +107,14 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
 53    lbp_top          ECO sign-off subsets    +0.560    0          +0.067    -         0      701,235      ``019``
 54    both levels      make signoff, clean     +0.560    0          +0.067    -         0      701,235      ``020``
                        checkout, release 1.5
+55    stripe_pipeline  spare base, sign-off    +0.492    0          +0.114    -         0      435,463      ``021``
+56    stripe_pipeline  metal-only ECO,         +0.492    0          +0.114    -         0      435,463      ``021``
+                       sign-off
+57    lbp_top          spare base, sign-off    +0.251    0          +0.066    -         0      705,147      ``021``
+58    lbp_top          metal-only ECO,         +0.251    0          +0.066    -         0      705,147      ``021``
+                       sign-off
+59    both levels      make signoff, clean     +0.251    0          +0.066    -         0      705,147      ``022``
+                       checkout, release 1.6
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -159,17 +167,27 @@ its recorded figures, its whole run having been stopped (record 019). The
 top's routed database is run 50's in both. Run 54 is one ``make signoff``
 from a clean checkout, which rebuilt run 50's DEFs, ran the ECO and signed
 off both ECO configurations; its slack and area are the top's.
+Runs 55 to 59 are release 1.6 (records 021 and 022). Runs 55 and 57 are the
+whole sign-off runs of the bases with spare cells, run 56 that of the
+metal-only ECO on run 55's routed partition, and run 58 that of the top's
+ECO configuration, whose routed database is run 57's. All four are whole
+runs with the record option, and their slack and area are the sign-off
+command's. Run 59 is one ``make signoff`` from a clean checkout, which
+rebuilt release 1.4's DEFs and release 1.5's ECO, then the spare bases and
+the ECO, and signed off all four release 1.6 configurations; its slack and
+area are the top's.
 
 2. Sign-off figures
 ===================
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
 level, written by the sign-off command's record option: the partition's on
-the layout of run 39, the top's on that of run 49, and those of the ECO
-configurations on the layouts of runs 52 and 53. The excerpts folder holds
-the verdict lines of the whole sign-off runs of run 54 (``*_signoff.txt``)
-and of its release-bar runs (``*_release.txt``), each of which passed its
-record check against that file. The excerpts that earlier records name stand
+the layout of run 39, the top's on that of run 49, those of release 1.5's
+ECO configurations on the layouts of runs 52 and 53, and those of release
+1.6's four configurations on runs 55 to 58. The excerpts folder holds the
+verdict lines of the whole sign-off runs of run 59 (``*_signoff.txt``) and
+of its release-bar runs (``*_release.txt``), each of which passed its record
+check against that file. The excerpts that earlier records name stand
 in the repository at the commit of their release.
 
 3. RTL freeze
