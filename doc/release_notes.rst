@@ -6,48 +6,59 @@
 muskrat-lbp line-buffer pool: release notes
 ==============================================
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
-Release 1.5 is the commit that adds this section. Its layout, views and
+Release 1.6 is the commit that adds this section. Its layout, views and
 figures come from one ``make signoff`` on a clean checkout of commit
-``0c9bfa3`` with an empty build folder (run record 020). The commits
-after ``0c9bfa3`` change only documents, run records, pictures and
-sign-off excerpts of that run, the files that ``make release`` writes from
-it, and the datasheet script's choice of the DEF that names an ECO run
-(run record 020, section 3).
+``3c22849`` with an empty build folder (run record 022). The commits
+after ``3c22849`` change only documents, run records, pictures and
+sign-off excerpts of that run, and the files that ``make release`` writes
+from it.
 
-Release 1.5 is the block's first change after release, made as a
-functional ECO on release 1.4's routed databases (*muskrat-lbp release 1.5:
-rounding ECO on release 1.4*, reviewed as ECO-1 to ECO-6): the round stage
-of every stripe pipeline rounds halves to even above shift 0, where release
-1.4 rounds them up (interface specification, section 3.4). Release 1.4's
-RTL, model and scripts are unchanged, and ``make`` still builds its
-databases, whose routed DEFs the release run showed equal to release 1.4's.
+Release 1.6 clamps every filtered pixel to 1 to 4094, because the
+tone-mapping block reserves codes 0 and 4095 as line markers (interface
+specification, section 3.4). Only bit 0 of the result changes, where the
+clamped result is 0 or 4095, at every shift. The release is made in two
+steps, as *muskrat-lbp release 1.6: spare cells and a metal-only ECO* sets
+out, reviewed as SP-1 to SP-7:
 
-* The RTL, model and testbench changes are the patches of ``eco/``, applied
-  to a copy by ``make eco-sources``. The testbench adds ``+test=rounding``,
-  which release 1.4's RTL fails (``make rounding-bad``), and review part 11
-  with a grant-wait check of the arbiters outside the sign-off bench (``make
-  grant-wait``).
-* The ECO stage (``flow/eco/``) copies the fan-in cone of
-  ``u_round.result[0]`` from the resynthesized netlist into the routed
-  partition: 121 cells added in free sites, 7 removed, no start cell moved
-  or resized, 219 nets rerouted, 0 router violations. The partition's
-  abstract equals release 1.4's byte for byte, so the top keeps its routed
-  database and takes the partition's new GDS and timing views.
-* Each level has a sign-off configuration of its own for the ECO
-  (``signoff/stripe_pipeline_eco.toml``, ``signoff/lbp_top_eco.toml``), with
-  the same limits, a ``[frozen]`` table and its own goals.
+* New bases of both levels with spare cells, laid out from release 1.5's
+  sources on release 1.4's floorplans (``stripe_pipeline_spare``,
+  ``lbp_top_spare``). Clusters of 16 gates, a scan register and a diode
+  with their ties stand on a grid over each core and in rings round the
+  units that hold control state: 782 cells (2.10% of the cell area) in the
+  partition and 1,541 (2.07%) at the top. The spare registers are in the
+  scan chains.
+* The marker change as a metal-only ECO on the partition's spare base
+  (``stripe_pipeline_meco``). Synthesis maps the new cone onto the spare
+  types alone, and ``flow/meco/meco.tcl`` takes the ten nearest free spares
+  (17 to 53 um from the changed registers), rewires them, destroys and
+  reroutes the 28 touched nets and checks antennas. No cell is added,
+  removed, moved or resized, no clock wire changes, and the abstract equals
+  the spare base's, so the top keeps the spare base's routed database and
+  takes the partition's new GDS and timing views (``lbp_top_meco``).
+* The RTL, model and testbench changes are patches in ``eco/`` that stack
+  on release 1.5's (``make meco-sources``). The testbench adds
+  ``+test=markers``, which release 1.5's RTL fails (``make markers-bad``),
+  and review part 12, which makes top mutant 24 visible at the ports.
 
-The release is **not signed off on the specification's outline**, which the
-ECO does not change. The partition's ECO configuration gives SIGNOFF PASS.
-The top's ECO configuration gives SIGNOFF OPEN, on its die-area goal alone. Under the release bars
-the partition gives SIGNOFF PASS and the top SIGNOFF FAIL on that goal alone
-(section 4).
+The release is **not signed off on the specification's outline**, which it
+does not change. Both partition configurations give SIGNOFF PASS. Both top
+configurations give SIGNOFF OPEN, on the die-area goal alone. Under the
+release bars the ECO partition gives SIGNOFF PASS and the ECO top SIGNOFF
+FAIL on that goal alone (section 4).
 
-2. Release 1.4
-==============
+2. Earlier releases
+===================
+
+Release 1.5 (commit ``07d1146``) came from one ``make signoff`` on a clean
+checkout of commit ``0c9bfa3`` (run record 020). It rounded halves to even
+in every stripe pipeline, made as a functional ECO on release 1.4's routed
+databases (*muskrat-lbp release 1.5: rounding ECO on release 1.4*, ECO-1 to
+ECO-6): 121 cells added in free sites, 7 removed, 219 nets rerouted. Its
+partition gave SIGNOFF PASS and its top SIGNOFF OPEN on the die-area goal.
+It is built by ``make eco`` from this commit.
 
 Release 1.4 (commit ``ebd6641``) came from one ``make signoff`` on a clean
 checkout of commit ``c97de49`` (run record 018). It was the fifth attempt at
@@ -70,9 +81,9 @@ Release 1.3 (commit ``4fc8be7``) came from the same command on commit
 
 The hand-off set of each level is written by ``make release`` into
 ``build/release/<level>/`` and described in *muskrat-lbp line-buffer pool:
-integration notes*, section 2. In release 1.5 the partition's set comes from
-its ECO build and the top's from its unchanged database with the ECO
-partition's GDS and views. The text views, constraints, compliance reports
+integration notes*, section 2. In release 1.6 the partition's set comes from
+its metal-only ECO build and the top's from its spare base's unchanged
+database with the ECO partition's GDS and views. The text views, constraints, compliance reports
 and manifests are committed in ``release/``:
 
 ============================================  ==================================================
@@ -101,32 +112,34 @@ two threads repeated every checksum of the set (run record 008).
 ===========
 
 The sign-off command's verdicts on this release are given below. The whole
-runs are steps 3 and 7 of ``make signoff`` in run record 020, without
+runs are steps 4 and 8 of ``make signoff`` in run record 022, without
 ``--record``, whose record check compared the figures with
 ``runs/signoff.csv``. The release runs applied the command's release bars
-(``--release``) to the same build, in the clean checkout; their excerpts
-are in ``runs/excerpts/``.
+(``--release``) to the ECO configurations of the same build, in the clean
+checkout; their excerpts are in ``runs/excerpts/``.
 
-===================  ======================================  ======================================
-Configuration        Whole run (``make signoff``)            Release bars (``--release``)
-===================  ======================================  ======================================
-stripe_pipeline_eco  SIGNOFF PASS, 31 passed                 SIGNOFF PASS, 31 passed
-lbp_top_eco          SIGNOFF OPEN, 32 passed, open: goals    SIGNOFF FAIL, 32 passed, failed: goals
-===================  ======================================  ======================================
+=====================  ======================================  ======================================
+Configuration          Whole run (``make signoff``)            Release bars (``--release``)
+=====================  ======================================  ======================================
+stripe_pipeline_spare  SIGNOFF PASS, 29 passed                 not run
+stripe_pipeline_meco   SIGNOFF PASS, 31 passed                 SIGNOFF PASS, 31 passed
+lbp_top_spare          SIGNOFF OPEN, 30 passed, open: goals    not run
+lbp_top_meco           SIGNOFF OPEN, 32 passed, open: goals    SIGNOFF FAIL, 32 passed, failed: goals
+=====================  ======================================  ======================================
 
-All four runs compared the lock and passed it. The partition's and the
-top's record checks passed with 17 of 17 and 18 of 18 figures within 2%.
-Both ``frozen`` checks passed: the partition's with 121 cells added, 7
-removed, none moved or resized and 219 nets rerouted, the top's with no
-change to its ports, netlist and clock tree.
+Every run compared the lock and passed it, and every whole run passed its
+record check. The partition's ``frozen`` check kept base layers, ports,
+pins, pin order, outline and clock tree, with 0 cells added, removed, moved
+and resized and 28 nets rerouted. The top's kept ports, netlist and clock
+tree against the spare base's routed netlist.
 
 =============================  ===============  ================
 Figure                         stripe_pipeline  lbp_top
 =============================  ===============  ================
-Setup slack, slow corner (ns)  +0.578           +0.560
-Hold slack, fast corner (ns)   +0.108           +0.067
+Setup slack, slow corner (ns)  +0.492           +0.251
+Hold slack, fast corner (ns)   +0.114           +0.066
 Die area (um2)                 632,761          5,864,329
-Power, typical corner (mW)     24.0             165.6
+Power, typical corner (mW)     24.3             165.4
 Latency (cycles)               12               12
 Pixels per cycle               3.987            3.987
 =============================  ===============  ================
@@ -134,25 +147,28 @@ Pixels per cycle               3.987            3.987
 5. Closed
 =========
 
-* Release 1.5's change: the interface specification's rule, the ECO plan
-  and its review (ECO-1 to ECO-6), the patches of ``eco/``, and the directed
-  rounding run, which release 1.4's RTL fails. The testbench's twelve runs
-  pass at both levels on the patched RTL against the patched model, and the
-  mutant and coverage checks pass their bars on the patched RTL: 29 of 30
-  mutants caught at the partition, whose survivors 18 and 100 are proved to
-  change no port, and 28 of 30 at the top, whose survivor 7 is proved.
-* The ECO stage on the routed partition, its equivalence with the patched
-  RTL (``equiv`` and ``rtl``), and its views, whose abstract equals release
-  1.4's. The ECO's goals are met at both levels.
-* Both levels' base databases rebuilt from the frozen RTL and scripts, with
-  routed DEFs equal to release 1.4's.
-* Equivalence, scan shift of all eight chains, four-state reset,
-  compliance with 0 violations and the target checks on the ECO layouts,
-  and flat timing of the top with the ECO partition in all four instances.
-* Review part 11 and the arbiters' grant-wait check, with its bad input.
-* ``make signoff`` from a clean checkout in one invocation (1 h 12 min 20 s
-  of wall time, run record 020), and CI on a fresh clone (16 min 31 s on
-  ``0c9bfa3``).
+* Release 1.6's change: the interface specification's rule and sixteen
+  cases, the spare-cell plan and its review (SP-1 to SP-7), the patches of
+  ``eco/`` and the directed marker run, which release 1.5's RTL fails. The
+  twelve runs pass at both levels on the patched RTL against the patched
+  model. The mutant checks catch 29 of 30 at both levels, and every
+  survivor (18 and 100 in the partition, 7 at the top) is proved to change
+  no port. Coverage is 100% of lines at both levels.
+* Both spare bases, their spare check (complete clusters, unused spares
+  tied, spare registers in the chains) and their sign-off.
+* The metal-only ECO, its equivalence with the patched RTL (``equiv`` and
+  ``rtl``), the check that no used spare keeps a tie, with its failing copy,
+  its views, whose abstract equals the spare base's, and its goals at both
+  levels. A trial with a spare diode forced onto a new net routed clean.
+* Review part 12 catches top mutant 24 at the ports.
+* Equivalence, scan shift of all eight chains, four-state reset, compliance
+  with 0 violations and the target checks on both bases and the ECO
+  layouts, and flat timing of the top with each partition in all four
+  instances.
+* Release 1.4's databases and release 1.5's ECO rebuilt from the same
+  commit, with release 1.4's routed DEFs repeated.
+* ``make signoff`` from a clean checkout in one invocation (1 h 47 min 33 s of
+  wall time, run record 022), and CI on a fresh clone (18 min 19 s on ``63794e9``).
 
 6. Open
 =======
@@ -166,24 +182,22 @@ Item                                   State and cause
 =====================================  ====================================================================
 top die area                           5,864,329 um2 against the goal of 5,500,000 um2, as in release 1.4.
                                        Ten layouts at the goal over three approaches overflowed global
-                                       route (run records 007, 015 and 017). The ECO keeps the top's
-                                       database, so the item stands under both top configurations.
-top utilization                        47.95% of the top's free area against 62%, for the same cause.
-top mutant 24                          bit 19 of bank 2's even-cycle priority mask inverted where the
-                                       search reads it. Review part 11 reaches it and the grant-wait
-                                       check fails on it, but the sign-off bench may not bind a checker
-                                       into the design, and the ports show no rule that it breaks.
+                                       route (run records 007, 015 and 017). The item stands under every
+                                       top configuration.
+top utilization                        49.75% of the top's free area against 62% (47.95% before the spare
+                                       cells), for the same cause.
 top frozen check                       the sign-off ``frozen`` check refuses a start DEF equal to the
-                                       final one, which the unchanged top is. The top's configuration
-                                       compares its routed netlist, and ``make base-unchanged`` its routed
-                                       DEF with release 1.4's by SHA-256.
-ECO antenna path                       the ECO stage was not run with an antenna diode forced onto a new
-                                       net (design review, ECO-1).
+                                       final one (retried for this release). The top's ECO configuration
+                                       compares its routed netlist, and ``make top-meco-unchanged`` shows
+                                       that both top runs read the same routed DEF.
+top timing on the spare base           setup slack fell from +0.560 to +0.251 ns, on a read crossbar path;
+                                       hold went from +0.067 to +0.066 ns on the banks' write data. The
+                                       clock insertion fell to 1.267 to 2.273 ns, and flat timing gives
+                                       setup +0.161 ns and hold +0.051 ns.
+used spare registers                   no ECO of this release takes one, so the plan's rules for their
+                                       reset and scan pins are not exercised.
 placement bands                        the plan's bands that hold each tier's cells at its height are off
                                        in the layout in use (run record 017).
-clock spread at the top                insertion at the slow corner runs from 1.603 to 2.566 ns, 0.5 ns
-                                       later than release 1.3's. Hold slack is +0.067 ns at sign-off and
-                                       +0.048 ns in flat timing.
 =====================================  ====================================================================
 
 7. Rebuilding the release
@@ -191,12 +205,13 @@ clock spread at the top                insertion at the slow corner runs from 1.
 
 On a machine with the tools of ``tools/README.rst``, the kit in
 ``$PDK_ROOT`` and the sign-off command, ``make signoff`` on a clean checkout
-builds both levels' base databases, runs the ECO, runs the sign-off command
-on both ECO configurations and the project's own scripts, and ends with
-``make release``. It fails if any step fails. The figures that it gives are
-those of ``README.md`` and of run record 020. Release 1.4's databases are
-built by ``make final-stripe views-stripe final-top`` from the same commit,
-and signed off by ``signoff/stripe_pipeline.toml`` and
-``signoff/lbp_top.toml``. Release 1.4 is also rebuilt from its commit
-``ebd6641`` the way run record 018 gives, release 1.3 from ``4fc8be7`` and
-release 1.2 from ``5c98a19``.
+builds release 1.4's bases and release 1.5's ECO, both spare bases and the
+metal-only ECO, runs the sign-off command on the four release 1.6
+configurations and the project's own scripts, and ends with ``make
+release``. It fails if any step fails. The figures that it gives are those
+of ``README.md`` and of run record 022. Release 1.4's databases are built
+by ``make final-stripe views-stripe final-top`` and release 1.5's by ``make
+eco`` from the same commit, and signed off by their configurations in
+``signoff/``. Release 1.5 is also rebuilt from its commit ``07d1146`` the
+way run record 020 gives, release 1.4 from ``ebd6641``, release 1.3 from
+``4fc8be7`` and release 1.2 from ``5c98a19``.

@@ -387,10 +387,11 @@ stage stops if the base holds fill shapes, since it does not cut them.
 
 The new paths start at the adder's last registers, pass the shift, clamp
 and round logic and the new gates, and end at ``result[0]`` on the round
-stage's gated clock, as before. In the trial, with the route stage's
-parasitics, the setup slack into ``result[0]`` went from +3.069 ns in the
-spare base to +1.552 ns at the slow corner, and hold stayed at +0.379 ns.
-The sign-off figures stand in the run record.
+stage's gated clock, as before. On the sign-off runs' parasitics the setup
+slack into ``result[0]`` went from +2.932 ns in the spare base to +1.165 ns
+at the slow corner, and hold from +0.327 to +0.401 ns at the fast corner.
+The other eleven result registers lost at most 0.27 ns of setup to the
+cone's added loads (run record 021).
 
 4.8 Frozen tables and goals
 ---------------------------
@@ -412,11 +413,13 @@ limits, a ``[frozen]`` table and its own goals.
        included, an unchanged abstract, and the clock tree's cells, places
        and sinks
    * - top (``lbp_top_meco``)
-     - base layers, ports, netlist, clock tree, pins, pin order, outline,
-       from the spare top's routed DEF
+     - ports, netlist and clock tree, from the spare top's routed netlist;
+       the routed DEF by ``make top-meco-unchanged``
      - the top's database is the spare base's, unchanged. Only its GDS,
        merged with the new partition, and the partition's timing views are
-       new
+       new. The sign-off ``frozen`` check refuses a start DEF equal to the
+       final one, so its start is the routed netlist, and the same-DEF check
+       shows that both top runs read the spare base's routed DEF
 
 The goals are checked by the sign-off ``goals`` check. The partition's
 ceiling on rerouted nets is about twice the trial's count, for the router's
@@ -430,7 +433,8 @@ moves of neighbouring wires and an antenna bridge.
      - Goal
      - Trial run
    * - ``cells_added``, ``cells_removed``, ``cells_moved``,
-       ``cells_resized`` (both levels)
+       ``cells_resized`` (partition); ``cells_added``, ``cells_removed``,
+       ``cells_resized`` (top)
      - 0
      - 0
    * - partition ``nets_rerouted``
@@ -464,8 +468,9 @@ The checks run on each configuration are listed below.
    * - ``lbp_top_meco``
      - the whole sign-off run with the ECO partition's views and GDS. The
        project's own scripts: flat timing with the ECO partition's netlist
-       and parasitics in all four instances, compliance, scan shift and the
-       four-state reset.
+       and parasitics in all four instances, compliance, scan shift, the
+       four-state reset, and the check that both top runs read the same
+       routed DEF, with its failing case.
 
 The testbench adds a directed case set, ``+test=markers``, that reaches the
 results 0, 1, 4094 and 4095 and beyond, from ties and from clamps, at shift 0
@@ -492,3 +497,6 @@ clean checkout.
      - the ECO stage, its GDS and pictures, and its views
    * - ``final-top-meco``
      - the top's GDS merged with the ECO partition's
+   * - ``checks-stripe-spare``, ``checks-top-spare``, ``checks-stripe-meco``,
+       ``checks-top-meco``, ``flat-timing-spare``, ``flat-timing-meco``
+     - the project's own scripts on the bases and the ECO layouts
