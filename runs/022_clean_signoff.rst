@@ -37,6 +37,10 @@ checks, the metal-only ECO with its layout, timing and ``frozen`` checks,
 its spare check with the failing copy, and its equivalence, and ran the
 testbench on release 1.6's sources and the marker run on release 1.5's RTL.
 
+After the release commit ``3808f49``, ``.ci/run`` ran once more, alone, on
+a fresh clone of that commit with an empty ``HOME``: ``ci: every part
+passed``, exit status 0, in **19 min 2 s**, at a peak of 3,414,340 kB.
+
 2. Steps
 ========
 

@@ -59,7 +59,7 @@ the ECO are compared in run record 021.
 | top clock insertion, slow corner | not later than release 1.4's | 1.267 to 2.273 ns (release 1.4: 1.603 to 2.566 ns) | target checks |
 | sign-off | SIGNOFF PASS at both levels | partition spare base and ECO PASS; top spare base and ECO OPEN on the die area | `runs/excerpts/` |
 | `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 47 min 33 s | run record 022 |
-| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 18 min 19 s (`63794e9`, fresh clone, empty HOME) | run record 022 |
+| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 18 min 19 s (`63794e9`) and 19 min 2 s (`3808f49`, the release commit), fresh clone, empty HOME | run record 022 |
 
 ## Use
 
@@ -138,4 +138,5 @@ Each item stands in `signoff/pending` where a check measures it.
 
 The figures above are from the clean-checkout `make signoff` of commit
 `3c22849` (run record 022); CI passed on a fresh clone of `63794e9`, which adds
-run records and pictures to that commit, in 18 min 19 s.
+run records and pictures to that commit, in 18 min 19 s, and on the release
+commit `3808f49` in 19 min 2 s.
