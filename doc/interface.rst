@@ -89,9 +89,10 @@ only complete windows. Framing follows the flags of the pixel beats:
   stored and produce no output, so an over-long line can never reach the
   storage of another line or stripe.
 * A frame start that arrives before the frame end of the previous frame
-  ends that frame after its last complete line. A frame cut so within its
-  first line gives no output, and the frame that cuts it is processed as
-  usual.
+  ends that frame at the pixel before it. The results of the windows of the
+  cut line are delivered as usual, with no line end and no frame end flag.
+  A frame cut so within its first line gives no output, and the frame that
+  cuts it is processed as usual.
 
 Every line must hold at least ``W`` pixels. A shorter line is outside this
 specification, and the output of that stripe is then not specified until
@@ -278,10 +279,13 @@ frames need no blanking.
 
 ``config_error[s]`` is set by a malformed packet and by a commit that fails,
 and it stays set until a reset or a clear packet. It rises at most 8 cycles
-after the beat that causes it and falls at most 8 cycles after the clear
-packet's header beat is accepted, while the stripe does not stall. A stall
-delays both by its own length. An error in the same stream after the clear
-packet sets the bit again.
+after the beat that causes it. For a malformed packet this is the beat that
+makes it malformed (the header, the first payload word with a reserved bit
+set, or the pixel that interrupts it), and for a failing commit the frame
+start. The bit falls at most 8 cycles after the clear packet's header beat
+is accepted. Every cycle after the beat in which ``in<s>_ready`` or
+``out<s>_ready`` is low delays both by one cycle. An error in the same
+stream after the clear packet sets the bit again.
 
 5. Line-buffer pool
 ===================
@@ -320,18 +324,27 @@ shared with another stripe, by a frame waiting for a half bank
 it has been granted, which only a frame cut within its first line can
 bring.
 
+Such a frame start waits until the claim of the cut frame and every access
+of the frame before the cut frame have been granted. While ``out<s>_ready``
+is high, every slot of these two frames is on a bank of its own and no other
+stall occurs, the hold keeps ``in<s>_ready`` low for at most 8 cycles, or 11
+where the allocator takes claims of other stripes before the claim of either
+frame.
+
 5.3 Shared banks
 ----------------
 
 A stripe's frame claims every half bank of its map at its frame start (a
-whole slot claims both halves). The claims follow these rules:
+whole slot claims both halves). The allocator takes one waiting claim per
+cycle, in round-robin order of the stripes whose claims wait, whatever the
+cycle of each frame start. The order begins after the stripe taken last,
+with stripe 0 first after reset. A claim that is taken follows these rules:
 
 * A free half bank is given to the claiming stripe.
 * A claim by the owner while nobody waits keeps the ownership, so
   back-to-back frames of one stripe run without a gap.
-* Any other claim waits in a queue, in the order of the claims. Claims of
-  several stripes in one cycle are taken one per cycle in round-robin order
-  of the stripes.
+* Any other claim waits in the half bank's queue, in the order in which the
+  allocator takes the claims.
 * A half bank passes to the first waiting stripe once every frame of the
   owner that used it has had its last access granted. The bank performs its
   accesses in grant order, so the new owner's accesses always follow.
@@ -373,8 +386,8 @@ a read of a word and the pending write of it    the read waits until the write i
                                                 returns the written word
 a write to a slot and reads of the line that    reads of the old line are granted first, since a
 the slot held                                   write follows the reads of its line by a whole line
-claims of two stripes for one half bank         first claim first; one per cycle in round-robin
-                                                order of stripes when simultaneous
+claims of two stripes for one half bank         the claim taken first goes first, with claims
+                                                taken as section 5.3 gives
 owner's new frame while another stripe waits    the waiting stripe goes first
 a packet and pixels on one port                 beat order; a packet whose last beat precedes a
                                                 frame start applies from that frame on
@@ -400,14 +413,14 @@ registers, and every pipeline, credit and request register is cleared
 asynchronously.
 
 While the reset is asserted and until the internal reset is released,
-``in<s>_ready`` and ``out<s>_valid`` are low, so no port accepts or offers a
-transfer. ``in<s>_ready`` rises first at the third rising edge of ``clk``
-after ``rst_n`` rises. A reset clears every beat and access in flight, the configuration
-(to the values of section 4.3), the ownership of every half bank and
-``config_error``. The content of the banks is kept but is never read before
-it is written again. A beat offered in the first cycle after ``rst_n`` rises
-is accepted once ``in<s>_ready`` rises and is processed as usual. The block
-has one reset, so there is no reset of one part alone.
+``in<s>_ready``, ``out<s>_valid`` and ``config_error`` are low, so no port
+accepts or offers a transfer. ``in<s>_ready`` rises first at the third rising
+edge of ``clk`` after ``rst_n`` rises. A reset clears every beat and access
+in flight, the configuration (to the values of section 4.3) and the
+ownership of every half bank. The content of the banks is kept but is never
+read before it is written again. A beat offered in the first cycle after
+``rst_n`` rises is accepted once ``in<s>_ready`` rises and is processed as
+usual. The block has one reset, so there is no reset of one part alone.
 
 After a reset no frame is open. Pixels that arrive before the first frame
 start, such as the rest of a frame that the reset cut, are accepted and

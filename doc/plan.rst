@@ -15,8 +15,15 @@ deliver 480 Mpixel/s, which is 3.2 pixels per cycle at 150 MHz. The block
 accepts one stripe per input port, stores the previous lines of every stripe
 in a shared pool of 20 SRAM banks, and filters each stripe with a kernel of up
 to 5x5. The sustained mixed-width workload must reach 3.8 pixels per cycle in
-aggregate. Port behaviour is specified in the interface datasheet (*muskrat-lbp
-line-buffer pool: interface*), which this plan does not repeat.
+aggregate. In that workload stripes 0 to 3 run kernel 5 at widths 1,024, 640,
+512 and 480. Stripes 0 and 1 have whole banks of their own (0 to 4 and 5 to
+9), and stripes 2 and 3 take the lower and upper halves of banks 10 to 14.
+Each port carries 15,360 pixels in frames back to back, with its source
+always valid and its output always ready. The figure is the number of pixels
+accepted at the four ports divided by the cycles from the first accepted
+pixel to the last output, both included. Port behaviour is specified in the
+interface datasheet (*muskrat-lbp line-buffer pool: interface*), which this
+plan does not repeat.
 
 The block has two levels. The top ``lbp_top`` holds the packet decoders, the
 claim logic, the three bank tiers with their arbiters and selects, the read
