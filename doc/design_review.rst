@@ -258,7 +258,11 @@ without a change.
        for row words, its output is unspecified until the next frame start,
        and its half banks are released at its end. A missing frame end is
        ended by the next frame start.
-     - ``test=review``, part 2.
+     - ``test=review``, part 2, and ``test=overlap``, its short line part
+       (also run alone as ``test=short_line``), in which line K - 2 holds
+       1 to 12 pixels at kernels 3 and 5 while another stripe waits for the
+       frame's half banks, and every beat up to the next frame start must
+       be taken in its cycle.
    * - DR-17
      - After a reset in mid-frame the DMA goes on with pixels of the old
        frame. With no frame open they have no claim, and their bank accesses

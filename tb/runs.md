@@ -23,13 +23,15 @@ The cycles and times are those of the sign-off bench check on the RTL of commit 
 | `+test=stall` | stalls of 1 to 50 cycles from `out<s>_ready`, one across a frame boundary, and input gaps. Latency 12 is required for every window accepted more than 24 cycles after a stall ends | 5,809 | 0.5 s |
 | `+test=config_packets` | a packet right after a frame start, coefficients and shift changed in every frame, shifts 0 to 15 with clamping at both ends, every malformed case (unknown type, wrong length for every type, reserved bits of every payload, a pixel inside a packet), the clear packet, an error after a clear, two packets of one type. `config_error` is checked in every cycle against the 8-cycle bound | 3,053 | 0.3 s |
 | `+test=config_commit` | rules C1 to C5 failing one at a time and failing again at the next frame start, width 528 with a half slot in each of the five slots in turn (C4 fails) and on whole slots (passes), slots above the kernel ignored, a width change to 640 without a whole-slot map, a kernel change without a new map, over-long lines, pixels after a frame end, a frame without frame end, absent and scattered line end flags, frames shorter than the kernel | 11,204 | 1.0 s |
-| `+test=overlap` | two and three stripes on the same half banks with back-to-back frames and no blanking, a re-claim by the owner while another stripe waits, a new map committed while the previous frame still runs, one-line frames queueing behind a long frame. The stripe that waited must deliver its frame before the owner's next frame. Then all four stripes on one group of five whole banks at a time, for every group, with two frames each: every half bank queues three stripes behind its owner, every row stream meets every bank of the group, and no stripe's second frame may deliver before another stripe's first frame. Last, frames cut one or two pixels after their frame start by the next frame start, on four stripes sharing banks 0 to 4 by halves, so that frame starts follow each other within a claim's wait. Then the protocol model cases TB-2 to TB-6 (section below) | 40,297 | 3.3 s |
+| `+test=overlap` | two and three stripes on the same half banks with back-to-back frames and no blanking, a re-claim by the owner while another stripe waits, a new map committed while the previous frame still runs, one-line frames queueing behind a long frame. The stripe that waited must deliver its frame before the owner's next frame. Then all four stripes on one group of five whole banks at a time, for every group, with two frames each: every half bank queues three stripes behind its owner, every row stream meets every bank of the group, and no stripe's second frame may deliver before another stripe's first frame. Last, frames cut one or two pixels after their frame start by the next frame start, on four stripes sharing banks 0 to 4 by halves, so that frame starts follow each other within a claim's wait. Then the protocol model cases TB-2 to TB-6 (section below). After the end-of-run checks and a reset, the 24 cases of the short line run (section below) follow from cycle 40,298 | 66,909 | 3.0 to 4.3 s |
 | `+test=backpressure` | random `out<s>_ready` and input gaps of up to 3 cycles on private and half-shared banks, random sets every frame. Then, after the end-of-run checks and a reset, the same with random maps and input gaps of up to 8 cycles, drawn from the generators of the next seed (part 2 starts at cycle 8,834) | 24,223 | 2.5 s |
 | `+test=reset +seed=1` | a 2-cycle first reset with a frame start offered through it, a full frame at the reset values, four resets in mid-traffic (mid-frame, right after a frame start, with outputs held back and a malformed packet in flight, right after a configuration beat), beats held through a reset or first offered in the cycle after `rst_n` rises, stray pixels before the next frame start | 13,841 | 1.1 s |
 | `+test=reset +seed=2` | the same with a 5-cycle first reset, withdrawn beats during it and the reset cases in another order | 9,996 | 0.8 s |
 | `+test=random +seed=1` | random sets over all 20 banks, so that maps of different stripes overlap, random malformed packets and clears, random stalls, gaps and backpressure | 19,150 | 1.6 s |
 | `+test=random +seed=2` | the same with another seed | 24,642 | 2.3 s |
 | `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write, the grant turns of two stripes at one bank, a frame released with its writes queued and the grant turns of stripes 1 and 3 at bank 2 (section below) | 134,240 | 10.7 s |
+
+The overlap row's cycles and time are from `+test=overlap` with the short line patches on release 1.6's sources, in the simulator of `tools/sim.mk` at 3 threads and seed 1, with the kit's cell models without path delays. The time is the wall time of four runs, build included, on a loaded machine. Without the short line part the same command gives 40,297 cycles in 3.1 to 3.5 s. The sign-off bench check has not been run with the short line part, so the total of the twelve runs against the 40 seconds of the design description is not measured with it.
 
 In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. With review part 10 (commit d3f755d), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 25.8 seconds and the review run takes 10.1 seconds. With both parts (commit 222c34b), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 31.6 seconds and the review run takes 13.3 seconds, while a layout sign-off of the top shared the machine. The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds. With review part 11, `signoff run signoff/lbp_top.toml --only design,bench -j 3` passes with 14 of 14 and 15 of 15 items in 71 seconds, the twelve runs add up to 25.7 seconds and the review run takes 10.7 seconds, and the same check of the partition passes in 70 seconds. The review row of the table above is from that run. The gate-level check of the top (`--only gatesim -j 4`) with part 11 passes 24 of 24 items in 148 s.
 
@@ -280,6 +282,24 @@ Release 1.6's testbench is `eco/markers_tb.patch` on release 1.5's, applied with
 | `+test=config_packets` | rounding and marker cases, then the run as before | 9,717 |
 
 Release 1.6's RTL passes all twelve runs at both levels against the patched model (`--only design,bench` of `signoff/stripe_pipeline_meco.toml` and `signoff/lbp_top_meco.toml`, 15 of 15 each). Release 1.5's RTL fails `+test=markers` (`make markers-bad`, 3,422 failing checks), with a pixel of 0 where the model gives 1. On release 1.6's RTL the mutant check gave 29 of 30 in the partition (survivors 18 and 100, proved by `row_ready` and `needs_output`), the same draw as release 1.5's, and lines 100% and branches 99.6% (partition) and 98.0% (top) covered.
+
+## Short line run
+
+The short line run is `eco/short_line_tb.patch` on release 1.6's testbench, applied after `eco/short_line_rtl.patch` and release 1.6's patches. It adds the cases in `tb/lbp_short_line_cases.sv`, with the model unchanged. They run alone as `+test=short_line` and as the last part of `+test=overlap`, after that run's end-of-run checks and a reset, since the design description already lists the twelve runs that the sign-off bench check allows. Stripe 0 runs at width 64 on the lower halves of banks 0 to 4, with its source always valid and its output always ready. In each of 24 cases it sends a frame whose line K - 2 holds 1 to 12 pixels, at kernels 3 and 5, then a clear packet and a frame of K + 1 lines. Stripes 1, 2 and 3 in turn claim the same half banks from 8 cycles before to 40 cycles after the short line's first pixel and send a frame of K + 1 lines, which makes no bank access until the short-line frame releases. From the first beat of a case to the next frame's frame start, every beat offered to stripe 0 must be taken in its cycle, since its banks serve no other stripe and its output is ready (interface specification, sections 3.2 and 5.2). The next frame and the other stripe's frame are compared with the model, both must deliver every window, and the other stripe must end its output before stripe 0's next frame begins. In the 12 cases with a gap of 500 cycles before the next frame, the other stripe must begin its output before that frame start, which only a release at the short-line frame's end allows. A case that has not ended within its bound (the beats of both stripes, the gap and two lines per kernel row) fails with `port held`, and the run goes on after a reset.
+
+| plusargs | checks | cycles |
+|---|---|---|
+| `+test=short_line` | the 24 cases above | 26,610 |
+| `+test=overlap` | the overlap run's own parts, its end-of-run checks and a reset, then the 24 cases above from cycle 40,298 | 66,909 |
+
+`tests/eco/short_line_bad.sh` runs it on the RTL with the short line patch, where it passes in 26,610 cycles, and on release 1.6's RTL, where all 24 cases fail with 48 failing checks. The six cases of 1 to 3 pixels hold the port until their bound, and the other 18 refuse 5 to 14 beats. Its first lines are given below. The script does not run `+test=overlap`. Run by hand with the same simulator command, `+test=overlap` of this bench passes on the RTL with the short line patch, and on release 1.6's RTL it passes its own parts and fails in the short line part with the same 48 failing checks in all 24 cases, the first at cycle 40,413, and ends at cycle 71,017.
+
+```
+CHECK FAIL cycle 114: short line, kernel 3, line 1 of 1 pixel: stripe 0 in_ready low with a beat offered (model frame 1 line 2 column 4)
+CHECK FAIL cycle 1237: short line, kernel 3, line 1 of 1 pixel: port held, the case has not ended 1231 cycles after its first beat (stripe 0: 444 items left, frame 1 line 2 column 4, in_ready 0; stripe 1: 236 items left, 0 outputs due, in_ready 0)
+```
+
+The run took 2.0 to 2.6 s of wall time, build included, in the simulator of `tools/sim.mk` at 3 threads, and 2.3 s at one thread in a Verilator 5.046 build of the same bench. The output count, order and release checks were seen to fail in copies of the bench that are not committed: frames B of K + 2 lines failed the count, the other stripe's frame start 700 cycles later failed the order, and the short-line frame without its frame end in the gap cases, which then releases at the next frame start, failed the release check in all 12 of them. The other stripe's `in<s>_ready` and the latency of either frame are not checked, since both may wait for a half bank. Short lines at other positions than K - 2, longer than 12 pixels, at other widths or followed directly by a frame end or a frame start are not in this run. `+test=short_line` is not in the design description's list of runs, so the sign-off bench check reaches the cases only through `+test=overlap`.
 
 ## Protocol model cases
 
