@@ -15,8 +15,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 # Shift mode keeps the shares of its period that func has: inputs 0.5% to
 # 40.5%, outputs 0% to 45%.
-#                 period   input        output       scan_en
-#                          max   min    max   min    test_mode
+#                 period   input        output       test_mode
+#                          max   min    max   min
 set sdc_modes {
     func        { 6.666    2.7   0.1    3.0   0.0    0 }
     shift       { 20.0     8.1   0.1    9.0   0.0    1 }
@@ -40,11 +40,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Held low in func and high in shift, so that func times the functional
-# paths through every clock gate, and shift times the chains.
-set_case_analysis $sdc_test [get_ports scan_en]
-# Held like scan_en: low in func, where lbp_reset_sync drives the reset, and
-# high in shift, where rst_n bypasses it.
+# Held low in func, so that func times the functional paths through every
+# clock gate. In shift it is free and timed by its port budget, so that shift
+# times the chains, the capture paths at the shift clock, and the switch of
+# scan_en between shift and capture at every scan flip-flop and clock gate.
+# A timing view leaves it free in either mode, so that the view carries the
+# checks of the scan_en pin.
+if {$sdc_mode eq "func" &&
+    !([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS) eq "1")} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+# Low in func, where lbp_reset_sync drives the reset, and high in shift,
+# where rst_n bypasses it.
 set_case_analysis $sdc_test [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

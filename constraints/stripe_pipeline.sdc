@@ -16,8 +16,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 # Largest input and output delays (ns) by port group. The groups follow the
 # top's structure, and shift keeps the shares of its period that func has.
 # Every input has -min 0.1 ns and every output -min 0.0 ns.
-#                 period   spine  reset  test   scan   ready  spine  stream status scan   scan_en
-#                          in     in     in     in     in     out    out    out    out    test_mode
+#                 period   spine  reset  test   scan   ready  spine  stream status scan   test_mode
+#                          in     in     in     in     in     out    out    out    out
 set sdc_modes {
     func        { 6.666    2.0    3.0    4.7    2.5    3.3    4.0    3.6    5.0    5.0    0 }
     shift       { 20.0     6.0    9.0   14.1    7.5    9.9   12.0   10.8   15.0   15.0    1 }
@@ -42,10 +42,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Held low in func and high in shift, as the top holds its own scan_en, so
-# that func times the functional paths through every clock gate and shift
-# times the chains.
-set_case_analysis $sdc_test [get_ports scan_en]
+# Held low in func, as the top holds its own scan_en, so that func times the
+# functional paths through every clock gate. In shift it is free and timed by
+# its port budget, so that shift times the chains, the capture paths at the
+# shift clock, and the switch of scan_en at every scan flip-flop and clock
+# gate. A timing view leaves it free in either mode, so that the view carries
+# the checks of the scan_en pin; at the top, func holds that pin low.
+if {$sdc_mode eq "func" &&
+    !([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS) eq "1")} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 # Held like the top's test_mode, which drives it: low in func, high in shift.
 set_case_analysis $sdc_test [get_ports test_mode]
 

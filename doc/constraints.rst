@@ -15,12 +15,19 @@ read the same text.
 
 The clock keeps its name in both modes, which are given below.
 
-=====  ==============  =================  ================  ===========  =============
-Mode   ``clk`` period  Setup uncertainty  Hold uncertainty  ``scan_en``  ``test_mode``
-=====  ==============  =================  ================  ===========  =============
-func   6.666 ns        0.20 ns            0.05 ns           0            0
-shift  20 ns           0.20 ns            0.05 ns           1            1
-=====  ==============  =================  ================  ===========  =============
+=====  ==============  =================  ================  =========================  =============
+Mode   ``clk`` period  Setup uncertainty  Hold uncertainty  ``scan_en``                ``test_mode``
+=====  ==============  =================  ================  =========================  =============
+func   6.666 ns        0.20 ns            0.05 ns           0                          0
+shift  20 ns           0.20 ns            0.05 ns           free, timed by its budget  1
+=====  ==============  =================  ================  =========================  =============
+
+In shift, ``scan_en`` takes its port budget and is timed like any input, so
+that shift times the chains, the capture paths at 20 ns and the switch of
+``scan_en`` between shift and capture, both ways, at the scan enable of every
+scan flip-flop and the test enable of every clock gate: setup before the
+next edge and hold after the edge that launches it, at the slow and the fast
+corner with the same derates.
 
 Every cell and net delay is derated by 5% (0.95 early, 1.05 late). The
 largest fanout is 8, the Liberty limit of the kit, and no transition limit is
@@ -142,8 +149,10 @@ share (1.47 ns), about 0.5 mm of top wire (0.45 ns) and the second one's share
 (3.97 ns), 5.89 ns in all, which fits the 6.466 ns cycle. The tightest shares
 are those of ``config_error`` and ``scan_out``, so the partition must keep its
 ``config_error`` register and the last register of each chain within about
-1 mm of the pin. The test controls are held by case analysis in both modes,
-so their budget binds nothing while the modes hold.
+1 mm of the pin. ``test_mode`` is held by case analysis in both modes, so its
+budget binds nothing. ``scan_en`` is held low in func and takes its budget in
+shift (14.1 ns and 0.1 ns), where the partition's share of 5.7 ns after the
+setup uncertainty covers its own scan enable tree.
 
 4. Reset
 ========
@@ -172,8 +181,8 @@ testbench assertion.
 =======================================  =====  =====  ========================================================
 Exception                                Level  Modes  Reason
 =======================================  =====  =====  ========================================================
-``set_case_analysis`` on ``scan_en``     both   both   0 in func, so that every clock gate and functional path
-                                                       is timed; 1 in shift, so that the chains are
+``set_case_analysis`` on ``scan_en``     both   func   0, so that every clock gate and functional path is
+                                                       timed; shift and the timing views leave it free
 ``set_case_analysis`` on ``test_mode``   both   both   0 in func, where the synchronizer drives the reset; 1 in
                                                        shift, where ``rst_n`` bypasses it
 ``set_max_delay -ignore_clock_latency``  top    both   the asynchronous ``rst_n`` keeps a bound of one period
@@ -192,7 +201,8 @@ A timing view counts the driving cell of the clock port into every arc, which
 would make the partition look slower to the top than it is in the flat
 layout. The views of each level are therefore written from the routed
 database and the level's constraint file read with ``SDC_FOR_VIEWS=1`` in the
-environment, which leaves out ``set_driving_cell``, and with
+environment, which leaves out ``set_driving_cell`` and the case analysis on
+``scan_en``, so that the view carries the checks of the ``scan_en`` pin, and with
 ``clock_tree_built`` set to 1. Each corner's view is written in a session of
 its own with only that corner's libraries loaded, because with several
 corners loaded every view takes the slow corner's clock to output. A

@@ -115,10 +115,13 @@ proc count_under {drivers prefix} {
 }
 
 # Slack, start and end of the worst path of one side, optionally through pins
-proc worst_path {side through} {
+proc worst_path {side through {from {}}} {
     set options [list -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {[llength $through] > 0} {
         lappend options -through $through
+    }
+    if {[llength $from] > 0} {
+        lappend options -from $from
     }
     set worst ""
     foreach path [find_timing_paths {*}$options] {
@@ -225,6 +228,16 @@ proc session_body {analysis mode corner stem} {
     dict set ::result crossing_setup [worst_path max $boundary]
     dict set ::result crossing_hold  [worst_path min $boundary]
 
+    # In shift, scan_en is free: its switch between shift and capture must
+    # reach every scan flip-flop and clock gate within its port budget
+    if {$mode eq "shift"} {
+        set scan_en [get_ports scan_en]
+        dict set ::result scan_en_setup [worst_path max {} $scan_en]
+        dict set ::result scan_en_hold  [worst_path min {} $scan_en]
+        report_checks -path_delay max -from $scan_en -digits 3 -fields {slew cap fanout} > $stem.scan_en.rpt
+        report_checks -path_delay min -from $scan_en -digits 3 -fields {slew cap fanout} >> $stem.scan_en.rpt
+    }
+
     report_checks -path_delay max -group_path_count 10 -format end -digits 3 > $stem.setup.rpt
     report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $stem.hold.rpt
     report_checks -path_delay max -through $boundary -digits 3 -fields {slew cap fanout} > $stem.crossing.rpt
@@ -323,6 +336,27 @@ proc summary {} {
                     lassign [dict get $flat ${side}_path] path_slack start end
                     detail "  worst $side $slack ns, $start to $end"
                     list [expr {$slack >= 0}] $slack
+                }
+            }
+
+            # The switch of scan_en, timed in shift alone
+            if {$mode eq "shift"} {
+                foreach side {setup hold} {
+                    item flat_timing_scan_en_${side}_$tag "paths from scan_en timed, worst $side slack at least 0 ns" {
+                        if {$state ne ""} {
+                            return [list 0 $state]
+                        }
+                        if {![dict exists $flat scan_en_$side]} {
+                            return [list 0 not_reported]
+                        }
+                        lassign [dict get $flat scan_en_$side] slack start end
+                        if {$slack eq "none"} {
+                            detail "  no $side path from scan_en: its switch is not timed"
+                            return [list 0 untimed]
+                        }
+                        detail "  worst $side from scan_en $slack ns, to $end"
+                        list [expr {$slack >= 0}] $slack
+                    }
                 }
             }
 

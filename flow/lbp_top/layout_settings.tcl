@@ -39,6 +39,8 @@ set stripe_clock_lag    0.05
 # ----------------------------------------------------------------------------
 # Hold into the SRAM inputs is met with this margin at the fast corner
 set cts_hold_margin     0.1
+# Setup margin of the repair in shift, for the routing to come
+set cts_shift_setup_margin 0.5
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -129,6 +129,36 @@ estimate_parasitics -placement
 repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $cts_hold_margin -skip_gate_cloning
 
+# ----------------------------------------------------------------------------
+# Timing repair in shift
+# ----------------------------------------------------------------------------
+# Shift leaves scan_en free and times its switch between shift and capture
+# at every scan flip-flop and clock gate, through the tree that repair_design
+# built for fanout alone. The constraints are read in shift, with the case
+# analysis of func on scan_en lifted, then in func again. Shift's long period
+# leaves the functional paths with slack that a repair would trade for area,
+# so the repair runs only where shift misses its margins, and makes no cell
+# smaller, removes no buffer and rebuilds no logic. The setup margin covers
+# the routing to come.
+unset_case_analysis [get_ports $scan_enable_port]
+set ::SIGNOFF_MODE shift
+read_sdc [flow_env SDC]
+estimate_parasitics -placement
+set shift_setup [worst_slack -max]
+set shift_hold  [worst_slack -min]
+puts [format "cts: shift before repair, setup %.3f ns, hold %.3f ns" $shift_setup $shift_hold]
+set shift_repair {-skip_gate_cloning -skip_size_down -skip_pin_swap -skip_buffer_removal}
+if {$shift_setup < $cts_shift_setup_margin} {
+    repair_timing -setup -setup_margin $cts_shift_setup_margin {*}$shift_repair
+}
+if {$shift_hold < $cts_hold_margin} {
+    repair_timing -hold -hold_margin $cts_hold_margin {*}$shift_repair
+}
+puts [format "cts: shift after repair, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+unset ::SIGNOFF_MODE
+read_sdc [flow_env SDC]
+estimate_parasitics -placement
+
 rules_pad_pin_dense_cells
 detailed_placement
 check_placement

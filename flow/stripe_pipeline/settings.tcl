@@ -38,6 +38,8 @@ set cts_cluster_size    8
 set cts_max_skew        0.12
 set cts_trunk_layers    Metal4-Metal5
 set cts_hold_margin     0.1
+# Setup margin of the repair in shift, for the routing to come
+set cts_shift_setup_margin 0.5
 
 # ----------------------------------------------------------------------------
 # Routing
