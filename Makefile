@@ -29,9 +29,23 @@ DONT_USE   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1
 TOP_FILES    := $(shell tclsh flow/design_files.tcl designs/lbp_top.json files)
 STRIPE_FILES := $(shell tclsh flow/design_files.tcl designs/stripe_pipeline.json files)
 
-.PHONY: all rules synth synth-stripe synth-top ci ci-function ci-layout ci-checks signoff
+.PHONY: all sources rules synth synth-stripe synth-top ci ci-function ci-layout ci-checks signoff
 
 all: synth
+
+# ---------------------------------------------------------------------------
+# Sources: the frozen RTL, model and testbench with the patches of releases
+# 1.5 (rounding), 1.6 (marker codes) and 1.7 (short line as line K-2), applied
+# in that order to a copy in build/src, which the design descriptions name
+# ---------------------------------------------------------------------------
+SRC     := $(BUILD)/src
+PATCHES := eco/model.patch eco/rtl.patch eco/tb.patch \
+           eco/markers_model.patch eco/markers_rtl.patch eco/markers_tb.patch \
+           eco/short_line_rtl.patch $(wildcard eco/short_line_tb.patch)
+
+sources:
+	flow/stage.sh $(SRC).stamp $(wildcard rtl/*.sv model/*.sv tb/*.sv) $(PATCHES) flow/eco/sources.sh -- \
+	    flow/eco/sources.sh $(SRC) $(PATCHES)
 
 # ---------------------------------------------------------------------------
 # Product rules, generated from the kit's LEFs
@@ -47,7 +61,7 @@ rules:
 # ---------------------------------------------------------------------------
 synth: synth-stripe synth-top
 
-synth-stripe:
+synth-stripe: sources
 	flow/stage.sh $(BUILD)/stripe_pipeline/synth/synth.stamp \
 	    $(STRIPE_FILES) constraints/stripe_pipeline.sdc tools/synth.tcl -- \
 	    env TOP=stripe_pipeline OUT_DIR=$(BUILD)/stripe_pipeline/synth THREADS=$(THREADS) \
@@ -56,7 +70,7 @@ synth-stripe:
 	    SDC=constraints/stripe_pipeline.sdc SDC_DIR=/opt/signoff SIGNOFF_MODE=func \
 	    $(SYNTH)
 
-synth-top:
+synth-top: sources
 	flow/stage.sh $(BUILD)/lbp_top/synth/synth.stamp \
 	    $(TOP_FILES) constraints/lbp_top.sdc tools/synth.tcl -- \
 	    env TOP=lbp_top OUT_DIR=$(BUILD)/lbp_top/synth THREADS=$(THREADS) \
@@ -97,7 +111,7 @@ CI_END             = @echo "ci: $@ passed $$(date +%T)"
 
 ci:
 	@echo "ci: started $$(date +%T)"
-	$(MAKE) --keep-going --jobs=$(CI_PARTS) --output-sync=recurse ci-layout ci-checks ci-function ci-meco
+	$(MAKE) --keep-going --jobs=$(CI_PARTS) --output-sync=recurse ci-layout ci-checks ci-function
 	@echo "ci: every part passed $$(date +%T)"
 
 # Lock, design description, testbench, mutants and, since the RTL freeze,
@@ -183,6 +197,7 @@ ci-checks-rtl:
 	$(MAKE) spef-join-bad
 	$(MAKE) reset-x-rtl
 	$(MAKE) grant-wait grant-wait-bad
+	$(MAKE) short-line-bad
 	$(CI_END)
 
 ci-formal:
@@ -197,6 +212,7 @@ ci-checks-stripe: ci-flow-stripe
 	$(MAKE) compliance-stripe
 	$(MAKE) scan-shift-stripe
 	$(MAKE) reset-x-stripe-netlist
+	$(MAKE) spares-stripe
 	$(CI_END)
 
 ci-checks-top: ci-flow-top
@@ -205,6 +221,7 @@ ci-checks-top: ci-flow-top
 	$(MAKE) compliance-top
 	$(MAKE) scan-shift-top
 	$(MAKE) reset-x-top-netlist
+	$(MAKE) spares-top
 	$(CI_END)
 
 ci-targets-stripe: ci-layout-stripe
@@ -217,97 +234,6 @@ ci-targets-top: ci-layout-top
 	$(MAKE) targets-top TOP_SIGNOFF_DIR=$(CI_OUT)/top_layout
 	$(CI_END)
 
-# The rounding ECO of release 1.5 on the routed partition through its
-# detailed route, then the sign-off command's layout, timing and frozen
-# checks on it and its equivalence with the patched RTL, and the testbench
-# on the patched RTL against the patched model
-.PHONY: ci-eco ci-eco-sources ci-flow-stripe-eco ci-layout-stripe-eco ci-equiv-stripe-eco ci-function-eco
-
-ci-eco: ci-flow-stripe-eco ci-layout-stripe-eco ci-equiv-stripe-eco ci-function-eco
-
-ci-eco-sources:
-	$(CI_START)
-	$(MAKE) eco-sources
-	$(CI_END)
-
-ci-flow-stripe-eco: ci-flow-stripe ci-eco-sources
-	$(CI_START)
-	$(MAKE) final-stripe-eco views-stripe-eco
-	$(CI_END)
-
-ci-layout-stripe-eco: ci-flow-stripe-eco
-	$(CI_START)
-	$(SIGNOFF) run signoff/stripe_pipeline_eco.toml --only $(LAYOUT_CHECKS),frozen -j $(CI_LAYOUT_CORES) \
-	    --out $(CI_OUT)/stripe_eco_layout
-	$(CI_END)
-
-ci-equiv-stripe-eco: ci-flow-stripe-eco
-	$(CI_START)
-	$(MAKE) equiv-stripe-eco
-	$(CI_END)
-
-ci-function-eco: ci-eco-sources
-	$(CI_START)
-	$(SIGNOFF) run signoff/stripe_pipeline_eco.toml --only design,bench -j 3 --out $(CI_OUT)/stripe_eco_function
-	$(MAKE) rounding-bad
-	$(CI_END)
-
-# Release 1.6: both spare bases through detailed route with the sign-off
-# command's layout and timing checks, the metal-only ECO with its frozen
-# check, spare check and equivalence, and the testbench on the patched RTL
-# against the patched model. Release 1.5's parts above stay runnable alone.
-.PHONY: ci-meco ci-meco-sources ci-flow-spare ci-layout-stripe-spare ci-layout-top-spare \
-        ci-flow-meco ci-layout-stripe-meco ci-equiv-meco ci-function-meco
-
-ci-meco: ci-flow-spare ci-layout-stripe-spare ci-layout-top-spare ci-flow-meco ci-layout-stripe-meco \
-         ci-equiv-meco ci-function-meco
-
-ci-meco-sources: ci-eco-sources
-	$(CI_START)
-	$(MAKE) meco-sources
-	$(CI_END)
-
-ci-flow-spare: ci-eco-sources ci-synth-top
-	$(CI_START)
-	$(MAKE) spare
-	$(MAKE) spares-stripe spares-top
-	$(CI_END)
-
-ci-layout-stripe-spare: ci-flow-spare
-	$(CI_START)
-	$(SIGNOFF) run signoff/stripe_pipeline_spare.toml --only $(LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
-	    --out $(CI_OUT)/stripe_spare_layout
-	$(CI_END)
-
-ci-layout-top-spare: ci-flow-spare
-	$(CI_START)
-	$(SIGNOFF) run signoff/lbp_top_spare.toml --only $(LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
-	    --out $(CI_OUT)/top_spare_layout
-	$(CI_END)
-
-ci-flow-meco: ci-flow-spare ci-meco-sources
-	$(CI_START)
-	$(MAKE) meco
-	$(MAKE) spares-stripe-meco spares-bad
-	$(CI_END)
-
-ci-layout-stripe-meco: ci-flow-meco
-	$(CI_START)
-	$(SIGNOFF) run signoff/stripe_pipeline_meco.toml --only $(LAYOUT_CHECKS),frozen -j $(CI_LAYOUT_CORES) \
-	    --out $(CI_OUT)/stripe_meco_layout
-	$(CI_END)
-
-ci-equiv-meco: ci-flow-meco
-	$(CI_START)
-	$(MAKE) equiv-stripe-meco
-	$(CI_END)
-
-ci-function-meco: ci-meco-sources
-	$(CI_START)
-	$(SIGNOFF) run signoff/stripe_pipeline_meco.toml --only design,bench -j 3 --out $(CI_OUT)/stripe_meco_function
-	$(MAKE) markers-bad
-	$(CI_END)
-
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tests/scan/scan.mk
@@ -316,37 +242,41 @@ ci-function-meco: ci-meco-sources
 -include tests/formal/formal.mk
 -include flow/checks/compliance.mk
 -include flow/release.mk
--include flow/eco.mk
--include flow/meco.mk
--include tests/eco/markers.mk
+-include flow/spares.mk
+-include tests/eco/short_line.mk
 
 # ---------------------------------------------------------------------------
-# Sign-off of release 1.6 from a clean build: release 1.4's base databases
-# and release 1.5's ECO, to show that both still build, then both spare
-# bases and the metal-only ECO, the sign-off command on the four release 1.6
-# configurations (each pair side by side), and the project's own scripts on
-# the bases and the ECO layouts. Every step runs, and the target fails if any
-# step failed.
+# Sign-off from a clean build: both levels from the patched sources to GDS
+# and their views, the sign-off command on each level with the project's own
+# scripts beside it, flat timing across the levels, then the hand-off set.
+# The top's run follows the partition's whole run, whose results it reads.
+# Every step runs, and the target fails if any step failed.
 # ---------------------------------------------------------------------------
-SIGNOFF_JOBS := 6
-
+SIGNOFF_JOBS := 8
 
 # One whole sign-off run of a configuration, by its name
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
+.PHONY: checks-stripe checks-top
+
+# The project's own scripts on each level's layout; the targets read the
+# level's sign-off run
+checks-stripe:
+	$(MAKE) check-floorplan-stripe compliance-stripe scan-shift-stripe reset-x-stripe-netlist spares-stripe
+
+checks-top:
+	$(MAKE) check-floorplan-top compliance-top scan-shift-top reset-x-top-netlist spares-top
+
 SIGNOFF_STEPS := \
-    "$(MAKE) final-stripe views-stripe final-top base-unchanged eco" \
-    "$(MAKE) spare meco" \
+    "$(MAKE) final-stripe views-stripe final-top" \
     "$(MAKE) release-views-stripe" \
-    "$(MAKE) --jobs=2 signoff-stripe_pipeline_spare signoff-stripe_pipeline_meco" \
-    "$(MAKE) equiv-stripe-spare equiv-stripe-meco" \
-    "$(MAKE) checks-stripe-spare checks-stripe-meco markers-bad" \
+    "$(MAKE) --jobs=4 --output-sync=recurse signoff-stripe_pipeline equiv-stripe checks-stripe short-line-bad" \
+    "$(MAKE) targets-stripe" \
     "$(MAKE) release-views-top" \
-    "$(MAKE) --jobs=2 signoff-lbp_top_spare signoff-lbp_top_meco" \
-    "$(MAKE) equiv-top-spare equiv-top-meco" \
-    "$(MAKE) checks-top-spare checks-top-meco grant-wait" \
-    "$(MAKE) flat-timing-spare flat-timing-meco" \
+    "$(MAKE) --jobs=4 --output-sync=recurse signoff-lbp_top equiv-top checks-top grant-wait" \
+    "$(MAKE) targets-top" \
+    "$(MAKE) flat-timing" \
     "$(MAKE) release"
 
 signoff:

@@ -1,18 +1,18 @@
 {
   "top": "stripe_pipeline",
   "files": [
-    "rtl/lbp_pkg.sv",
-    "rtl/lbp_clock_gate.sv",
-    "rtl/stripe_input_queue.sv",
-    "rtl/stripe_write_queue.sv",
-    "rtl/row_buffer.sv",
-    "rtl/stripe_config.sv",
-    "rtl/window_builder.sv",
-    "rtl/multiply_array.sv",
-    "rtl/adder_tree.sv",
-    "rtl/round_clamp.sv",
-    "rtl/output_packer.sv",
-    "rtl/stripe_pipeline.sv"
+    "build/src/rtl/lbp_pkg.sv",
+    "build/src/rtl/lbp_clock_gate.sv",
+    "build/src/rtl/stripe_input_queue.sv",
+    "build/src/rtl/stripe_write_queue.sv",
+    "build/src/rtl/row_buffer.sv",
+    "build/src/rtl/stripe_config.sv",
+    "build/src/rtl/window_builder.sv",
+    "build/src/rtl/multiply_array.sv",
+    "build/src/rtl/adder_tree.sv",
+    "build/src/rtl/round_clamp.sv",
+    "build/src/rtl/output_packer.sv",
+    "build/src/rtl/stripe_pipeline.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,19 +30,19 @@
   "bench": {
     "top": "lbp_tb",
     "files": [
-      "rtl/lbp_reset_sync.sv",
-      "rtl/lbp_round_robin.sv",
-      "rtl/lbp_input_buffer.sv",
-      "rtl/lbp_packet_decoder.sv",
-      "rtl/lbp_half_bank.sv",
-      "rtl/lbp_bank_allocator.sv",
-      "rtl/lbp_bank_tier.sv",
-      "rtl/lbp_read_crossbar.sv",
-      "rtl/lbp_bank.sv",
-      "rtl/lbp_top.sv",
-      "model/lbp_model_pkg.sv",
-      "tb/lbp_stimulus_pkg.sv",
-      "tb/lbp_tb.sv"
+      "build/src/rtl/lbp_reset_sync.sv",
+      "build/src/rtl/lbp_round_robin.sv",
+      "build/src/rtl/lbp_input_buffer.sv",
+      "build/src/rtl/lbp_packet_decoder.sv",
+      "build/src/rtl/lbp_half_bank.sv",
+      "build/src/rtl/lbp_bank_allocator.sv",
+      "build/src/rtl/lbp_bank_tier.sv",
+      "build/src/rtl/lbp_read_crossbar.sv",
+      "build/src/rtl/lbp_bank.sv",
+      "build/src/rtl/lbp_top.sv",
+      "build/src/model/lbp_model_pkg.sv",
+      "build/src/tb/lbp_stimulus_pkg.sv",
+      "build/src/tb/lbp_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -65,7 +65,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "model/lbp_model_pkg.sv",
+  "model": "build/src/model/lbp_model_pkg.sv",
   "macros": [],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -164,3 +164,41 @@ base-unchanged:
 rounding-bad: eco-sources
 	env BUILD=$(BUILD) PDK_ROOT=$(PDK_ROOT) SIM="$(SIM)" SIM_TOP="$(SIM_TOP)" SIM_GATES="$(SIM_GATES)" \
 	    tests/eco/rounding_bad.sh $(ECO_SRC)
+
+# ----------------------------------------------------------------------------
+# Continuous integration of this release's ECO
+# ----------------------------------------------------------------------------
+# The rounding ECO of release 1.5 on the routed partition through its
+# detailed route, then the sign-off command's layout, timing and frozen
+# checks on it and its equivalence with the patched RTL, and the testbench
+# on the patched RTL against the patched model
+.PHONY: ci-eco ci-eco-sources ci-flow-stripe-eco ci-layout-stripe-eco ci-equiv-stripe-eco ci-function-eco
+
+ci-eco: ci-flow-stripe-eco ci-layout-stripe-eco ci-equiv-stripe-eco ci-function-eco
+
+ci-eco-sources:
+	$(CI_START)
+	$(MAKE) eco-sources
+	$(CI_END)
+
+ci-flow-stripe-eco: ci-flow-stripe ci-eco-sources
+	$(CI_START)
+	$(MAKE) final-stripe-eco views-stripe-eco
+	$(CI_END)
+
+ci-layout-stripe-eco: ci-flow-stripe-eco
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_eco.toml --only $(LAYOUT_CHECKS),frozen -j $(CI_LAYOUT_CORES) \
+	    --out $(CI_OUT)/stripe_eco_layout
+	$(CI_END)
+
+ci-equiv-stripe-eco: ci-flow-stripe-eco
+	$(CI_START)
+	$(MAKE) equiv-stripe-eco
+	$(CI_END)
+
+ci-function-eco: ci-eco-sources
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_eco.toml --only design,bench -j 3 --out $(CI_OUT)/stripe_eco_function
+	$(MAKE) rounding-bad
+	$(CI_END)

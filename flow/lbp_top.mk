@@ -62,10 +62,10 @@ floorplan-top: rules synth-top $(TOP_STRIPE_LEF) $(TOP_STRIPE_LIB)
 
 # ----------------------------------------------------------------------------
 # Placement: capture registers, port nets and ties, global placement, spare
-# cells where the variant has a plan, and scan chains, repair and detailed
+# cells by the level's plan, and scan chains, repair and detailed
 # placement, then setup repair, reports and the static drop of the grid
 # ----------------------------------------------------------------------------
-TOP_SPARES :=
+TOP_SPARES := flow/spares/lbp_top.tcl
 
 place-top: floorplan-top
 	flow/stage.sh $(TOP_BUILD)/place/preplace.stamp \

@@ -270,3 +270,62 @@ top-meco-unchanged-bad:
 	    $(BUILD)/signoff/stripe_pipeline_spare/report.json > $(TOP_MECO)/same_def_bad.log 2>&1; \
 	status=$$?; cat $(TOP_MECO)/same_def_bad.log; \
 	test $$status -ne 0 && grep -q 'FAIL: .* did not read' $(TOP_MECO)/same_def_bad.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration of this release's ECO
+# ----------------------------------------------------------------------------
+# Release 1.6: both spare bases through detailed route with the sign-off
+# command's layout and timing checks, the metal-only ECO with its frozen
+# check, spare check and equivalence, and the testbench on the patched RTL
+# against the patched model. Release 1.5's parts above stay runnable alone.
+.PHONY: ci-meco ci-meco-sources ci-flow-spare ci-layout-stripe-spare ci-layout-top-spare \
+        ci-flow-meco ci-layout-stripe-meco ci-equiv-meco ci-function-meco
+
+ci-meco: ci-flow-spare ci-layout-stripe-spare ci-layout-top-spare ci-flow-meco ci-layout-stripe-meco \
+         ci-equiv-meco ci-function-meco
+
+ci-meco-sources: ci-eco-sources
+	$(CI_START)
+	$(MAKE) meco-sources
+	$(CI_END)
+
+ci-flow-spare: ci-eco-sources ci-synth-top
+	$(CI_START)
+	$(MAKE) spare
+	$(MAKE) spares-stripe spares-top
+	$(CI_END)
+
+ci-layout-stripe-spare: ci-flow-spare
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_spare.toml --only $(LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
+	    --out $(CI_OUT)/stripe_spare_layout
+	$(CI_END)
+
+ci-layout-top-spare: ci-flow-spare
+	$(CI_START)
+	$(SIGNOFF) run signoff/lbp_top_spare.toml --only $(LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
+	    --out $(CI_OUT)/top_spare_layout
+	$(CI_END)
+
+ci-flow-meco: ci-flow-spare ci-meco-sources
+	$(CI_START)
+	$(MAKE) meco
+	$(MAKE) spares-stripe-meco spares-bad
+	$(CI_END)
+
+ci-layout-stripe-meco: ci-flow-meco
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_meco.toml --only $(LAYOUT_CHECKS),frozen -j $(CI_LAYOUT_CORES) \
+	    --out $(CI_OUT)/stripe_meco_layout
+	$(CI_END)
+
+ci-equiv-meco: ci-flow-meco
+	$(CI_START)
+	$(MAKE) equiv-stripe-meco
+	$(CI_END)
+
+ci-function-meco: ci-meco-sources
+	$(CI_START)
+	$(SIGNOFF) run signoff/stripe_pipeline_meco.toml --only design,bench -j 3 --out $(CI_OUT)/stripe_meco_function
+	$(MAKE) markers-bad
+	$(CI_END)

@@ -46,15 +46,13 @@ handoff_sdc = flow/stage.sh $(BUILD)/$(5)/handoff/$(4).stamp $(2)/$(1).odb $(2)/
     SDC=constraints/$(1).sdc SIGNOFF_MODE=$(4) VIEW_SDC=$(BUILD)/$(5)/handoff/$(1)_$(4).sdc \
     $(PNR) flow/scripts/handoff.tcl
 
-# Release 1.6 hands off the partition with the metal-only ECO and the spare
-# base of the top, whose GDS and timing views take the ECO partition's. The
-# build folders of each are named here. Release 1.5's hand-off is made with
-# RELEASE_STRIPE_DIR=stripe_pipeline_eco RELEASE_TOP_DIR=lbp_top_eco
-# RELEASE_STRIPE_BASE=stripe_pipeline RELEASE_TOP_BASE=lbp_top.
-RELEASE_STRIPE_DIR    := stripe_pipeline_meco
-RELEASE_TOP_DIR       := lbp_top_meco
-RELEASE_STRIPE_BASE   := stripe_pipeline_spare
-RELEASE_TOP_BASE      := lbp_top_spare
+# The build folders of the layouts handed off: each level's own flow. A
+# hand-off made on another layout names its folders here; the top's routed
+# database (BASE) and its GDS and views (DIR) may come from two folders.
+RELEASE_STRIPE_DIR    := stripe_pipeline
+RELEASE_TOP_DIR       := lbp_top
+RELEASE_STRIPE_BASE   := stripe_pipeline
+RELEASE_TOP_BASE      := lbp_top
 RELEASE_STRIPE_ROUTED := $(RELEASE_FROM)/$(RELEASE_STRIPE_DIR)/route
 RELEASE_TOP_ROUTED    := $(RELEASE_FROM)/$(RELEASE_TOP_BASE)/route
 RELEASE_STRIPE_VIEWS  := $(BUILD)/$(RELEASE_STRIPE_DIR)/views

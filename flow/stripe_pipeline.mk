@@ -37,10 +37,10 @@ floorplan-stripe: rules $(STRIPE_SYNTH)
 	    $(PNR) flow/scripts/floorplan.tcl
 
 # ----------------------------------------------------------------------------
-# Placement: global placement, spare cells where the variant has a plan, and
+# Placement: global placement, spare cells by the level's plan, and
 # scan chains, then repair and detailed placement
 # ----------------------------------------------------------------------------
-STRIPE_SPARES :=
+STRIPE_SPARES := flow/spares/stripe_pipeline.tcl
 
 place-stripe: floorplan-stripe
 	flow/stage.sh $(STRIPE_BUILD)/place/global.stamp \

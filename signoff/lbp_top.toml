@@ -59,8 +59,17 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Committed hand-off views against those that release-views-top writes
+# before each run
 # ----------------------------------------------------------------------------
-# Release 1.5 hands off the ECO layouts, so the committed views in release/
-# are checked by the ECO configurations. Release 1.4's views stand in its
-# manifests and run record 018.
+[[rebuilt]]
+committed = "release/lbp_top/*.lef"
+built     = "build/release/lbp_top/*.lef"
+
+[[rebuilt]]
+committed = "release/lbp_top/*.lib"
+built     = "build/release/lbp_top/*.lib"
+
+[[rebuilt]]
+committed = "release/lbp_top/*.sdc"
+built     = "build/release/lbp_top/*.sdc"

@@ -69,8 +69,17 @@ names  = ["test_mode"]
 reason = "both levels carry the test ports; the partition's reset comes synchronized from the top, so only the top's lbp_reset_sync reads test_mode"
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Committed hand-off views against those that release-views-stripe writes
+# before each run
 # ----------------------------------------------------------------------------
-# Release 1.5 hands off the ECO layouts, so the committed views in release/
-# are checked by the ECO configurations. Release 1.4's views stand in its
-# manifests and run record 018.
+[[rebuilt]]
+committed = "release/stripe_pipeline/*.lef"
+built     = "build/release/stripe_pipeline/*.lef"
+
+[[rebuilt]]
+committed = "release/stripe_pipeline/*.lib"
+built     = "build/release/stripe_pipeline/*.lib"
+
+[[rebuilt]]
+committed = "release/stripe_pipeline/*.sdc"
+built     = "build/release/stripe_pipeline/*.sdc"

@@ -40,7 +40,11 @@ set spine_width         490.0
 set stripe_channel      15.12
 set stripe_margin_y     15.12
 set stripe_margin_east  15.36
-set stripe_halo         5.0
+# The keep-out west of the partition stack reaches past the Metal4 VSS strap
+# 12.55 um from the stack's west edge, so that no cell, clock buffers
+# included, stands between that strap and the stack, where the partitions'
+# pin access fills Metal4 and a clock trunk finds no Metal4 track.
+set stripe_halo         13.0
 
 # Bank tiers: with tier_bands 1 each tier's arbiters and selects are held
 # in a band at the tier's height during global placement (tier_groups.tcl).
