@@ -105,7 +105,7 @@ CI_LAYOUT_CORES   := $(THREADS)
 CI_START           = @echo "ci: $@ started $$(date +%T)"
 CI_END             = @echo "ci: $@ passed $$(date +%T)"
 
-.PHONY: ci-synth-top ci-flow-stripe ci-flow-top ci-early-stripe ci-early-top \
+.PHONY: ci-sources ci-synth-top ci-flow-stripe ci-flow-top ci-early-stripe ci-early-top \
         ci-layout-stripe ci-layout-top ci-equiv-stripe ci-equiv-top \
         ci-checks-rtl ci-formal ci-checks-stripe ci-checks-top ci-targets-stripe ci-targets-top
 
@@ -114,12 +114,19 @@ ci:
 	$(MAKE) --keep-going --jobs=$(CI_PARTS) --output-sync=recurse ci-layout ci-checks ci-function
 	@echo "ci: every part passed $$(date +%T)"
 
+# The patched sources, which every part reads, written once before the
+# parts that read them start
+ci-sources:
+	$(CI_START)
+	$(MAKE) sources
+	$(CI_END)
+
 # Lock, design description, testbench, mutants and, since the RTL freeze,
 # coverage of both levels, one level after the other beside the layout.
 # Both levels run, and the part fails if either failed.
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
-ci-function:
+ci-function: ci-sources
 	$(CI_START)
 	$(SIGNOFF) run signoff/stripe_pipeline.toml --only $(FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/stripe_function; \
 	stripe=$$?; \
@@ -138,12 +145,12 @@ LAYOUT_CHECKS := placement,macros,grid,routing,antenna,parasitics,slack,electric
 ci-layout: ci-flow-stripe ci-flow-top ci-early-stripe ci-layout-stripe ci-equiv-stripe \
            ci-early-top ci-layout-top ci-equiv-top
 
-ci-flow-stripe:
+ci-flow-stripe: ci-sources
 	$(CI_START)
 	$(MAKE) final-stripe views-stripe
 	$(CI_END)
 
-ci-synth-top:
+ci-synth-top: ci-sources
 	$(CI_START)
 	$(MAKE) synth-top
 	$(CI_END)
@@ -191,7 +198,7 @@ ci-equiv-top: ci-flow-top
 # one at a time.
 ci-checks: ci-checks-rtl ci-formal ci-checks-stripe ci-checks-top ci-targets-stripe ci-targets-top
 
-ci-checks-rtl:
+ci-checks-rtl: ci-sources
 	$(CI_START)
 	PNR="$(PNR)" tests/rules_bad_input.sh
 	$(MAKE) spef-join-bad
@@ -200,7 +207,7 @@ ci-checks-rtl:
 	$(MAKE) short-line-bad
 	$(CI_END)
 
-ci-formal:
+ci-formal: ci-sources
 	$(CI_START)
 	$(MAKE) formal-mutants
 	$(MAKE) formal-mutants-bad
@@ -276,7 +283,7 @@ SIGNOFF_STEPS := \
     "$(MAKE) release-views-top" \
     "$(MAKE) --jobs=4 --output-sync=recurse signoff-lbp_top equiv-top checks-top grant-wait" \
     "$(MAKE) targets-top" \
-    "$(MAKE) flat-timing" \
+    "$(MAKE) flat-timing flat-timing-bad" \
     "$(MAKE) release"
 
 signoff:

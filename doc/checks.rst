@@ -603,10 +603,12 @@ side by side, then eight sessions, ``THREADS`` at a time: the flat timing of
 each mode and corner, and the same top with the partition's timing view of
 that corner for comparison. The view-based session reads the top's corner
 SPEF alone. Each session leaves its figures, its worst paths and the worst
-paths through a partition pin in ``flat_timing/`` beside the report, together
-with the joined SPEF of each corner and the join's log. A summary then judges
-the items of 8.2. The report has the form of section 1, and the log gives
-each session's annotation counts, worst paths and the comparison.
+paths through a partition pin in ``flat_timing/`` beside the report, in
+``shift`` also the worst paths from ``scan_en``
+(``<analysis>_shift_<corner>.scan_en.rpt``), together with the joined SPEF
+of each corner and the join's log. A summary then judges the items of 8.2.
+The report has the form of section 1, and the log gives each session's
+annotation counts, worst paths and the comparison.
 
 8.1 Parasitics join
 -------------------
@@ -662,8 +664,9 @@ either.
 8.2 Items
 ---------
 
-The items are given below, with ``<mode>`` being ``func`` or ``shift`` and
-``<corner>`` being ``slow`` or ``fast``.
+The items are given below, with ``<mode>`` being ``func`` or ``shift``,
+``<corner>`` being ``slow`` or ``fast`` and ``<side>`` being ``setup`` or
+``hold``.
 
 ============================================  ===================================================  ==================================
 Key                                           Target                                               Source
@@ -672,6 +675,8 @@ flat_timing_annotation_<mode>_<corner>        every driver of the flat design fu
                                               by the joined SPEF
 flat_timing_setup_<mode>_<corner>             worst setup slack at least 0 ns                      specification, targets
 flat_timing_hold_<mode>_<corner>              worst hold slack at least 0 ns                       specification, targets
+flat_timing_scan_en_<side>_shift_<corner>     paths from ``scan_en`` timed, worst slack of the     timing constraints, section 1
+                                              side at least 0 ns
 flat_timing_views_<mode>_<corner>             reported: flat against view-based timing             report only
 flat_timing_parasitics                        each corner timed with its own extraction of both    specification, sign-off corners
                                               levels
@@ -688,17 +693,22 @@ with recovery and removal of the asynchronous resets included. A path crosses
 a partition boundary when it passes through a pin of a partition instance. The
 comparison gives the worst setup slack, the worst hold slack and the worst
 crossing path of each side in the flat and view-based sessions, and their
-difference. The item's figure is the setup difference. A session that did not
-run, stopped on a missing or unreadable input, or left no complete result
-fails its items with the figure ``not_run``, ``error`` or ``incomplete``.
+difference. The item's figure is the setup difference. In ``shift``,
+``scan_en`` is free within its port budget, and the worst setup and hold
+paths that start at that port are judged apart, since they time its switch
+between shift and capture at every scan flip-flop and clock gate. A session
+with no such path fails the item with the figure ``untimed``, and a result
+without it with ``not_reported``. A session that did not run, stopped on a
+missing or unreadable input, or left no complete result fails its items
+with the figure ``not_run``, ``error`` or ``incomplete``.
 ``flat_timing_parasitics`` fails with ``shared`` when one SPEF of either level
 was read at more than one corner.
 
 8.3 Results
 -----------
 
-The check was run on a routed build of the current sources and on both
-levels' sign-off run folders of that build, with
+The check was first run on a routed build made before release 1.0 and on
+both levels' sign-off run folders of that build, with
 
 ``make flat-timing THREADS=2 FLAT_BUILD=<build> TOP_SIGNOFF_DIR=<build>/signoff/lbp_top STRIPE_SIGNOFF_DIR=<build>/signoff/stripe_pipeline``
 
@@ -766,6 +776,17 @@ modes). The worst setup path runs from ``u_allocator.slot_odd`` to
 ``u_bank5.write_data[16]``, and the worst hold path from the write data
 register of ``u_bank8`` to its SRAM's ``A_DIN[17]``.
 
+The runs above timed ``shift`` with ``scan_en`` held high and judged 17
+items, without the ``scan_en`` items. On the release 1.7 layouts the check
+judges 21 items. The figures of its run (FIGURE-TBD) are given below.
+
+======================  ======================  =====================
+Mode, corner            ``scan_en`` setup (ns)  ``scan_en`` hold (ns)
+======================  ======================  =====================
+shift, slow             FIGURE-TBD              FIGURE-TBD
+shift, fast             FIGURE-TBD              FIGURE-TBD
+======================  ======================  =====================
+
 8.4 Bad inputs
 --------------
 
@@ -774,11 +795,11 @@ variables of the check) shows that the check fails on bad inputs. It joins
 the slow corner's SPEFs and runs four sessions of ``func`` at the slow corner
 on the routed top and partition: the joined SPEF, the joined SPEF edited by a
 sed script, the top's SPEF alone, and an absent partition netlist. It then
-runs the summary on copies of one session result of a routed top that meets
-every item, written for the test (``routed.result``), in both modes and
-corners, with one edit per case. A case passes when its item passed on the
-unedited copy, fails on the edited one and the summary exits with 1. The
-cases, in ``tests/cases/flat_timing_bad/``, are given below.
+runs the summary on copies of one session result of a routed top, written
+for the test (``routed.result``), in both modes and corners, with one edit
+per case. A case passes when its item passed on the unedited copy, fails on
+the edited one and the summary exits with 1. The cases, in
+``tests/cases/flat_timing_bad/``, are given below.
 
 ================  =================================================  ================================
 Case              Edit                                               Item expected to fail
@@ -847,6 +868,14 @@ layout with the same names would not be noticed. The typical corner is not
 timed. Pulse width and the electrical limits are not judged here, and
 sign-off's port skew and clock checks are not repeated. The comparison with
 the views is reported and has no limit.
+
+The ``scan_en`` items have no case in 8.4. The result file of 8.4
+(``routed.result``) holds neither the ``scan_en`` figures nor the count of
+output pins without load. The summary alone, run with ``tclsh`` on copies of
+it in both modes and corners as the test makes them, fails the four
+annotation items with ``error`` and the four ``scan_en`` items with
+``not_reported`` (13 passed, 8 failed), so ``make flat-timing-bad`` fails
+on its unedited results.
 
 9. Continuous integration
 =========================

@@ -543,7 +543,8 @@ findings are below.
        abstract closes Metal5 over the outline whatever the wires, and names
        the checks that hold the clock tree, the trunks and the reserved
        tracks.
-     - ``views-stripe-eco`` (abstract compared byte for byte), ``frozen``
+     - ``views-stripe-eco`` (release 1.5, at commit 27e496d; abstract
+       compared byte for byte), ``frozen``
        clock tree and ``clocks`` of the ECO sign-off run, the compliance
        report of the ECO layout, and the run record's list of moved nets.
    * - ECO-3
@@ -563,7 +564,8 @@ findings are below.
        ``frozen`` check refuses a start DEF equal to the final one, so the
        top's start is its routed netlist and measures no rerouted nets; the
        routed DEF is compared whole with release 1.4's.
-     - ``goals`` of the top's ECO sign-off run, and ``make base-unchanged``.
+     - ``goals`` of the top's ECO sign-off run, and ``make base-unchanged``
+       (release 1.5, at commit 27e496d).
    * - ECO-5
      - The case set had exact ties but no exact multiples of the step. A tie
        mask one bit short passes every tie and gives 0 for shift 4 and sum
@@ -620,7 +622,8 @@ estimates, not library or sign-off figures. Its findings are below.
        The project's path report covers all twelve result registers, whose
        ``D`` nets each gain a load.
      - ``slack`` and ``electrical`` of the ECO sign-off run, ``make
-       paths-stripe-meco`` before and after the ECO.
+       paths-stripe-meco`` before and after the ECO (release 1.6, at commit
+       27e496d).
    * - SP-2
      - Spare registers left out of the chains break full scan (34 in each
        partition, 67 at the top), and stitching one later would need a new
@@ -631,7 +634,8 @@ estimates, not library or sign-off figures. Its findings are below.
        partition's chains), with ``SCE`` on ``scan_en``. An ECO moves ``D``
        alone.
      - ``make scan-shift-stripe`` and ``scan-shift-top`` on the spare bases
-       and the ECO layout, and the spare check's chain item.
+       and the ECO layout (release 1.6, at commit 27e496d), and the spare
+       check's chain item.
    * - SP-3
      - A register's reset taken from the nearest reset net could join
        another unit's reset or a net ahead of the scan bypass.
@@ -672,7 +676,8 @@ estimates, not library or sign-off figures. Its findings are below.
        misses they are, with their cause and the area on which utilization
        is taken. The spares add no die area.
      - ``signoff/pending`` rows ``lbp_top_spare:goals:die_area_um2``,
-       ``lbp_top_meco:goals:die_area_um2`` and ``floorplan_top_utilization``.
+       ``lbp_top_meco:goals:die_area_um2`` (release 1.6, at commit 27e496d)
+       and ``floorplan_top_utilization``.
    * - SP-7
      - The gate table named the first NOR2 ``clamped == 0``. Built as
        labelled, case (shift 0, acc 0) gives 0 and case (0, 2) gives 1.

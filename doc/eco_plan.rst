@@ -6,6 +6,12 @@
 muskrat-lbp release 1.5: rounding ECO on release 1.4
 =====================================================
 
+This document describes release 1.5's change to rounding halves to even,
+made as a functional ECO on release 1.4's routed databases. Release 1.7
+keeps this rounding and lays out both levels anew from the patched sources,
+with the spare clusters of the spare-cell plan. The ECO's make targets,
+scripts and sign-off configurations named here run at commit 27e496d.
+
 1. Change
 =========
 

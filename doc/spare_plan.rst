@@ -6,6 +6,12 @@
 muskrat-lbp release 1.6: spare cells and a metal-only ECO
 ===============================================================
 
+This document describes release 1.6's spare cells and its metal-only ECO,
+which clamps filtered pixels to 1 to 4094. Release 1.7 keeps this clamp and
+lays out both levels anew from the patched sources, with the spare clusters
+of this plan, none of them used. The ECO's make targets, scripts and
+sign-off configurations named here run at commit 27e496d.
+
 1. Change
 =========
 
@@ -35,6 +41,11 @@ and 1.5 stay buildable from the same commit.
 
 2. Spare cells
 ==============
+
+The cell types, places, ties, repair rules, scan, padding and checks of this
+section hold for the spare bases of release 1.6 and for the release 1.7
+layouts of both levels (``build/stripe_pipeline`` and ``build/lbp_top``),
+which are built with the same plans in ``flow/spares/``.
 
 2.1 Cell types
 --------------
@@ -126,7 +137,8 @@ A grid point or ring point that falls on a macro, within 10 um of one, on a
 hard placement blockage or outside the core moves to the nearest free place
 on a 5 um search grid, and a grid point with no free place within 300 um
 drops. The table below gives the plans and the clusters placed in the trial
-runs.
+runs of release 1.6. The release 1.7 layouts hold FIGURE-TBD clusters in the
+partition and FIGURE-TBD at the top.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +158,10 @@ runs.
        6, each bank tier 3
      - 67 (1,541 cells)
 
-The picture of each spare base (``doc/images/*_spares.png``) marks every
-spare cell.
+The picture of each release 1.6 spare base (``doc/images/*_spares.png``)
+marks every spare cell. ``make spares-stripe`` and ``make spares-top`` draw
+the same picture of the release 1.7 layouts into
+``build/<level>/final/<level>_spares.png``.
 
 2.3 Ties
 --------
@@ -176,27 +190,32 @@ The spare gates, the diodes, the tie cells and the tie nets carry the
 stage's repair, setup and hold repair and the route stage's repair neither
 buffer, resize nor remove them. The registers are left without the mark,
 since the tree builder stops on a marked register. Their only timing paths
-are the scan shift paths, whose hold the tree stage repairs as for every
-other register. The
-legalizer may move a cluster's cells by a few sites, and the padding rule
-holds for them as for every cell. ``make spares-stripe`` and ``make
-spares-top`` count the spare cells in the routed DEF by master against the
-plan and check that each unused spare has every input on a tie net and no
-output net, and that each spare register is in a chain. ``make
-spares-stripe-meco`` checks in the ECO layout that no used spare keeps an
-input on a tie net, and ``make spares-bad`` shows that check failing on a
-copy of the ECO layout with one used input moved back to its tie net.
+are those of scan shift, along the chain and from ``scan_en``, which the tree
+stage repairs in shift where they miss its margins, as for every other
+register. The legalizer may move a cluster's cells by a few sites, and the
+padding rule holds for them as for every cell.
+
+``make spares-stripe`` and ``make spares-top`` count the spare cells in each
+level's final DEF by master against the plan and check that each unused
+spare has every input on a tie net and no output net, that each spare
+register is in a chain, and that no spare is used. Their reports are
+``build/stripe_pipeline/checks/spares.rpt`` and
+``build/lbp_top/checks/spares.rpt``. ``make spares-stripe-meco`` checks in
+release 1.6's ECO layout that no used spare keeps an input on a tie net, and
+``make spares-bad`` shows that check failing on a copy of that layout with
+one used input moved back to its tie net.
 
 2.5 Scan
 --------
 
 The spare registers are placed ahead of the scan stitch, so the stitch puts
 them in the chains by location like every other register, and full scan
-holds. The partition's chains grow from 3,668 to 3,702 registers. An ECO that
-takes a spare register moves its ``D`` alone, so the chains and their hold
-repair stay as built. The scan shift check runs through all eight chains of
-each level, and the sign-off ``equiv`` and ``rtl`` checks compare the netlist
-in functional mode.
+holds. The partition's chains hold 3,702 registers in release 1.6's spare
+base, against 3,668 in release 1.4's, and FIGURE-TBD in release 1.7's
+layout. An ECO that takes a spare register moves its ``D`` alone, so the
+chains and their hold repair stay as built. The scan shift check runs
+through all eight chains of each level, and the sign-off ``equiv`` and
+``rtl`` checks compare the netlist in functional mode.
 
 2.6 Padding
 -----------

@@ -19,36 +19,56 @@ and its UDP file, the kit's SRAM model with ``FUNCTIONAL`` defined, and no
 path delays or timing checks. The top's netlist is also proved equal to its
 RTL (section 4). The checks are started by the make targets below.
 
-=================  ====================================  ==============================================
-Make target        Script                                Log
-=================  ====================================  ==============================================
-scan-shift-stripe  ``tests/scan/run_scan_shift.sh``      ``build/scan_shift/stripe_pipeline/sim.log``
-scan-shift-top     ``tests/scan/run_scan_shift.sh``      ``build/scan_shift/lbp_top/sim.log``
-scan-shift-bad     ``tests/scan/scan_shift_bad.sh``      ``build/scan_shift/bad/*.log``
-reset-x-rtl        ``tests/reset/run_reset_x.sh``        ``build/reset_x/rtl/sim.log``
-reset-x-netlist    ``tests/reset/run_reset_x.sh``        ``build/reset_x/netlist/sim.log`` and
+==================  ===================================  ==============================================
+Make target         Script                               Log
+==================  ===================================  ==============================================
+scan-shift-stripe   ``tests/scan/run_scan_shift.sh``     ``build/scan_shift/stripe_pipeline/sim.log``
+scan-shift-top      ``tests/scan/run_scan_shift.sh``     ``build/scan_shift/lbp_top/sim.log``
+scan-shift-bad      ``tests/scan/scan_shift_bad.sh``     ``build/scan_shift/bad/*.log``
+reset-x-rtl         ``tests/reset/run_reset_x.sh``       ``build/reset_x/rtl/sim.log``
+reset-x-netlist     ``tests/reset/run_reset_x.sh``       ``build/reset_x/netlist/sim.log`` and
                                                          ``build/reset_x/top-netlist/sim.log``
-reset-x-bad        ``tests/reset/reset_x_bad.sh``        ``build/reset_x/bad/*.log``
-equiv-top          ``tools/equiv.sh``                    ``build/equiv/lbp_top/run.log``
-equiv-top-bad      ``tests/equiv_top_bad.sh``            ``build/equiv/bad/*.log``
-grant-wait         ``tests/arbiter/run_grant_wait.sh``   ``build/grant_wait/*.log``
-grant-wait-bad     ``tests/arbiter/grant_wait_bad.sh``   ``build/grant_wait_bad/run/*.log``
-rounding-bad       ``tests/eco/rounding_bad.sh``         ``build/rounding_bad/*/sim.log``
-markers-bad        ``tests/eco/markers_bad.sh``          ``build/markers_bad/*/sim.log``
-spares-stripe      ``flow/checks/spares.tcl``            ``build/stripe_pipeline_spare/checks/spares.rpt``
-spares-top         ``flow/checks/spares.tcl``            ``build/lbp_top_spare/checks/spares.rpt``
-spares-stripe-meco ``flow/checks/spares.tcl``            ``build/stripe_pipeline_meco/checks/spares.rpt``
-spares-bad         ``tests/spares/tied_bad.sh``          ``build/spares_bad/*.rpt``
-top-meco-unchanged ``flow/checks/same_def.py``           printed
-=================  ====================================  ==============================================
+reset-x-bad         ``tests/reset/reset_x_bad.sh``       ``build/reset_x/bad/*.log``
+equiv-top           ``tools/equiv.sh``                   ``build/equiv/lbp_top/run.log``
+equiv-top-bad       ``tests/equiv_top_bad.sh``           ``build/equiv/bad/*.log``
+grant-wait          ``tests/arbiter/run_grant_wait.sh``  ``build/grant_wait/*.log``
+grant-wait-bad      ``tests/arbiter/grant_wait_bad.sh``  ``build/grant_wait_bad/run/*.log``
+short-line-bad      ``tests/eco/short_line_bad.sh``      ``build/short_line_bad/*/sim.log``
+formal-mutants      ``tests/formal/prove_mutants.sh``    ``build/formal/*.log``
+spares-stripe       ``flow/checks/spares.tcl``           ``build/stripe_pipeline/checks/spares.rpt``
+spares-top          ``flow/checks/spares.tcl``           ``build/lbp_top/checks/spares.rpt``
+==================  ===================================  ==============================================
 
-The targets do not build their inputs. ``make final-stripe`` writes the
-partition netlist, ``make place-top`` the top's chain list and ``make
-final-top`` the top's routed netlist. Each simulation and bad-input script
-ends with a line of the form ``N passed, N failed``, and every script exits
-with 1 on any failure. A missing or empty input, a chain list line that does not
-parse, a simulator exit other than 0, a missing pass line in the log or a
-run past the time limit (3,600 s for scan, 600 s for reset) is a failure.
+The targets do not build their inputs, apart from ``short-line-bad`` and
+``formal-mutants``, which write the patched sources first. ``make sources``
+writes the RTL that ``reset-x-rtl`` and ``grant-wait`` read, ``make
+final-stripe`` the partition netlist, ``make place-top`` the top's chain
+list and ``make final-top`` the top's routed netlist. The scan and reset
+scripts end with a line of the form ``N passed, N failed``, the others with
+their verdict, and every script exits with 1 on any failure.
+A missing or empty input, a chain list line that does not parse, a simulator
+exit other than 0, a missing pass line in the log or a run past the time
+limit (3,600 s for scan, 600 s for reset, 300 s for each short-line run) is
+a failure.
+
+``make checks-stripe`` and ``make checks-top`` run the floorplan check, the
+compliance report, the scan shift simulation, the netlist reset run and the
+spare-cell check on one level's layout. ``make formal-mutants`` proves on the
+patched RTL in ``build/src/rtl`` that the surviving mutants change no port.
+
+The checks of the release 1.5 and 1.6 ECOs below are not in the Makefile,
+CI or ``make signoff``. They run at commit 27e496d (sections 6, 7, 9 and 10).
+
+========================  ===================================  ================================================
+Make target               Script                               Log
+========================  ===================================  ================================================
+rounding-bad              ``tests/eco/rounding_bad.sh``        ``build/rounding_bad/*/sim.log``
+markers-bad               ``tests/eco/markers_bad.sh``         ``build/markers_bad/*/sim.log``
+spares-stripe-meco        ``flow/checks/spares.tcl``           ``build/stripe_pipeline_meco/checks/spares.rpt``
+spares-bad                ``tests/spares/tied_bad.sh``         ``build/spares_bad/*.rpt``
+top-meco-unchanged        ``flow/checks/same_def.py``          printed
+top-meco-unchanged-bad    ``flow/checks/same_def.py``          ``build/lbp_top_meco/same_def_bad.log``
+========================  ===================================  ================================================
 
 2. Scan shift simulation
 ========================
@@ -350,6 +370,7 @@ while requester 19 waits.
 6. Rounding run on release 1.4's RTL
 ====================================
 
+This check of release 1.5 runs at commit 27e496d.
 ``rounding_bad.sh`` runs ``+test=rounding`` of the release 1.5 testbench and
 model (the patched copy that ``make eco-sources`` writes) twice: on the
 patched RTL, which must pass, and on the RTL of ``rtl/``, which rounds halves
@@ -365,6 +386,7 @@ release 1.4's RTL the run fails at its first tie:
 7. Marker run on release 1.5's RTL
 ==================================
 
+This check of release 1.6 runs at commit 27e496d.
 ``markers_bad.sh`` runs ``+test=markers`` of the release 1.6 testbench and
 model (the copy that ``make meco-sources`` writes) on release 1.6's RTL,
 which must pass, and on release 1.5's patched RTL (``make eco-sources``),
@@ -380,11 +402,28 @@ first result of 0:
     markers_bad: release 1.5's RTL fails +test=markers, 3422 failing checks, first lines:
     markers_bad:   CHECK FAIL cycle 121: stripe 1 frame 1 line 2 column 2: output pixel 000 sync 0101, expected pixel 001 sync 0101
 
-8. Spare-cell check
+8. Short-line run on release 1.6's RTL
+======================================
+
+``short_line_bad.sh`` (``make short-line-bad``) runs ``+test=short_line`` of
+the testbench and model in ``build/src`` twice: on the RTL of ``build/src``,
+which must pass all 24 cases, and on release 1.6's RTL, which holds the port
+behind a short line as line K-2 and must fail. The target writes release
+1.6's sources, without the short-line patches, to ``build/src_release_16``.
+The script reads the bench's own lines, as the rounding script does, and
+passes only if the new RTL prints ``short line: 24 cases, 0 failed`` and
+release 1.6's RTL ends with failing checks. In the run of commit bf678a4 the
+new RTL passed in 26,610 cycles, and release 1.6's RTL failed all 24 cases
+with 48 failing checks and 6 held ports.
+
+9. Spare-cell check
 ===================
 
 ``flow/checks/spares.tcl`` reads a routed DEF and the level's spare-cell
-plan (``flow/spares/``) and fails on any of the items below.
+plan (``flow/spares/``) and fails on any of the items below. ``make
+spares-stripe`` and ``make spares-top`` run it on each level's final DEF
+(``build/<level>/final/<level>.def``) with no spare used, and draw the
+clusters into ``build/<level>/final/<level>_spares.png``.
 
 - A cluster ``spare_NN`` does not hold exactly the plan's cells by master.
 - An unused spare gate or diode has an input that is not on a ``sg13g2_tielo``
@@ -396,29 +435,32 @@ plan (``flow/spares/``) and fails on any of the items below.
   drives a load other than a scan data input, directly or through the
   buffers and delay cells of the scan path, or, for a diode, when its pin
   left its tie net.
-- The number of used spares differs from the one given: 0 for a spare base,
-  and the cone's gates plus the diodes that the ECO took for the ECO layout.
+- The number of used spares differs from the one given: 0 for both levels'
+  layouts, and for release 1.6's ECO layout the cone's gates plus the diodes
+  that the ECO took.
 
-``make spares-bad`` (``tests/spares/tied_bad.sh``) moves input ``A`` of the
-first spare that the ECO took back to its cluster's first tie net in a copy
-of the ECO's DEF. The check passes on the ECO layout and fails on the copy:
+``make spares-bad`` (``tests/spares/tied_bad.sh``, at commit 27e496d)
+moves input ``A`` of the first spare that release 1.6's ECO took back to its
+cluster's first tie net in a copy of the ECO's DEF. The check passes on the
+ECO layout and fails on the copy:
 
 ::
 
     spares_bad: FAIL spare_29_nand3_0/A is still tied (sg13g2_tielo) while its output drives meco_01
 
-9. The top's DEF in both release 1.6 runs
-=========================================
+10. The top's DEF in both release 1.6 runs
+==========================================
 
-The release 1.6 ECO keeps the top's routed database, and the sign-off
-``frozen`` check refuses a start DEF equal to the final one. ``make
-top-meco-unchanged`` (``flow/checks/same_def.py``) reads the ``report.json``
-of the spare top's and the ECO top's sign-off runs, and passes only if both
-read ``build/lbp_top_spare/final/lbp_top.def`` with the SHA-256 that the file
+This check of release 1.6 runs at commit 27e496d. The release 1.6 ECO
+keeps the top's routed database, and the sign-off ``frozen`` check refuses
+a start DEF equal to the final one. ``make top-meco-unchanged``
+(``flow/checks/same_def.py``) reads the ``report.json`` of the spare top's
+and the ECO top's sign-off runs, and passes only if both read
+``build/lbp_top_spare/final/lbp_top.def`` with the SHA-256 that the file
 has now. ``make top-meco-unchanged-bad`` gives it the partition's run, which
 read no top DEF, and must see it fail with ``did not read``.
 
-10. Limits
+11. Limits
 ==========
 
 Both simulations run without delays, so they show neither shift timing nor

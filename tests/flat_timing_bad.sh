@@ -151,13 +151,16 @@ if [ "$status" -ne 0 ]; then
     verdict FAIL "routed: the unedited results failed"
 fi
 
-# Cases: name, edit of flat_func_slow (or a session removed), item expected to fail
+# Cases: name, edit of a session's result (flat_func_slow unless named after
+# a colon) or a session removed, item expected to fail
 case_list=(
-    "mode_not_run      remove:flat_shift_fast   flat_timing_setup_shift_fast"
-    "negative_setup    negative_setup.sed       flat_timing_setup_func_slow"
-    "top_unannotated   top_unannotated.sed      flat_timing_annotation_func_slow"
-    "boundary_partial  boundary_partial.sed     flat_timing_annotation_func_slow"
-    "corner_shared     corner_shared.sed        flat_timing_parasitics"
+    "mode_not_run      remove:flat_shift_fast                flat_timing_setup_shift_fast"
+    "negative_setup    negative_setup.sed                    flat_timing_setup_func_slow"
+    "top_unannotated   top_unannotated.sed                   flat_timing_annotation_func_slow"
+    "boundary_partial  boundary_partial.sed                  flat_timing_annotation_func_slow"
+    "corner_shared     corner_shared.sed                     flat_timing_parasitics"
+    "scan_en_untimed   scan_en_untimed.sed:flat_shift_slow   flat_timing_scan_en_setup_shift_slow"
+    "scan_en_hold      scan_en_hold.sed:flat_shift_fast      flat_timing_scan_en_hold_shift_fast"
 )
 for entry in "${case_list[@]}"; do
     read -r name edit item <<< "$entry"
@@ -166,8 +169,13 @@ for entry in "${case_list[@]}"; do
         remove:*)
             rm "$work/$name/${edit#remove:}.result" ;;
         *)
-            sed -i -f "$cases/$edit" "$work/$name/flat_func_slow.result"
-            if cmp -s "$work/routed/flat_func_slow.result" "$work/$name/flat_func_slow.result"; then
+            session=flat_func_slow
+            if [ "${edit#*:}" != "$edit" ]; then
+                session=${edit#*:}
+                edit=${edit%%:*}
+            fi
+            sed -i -f "$cases/$edit" "$work/$name/$session.result"
+            if cmp -s "$work/routed/$session.result" "$work/$name/$session.result"; then
                 verdict FAIL "$name: the edit changed nothing"
                 continue
             fi
