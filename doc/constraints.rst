@@ -164,7 +164,11 @@ reset pin directly. ``rst_n`` has no input delay. Its paths are bounded by
 ``set_max_delay -ignore_clock_latency`` to one period of the mode (6.666 ns
 in func, 20 ns in shift), and ``set_false_path -hold`` removes its hold and
 removal checks. The release has no fixed phase to ``clk``: in func the
-synchronizer absorbs it, and in shift the tester holds ``rst_n`` high.
+synchronizer absorbs it, and in shift mode the tester holds ``rst_n`` high
+through shift and capture cycles. Behind the bypass ``rst_n`` also reaches
+the synchronous logic that the reset feeds, such as the partitions'
+``rst_n`` pins, which the top's sign-off configuration lists as a crossing of
+its own in shift.
 
 The partition's ``rst_n`` is the top's synchronized reset. It is an ordinary
 synchronous input of the partition with the budget of section 3.3, so its

@@ -44,6 +44,17 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "an outside pin, released through lbp_reset_sync"
 
+# In shift, test_mode bypasses lbp_reset_sync and scan_en is free, so rst_n
+# reaches the reset pins and, through the capture path, the synchronous logic
+# that the reset feeds, as the partitions' rst_n pins, without a synchronizer.
+# The tester holds rst_n high through shift and capture (timing constraints
+# datasheet, section 4), and the constraints bound rst_n to one period.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "shift bypasses the reset synchronizer; the tester holds rst_n high through shift and capture, and its paths are bounded to one period by set_max_delay"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
