@@ -2,19 +2,19 @@ name,figure,value
 lbp_top,bench_cycles,15483
 lbp_top,bench_latency_cycles,12
 lbp_top,bench_pixels_per_cycle,3.987
-lbp_top,cell_area_um2,701235
+lbp_top,cell_area_um2,692293
 lbp_top,core_area_um2,5.82311e+06
 lbp_top,die_area_um2,5.86433e+06
 lbp_top,excepted_endpoints,2052
 lbp_top,exceptions,4
-lbp_top,hold_slack_ns,0.067146
+lbp_top,hold_slack_ns,0.091177
 lbp_top,max_delays_ns,26.666
 lbp_top,period_ns,6.666
-lbp_top,power_mw,165.426
-lbp_top,setup_slack_ns,0.559908
+lbp_top,power_mw,166.507
+lbp_top,setup_slack_ns,0.436665
 lbp_top,synth_cells,29904
-lbp_top,timed_endpoints,25977
-lbp_top,wire_length_um,5.20524e+06
+lbp_top,timed_endpoints,31085
+lbp_top,wire_length_um,5.34265e+06
 lbp_top_eco,bench_cycles,15483
 lbp_top_eco,bench_latency_cycles,12
 lbp_top_eco,bench_pixels_per_cycle,3.987
@@ -66,18 +66,18 @@ lbp_top_spare,wire_length_um,5.36684e+06
 stripe_pipeline,bench_cycles,15483
 stripe_pipeline,bench_latency_cycles,12
 stripe_pipeline,bench_pixels_per_cycle,3.987
-stripe_pipeline,cell_area_um2,425321
+stripe_pipeline,cell_area_um2,437835
 stripe_pipeline,core_area_um2,623174
 stripe_pipeline,die_area_um2,632761
 stripe_pipeline,excepted_endpoints,0
 stripe_pipeline,exceptions,2
-stripe_pipeline,hold_slack_ns,0.108081
+stripe_pipeline,hold_slack_ns,0.099308
 stripe_pipeline,period_ns,6.666
-stripe_pipeline,power_mw,23.9475
-stripe_pipeline,setup_slack_ns,0.578179
-stripe_pipeline,synth_cells,20987
-stripe_pipeline,timed_endpoints,22470
-stripe_pipeline,wire_length_um,990880
+stripe_pipeline,power_mw,24.5803
+stripe_pipeline,setup_slack_ns,0.642951
+stripe_pipeline,synth_cells,21065
+stripe_pipeline,timed_endpoints,26284
+stripe_pipeline,wire_length_um,1.01278e+06
 stripe_pipeline_eco,bench_cycles,15483
 stripe_pipeline_eco,bench_latency_cycles,12
 stripe_pipeline_eco,bench_pixels_per_cycle,3.987
