@@ -14,10 +14,32 @@ work=$build/grant_wait_bad
 
 rm -rf "$work"
 mkdir -p "$work"
-cp -a "$root/rtl" "$work/rtl"
+# A copy of the design's RTL files under the paths that the design
+# description names, so that run_grant_wait.sh finds them under RTL_ROOT
+design=$root/designs/lbp_top.json
+files=$(tclsh "$root/flow/design_files.tcl" "$design" files) || {
+    echo "grant_wait_bad: FAIL: $design gives no file list"
+    exit 1
+}
+arbiter=""
+for file in $files; do
+    if [ ! -s "$root/$file" ]; then
+        echo "grant_wait_bad: FAIL: missing or empty $root/$file (make sources)"
+        exit 1
+    fi
+    mkdir -p "$work/$(dirname "$file")"
+    cp "$root/$file" "$work/$file"
+    case $file in
+        */lbp_round_robin.sv) arbiter=$work/$file ;;
+    esac
+done
+if [ -z "$arbiter" ]; then
+    echo "grant_wait_bad: FAIL: $design names no lbp_round_robin.sv"
+    exit 1
+fi
 sed -i 's/assign masked_request = request & priority_mask;/assign masked_request = request \& (priority_mask ^ (REQUESTS'"'"'(1) << 19));/' \
-    "$work/rtl/lbp_round_robin.sv"
-if ! grep -q "priority_mask ^" "$work/rtl/lbp_round_robin.sv"; then
+    "$arbiter"
+if ! grep -q "priority_mask ^" "$arbiter"; then
     echo "grant_wait_bad: FAIL: the copy of lbp_round_robin.sv was not changed"
     exit 1
 fi

@@ -41,10 +41,16 @@ inputs=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/
 for file in $rtl_files; do
     inputs+=("$rtl_root/$file")
 done
+checker=""
 for file in $bench_files; do
-    [ "$file" = tb/lbp_tb.sv ] && inputs+=("$root/tb/lbp_grant_wait_check.sv")
+    # The checker goes ahead of the bench, from the bench's own folder
+    if [ "$(basename "$file")" = lbp_tb.sv ]; then
+        checker=$root/$(dirname "$file")/lbp_grant_wait_check.sv
+        inputs+=("$checker")
+    fi
     inputs+=("$root/$file")
 done
+[ -n "$checker" ] || fail "$design names no lbp_tb.sv, so the checker has no place in the build"
 for file in "${inputs[@]}"; do
     [ -s "$file" ] || fail "missing or empty input $file"
 done

@@ -26,5 +26,5 @@ reset-x-top-netlist:
 	$(RESET_ENV) tests/reset/run_reset_x.sh top-netlist
 
 # The reset of one register removed in copies of the RTL and both netlists
-reset-x-bad:
+reset-x-bad: sources
 	$(RESET_ENV) tests/reset/reset_x_bad.sh

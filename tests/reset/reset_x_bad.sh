@@ -35,12 +35,25 @@ mkdir -p "$work"
 # ---------------------------------------------------------------------------
 # RTL without the reset of config_error
 # ---------------------------------------------------------------------------
+# A copy of the design's RTL files under the paths that the design
+# description names, so that run_reset_x.sh finds them under RTL_ROOT
 mkdir -p "$work/rtl_copy"
-cp -r "$root/rtl" "$work/rtl_copy/rtl"
+config=""
+for file in $(tclsh "$root/flow/design_files.tcl" "$root/designs/lbp_top.json" files); do
+    mkdir -p "$work/rtl_copy/$(dirname "$file")"
+    cp "$root/$file" "$work/rtl_copy/$file" || break
+    case $file in
+        */stripe_config.sv) config=$file ;;
+    esac
+done
+if [ -z "$config" ]; then
+    record rtl "FAIL: designs/lbp_top.json names no stripe_config.sv"
+    config=missing/stripe_config.sv
+fi
 sed -i '/Sticky error/,/endmodule/{/if (!rst_n) begin/{n;/config_error <= 1.b0;/d}}' \
-    "$work/rtl_copy/rtl/stripe_config.sv"
-changed=$(diff "$root/rtl/stripe_config.sv" "$work/rtl_copy/rtl/stripe_config.sv" | grep -c '^[<>]')
-diff "$root/rtl/stripe_config.sv" "$work/rtl_copy/rtl/stripe_config.sv" | sed 's/^/reset_x_bad:   /'
+    "$work/rtl_copy/$config"
+changed=$(diff "$root/$config" "$work/rtl_copy/$config" | grep -c '^[<>]')
+diff "$root/$config" "$work/rtl_copy/$config" | sed 's/^/reset_x_bad:   /'
 
 "$root/tests/reset/run_reset_x.sh" rtl "$work/rtl_good" >"$work/rtl_good.log" 2>&1
 good=$?
