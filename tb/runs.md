@@ -31,7 +31,7 @@ The cycles and times are those of the sign-off bench check on the RTL of commit 
 | `+test=random +seed=2` | the same with another seed | 24,642 | 2.3 s |
 | `+test=review` | the six cases of the plan's second review, one stripe's own slots on one bank, a cut frame's last write, the grant turns of two stripes at one bank, a frame released with its writes queued and the grant turns of stripes 1 and 3 at bank 2 (section below) | 134,240 | 10.7 s |
 
-The overlap row's cycles and time are from `+test=overlap` with the short line patches on release 1.6's sources, in the simulator of `tools/sim.mk` at 3 threads and seed 1, with the kit's cell models without path delays. The time is the wall time of four runs, build included, on a loaded machine. Without the short line part the same command gives 40,297 cycles in 3.1 to 3.5 s. The sign-off bench check has not been run with the short line part, so the total of the twelve runs against the 40 seconds of the design description is not measured with it.
+The overlap row's cycles and time are from `+test=overlap` with the short line patches on release 1.6's sources, in the simulator of `tools/sim.mk` at 3 threads and seed 1, with the kit's cell models without path delays. The time is the wall time of four runs, build included, on a loaded machine. Without the short line part the same command gives 40,297 cycles in 3.1 to 3.5 s. In the sign-off bench check of the top's whole run in run record 023 (run 64), the overlap run with the short line part took 4.7 s of Verilator wall time and the twelve runs 24.5 s together (22.3 s in the partition's run), within the 40 seconds of the design description.
 
 In the sign-off bench check (`signoff run signoff/lbp_top.toml --only design,bench -j 3`), which runs three at a time, the wall times of the twelve runs added up to 23.5 seconds and the longest, the review run, took 7.8 seconds. With review part 8 (commit a49964e), `signoff run signoff/lbp_top.toml --only bench -j 3 --out build/top_bench` passes with 15 of 15 items in 69 seconds, the twelve runs add up to 24.3 seconds and the review run takes 9.1 seconds, both within the 40 seconds of the design description. With review part 9 (commit 7bfa2d2), the same command passes with 15 of 15 items in 86 seconds, the twelve runs add up to 29.9 seconds and the review run takes 10.7 seconds. With review part 10 (commit d3f755d), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 25.8 seconds and the review run takes 10.1 seconds. With both parts (commit 222c34b), `signoff run signoff/lbp_top.toml --only bench,mutants -j 3 --out build/top_mutants` passes the bench with 15 of 15 items, the twelve runs add up to 31.6 seconds and the review run takes 13.3 seconds, while a layout sign-off of the top shared the machine. The same check of the partition (`--out build/stripe_bench`) passes with 15 of 15 items in 76 seconds. With review part 11, `signoff run signoff/lbp_top.toml --only design,bench -j 3` passes with 14 of 14 and 15 of 15 items in 71 seconds, the twelve runs add up to 25.7 seconds and the review run takes 10.7 seconds, and the same check of the partition passes in 70 seconds. The review row of the table above is from that run. The gate-level check of the top (`--only gatesim -j 4`) with part 11 passes 24 of 24 items in 148 s.
 
