@@ -356,16 +356,22 @@ claim arbiter of ``lbp_bank_allocator``. It also checks that every grant
 names exactly one requester that asks. The sign-off bench may not bind into the design, so
 ``run_grant_wait.sh`` builds the testbench with the checker in the
 simulator of this document and runs the twelve runs of the design
-description on the top's RTL. A run passes when the simulator exits 0, the
-bench prints ``BENCH PASS`` and the checker prints nothing.
+description on the top's RTL. The checker is added ahead of the bench file
+``lbp_tb.sv`` that the description names, from the same folder, and the
+script fails if the description names none. A run passes when the
+simulator exits 0, the bench prints ``BENCH PASS`` and the checker prints
+nothing.
 
 ``grant_wait_bad.sh`` inverts bit 19 of every arbiter's priority mask where
-the search reads it, in a copy of the RTL, as top mutant 24 does at one
+the search reads it, in a copy of the description's RTL files under their
+own paths, as top mutant 24 does at one
 arbiter, and runs review part 11 on it. It passes only when the check fails
 with ``granted twice while requester 19 waits``. On the RTL of the RTL
 freeze all twelve runs pass in 32 s, and the bad input fails in part 11 at
 bank 2 of ``u_tier0``, where requesters 9, 15 and 5 are each granted twice
-while requester 19 waits.
+while requester 19 waits. On release 1.7's patched RTL the twelve runs pass
+with the checker in 35 s, and the bad input fails in part 11 with requester
+15 granted twice while requester 19 waits (run record 023, section 7).
 
 6. Rounding run on release 1.4's RTL
 ====================================

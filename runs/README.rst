@@ -115,6 +115,18 @@ Run   Level            Stage reached           WNS (ns)  TNS (ns)   Hold      Ov
                        sign-off
 59    both levels      make signoff, clean     +0.251    0          +0.066    -         0      705,147      ``022``
                        checkout, release 1.6
+60    stripe_pipeline  sign-off subset,        +0.632    0          +0.101    -         0      -            ``023``
+                       release 1.7 sources
+61    lbp_top          route stage, 5 um       -         -          -         -         -      -            ``023``
+                       keep-out (trunk rule)
+62    lbp_top          sign-off subset, 13 um  +0.475    -          +0.065    -         0      -            ``023``
+                       keep-out
+63    both levels      tree stage, plain       -3.137    -1802.0    +0.119    -         -      -            ``023``
+                       repair in shift
+64    both levels      sign-off, repair in     +0.437    0          +0.091    -         0      692,290      ``023``
+                       shift where it misses
+65    both levels      make signoff, clean     +0.437    0          +0.091    -         0      692,290      ``024``
+                       checkout, release 1.7
 ====  ===============  ======================  ========  =========  ========  ========  =====  ===========  ==================
 
 Runs 1, 5 to 8 and 10 time ideal clocks, and their hold is at the slow
@@ -176,19 +188,31 @@ command's. Run 59 is one ``make signoff`` from a clean checkout, which
 rebuilt release 1.4's DEFs and release 1.5's ECO, then the spare bases and
 the ECO, and signed off all four release 1.6 configurations; its slack and
 area are the top's.
+Runs 60 to 65 are release 1.7 (records 023 and 024), laid out anew from
+the patched sources. Run 60's slack is the sign-off subset of parasitics,
+slack, clocks, sdc, constrained, exceptions and electrical on the first
+partition, and run 62's the same subset on the top, whose only failed item
+was shift setup from ``scan_en`` (-3.320 ns); its WNS is func's. Run 61 stopped at the route
+stage's trunk rule. Run 63 gives the top's func slack at the tree stage
+after a repair in shift with every move. Run 64 is the layout in use: its
+figures are the top's whole sign-off run with the record option, and its
+partition's whole run passed with setup +0.643 ns and hold +0.099 ns. Run
+65 is one ``make signoff`` from a clean checkout; its slack and area are the
+top's.
 
 2. Sign-off figures
 ===================
 
 ``signoff.csv`` holds the main figures of the last sign-off run of each
-level, written by the sign-off command's record option: the partition's on
-the layout of run 39, the top's on that of run 49, those of release 1.5's
-ECO configurations on the layouts of runs 52 and 53, and those of release
-1.6's four configurations on runs 55 to 58. The excerpts folder holds the
-verdict lines of the whole sign-off runs of run 59 (``*_signoff.txt``) and
-of its release-bar runs (``*_release.txt``), each of which passed its record
-check against that file. The excerpts that earlier records name stand
-in the repository at the commit of their release.
+configuration, written by the sign-off command's record option: those of
+``stripe_pipeline`` and ``lbp_top`` on the layouts of run 64, and those of
+release 1.5's and 1.6's configurations as their last runs left them. The excerpts folder
+holds the verdict lines of the whole sign-off runs of run 65
+(``*_signoff.txt``) and of its release-bar runs (``*_release.txt``), each of
+which passed its record check against that file, written by
+``runs/excerpt.py`` from each run's ``report.json``, and the flat timing
+summary of run 65 (``flat_timing.txt``). The excerpts that earlier records
+name stand in the repository at the commit of their release.
 
 3. RTL freeze
 =============

@@ -32,10 +32,20 @@ def main():
             if item["status"] != "pass":
                 print(f"        {item['status']} {item['name']}: {item['text']}")
     figures = report.get("figures", {})
-    print("figures: " + " ".join(f"{key}={value:.5g}" if isinstance(value, float) else f"{key}={value}"
-                                 for key, value in sorted(figures.items())
-                                 if key in ("setup_slack_ns", "hold_slack_ns", "power_mw", "die_area_um2")))
-    print(f"SIGNOFF {verdict} {report.get('name', '')}")
+    main_figures = ("bench_pixels_per_cycle", "bench_latency_cycles", "lines_percent", "branches_percent",
+                    "mutants_percent", "setup_slack_ns", "hold_slack_ns", "power_mw", "die_area_um2")
+    print("figures (main): " + " ".join(
+        f"{key}={figures[key]:.5g}" if isinstance(figures[key], float) else f"{key}={figures[key]}"
+        for key in main_figures if key in figures))
+    by_status = {}
+    for name, check in checks.items():
+        by_status.setdefault(check["status"], []).append(name)
+    parts = [f"{len(by_status.get('pass', []))} passed"]
+    for status, label in (("fail", "failed"), ("error", "errors"), ("open", "open"), ("n/a", "not applicable")):
+        if by_status.get(status):
+            parts.append(f"{label}: {', '.join(sorted(by_status[status]))}")
+    signed = "" if verdict == "PASS" else " (not signed off)"
+    print(f"SIGNOFF {verdict} {report.get('name', '')}{signed}: {'; '.join(parts)}")
 
 
 if __name__ == "__main__":
