@@ -166,8 +166,8 @@ Pixels per cycle               3.987            3.987
   and flat timing of the top with the partition in all four instances,
   with the worst paths from ``scan_en`` in shift.
 * ``make signoff`` from a clean checkout in one invocation (1 h 20 min 35 s of
-  wall time, run record 024), and CI on a fresh clone of ``5550c82``
-  (15 min 14 s).
+  wall time, run record 024), and CI on fresh clones of ``5550c82``
+  (15 min 14 s) and of the release commit ``a6c2250`` (13 min 45 s).
 
 6. Open
 =======

@@ -46,6 +46,10 @@ and its failing arbiter, the short line run on release 1.6's RTL), the
 proofs and their failing cases, and the function checks of both levels
 (lock, design, bench, mutants, coverage).
 
+After the release commit ``a6c2250``, ``.ci/run`` ran once more, alone, on
+a fresh clone of that commit with ``HOME`` unset: ``ci: every part
+passed``, exit status 0, in **13 min 45 s**.
+
 2. Steps
 ========
 

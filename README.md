@@ -59,7 +59,7 @@ run records 018 to 022.
 | power, typical corner | reported | partition 24.6 mW; top 166.5 mW | sign-off |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top OPEN on the die area | `runs/excerpts/` |
 | `make signoff`, clean checkout | one invocation | 0 steps failed, 1 h 20 min 35 s | run record 024 |
-| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 15 min 14 s (`5550c82`, empty HOME) | run record 024 |
+| CI (`.ci/run`, fresh clone) | about 30 minutes | passed in 15 min 14 s (`5550c82`) and 13 min 45 s (`a6c2250`, the release commit), empty HOME | run record 024 |
 
 ## Use
 
@@ -139,4 +139,5 @@ Each item stands in `signoff/pending` where a check measures it.
   release 1.6; release 1.7 makes no ECO, so it was not tried again.
 
 The figures above are from the clean-checkout `make signoff` of commit
-`5550c82` (run record 024).
+`5550c82` (run record 024); CI passed on fresh clones of `5550c82` and of
+the release commit `a6c2250`.
